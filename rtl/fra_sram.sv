@@ -1,0 +1,85 @@
+// Cache SRAM wrapper: one IHP single-port macro with its BIST port.
+module fra_sram #(
+  parameter int WORDS = 256
+) (
+  input  logic                     clk,
+
+  // functional port
+  input  logic                     enable,
+  input  logic                     write,
+  input  logic [$clog2(WORDS)-1:0] address,
+  input  logic [63:0]              write_data,
+  input  logic [63:0]              write_mask,
+  output logic [63:0]              read_data,
+
+  // BIST port
+  input  logic                     bist_mode,
+  input  logic                     bist_enable,
+  input  logic                     bist_write,
+  input  logic [$clog2(WORDS)-1:0] bist_address,
+  input  logic [63:0]              bist_write_data
+);
+
+  // every access is a read or a write, never a write-through
+  logic read;
+  logic bist_read;
+
+  assign read      = ~write;
+  assign bist_read = ~bist_write;
+
+  generate
+    if (WORDS == 256) begin : g_way
+      RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (read),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        (write_mask),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_mode),
+        .A_BIST_MEN  (bist_enable),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (bist_read),
+        .A_BIST_ADDR (bist_address),
+        .A_BIST_DIN  (bist_write_data),
+        .A_BIST_BM   ({64{1'b1}})
+      );
+    end else begin : g_tag
+      RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (read),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        (write_mask),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_mode),
+        .A_BIST_MEN  (bist_enable),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (bist_read),
+        .A_BIST_ADDR (bist_address),
+        .A_BIST_DIN  (bist_write_data),
+        .A_BIST_BM   ({64{1'b1}})
+      );
+    end
+  endgenerate
+
+  // The macro allows no access in the cycle before or after A_BIST_EN changes.
+  logic access;
+
+  assign access = enable | bist_enable;
+
+  bist_mode_guard : assert property (@(posedge clk)
+    (bist_mode != $past(bist_mode)) |-> (!access && !$past(access)));
+
+  bist_mode_after : assert property (@(posedge clk)
+    (bist_mode != $past(bist_mode)) |=> !access);
+
+endmodule
