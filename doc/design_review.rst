@@ -1,0 +1,185 @@
+Creamery-FRA design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show, each with its failing case (R1 to R14). A second
+review of the same plan, also made from the requirements and the plan alone,
+added four cases (S1 to S4). Every finding led to a fix now in the
+specification and the Creamery-FRA interface document. The runs named
+``test=`` are runs of the top-level testbench.
+
+The reviewers also recomputed and accepted the outline, the fill bus delay
+(about 1.5 ns over 1.9 mm), the ``ctl_*`` path from the east end, the arbiter
+launch, the ECC decode, the tag compare with way select, the pin counts, the
+scan chain lengths, the MBIST cycle count and the IR drop shares. Those delays
+are estimates until placed timing replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - serious
+     - Every lookup enabled all five SRAMs even when a line buffer held the
+       line. A stream then needed eight SRAM cycles per five-cycle line, the
+       cache writes fell behind until every buffer waited on one, and the
+       stream settled at 0.5 beats per cycle.
+     - A line-buffer match found before the SRAMs latch keeps A_MEN low, and
+       the free cycles carry the cache writes.
+     - test=stream at ``LINE_BUFFERS`` = 2 and at the chosen value, test=buffers
+       with an assertion that no fill finds every buffer waiting on a write
+   * - R2
+     - serious
+     - A single request channel per port let a waiting prefetch hide the port's
+       own demand. With all four ports missing, the last demand completed after
+       37 to 48 cycles, or never while the other ports kept missing.
+     - Separate demand and prefetch channels, each held until its own
+       acknowledge, with demands served first.
+     - test=contended, test=workload with three ports missing while the fourth
+       streams
+   * - R3
+     - serious
+     - With two lines requested ahead, each raised after its lookup, the next
+       launch came a cycle late on every line and a stream reached 0.75 beats
+       per cycle.
+     - Three lines are kept requested ahead, each raised from the predicted or
+       accepted address as it enters a new line.
+     - test=stream
+   * - R4
+     - serious
+     - A master paused an INCR hit with IDLE after two beats and then sent
+       NONSEQ to the predicted address. HRDATA already held a later beat, and
+       the read completed with the wrong word. BUSY, or HREADY held low by
+       another slave, did the same.
+     - A predicted result is used only if its beat was accepted by the edge
+       that loads HRDATA. Otherwise the predictions are flushed and the beat is
+       looked up again.
+     - test=random with IDLE and BUSY gaps and HREADY held low by a second
+       slave
+   * - R5
+     - serious
+     - Prediction stopped at the end of a burst. Back-to-back INCR4 hits
+       reached 0.67 beats per cycle and sequential SINGLE reads less.
+     - Prediction continues sequentially after a burst until an address
+       differs.
+     - test=hit with INCR, WRAP4, back-to-back INCR4 and sequential SINGLE
+       reads on all four ports
+   * - R6
+     - serious
+     - Lookups waited for the 64-cycle invalidation walk, so a hit took about
+       68 cycles and a miss about 77.
+     - The walk yields the tag SRAM to accepted lookups, and a lookup into the
+       sector counts as a miss until the walk ends. Clearing the whole cache
+       instead was rejected because it drops every other sector's lines.
+     - test=invalidate with hits on all four ports during a walk, and the
+       pipeline model of Model checking
+   * - R7
+     - serious
+     - INVALIDATE dropped the sector's requests, so a demand waiting through a
+       suspend was never launched and the DMA hung. Held predictions and
+       pending cache writes survived it and returned pre-program data after
+       RESUME.
+     - Every request is kept. The sector's line buffers with their writes and
+       all held predictions are dropped, and the walk starts only once the
+       sector's reads in flight have reached the buffers.
+     - test=invalidate with a demand waiting during a suspend and a prediction
+       held across a program, the two models of Model checking, each
+       counterexample as a testbench case
+   * - R8
+     - serious
+     - Entering or leaving MBIST could put an SRAM access next to a change of
+       A_BIST_EN, which the SRAM forbids. The valid bits also survived March,
+       so a fetch could return the test background with OKAY.
+     - ``mbist_en`` is registered in each partition, the SRAMs are idle one
+       cycle on each side of the change, and the exit clears the valid bits,
+       pseudo-LRU bits and predictions.
+     - test=mbist followed by traffic without reset, with the SRAM wrapper's
+       assertion on the idle cycles
+   * - R9
+     - minor
+     - A reset during a data phase let the stalled beat complete with OKAY and
+       reset data, and an asynchronous assertion changed HREADYOUT and
+       ``link_ready`` in mid-cycle.
+     - The reset is synchronized for assertion and release, and a data-phase
+       flag without reset ends an open data phase with ERROR after release.
+     - test=reset in mid-traffic on every interface, with an access in the
+       first cycle after release
+   * - R10
+     - minor
+     - A reset during an erase forgot the SUSPEND, and the first miss read the
+       array mid-erase.
+     - Reset leaves the block suspended with 15 wait states until the
+       sequencer sends CONFIG and RESUME.
+     - test=reset during a suspend
+   * - R11
+     - minor
+     - A CONFIG that lowered the wait states under a read in flight captured
+       the word before the array had it.
+     - Each read loads its wait states into its own counter at launch.
+     - test=config with reads in flight
+   * - R12
+     - minor
+     - The contended case could not start with a prefetch launched at A+4,
+       because demands loaded at A+3 win that launch.
+     - The case is defined with the prefetch launched at A+3, which gives 32
+       cycles.
+     - test=contended
+   * - R13
+     - minor
+     - Six line buffers give about 2,760 flops in a partition, more than six
+       chains of 450 hold.
+     - ``LINE_BUFFERS`` stays within what the chains hold, 5 by estimate, and
+       the synthesized flop count decides.
+     - flop count at the first synthesis, the chain check after scan insertion
+       and the scan shift simulation
+   * - R14
+     - minor
+     - The plan gave the SRAM read path 1.4 ns of slack without the 5% derate
+       on the macro (1.27 ns), and left out that A_DIN needs 0.41 ns of hold at
+       the fast corner.
+     - Figures corrected. The specification also gives the slow-corner holds
+       (1.05 ns on A_DIN and A_BM), and short paths into the SRAMs get delay
+       cells in both corners.
+     - placed timing of the SRAM paths in func mode, then sign-off timing of
+       both levels at the slow and fast corners
+   * - S1
+     - serious
+     - A buffer whose write was done could be refilled between a lookup's
+       match and the HRDATA load, so a read returned another line's word with
+       OKAY, or a cached line was sent to the flash.
+     - A buffer is not reused while its write is pending or while any lookup
+       in the pipeline or a waiting beat has matched it.
+     - test=buffers with fills arriving during matched lookups
+   * - S2
+     - serious
+     - A request-table match kept the SRAMs off, so cached lines behind an
+       active stream were served at flash speed, and during a SUSPEND a CPU
+       stalled on a cached line.
+     - Only a line-buffer match keeps the SRAMs off. A request-table match
+       reads them, completes at A+4 on a hit and waits for the fill only on a
+       miss.
+     - test=hit with a stream running into cached lines, also across a
+       SUSPEND
+   * - S3
+     - serious
+     - INVALIDATE without SUSPEND stopped every launch during the walks, and a
+       miss in another sector completed after about 73 cycles.
+     - Only launches and merges into the sector wait, and cache writes of
+       other sectors take their tag cycle ahead of the walk.
+     - test=invalidate with a miss in another sector during a walk, held to
+       14 cycles
+   * - S4
+     - serious
+     - A cache write interrupted by MBIST went on after exit and set the valid
+       bit of a way that held March data. Once its buffer was reused, a read
+       returned the background with OKAY.
+     - The exit also clears every line buffer and pending write, and the
+       victim's valid bit is cleared before its first data word is written.
+     - test=mbist entered with a write half done, then a reread after the
+       buffer is reused
