@@ -3,6 +3,7 @@ module fra_sram #(
   parameter int WORDS = 256
 ) (
   input  logic                     clk,
+  input  logic                     rst_n,
 
   // functional port
   input  logic                     enable,
@@ -71,15 +72,37 @@ module fra_sram #(
     end
   endgenerate
 
-  // The macro allows no access in the cycle before or after A_BIST_EN changes.
+  // The macro allows no access in the cycle before, of or after an A_BIST_EN
+  // change. A reset may cut a BIST run short, so reset cycles are not checked.
   logic access;
+  logic access_previous;
+  logic mode_previous;
+  logic mode_changed_previous;
+  logic checking;
 
   assign access = enable | bist_enable;
 
-  bist_mode_guard : assert property (@(posedge clk)
-    (bist_mode != $past(bist_mode)) |-> (!access && !$past(access)));
+  always_ff @(posedge clk) begin
+    access_previous       <= access;
+    mode_previous         <= bist_mode;
+    mode_changed_previous <= bist_mode != mode_previous;
+  end
 
-  bist_mode_after : assert property (@(posedge clk)
-    (bist_mode != $past(bist_mode)) |=> !access);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && bist_mode != mode_previous) begin
+      bist_mode_guard : assert (!access && !access_previous);
+    end
+    if (checking && mode_changed_previous) begin
+      bist_mode_after : assert (!access);
+    end
+  end
 
 endmodule

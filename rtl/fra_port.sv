@@ -1,0 +1,425 @@
+// Port partition of Creamery-FRA: one master's AHB-Lite read slave with its cache and line buffers.
+// The slave looks each beat up in the line buffers and the four-way cache, and a miss raises a demand
+// to the top, whose fill bus returns the line into a line buffer. The stream detector prefetches ahead of
+// sequential misses, and lines read from the buffers are written into the cache when the SRAMs are free.
+module fra_port #(
+  parameter int LINE_BUFFERS = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         ahb_hsel,
+  input  logic [21:3]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hburst,
+  input  logic         ahb_hready,
+  output logic [63:0]  ahb_hrdata,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+
+  output logic         req_demand_valid,
+  output logic [16:0]  req_demand_line,
+  input  logic         req_demand_ack,
+  output logic         req_prefetch_valid,
+  output logic [16:0]  req_prefetch_line,
+  input  logic         req_prefetch_ack,
+
+  input  logic         fill_valid,
+  input  logic [16:0]  fill_line,
+  input  logic [255:0] fill_data,
+  input  logic [3:0]   fill_error,
+
+  input  logic         ctl_invalidate,
+  input  logic [7:0]   ctl_sector,
+  output logic         ctl_done,
+  input  logic         ctl_cache_enable,
+  input  logic         ctl_prefetch_enable,
+
+  input  logic         mbist_en,
+  output logic         mbist_done,
+  output logic [4:0]   mbist_pass,
+
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [5:0]   scan_in,
+  output logic [5:0]   scan_out
+);
+
+  localparam int INDEX_BITS = $clog2(LINE_BUFFERS);
+
+  // control inputs
+  logic       invalidate_request;
+  logic [7:0] invalidate_sector_request;
+  logic       cache_enable;
+  logic       prefetch_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      invalidate_request        <= 1'b0;
+      invalidate_sector_request <= 8'd0;
+      cache_enable              <= 1'b1;
+      prefetch_enable           <= 1'b1;
+    end else begin
+      invalidate_request        <= ctl_invalidate;
+      invalidate_sector_request <= ctl_sector;
+      cache_enable              <= ctl_cache_enable;
+      prefetch_enable           <= ctl_prefetch_enable;
+    end
+  end
+
+  // The flow stitches the six chains; the RTL only ties the outputs.
+  assign scan_out = 6'd0;
+
+  // MBIST engine
+  logic        mbist_active;
+  logic        mbist_clear;
+  logic        bist_mode;
+  logic [4:0]  bist_enable;
+  logic        bist_write;
+  logic [7:0]  bist_address;
+  logic [63:0] bist_write_data;
+  logic [63:0] read_registers [5];
+
+  fra_mbist u_mbist (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .mbist_en        (mbist_en),
+    .active          (mbist_active),
+    .clear           (mbist_clear),
+    .bist_mode       (bist_mode),
+    .bist_enable     (bist_enable),
+    .bist_write      (bist_write),
+    .bist_address    (bist_address),
+    .bist_write_data (bist_write_data),
+    .read_data       (read_registers),
+    .mbist_done      (mbist_done),
+    .mbist_pass      (mbist_pass)
+  );
+
+  // SRAMs and their read registers
+  logic [3:0]  way_enable;
+  logic [3:0]  way_write;
+  logic [7:0]  way_address [4];
+  logic [63:0] way_write_data;
+  logic        tag_enable;
+  logic        tag_write;
+  logic [5:0]  tag_address;
+  logic [63:0] tag_write_data;
+  logic [63:0] tag_write_mask;
+  logic [63:0] sram_read_data [5];
+  logic [4:0]  bist_access;
+
+  // Scan capture must never reach the arrays, so test_mode blocks both ports.
+  assign bist_access = bist_enable & {5{~test_mode}};
+
+  fra_sram #(.WORDS(256)) u_way0 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .enable          (way_enable[0]),
+    .write           (way_write[0]),
+    .address         (way_address[0]),
+    .write_data      (way_write_data),
+    .write_mask      ({64{1'b1}}),
+    .read_data       (sram_read_data[0]),
+    .bist_mode       (bist_mode),
+    .bist_enable     (bist_access[0]),
+    .bist_write      (bist_write),
+    .bist_address    (bist_address),
+    .bist_write_data (bist_write_data)
+  );
+
+  fra_sram #(.WORDS(256)) u_way1 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .enable          (way_enable[1]),
+    .write           (way_write[1]),
+    .address         (way_address[1]),
+    .write_data      (way_write_data),
+    .write_mask      ({64{1'b1}}),
+    .read_data       (sram_read_data[1]),
+    .bist_mode       (bist_mode),
+    .bist_enable     (bist_access[1]),
+    .bist_write      (bist_write),
+    .bist_address    (bist_address),
+    .bist_write_data (bist_write_data)
+  );
+
+  fra_sram #(.WORDS(256)) u_way2 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .enable          (way_enable[2]),
+    .write           (way_write[2]),
+    .address         (way_address[2]),
+    .write_data      (way_write_data),
+    .write_mask      ({64{1'b1}}),
+    .read_data       (sram_read_data[2]),
+    .bist_mode       (bist_mode),
+    .bist_enable     (bist_access[2]),
+    .bist_write      (bist_write),
+    .bist_address    (bist_address),
+    .bist_write_data (bist_write_data)
+  );
+
+  fra_sram #(.WORDS(256)) u_way3 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .enable          (way_enable[3]),
+    .write           (way_write[3]),
+    .address         (way_address[3]),
+    .write_data      (way_write_data),
+    .write_mask      ({64{1'b1}}),
+    .read_data       (sram_read_data[3]),
+    .bist_mode       (bist_mode),
+    .bist_enable     (bist_access[3]),
+    .bist_write      (bist_write),
+    .bist_address    (bist_address),
+    .bist_write_data (bist_write_data)
+  );
+
+  fra_sram #(.WORDS(64)) u_tag (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .enable          (tag_enable),
+    .write           (tag_write),
+    .address         (tag_address),
+    .write_data      (tag_write_data),
+    .write_mask      (tag_write_mask),
+    .read_data       (sram_read_data[4]),
+    .bist_mode       (bist_mode),
+    .bist_enable     (bist_access[4]),
+    .bist_write      (bist_write),
+    .bist_address    (bist_address[5:0]),
+    .bist_write_data (bist_write_data)
+  );
+
+  // A_DOUT drives nothing but these registers; the macro holds it between reads.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 5; i++) begin
+      read_registers[i] <= sram_read_data[i];
+    end
+  end
+
+  logic [63:0] way_read_data [4];
+
+  assign way_read_data[0] = read_registers[0];
+  assign way_read_data[1] = read_registers[1];
+  assign way_read_data[2] = read_registers[2];
+  assign way_read_data[3] = read_registers[3];
+
+  // slave to the rest of the partition
+  logic                    lookup_valid;
+  logic                    lookup_accepted;
+  logic [21:3]             lookup_address;
+  logic [LINE_BUFFERS-1:0] lookup_buffer_match;
+  logic                    lookup_granted;
+  logic [5:0]              stage1_set;
+  logic [3:0]              stage1_valid_bits;
+  logic [LINE_BUFFERS-1:0] stage1_buffer_match;
+  logic [LINE_BUFFERS-1:0] stage2_buffer_match;
+  logic [16:0]             beat_line;
+  logic [1:0]              beat_word;
+  logic                    beat_waiting;
+  logic [LINE_BUFFERS-1:0] beat_buffer_match;
+  logic [63:0]             beat_buffer_data;
+  logic                    beat_buffer_error;
+  logic                    beat_buffer_read;
+  logic                    beat_covered;
+  logic                    demand_free;
+  logic                    demand_raise;
+  logic                    miss_valid;
+  logic [16:0]             miss_line;
+  logic                    hit_valid;
+  logic [5:0]              hit_set;
+  logic [1:0]              hit_way;
+  logic                    invalidating;
+  logic [7:0]              invalidate_sector;
+  logic                    invalidate_start;
+
+  fra_port_slave #(.LINE_BUFFERS(LINE_BUFFERS)) u_slave (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hburst          (ahb_hburst),
+    .ahb_hready          (ahb_hready),
+    .ahb_hrdata          (ahb_hrdata),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hresp           (ahb_hresp),
+    .lookup_valid        (lookup_valid),
+    .lookup_accepted     (lookup_accepted),
+    .lookup_address      (lookup_address),
+    .lookup_buffer_match (lookup_buffer_match),
+    .lookup_granted      (lookup_granted),
+    .stage1_set          (stage1_set),
+    .stage1_valid_bits   (stage1_valid_bits),
+    .stage1_buffer_match (stage1_buffer_match),
+    .stage2_buffer_match (stage2_buffer_match),
+    .tag_read_data       (read_registers[4]),
+    .way_read_data       (way_read_data),
+    .beat_line           (beat_line),
+    .beat_word           (beat_word),
+    .beat_waiting        (beat_waiting),
+    .beat_buffer_match   (beat_buffer_match),
+    .beat_buffer_data    (beat_buffer_data),
+    .beat_buffer_error   (beat_buffer_error),
+    .beat_buffer_read    (beat_buffer_read),
+    .beat_covered        (beat_covered),
+    .demand_free         (demand_free),
+    .demand_raise        (demand_raise),
+    .miss_valid          (miss_valid),
+    .miss_line           (miss_line),
+    .hit_valid           (hit_valid),
+    .hit_set             (hit_set),
+    .hit_way             (hit_way),
+    .cache_enable        (cache_enable),
+    .invalidating        (invalidating),
+    .invalidate_sector   (invalidate_sector),
+    .invalidate_start    (invalidate_start),
+    .mbist_active        (mbist_active)
+  );
+
+  // line buffers
+  logic                    fill_wanted;
+  logic                    fill_demand;
+  logic [LINE_BUFFERS-1:0] write_pending;
+  logic [INDEX_BITS-1:0]   check_index;
+  logic [16:0]             check_line;
+  logic [INDEX_BITS-1:0]   write_buffer;
+  logic [1:0]              write_word;
+  logic [16:0]             write_line;
+  logic [63:0]             write_data;
+  logic [LINE_BUFFERS-1:0] write_finish;
+  logic [16:0]             candidate_line;
+  logic                    candidate_buffered;
+  logic                    candidate_requested;
+
+  fra_port_line_buffers #(.LINE_BUFFERS(LINE_BUFFERS)) u_line_buffers (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .cache_enable  (cache_enable),
+    .fill_valid    (fill_valid),
+    .fill_line     (fill_line),
+    .fill_data     (fill_data),
+    .fill_error    (fill_error),
+    .fill_wanted   (fill_wanted),
+    .fill_demand   (fill_demand),
+    .lookup_valid  (lookup_valid),
+    .lookup_line   (lookup_address[21:5]),
+    .lookup_match  (lookup_buffer_match),
+    .stage1_match  (stage1_buffer_match),
+    .stage2_match  (stage2_buffer_match),
+    .beat_line     (beat_line),
+    .beat_word     (beat_word),
+    .beat_match    (beat_buffer_match),
+    .beat_data     (beat_buffer_data),
+    .beat_error    (beat_buffer_error),
+    .beat_read     (beat_buffer_read),
+    .write_pending (write_pending),
+    .check_buffer  (check_index),
+    .check_line    (check_line),
+    .write_buffer  (write_buffer),
+    .write_word    (write_word),
+    .write_line    (write_line),
+    .write_data    (write_data),
+    .write_finish  (write_finish),
+    .drop_sector   (invalidate_start),
+    .sector        (invalidate_sector_request),
+    .clear         (mbist_clear),
+    .query_line    (candidate_line),
+    .query_hit     (candidate_buffered)
+  );
+
+  // cache control
+  fra_port_cache_control #(.LINE_BUFFERS(LINE_BUFFERS)) u_cache_control (
+    .clk                       (clk),
+    .rst_n                     (rst_n),
+    .test_mode                 (test_mode),
+    .cache_enable              (cache_enable),
+    .lookup_valid              (lookup_valid),
+    .lookup_accepted           (lookup_accepted),
+    .lookup_index              (lookup_address[10:3]),
+    .lookup_buffered           (|lookup_buffer_match),
+    .lookup_granted            (lookup_granted),
+    .stage1_set                (stage1_set),
+    .stage1_valid_bits         (stage1_valid_bits),
+    .hit_valid                 (hit_valid),
+    .hit_set                   (hit_set),
+    .hit_way                   (hit_way),
+    .write_pending             (write_pending),
+    .check_index               (check_index),
+    .check_line                (check_line),
+    .write_buffer              (write_buffer),
+    .write_word                (write_word),
+    .write_line                (write_line),
+    .write_data                (write_data),
+    .write_finish              (write_finish),
+    .invalidate_request        (invalidate_request),
+    .invalidate_sector_request (invalidate_sector_request),
+    .invalidating              (invalidating),
+    .invalidate_sector         (invalidate_sector),
+    .invalidate_start          (invalidate_start),
+    .invalidate_done           (ctl_done),
+    .mbist_active              (mbist_active),
+    .mbist_clear               (mbist_clear),
+    .way_enable                (way_enable),
+    .way_write                 (way_write),
+    .way_address               (way_address),
+    .way_write_data            (way_write_data),
+    .tag_enable                (tag_enable),
+    .tag_write                 (tag_write),
+    .tag_address               (tag_address),
+    .tag_write_data            (tag_write_data),
+    .tag_write_mask            (tag_write_mask),
+    .tag_read_data             (read_registers[4])
+  );
+
+  // requests
+  logic prefetch_raise;
+  logic [16:0] prefetch_line;
+  logic prefetch_free;
+
+  fra_port_request_table u_request_table (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .req_demand_valid   (req_demand_valid),
+    .req_demand_line    (req_demand_line),
+    .req_demand_ack     (req_demand_ack),
+    .req_prefetch_valid (req_prefetch_valid),
+    .req_prefetch_line  (req_prefetch_line),
+    .req_prefetch_ack   (req_prefetch_ack),
+    .fill_valid         (fill_valid),
+    .fill_line          (fill_line),
+    .fill_wanted        (fill_wanted),
+    .fill_demand        (fill_demand),
+    .beat_waiting       (beat_waiting),
+    .beat_line          (beat_line),
+    .beat_covered       (beat_covered),
+    .demand_free        (demand_free),
+    .demand_raise       (demand_raise),
+    .prefetch_raise     (prefetch_raise),
+    .prefetch_line      (prefetch_line),
+    .prefetch_free      (prefetch_free),
+    .query_line         (candidate_line),
+    .query_hit          (candidate_requested)
+  );
+
+  fra_port_stream_detector u_stream_detector (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .prefetch_enable (prefetch_enable),
+    .lookup_valid    (lookup_valid),
+    .lookup_line     (lookup_address[21:5]),
+    .miss_valid      (miss_valid),
+    .miss_line       (miss_line),
+    .candidate_line  (candidate_line),
+    .candidate_known (candidate_buffered | candidate_requested),
+    .prefetch_free   (prefetch_free),
+    .prefetch_raise  (prefetch_raise),
+    .prefetch_line   (prefetch_line)
+  );
+
+endmodule

@@ -1,0 +1,227 @@
+// Line buffers of a partition with their allocation, compares and cache-write state.
+// A fill that matches an outstanding request is captured into an empty buffer, else into the least
+// recently used buffer whose line needs no cache write, else into the least recently used unread
+// prefetch. A buffer stays put while a lookup in the pipeline, the beat in its data phase or a pending
+// cache write refers to it. A line fetched by a demand is marked for a cache write at once, and a
+// prefetched line when an accepted beat first reads it.
+module fra_port_line_buffers #(
+  parameter  int LINE_BUFFERS = 4,
+  localparam int INDEX_BITS   = $clog2(LINE_BUFFERS)
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    cache_enable,
+
+  input  logic                    fill_valid,
+  input  logic [16:0]             fill_line,
+  input  logic [255:0]            fill_data,
+  input  logic [3:0]              fill_error,
+  input  logic                    fill_wanted,
+  input  logic                    fill_demand,
+
+  input  logic                    lookup_valid,
+  input  logic [16:0]             lookup_line,
+  output logic [LINE_BUFFERS-1:0] lookup_match,
+  input  logic [LINE_BUFFERS-1:0] stage1_match,
+  input  logic [LINE_BUFFERS-1:0] stage2_match,
+
+  input  logic [16:0]             beat_line,
+  input  logic [1:0]              beat_word,
+  output logic [LINE_BUFFERS-1:0] beat_match,
+  output logic [63:0]             beat_data,
+  output logic                    beat_error,
+  input  logic                    beat_read,
+
+  output logic [LINE_BUFFERS-1:0] write_pending,
+  input  logic [INDEX_BITS-1:0]   check_buffer,
+  output logic [16:0]             check_line,
+  input  logic [INDEX_BITS-1:0]   write_buffer,
+  input  logic [1:0]              write_word,
+  output logic [16:0]             write_line,
+  output logic [63:0]             write_data,
+  input  logic [LINE_BUFFERS-1:0] write_finish,
+
+  input  logic                    drop_sector,
+  input  logic [7:0]              sector,
+  input  logic                    clear,
+
+  input  logic [16:0]             query_line,
+  output logic                    query_hit
+);
+
+  logic [LINE_BUFFERS-1:0] valid;
+  logic [LINE_BUFFERS-1:0] unread;
+  logic [LINE_BUFFERS-1:0] pending;
+  logic [16:0]             line [LINE_BUFFERS];
+  logic [3:0]              error [LINE_BUFFERS];
+  logic [255:0]            data [LINE_BUFFERS];
+
+  // older[i][j] is set when buffer i was used less recently than buffer j
+  logic [LINE_BUFFERS-1:0] older [LINE_BUFFERS];
+
+  // compares
+  logic [LINE_BUFFERS-1:0] fill_match;
+  logic [LINE_BUFFERS-1:0] query_match;
+
+  always_comb begin
+    for (int b = 0; b < LINE_BUFFERS; b++) begin
+      lookup_match[b] = lookup_valid & valid[b] & (line[b] == lookup_line);
+      beat_match[b]   = valid[b] & (line[b] == beat_line);
+      fill_match[b]   = valid[b] & (line[b] == fill_line);
+      query_match[b]  = valid[b] & (line[b] == query_line);
+    end
+  end
+
+  assign query_hit = |query_match;
+
+  // word of the beat
+  always_comb begin
+    beat_data  = 64'd0;
+    beat_error = 1'b0;
+    for (int b = 0; b < LINE_BUFFERS; b++) begin
+      beat_data  = beat_data | ({64{beat_match[b]}} & data[b][64*beat_word +: 64]);
+      beat_error = beat_error | (beat_match[b] & error[b][beat_word]);
+    end
+  end
+
+  // word of the cache write
+  assign check_line    = line[check_buffer];
+  assign write_line    = line[write_buffer];
+  assign write_data    = data[write_buffer][64*write_word +: 64];
+  assign write_pending = pending;
+
+  // allocation
+  logic [LINE_BUFFERS-1:0] in_use;
+  logic [LINE_BUFFERS-1:0] empty;
+  logic [LINE_BUFFERS-1:0] consumed;
+  logic [LINE_BUFFERS-1:0] spare;
+  logic [LINE_BUFFERS-1:0] empty_pick;
+  logic [LINE_BUFFERS-1:0] consumed_pick;
+  logic [LINE_BUFFERS-1:0] spare_pick;
+  logic [LINE_BUFFERS-1:0] allocation;
+  logic [LINE_BUFFERS-1:0] capture;
+  logic                    capture_any;
+
+  assign in_use   = lookup_match | stage1_match | stage2_match | beat_match | pending;
+  assign empty    = ~valid;
+  assign consumed = valid & ~unread & ~in_use;
+  assign spare    = valid & unread & ~in_use;
+
+  function automatic logic [LINE_BUFFERS-1:0] first_of(input logic [LINE_BUFFERS-1:0] candidates);
+    logic [LINE_BUFFERS-1:0] pick;
+    logic                    found;
+    pick  = '0;
+    found = 1'b0;
+    for (int b = 0; b < LINE_BUFFERS; b++) begin
+      if (candidates[b] && !found) begin
+        pick[b] = 1'b1;
+        found   = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [LINE_BUFFERS-1:0] least_recent(input logic [LINE_BUFFERS-1:0] candidates);
+    logic [LINE_BUFFERS-1:0] oldest;
+    for (int i = 0; i < LINE_BUFFERS; i++) begin
+      oldest[i] = candidates[i];
+      for (int j = 0; j < LINE_BUFFERS; j++) begin
+        if (j != i) begin
+          oldest[i] = oldest[i] & (~candidates[j] | older[i][j]);
+        end
+      end
+    end
+    return first_of(oldest);
+  endfunction
+
+  assign empty_pick    = first_of(empty);
+  assign consumed_pick = least_recent(consumed);
+  assign spare_pick    = least_recent(spare);
+  assign allocation    = (|empty) ? empty_pick : (|consumed) ? consumed_pick : spare_pick;
+
+  // A line already held by a buffer is not captured twice.
+  assign capture_any = fill_valid & fill_wanted & ~(|fill_match) & ~clear;
+  assign capture     = allocation & {LINE_BUFFERS{capture_any}};
+
+  // buffer state
+  logic [LINE_BUFFERS-1:0] touch;
+
+  assign touch = capture | (beat_match & {LINE_BUFFERS{beat_read}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid   <= '0;
+      unread  <= '0;
+      pending <= '0;
+      for (int b = 0; b < LINE_BUFFERS; b++) begin
+        line[b]  <= 17'd0;
+        error[b] <= 4'd0;
+        for (int j = 0; j < LINE_BUFFERS; j++) begin
+          older[b][j] <= b < j;
+        end
+      end
+    end else begin
+      for (int b = 0; b < LINE_BUFFERS; b++) begin
+        if (clear) begin
+          valid[b]   <= 1'b0;
+          unread[b]  <= 1'b0;
+          pending[b] <= 1'b0;
+        end else if (capture[b]) begin
+          valid[b]   <= 1'b1;
+          line[b]    <= fill_line;
+          error[b]   <= fill_error;
+          unread[b]  <= ~fill_demand;
+          pending[b] <= fill_demand & cache_enable & ~(|fill_error);
+        end else if (drop_sector && valid[b] && line[b][16:9] == sector) begin
+          valid[b]   <= 1'b0;
+          unread[b]  <= 1'b0;
+          pending[b] <= 1'b0;
+        end else if (!cache_enable) begin
+          pending[b] <= 1'b0;
+          if (beat_read && beat_match[b]) begin
+            unread[b] <= 1'b0;
+          end
+        end else if (beat_read && beat_match[b] && unread[b]) begin
+          unread[b]  <= 1'b0;
+          pending[b] <= ~(|error[b]);
+        end else if (write_finish[b]) begin
+          pending[b] <= 1'b0;
+        end
+      end
+
+      // least recently used order
+      for (int i = 0; i < LINE_BUFFERS; i++) begin
+        for (int j = 0; j < LINE_BUFFERS; j++) begin
+          if (i != j) begin
+            if (touch[i] && !touch[j]) begin
+              older[i][j] <= 1'b0;
+            end else if (touch[j] && !touch[i]) begin
+              older[i][j] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // buffer data, on gated clocks
+  for (genvar b = 0; b < LINE_BUFFERS; b++) begin : g_buffer
+    logic         buffer_clock;
+    logic [255:0] buffer_data;
+
+    fra_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture[b]),
+      .scan_enable (scan_en),
+      .gated_clk   (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock) begin
+      buffer_data <= fill_data;
+    end
+
+    assign data[b] = buffer_data;
+  end
+
+endmodule

@@ -1,0 +1,212 @@
+// Request table of a partition: one demand and up to three prefetches, each from being raised until its
+// line comes back on the fill bus, with the two request channels to the arbiter. A request on a channel
+// cannot be withdrawn, so a fill that arrives before the acknowledge marks the entry, and the entry is
+// retired when the acknowledge comes. A demand for a line that waits in the prefetch queue takes the line
+// over, and a prefetch already on its channel stays there while the demand goes out beside it.
+module fra_port_request_table (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  output logic        req_demand_valid,
+  output logic [16:0] req_demand_line,
+  input  logic        req_demand_ack,
+  output logic        req_prefetch_valid,
+  output logic [16:0] req_prefetch_line,
+  input  logic        req_prefetch_ack,
+
+  input  logic        fill_valid,
+  input  logic [16:0] fill_line,
+  output logic        fill_wanted,
+  output logic        fill_demand,
+
+  // beat in its data phase
+  input  logic        beat_waiting,
+  input  logic [16:0] beat_line,
+  output logic        beat_covered,
+  output logic        demand_free,
+  input  logic        demand_raise,
+
+  // stream detector
+  input  logic        prefetch_raise,
+  input  logic [16:0] prefetch_line,
+  output logic        prefetch_free,
+  input  logic [16:0] query_line,
+  output logic        query_hit
+);
+
+  localparam int PREFETCHES = 3;
+
+  // demand entry
+  logic        demand_acked;
+  logic        demand_filled;
+  logic        demand_fill_match;
+  logic        demand_beat_match;
+  logic        demand_query_match;
+
+  assign demand_free        = ~req_demand_valid & ~demand_acked;
+  assign demand_fill_match  = fill_valid & (req_demand_valid | demand_acked) & (req_demand_line == fill_line);
+  assign demand_beat_match  = (req_demand_valid | demand_acked) & (req_demand_line == beat_line);
+  assign demand_query_match = (req_demand_valid | demand_acked) & (req_demand_line == query_line);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_demand_valid <= 1'b0;
+      req_demand_line  <= 17'd0;
+      demand_acked     <= 1'b0;
+      demand_filled    <= 1'b0;
+    end else if (req_demand_valid) begin
+      if (req_demand_ack) begin
+        req_demand_valid <= 1'b0;
+        demand_acked     <= ~(demand_filled | demand_fill_match);
+      end else if (demand_fill_match) begin
+        demand_filled <= 1'b1;
+      end
+    end else if (demand_acked) begin
+      if (demand_fill_match) begin
+        demand_acked <= 1'b0;
+      end
+    end else if (demand_raise) begin
+      req_demand_valid <= 1'b1;
+      req_demand_line  <= beat_line;
+      demand_filled    <= 1'b0;
+    end
+  end
+
+  // prefetch entries
+  logic [PREFETCHES-1:0] entry_valid;
+  logic [PREFETCHES-1:0] entry_presented;
+  logic [PREFETCHES-1:0] entry_acked;
+  logic [PREFETCHES-1:0] entry_filled;
+  logic [16:0]           entry_line [PREFETCHES];
+  logic [PREFETCHES-1:0] entry_older [PREFETCHES];
+
+  logic [PREFETCHES-1:0] entry_fill_match;
+  logic [PREFETCHES-1:0] entry_beat_match;
+  logic [PREFETCHES-1:0] entry_query_match;
+  logic [PREFETCHES-1:0] queued;
+  logic [PREFETCHES-1:0] moved;
+  logic [PREFETCHES-1:0] presentable;
+  logic [PREFETCHES-1:0] present_pick;
+  logic [PREFETCHES-1:0] insert_pick;
+  logic                  channel_free;
+
+  always_comb begin
+    for (int i = 0; i < PREFETCHES; i++) begin
+      entry_fill_match[i]  = fill_valid & entry_valid[i] & (entry_line[i] == fill_line);
+      entry_beat_match[i]  = entry_valid[i] & (entry_line[i] == beat_line);
+      entry_query_match[i] = entry_valid[i] & (entry_line[i] == query_line);
+    end
+  end
+
+  assign queued       = entry_valid & ~entry_presented & ~entry_acked;
+  // A queued prefetch of the demand's line leaves the queue one cycle after the demand is raised.
+  always_comb begin
+    for (int i = 0; i < PREFETCHES; i++) begin
+      moved[i] = queued[i] & (req_demand_valid | demand_acked) & (entry_line[i] == req_demand_line);
+    end
+  end
+  assign presentable  = queued & ~entry_fill_match & ~moved;
+  assign channel_free = ~req_prefetch_valid | req_prefetch_ack;
+
+  // oldest entry that can go on the channel
+  always_comb begin
+    present_pick = '0;
+    for (int i = 0; i < PREFETCHES; i++) begin
+      logic oldest;
+      oldest = presentable[i];
+      for (int j = 0; j < PREFETCHES; j++) begin
+        if (j != i) begin
+          oldest = oldest & (~presentable[j] | entry_older[i][j]);
+        end
+      end
+      if (oldest && present_pick == '0) begin
+        present_pick[i] = 1'b1;
+      end
+    end
+    if (!channel_free) begin
+      present_pick = '0;
+    end
+  end
+
+  always_comb begin
+    insert_pick = '0;
+    for (int i = PREFETCHES - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        insert_pick    = '0;
+        insert_pick[i] = prefetch_raise;
+      end
+    end
+  end
+
+  assign prefetch_free = ~(&entry_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid        <= '0;
+      entry_presented    <= '0;
+      entry_acked        <= '0;
+      entry_filled       <= '0;
+      req_prefetch_valid <= 1'b0;
+      req_prefetch_line  <= 17'd0;
+      for (int i = 0; i < PREFETCHES; i++) begin
+        entry_line[i]  <= 17'd0;
+        entry_older[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < PREFETCHES; i++) begin
+        if (insert_pick[i]) begin
+          entry_valid[i]     <= 1'b1;
+          entry_presented[i] <= 1'b0;
+          entry_acked[i]     <= 1'b0;
+          entry_filled[i]    <= 1'b0;
+          entry_line[i]      <= prefetch_line;
+          for (int j = 0; j < PREFETCHES; j++) begin
+            entry_older[i][j] <= 1'b0;
+            if (j != i) begin
+              entry_older[j][i] <= 1'b1;
+            end
+          end
+        end else if (entry_presented[i]) begin
+          if (req_prefetch_ack) begin
+            entry_presented[i] <= 1'b0;
+            entry_acked[i]     <= ~(entry_filled[i] | entry_fill_match[i]);
+            entry_valid[i]     <= ~(entry_filled[i] | entry_fill_match[i]);
+          end else if (entry_fill_match[i]) begin
+            entry_filled[i] <= 1'b1;
+          end
+        end else if (entry_acked[i]) begin
+          if (entry_fill_match[i]) begin
+            entry_acked[i] <= 1'b0;
+            entry_valid[i] <= 1'b0;
+          end
+        end else if (entry_valid[i]) begin
+          if (entry_fill_match[i] || moved[i]) begin
+            entry_valid[i] <= 1'b0;
+          end else if (present_pick[i]) begin
+            entry_presented[i] <= 1'b1;
+          end
+        end
+      end
+
+      if (channel_free) begin
+        req_prefetch_valid <= |present_pick;
+        for (int i = 0; i < PREFETCHES; i++) begin
+          if (present_pick[i]) begin
+            req_prefetch_line <= entry_line[i];
+          end
+        end
+      end
+    end
+  end
+
+  // fill capture and coverage of the waiting beat
+  logic waiting_fill_match;
+
+  assign waiting_fill_match = fill_valid & beat_waiting & (beat_line == fill_line);
+  assign fill_demand        = demand_fill_match | waiting_fill_match;
+  assign fill_wanted        = fill_demand | (|entry_fill_match);
+  assign beat_covered       = demand_beat_match | (|(entry_beat_match & entry_acked))
+                            | (fill_valid & (fill_line == beat_line));
+  assign query_hit          = demand_query_match | (|entry_query_match);
+
+endmodule

@@ -1,0 +1,3 @@
+`verilator_config
+// kit cell and SRAM models are read as given
+lint_off -file "*/libs.ref/*"
