@@ -39,17 +39,20 @@ module fra_flash_port (
   logic [287:0] input_word;
   logic [255:0] decoded_data;
   logic [3:0]   decoded_error;
+  logic         discard;
 
   assign capture     = array_busy & (wait_count == 4'd0);
   assign launch_free = ~array_busy | capture;
 
-  // launch and wait counter
+  // Launch and wait counter. A read cut off by a reset may still be running
+  // in the array, so reset counts as a read with 15 wait states whose word is
+  // discarded, and the first launch comes 16 edges after release.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flash_addr <= 17'd0;
       flash_rd   <= 1'b0;
-      array_busy <= 1'b0;
-      wait_count <= 4'd0;
+      array_busy <= 1'b1;
+      wait_count <= 4'd15;
     end else begin
       flash_rd <= launch;
       if (launch) begin
@@ -80,8 +83,12 @@ module fra_flash_port (
     if (!rst_n) begin
       input_valid <= 1'b0;
       input_line  <= 17'd0;
+      discard     <= 1'b1;
     end else begin
-      input_valid <= capture;
+      input_valid <= capture & ~discard;
+      if (capture) begin
+        discard <= 1'b0;
+      end
       if (capture) begin
         input_line <= flash_addr;
       end
