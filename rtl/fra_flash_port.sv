@@ -40,9 +40,11 @@ module fra_flash_port (
   logic [255:0] decoded_data;
   logic [3:0]   decoded_error;
   logic         discard;
+  logic         busy;
 
-  assign capture     = array_busy & (wait_count == 4'd0);
-  assign launch_free = ~array_busy | capture;
+  assign capture     = busy & (wait_count == 4'd0);
+  assign launch_free = ~busy | capture;
+  assign array_busy  = busy & ~discard;
 
   // Launch and wait counter. A read cut off by a reset may still be running
   // in the array, so reset counts as a read with 15 wait states whose word is
@@ -51,17 +53,17 @@ module fra_flash_port (
     if (!rst_n) begin
       flash_addr <= 17'd0;
       flash_rd   <= 1'b0;
-      array_busy <= 1'b1;
+      busy <= 1'b1;
       wait_count <= 4'd15;
     end else begin
       flash_rd <= launch;
       if (launch) begin
         flash_addr <= launch_line;
-        array_busy <= 1'b1;
+        busy <= 1'b1;
         wait_count <= wait_states;
       end else if (capture) begin
-        array_busy <= 1'b0;
-      end else if (array_busy) begin
+        busy <= 1'b0;
+      end else if (busy) begin
         wait_count <= wait_count - 4'd1;
       end
     end
