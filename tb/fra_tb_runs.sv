@@ -1,0 +1,1336 @@
+// The bench's runs, one task each.
+package fra_tb_runs_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fra_tb_model_pkg::*;
+  import fra_tb_steps_pkg::*;
+
+  function automatic int max_of(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // Reset, then CONFIG with four wait states and RESUME from the sequencer
+  task automatic start_block();
+    reset_request = 1;
+    step(8);
+    reset_request = 0;
+    step(4);
+    while (suspended || link_busy || cycle < release_cycle + 20) begin
+      step();
+    end
+  endtask
+
+  function automatic logic [287:0] flip(logic [287:0] flips, int codeword, int position);
+    flips[72 * codeword + position] = ~flips[72 * codeword + position];
+    return flips;
+  endfunction
+
+  // Hits on all four ports: unpredicted first beats, then sequential streams
+  task automatic run_hit();
+    int base [PORTS];
+    logic [21:0] previous [PORTS];
+    logic [21:0] start;
+    logic [2:0] burst;
+    int worst;
+    int count;
+    int first_latency;
+    int line;
+    int word;
+    real rate;
+    real least;
+    int ahead;
+    logic [21:0] position;
+
+    start_block();
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = sector_line(16 + p, 0);
+      warm(p, base[p], 96);
+    end
+    wait_ports();
+    step(30);
+    for (int p = 0; p < PORTS; p++) begin
+      if (known_count(p) != 96) begin
+        fail($sformatf("bench: port %0d holds %0d certain lines after the warm-up, expected 96", p,
+                       known_count(p)));
+      end
+    end
+
+    // unpredicted hits
+    beats.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      previous[p] = '1;
+      for (int i = 0; i < 100; i++) begin
+        line = base[p] + $urandom_range(0, 95);
+        word = $urandom_range(0, 3);
+        case ($urandom_range(0, 3))
+          0: burst = SINGLE;
+          1: burst = WRAP4;
+          2: burst = WRAP8;
+          default: begin
+            burst = INCR4;
+            word = 0;
+          end
+        endcase
+        start = line_address(line, word);
+        previous[p] = push_burst(p, start, burst, 1, 0, 0, (start == previous[p]) ? 0 : 1);
+        push_idle(p, $urandom_range(0, 3), 1'($urandom_range(0, 1)));
+      end
+    end
+    wait_ports();
+    worst = worst_latency(1, 1);
+
+    // one style a port, then every style on every port
+    least = 100.0;
+    for (int phase = 0; phase < 2; phase++) begin
+      beats.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        void'(push_chain(p, base[p], 96, (phase == 0) ? p : 4, 256, 2, 0, (phase == 0 && p == 3) ? 2 : 0));
+      end
+      wait_ports();
+      for (int p = 0; p < PORTS; p++) begin
+        rate = tag_rate(p, 2, count, first_latency);
+        if (count < 200) begin
+          fail($sformatf("bench: port %0d streamed only %0d hits", p, count));
+        end
+        $display("hit stream phase %0d port %0d: %0d beats, %.3f beats per cycle", phase, p, count, rate);
+        if (rate < 1.0) begin
+          report_gaps(p, 2);
+        end
+        worst = max_of(worst, first_latency);
+        if (rate < least) begin
+          least = rate;
+        end
+      end
+    end
+
+    figure("hit_latency_cycles", worst);
+    figure("hit_beats_per_cycle", least, 0);
+    if (worst > HIT_LIMIT) begin
+      fail($sformatf("worst unpredicted hit took %0d cycles", worst));
+    end
+    if (least < 1.0) begin
+      fail($sformatf("hits streamed at %.3f beats per cycle", least));
+    end
+
+    // cached lines ahead of a new stream hit while the stream's requests wait
+    for (int suspend = 0; suspend < 2; suspend++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        ahead = sector_line(170 + p, 100 + 200 * suspend);
+        mark_used(ahead, 24);
+        wait_ports();
+        for (int index = ahead + 20; index >= ahead + 2; index--) begin
+          void'(push_burst(p, line_address(index), SINGLE));
+        end
+        push_evictions(p, 180 + p, 8, 1, 31);
+        wait_ports();
+        beats.delete();
+        void'(push_burst(p, line_address(ahead), INCR8));
+        if (suspend == 1) begin
+          wait_ports();
+          send(SUSPEND_WORD);
+        end
+        position = line_address(ahead + 2);
+        for (int i = 0; i < 19; i++) begin
+          position = push_burst(p, position, INCR4, 1, 0, 0, 50);
+        end
+        wait_ports();
+        if (suspend == 1) begin
+          if (!suspended) begin
+            fail("bench: the block resumed during the hits");
+          end
+          send(RESUME_WORD);
+        end
+        if (tagged_beats(50) != 76) begin
+          fail($sformatf("bench: %0d of 76 hits ahead of the stream completed", tagged_beats(50)));
+        end
+        if (worst_latency(50) > HIT_LIMIT) begin
+          fail($sformatf("port %0d hit on a cached line under a stream's request took %0d cycles%s", p,
+                         worst_latency(50), (suspend == 1) ? " during a SUSPEND" : ""));
+        end
+      end
+    end
+  endtask
+
+  // Misses alone, misses meeting on one line, ECC and writes
+  task automatic run_miss();
+    int worst;
+    int line;
+    int word;
+    int length;
+    int port;
+    logic [2:0] burst;
+    longint from;
+    int ecc_lines [$];
+    logic [287:0] flips;
+
+    start_block();
+
+    // uncontended misses
+    worst = 0;
+    for (int i = 0; i < 48; i++) begin
+      port = i % PORTS;
+      word = $urandom_range(0, 3);
+      length = 1;
+      line = fresh_line(30, 10);
+      case ($urandom_range(0, 3))
+        0: burst = SINGLE;
+        1: burst = WRAP4;
+        2: begin
+          burst = INCR;
+          length = 4 - word;
+        end
+        default: begin
+          burst = INCR4;
+          word = 0;
+        end
+      endcase
+      wait_ports();
+      wait_flash_quiet(20);
+      beats.delete();
+      void'(push_burst(port, line_address(line, word), burst, length, 0, 0, 5));
+      wait_ports();
+      worst = max_of(worst, worst_latency(5, 1));
+      if (worst_latency(5, 1) > MISS_LIMIT) begin
+        fail($sformatf("port %0d miss at %06h (HBURST %0d) took %0d cycles", port, line_address(line, word), burst,
+                       worst_latency(5, 1)));
+      end
+    end
+    figure("miss_latency_cycles", worst);
+
+    // four ports miss on one line at one edge, then a second port joins a read in flight
+    for (int i = 0; i < 9; i++) begin
+      wait_ports();
+      wait_flash_quiet(20);
+      line = fresh_line(30, 10);
+      from = cycle;
+      beats.delete();
+      if (i < 4) begin
+        for (int p = 0; p < PORTS; p++) begin
+          void'(push_burst(p, line_address(line, (p + i) % 4), SINGLE, 1, 0, 0, 6));
+        end
+      end else begin
+        void'(push_burst(1, line_address(line, 0), SINGLE, 1, 0, 0, 6));
+        push_idle(2, i - 3);
+        void'(push_burst(2, line_address(line, 1), SINGLE, 1, 0, 0, 6));
+      end
+      wait_ports();
+      if (reads_of(line, from, cycle) != 1) begin
+        fail($sformatf("line %05h missed on by two ports was read %0d times", line, reads_of(line, from, cycle)));
+      end
+      if (worst_latency(6) > MISS_LIMIT) begin
+        fail($sformatf("a miss shared by two ports took %0d cycles", worst_latency(6)));
+      end
+    end
+
+    // ECC: single errors are corrected, double errors answer ERROR, and erased words read as ones
+    for (int i = 0; i < 5; i++) begin
+      ecc_lines.push_back(sector_line(40, 3 * i));
+    end
+    flips = '0;
+    for (int k = 0; k < 4; k++) begin
+      flips = flip(flips, k, $urandom_range(0, 63));
+    end
+    initial_flips[ecc_lines[0]] = flips;
+    flips = '0;
+    for (int k = 0; k < 4; k++) begin
+      flips = flip(flips, k, 64 + $urandom_range(0, 7));
+    end
+    initial_flips[ecc_lines[1]] = flips;
+    flips = flip('0, 1, 5);
+    initial_flips[ecc_lines[2]] = flip(flips, 1, 60);
+    flips = flip(flip('0, 0, 17), 0, 66);
+    flips = flip(flip(flips, 3, 64), 3, 71);
+    initial_flips[ecc_lines[3]] = flip(flips, 2, 40);
+    flips = '0;
+    for (int k = 0; k < 4; k++) begin
+      flips = flip(flip(flips, k, 2 * k), k, 2 * k + 33);
+    end
+    initial_flips[ecc_lines[4]] = flips;
+    mark_used(sector_line(40, 0), 16);
+
+    for (int i = 0; i < 5; i++) begin
+      line = sector_line(41, 3 * i);
+      plan_data[line] = '1;
+      case (i)
+        1: plan_flips[line] = flip('0, 0, 9);
+        2: plan_flips[line] = flip('0, 3, 68);
+        3: plan_flips[line] = flip(flip('0, 2, 1), 2, 50);
+        4: plan_flips[line] = flip(flip(flip(flip('0, 0, 3), 1, 70), 2, 33), 3, 63);
+        default: begin
+        end
+      endcase
+      ecc_lines.push_back(line);
+    end
+    program_with_suspend(41, 60);
+    mark_used(sector_line(41, 0), 16);
+
+    foreach (ecc_lines[i]) begin
+      void'(push_burst(i % PORTS, line_address(ecc_lines[i]), INCR4, 1, 0, 0, 7));
+      push_idle(i % PORTS, 2);
+    end
+    wait_ports();
+
+    // once out of the buffers, a line with an uncorrectable word is read from flash again and a corrected one is cached
+    for (int p = 0; p < PORTS; p++) begin
+      push_evictions(p, 45, 8);
+    end
+    wait_ports();
+    foreach (ecc_lines[i]) begin
+      from = cycle;
+      void'(push_burst(i % PORTS, line_address(ecc_lines[i], 2), WRAP4, 1, 0, 0, 7));
+      wait_ports();
+      if (line_ever_bad(ecc_lines[i]) && reads_of(ecc_lines[i], from, cycle) != 1) begin
+        fail($sformatf("line %05h with an uncorrectable word was not read from flash again", ecc_lines[i]));
+      end
+      if (!line_ever_bad(ecc_lines[i]) && reads_of(ecc_lines[i], from, cycle) != 0) begin
+        fail($sformatf("line %05h with corrected words was not cached", ecc_lines[i]));
+      end
+    end
+
+    // writes get the two-cycle ERROR, reads around them are served
+    for (int p = 0; p < PORTS; p++) begin
+      line = fresh_line(46, 2);
+      void'(push_burst(p, line_address(line, 1), SINGLE, 1, 1));
+      void'(push_burst(p, line_address(line, 2), SINGLE));
+      void'(push_burst(p, line_address(line, 0), INCR4, 1, 1, 30));
+      void'(push_burst(p, line_address(line, 3), SINGLE, 1, 1));
+      void'(push_burst(p, line_address(line, 3), SINGLE));
+      push_idle(p, 3, 1);
+      void'(push_burst(p, line_address(ecc_lines[0], 2), WRAP4, 1, 1, 20));
+      void'(push_burst(p, line_address(ecc_lines[0], 2), WRAP4, 1, 0, 20));
+    end
+    wait_ports();
+  endtask
+
+  // One port streaming new lines
+  task automatic run_stream();
+    int base [2];
+    int stream_ports [2];
+    int count;
+    int lines;
+    longint from;
+    longint first;
+    longint last;
+    real rate;
+    real least;
+    logic [21:0] position;
+
+    start_block();
+    stream_ports[0] = 0;
+    stream_ports[1] = 3;
+    base[0] = sector_line(60, 0);
+    base[1] = sector_line(62, 0);
+    least = 100.0;
+    for (int run = 0; run < 2; run++) begin
+      wait_ports();
+      wait_flash_quiet(30);
+      beats.delete();
+      from = cycle;
+      mark_used(base[run], 232);
+      if (run == 0) begin
+        warm(stream_ports[run], base[run], 220, 8);
+      end else begin
+        position = line_address(base[run]);
+        for (int i = 0; i < 7; i++) begin
+          position = push_burst(stream_ports[run], position, INCR, (i < 6) ? 128 : 112, 0, 0, 8);
+        end
+      end
+      wait_ports();
+
+      // the stream is detected after the misses on its first two lines
+      count = 0;
+      first = 0;
+      last = 0;
+      foreach (beats[i]) begin
+        if (beats[i].tag == 8 && int'(beats[i].address[21:5]) >= base[run] + 3) begin
+          if (count == 0) begin
+            first = beats[i].completed;
+          end
+          last = beats[i].completed;
+          count++;
+        end
+      end
+      lines = count / 4;
+      rate = (last > first) ? real'(count - 1) / real'(last - first) : 0.0;
+      $display("stream on port %0d: %0d lines after detection, %.3f beats per cycle", stream_ports[run], lines, rate);
+      if (lines < 200) begin
+        fail($sformatf("bench: the stream measured only %0d lines", lines));
+      end
+      if (rate < least) begin
+        least = rate;
+      end
+
+      // a fill that found every buffer waiting would be dropped and read again
+      for (int line = base[run]; line < base[run] + 220; line++) begin
+        if (reads_of(line, from, cycle) != 1) begin
+          fail($sformatf("streamed line %05h was read %0d times", line, reads_of(line, from, cycle)));
+        end
+      end
+    end
+
+    figure("stream_beats_per_cycle", least, 0);
+    if (least < 0.8) begin
+      fail($sformatf("the stream ran at %.3f beats per cycle", least));
+    end
+  endtask
+
+  // Four ports missing behind a prefetch, and three ports missing while one streams
+  task automatic run_contended();
+    int lines [PORTS];
+    int stream;
+    int worst;
+    int valid;
+    longint launch;
+    bit usable;
+    bit behind;
+    logic [21:0] position;
+
+    start_block();
+    worst = 0;
+    valid = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_ports();
+      wait_flash_quiet(20);
+      stream = sector_line(70 + trial, 0);
+      mark_used(stream, 24);
+      position = line_address(stream);
+      for (int i = 0; i < 3; i++) begin
+        position = push_burst(0, position, INCR16);
+      end
+      void'(push_burst(0, position, SINGLE));
+      wait_ports(4'b0001);
+
+      // demands accepted two cycles after a launch see the next launch at A+3
+      launch = -1;
+      for (int i = 0; i < 30 && launch < 0; i++) begin
+        if (flash_reads.size() > 0 && flash_reads[flash_reads.size() - 1].launch == cycle) begin
+          launch = cycle;
+        end else begin
+          step();
+        end
+      end
+      if (launch < 0) begin
+        continue;
+      end
+      beats.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        lines[p] = fresh_line(90, 20);
+        void'(push_burst(p, line_address(lines[p], $urandom_range(0, 3)), SINGLE, 1, 0, 0, 20));
+      end
+      wait_ports();
+
+      usable = (tagged_beats(20) == PORTS);
+      foreach (beats[i]) begin
+        if (beats[i].tag == 20 && beats[i].accepted != launch + 2) begin
+          usable = 0;
+        end
+      end
+      behind = 0;
+      foreach (flash_reads[i]) begin
+        if (flash_reads[i].launch == launch + 5) begin
+          behind = 1;
+          for (int p = 0; p < PORTS; p++) begin
+            if (flash_reads[i].line == lines[p]) begin
+              behind = 0;
+            end
+          end
+        end
+      end
+      $display("contended trial %0d: %s, worst %0d cycles", trial, (usable && behind) ? "behind a prefetch at A+3" : "not set up",
+               worst_latency(20));
+      if (usable && behind) begin
+        valid++;
+        worst = max_of(worst, worst_latency(20));
+      end
+      if (worst_latency(20) > CONTENDED_LIMIT) begin
+        fail($sformatf("a contended miss took %0d cycles", worst_latency(20)));
+      end
+    end
+    if (valid == 0) begin
+      fail("bench: no trial had four misses behind a prefetch launched at A+3");
+    end
+    figure("contended_miss_latency_cycles", worst);
+    if (worst > CONTENDED_LIMIT) begin
+      fail($sformatf("the contended miss took %0d cycles", worst));
+    end
+  endtask
+
+  // An INCR burst with a pause of one kind, returning the address after it
+  function automatic logic [21:0] push_paused(int port, logic [21:0] start, int length, int kind, int pause,
+                                              int tag = 0);
+    logic [21:0] address;
+    int room;
+    address = start;
+    room = (1024 - int'(start[9:0])) / 8;
+    if (length > room) begin
+      length = room;
+    end
+    for (int i = 0; i < length; i++) begin
+      if (kind == 0 && i > 0 && i == length / 2) begin
+        for (int b = 0; b < pause; b++) begin
+          push_transfer(port, BUSY, address, INCR, 0, 1, 0);
+        end
+      end
+      push_transfer(port, (i == 0) ? NONSEQ : SEQ, address, INCR, 0, 1, tag);
+      address += 22'd8;
+    end
+    case (kind)
+      1: push_idle(port, pause, 0);
+      2: begin
+        for (int b = 0; b < pause; b++) begin
+          push_other(port, 1'($urandom_range(0, 1)));
+        end
+      end
+      3: push_idle(port, pause, 1);
+      5: begin
+        if (address[9:0] != 10'd0) begin
+          for (int b = 0; b < pause; b++) begin
+            push_transfer(port, BUSY, address, INCR, 0, 1, 0);
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+    return address;
+  endfunction
+
+  function automatic logic [21:0] push_random_segment(int port, int region, logic [21:0] position);
+    int choice;
+    int length;
+    logic [2:0] burst;
+    logic [21:0] start;
+    bit write;
+    choice = $urandom_range(0, 99);
+    if (choice < 45) begin
+      start = line_address(region + $urandom_range(0, 63), $urandom_range(0, 3));
+    end else if (choice < 65) begin
+      start = line_address(sector_line(200 + $urandom_range(0, 1), $urandom_range(0, 63)), $urandom_range(0, 3));
+    end else if (choice < 75) begin
+      start = line_address(fresh_line(220, 20), $urandom_range(0, 3));
+    end else begin
+      start = position;
+    end
+    burst = 3'($urandom_range(0, 7));
+    length = $urandom_range(1, 12);
+    if (!burst_wraps(burst) && burst != SINGLE) begin
+      if (int'(start[9:0]) + 8 * burst_beats(burst, length) > 1024) begin
+        burst = SINGLE;
+      end
+    end
+    write = ($urandom_range(0, 99) < 3);
+    position = push_burst(port, start, burst, length, write, 10);
+    if ($urandom_range(0, 9) == 0) begin
+      push_other(port, 1'($urandom_range(0, 1)));
+    end
+    push_idle(port, $urandom_range(0, 3) * $urandom_range(0, 1), 1'($urandom_range(0, 1)));
+    return position;
+  endfunction
+
+  // Pauses of every kind in hit bursts, then random traffic of every kind
+  task automatic run_random();
+    int region [PORTS];
+    logic [21:0] position [PORTS];
+    logic [287:0] flips;
+    int line;
+    longint stop;
+
+    for (int i = 0; i < 8; i++) begin
+      line = sector_line(200, 40 + 2 * i);
+      flips = flip('0, i % 4, $urandom_range(0, 71));
+      if (i >= 4) begin
+        flips = flip(flips, i % 4, 71 - i);
+      end
+      initial_flips[line] = flips;
+    end
+    start_block();
+    for (int p = 0; p < PORTS; p++) begin
+      region[p] = sector_line(210 + p, 0);
+      warm(p, region[p], 64);
+    end
+    wait_ports();
+
+    // a predicted beat must not be used once its burst has paused
+    for (int p = 0; p < PORTS; p++) begin
+      position[p] = line_address(region[p] + $urandom_range(0, 40));
+      for (int i = 0; i < 80; i++) begin
+        position[p] = push_paused(p, position[p], $urandom_range(2, 6), $urandom_range(0, 5), $urandom_range(1, 8));
+        if ($urandom_range(0, 9) < 3 || position[p] >= line_address(region[p] + 56)) begin
+          position[p] = line_address(region[p] + $urandom_range(0, 48), $urandom_range(0, 3));
+        end
+      end
+    end
+    wait_ports();
+
+    // random traffic
+    stop = cycle + 3000;
+    while (cycle < stop) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (ahb_queue[p].size() < 4) begin
+          position[p] = push_random_segment(p, region[p], position[p]);
+        end
+      end
+      step();
+    end
+    wait_ports();
+  endtask
+
+  // Program and erase with and without SUSPEND, against hits, misses, streams and held predictions
+  task automatic run_invalidate();
+    int sector;
+    int region [PORTS];
+    int line;
+    int lines [PORTS];
+    longint launch;
+    version_t version;
+
+    sector = 120;
+    start_block();
+    for (int p = 0; p < PORTS; p++) begin
+      region[p] = sector_line(121 + p, 0);
+      warm(p, sector_line(sector, 0), 64);
+      warm(p, region[p], 64);
+    end
+    wait_ports();
+
+    // hits elsewhere go on at full latency during the walk
+    beats.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_chain(p, region[p], 64, 4, 500, 40));
+    end
+    step(40);
+    plan_random(sector, 0, 64);
+    program_without_suspend(sector);
+    if (!ports_busy()) begin
+      fail("bench: the hit streams ended before the INVALIDATE was accepted");
+    end
+    wait_ports();
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_chain(p, sector_line(sector, 0), 64, 0, 256, 41));
+    end
+    wait_ports();
+
+    // a miss in another sector is not held up by the walk
+    for (int offset = 0; offset < 12; offset++) begin
+      wait_ports();
+      wait_flash_quiet(20);
+      plan_random(sector, 100 + 2 * offset, 1);
+      program_without_suspend(sector, 0, 0);
+      step(offset);
+      beats.delete();
+      void'(push_burst(offset % PORTS, line_address(fresh_line(130, 8)), SINGLE, 1, 0, 0, 42));
+      wait_ports();
+      wait_link();
+      if (worst_latency(42) > MISS_LIMIT) begin
+        fail($sformatf("a miss accepted %0d cycles after an INVALIDATE was offered took %0d cycles", offset + 1,
+                       worst_latency(42)));
+      end
+    end
+
+    // demands waiting through a suspend return the programmed data
+    wait_ports();
+    session_active = 1;
+    send(SUSPEND_WORD);
+    array_busy = 1;
+    beats.delete();
+    lines[0] = sector_line(sector, 200);
+    lines[1] = sector_line(sector, 210);
+    lines[2] = fresh_line(135, 5);
+    void'(push_burst(0, line_address(lines[0], 1), SINGLE, 1, 0, 0, 43));
+    void'(push_burst(1, line_address(lines[1], 2), SINGLE, 1, 0, 0, 43));
+    void'(push_burst(2, line_address(lines[2], 3), SINGLE, 1, 0, 0, 44));
+    void'(push_chain(3, region[3], 64, 4, 40, 45));
+    step(150);
+    plan_random(sector, 200, 20);
+    apply_change(sector, 0);
+    array_busy = 0;
+    send(invalidate_word(sector));
+    send(RESUME_WORD);
+    session_active = 0;
+    wait_ports();
+    foreach (beats[i]) begin
+      if (beats[i].tag == 43) begin
+        version = latest_version(int'(beats[i].address[21:5]));
+        if (beats[i].error || beats[i].data != version.data[64 * int'(beats[i].address[4:3]) +: 64]) begin
+          fail($sformatf("port %0d demand for %06h waiting through the program returned old data", beats[i].port,
+                         beats[i].address));
+        end
+      end
+    end
+
+    // predictions held across a program: IDLE, BUSY and another slave's transfers
+    for (int p = 1; p < PORTS; p++) begin
+      warm(p, sector_line(sector, 0), 64);
+    end
+    wait_ports();
+    beats.delete();
+    void'(push_paused(1, line_address(sector_line(sector, 20)), 3, 1, 400));
+    void'(push_burst(1, line_address(sector_line(sector, 20), 3), INCR, 5, 0, 0, 46));
+    void'(push_paused(2, line_address(sector_line(sector, 10)), 8, 0, 400, 47));
+    void'(push_paused(3, line_address(sector_line(sector, 30)), 3, 2, 150));
+    void'(push_burst(3, line_address(sector_line(sector, 30), 3), INCR, 5, 0, 0, 46));
+    step(20);
+    plan_random(sector, 0, 64);
+    program_with_suspend(sector, 100);
+    wait_ports();
+    foreach (beats[i]) begin
+      if ((beats[i].tag == 46 || (beats[i].tag == 47 && beats[i].address[5:3] == 3'd7))
+          && beats[i].accepted <= invalidate_accepted_at[sector]) begin
+        fail("bench: a paused burst resumed before the INVALIDATE was accepted");
+      end
+    end
+
+    // a fill meets the invalidation of its sector
+    for (int offset = 0; offset < 8; offset++) begin
+      line = sector_line(sector, 300 + 3 * offset);
+      wait_ports();
+      wait_flash_quiet(20);
+      void'(push_burst(0, line_address(line), SINGLE));
+      wait_launch_of(line, 30, launch);
+      if (launch < 0) begin
+        fail($sformatf("bench: no flash read of line %05h", line));
+      end
+      step(offset);
+      plan_random(sector, 300 + 3 * offset, 1);
+      program_without_suspend(sector, 0, 0);
+      wait_ports();
+      wait_link();
+      void'(push_burst(0, line_address(line), INCR4));
+      void'(push_burst(1, line_address(line, 2), WRAP4));
+      wait_ports();
+    end
+
+    // a stream through the sector while it is programmed
+    void'(push_chain(3, sector_line(sector, 400), 64, 4, 256, 48));
+    step(40);
+    plan_random(sector, 400, 64);
+    program_without_suspend(sector, 0);
+    wait_ports();
+
+    // back-to-back INVALIDATEs, one of an unused sector, one while suspended
+    post(invalidate_word(sector));
+    post(invalidate_word(250));
+    wait_link();
+    send(SUSPEND_WORD);
+    send(invalidate_word(122));
+    send(RESUME_WORD);
+
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_chain(p, sector_line(sector, 0), 64, 4, 300, 49));
+      void'(push_chain(p, region[p], 64, 4, 100, 49));
+    end
+    wait_ports();
+  endtask
+
+  // Line-buffer reuse against a matched lookup, and cached lines under outstanding prefetches
+  task automatic run_buffers();
+    longint from;
+    int first;
+    int target;
+    int base;
+    int port;
+    int offset;
+    int found;
+    longint launch;
+    int prefetched;
+    logic [21:0] position;
+
+    start_block();
+
+    // a prefetch fill arrives while a lookup has matched a buffer of a cached line
+    found = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+      port = trial % PORTS;
+      offset = (trial / PORTS) % 6;
+      first = sector_line(150 + trial / PORTS, 8 * (trial / PORTS));
+      target = first + trial / 24;
+      wait_ports();
+      wait_flash_quiet(20);
+      void'(push_burst(port, line_address(first), INCR8));
+      wait_ports();
+
+      launch = -1;
+      prefetched = -1;
+      for (int i = 0; i < 60 && launch < 0; i++) begin
+        if (flash_reads.size() > 0 && flash_reads[flash_reads.size() - 1].launch == cycle
+            && flash_reads[flash_reads.size() - 1].line >= first + 2
+            && flash_reads[flash_reads.size() - 1].line <= first + 6) begin
+          launch = cycle;
+          prefetched = flash_reads[flash_reads.size() - 1].line;
+        end else begin
+          step();
+        end
+      end
+      if (launch < 0) begin
+        continue;
+      end
+      found++;
+
+      // the fill reaches the buffers about seven cycles after its launch
+      step(5 - offset);
+      void'(push_burst(port, line_address(target, $urandom_range(0, 3)), SINGLE));
+      void'(push_burst(port, line_address(target, 0), INCR4));
+      void'(push_burst(port, line_address(prefetched, 0), INCR4));
+      wait_ports();
+    end
+    $display("%0d of 48 trials had a prefetch fill arriving around the lookup", found);
+    if (found == 0) begin
+      fail("bench: no prefetch followed the misses on two consecutive lines");
+    end
+
+    // no fill of a stream finds every buffer waiting, which would drop it and read the line again
+    for (int together = 0; together < 2; together++) begin
+      wait_ports();
+      wait_flash_quiet(20);
+      from = cycle;
+      for (int p = 0; p < PORTS; p++) begin
+        if (together == 1 || p == 0) begin
+          base = sector_line(196 + p, 64 * together);
+          mark_used(base, 48);
+          warm(p, base, 40);
+          if (together == 0) begin
+            wait_ports();
+            for (int q = 1; q < PORTS; q++) begin
+              base = sector_line(196 + q, 0);
+              mark_used(base, 48);
+              warm(q, base, 40);
+              wait_ports();
+            end
+          end
+        end
+      end
+      wait_ports();
+      for (int p = 0; p < PORTS; p++) begin
+        base = sector_line(196 + p, 64 * together);
+        for (int line = base; line < base + 40; line++) begin
+          if (reads_of(line, from, cycle) != 1) begin
+            fail($sformatf("port %0d streamed line %05h was read %0d times", p, line, reads_of(line, from, cycle)));
+          end
+        end
+      end
+    end
+
+    // demands catch up with their own prefetches and with another port's
+    for (int trial = 0; trial < 8; trial++) begin
+      base = sector_line(185 + trial, 0);
+      mark_used(base, 40);
+      wait_ports();
+      beats.delete();
+      position = line_address(base);
+      for (int i = 0; i < 2; i++) begin
+        position = push_burst(0, position, INCR16);
+      end
+      void'(push_burst(0, line_address(base + 10 + trial % 3), INCR4));
+      push_idle(1, 10 + 3 * trial);
+      void'(push_burst(1, line_address(base + 12, trial % 4), SINGLE, 1, 0, 0, 51));
+      void'(push_burst(1, line_address(base + 9, 0), INCR4, 1, 0, 0, 51));
+      wait_ports();
+      if (worst_latency(51) > CONTENDED_LIMIT) begin
+        fail($sformatf("a demand meeting another port's stream took %0d cycles", worst_latency(51)));
+      end
+    end
+  endtask
+
+  // MBIST with traffic, the figure, and cache writes cut by MBIST entry
+  task automatic run_mbist();
+    int cycles;
+    int figure_cycles;
+    int line;
+    longint launch;
+    longint entered;
+
+    start_block();
+    for (int p = 0; p < PORTS; p++) begin
+      warm(p, sector_line(0, 0), 128);
+    end
+    wait_ports();
+
+    // entry with beats in their data phase
+    beats.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_chain(p, sector_line(0, 0), 128, 4, 400, 60));
+    end
+    void'(push_burst(3, line_address(fresh_line(3, 4)), SINGLE, 1, 0, 0, 61));
+    step(30);
+    mbist_run(figure_cycles);
+    entered = mbist_rise;
+    wait_ports();
+    foreach (beats[i]) begin
+      if (!beats[i].write && beats[i].completed > entered + 6 && beats[i].completed <= mbist_fall) begin
+        fail($sformatf("port %0d beat at %06h completed during MBIST", beats[i].port, beats[i].address));
+      end
+    end
+    figure("mbist_cycles", figure_cycles);
+    if (figure_cycles >= 40000) begin
+      fail($sformatf("MBIST took %0d cycles", figure_cycles));
+    end
+
+    // every line is read again after exit, first from flash and then from the cache
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        void'(push_chain(p, sector_line(0, 0), 128, 1, 512, 62));
+      end
+      wait_ports();
+    end
+
+    // a cache write cut by MBIST entry must not leave its line valid
+    for (int offset = -2; offset <= 3; offset++) begin
+      wait_ports();
+      wait_flash_quiet(20);
+      line = fresh_line(2, 1);
+      void'(push_burst(0, line_address(line), SINGLE));
+      wait_launch_of(line, 20, launch);
+      if (launch < 0) begin
+        fail($sformatf("bench: no flash read of line %05h", line));
+      end
+      step(6 + offset);
+      mbist_run(cycles, 4);
+      if (cycles >= 40000) begin
+        fail($sformatf("MBIST took %0d cycles", cycles));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        void'(push_burst(p, line_address(line), INCR4));
+        void'(push_burst(p, line_address(line, 2), WRAP4));
+      end
+      wait_ports();
+    end
+  endtask
+
+  // Resets in mid-traffic on every interface, each followed by accesses in the first cycles after release
+  task automatic reset_traffic(logic [3:0] busy, int region [PORTS]);
+    int choice;
+    for (int p = 0; p < PORTS; p++) begin
+      if (busy[p]) begin
+        for (int i = 0; i < 6; i++) begin
+          choice = $urandom_range(0, 9);
+          if (choice < 5) begin
+            void'(push_burst(p, line_address(region[p] + $urandom_range(0, 60)), INCR4));
+          end else if (choice < 8) begin
+            void'(push_burst(p, line_address(fresh_line(30, 20), $urandom_range(0, 3)), WRAP4, 1, 0, 20));
+          end else begin
+            void'(push_burst(p, line_address(region[p] + $urandom_range(0, 60), 1), SINGLE, 1, 1));
+          end
+        end
+      end
+    end
+  endtask
+
+  // One reset with two ports in mid-traffic and two idle; the idle ones access at
+  // fixed edges after rst_n rises, where the first two fall in the synchronized reset.
+  task automatic reset_event(int event_index, int duration, int region [PORTS]);
+    logic [3:0] quiet;
+    int quiet_ports [2];
+    int offsets [2];
+    longint released;
+    longint launch;
+    bit found;
+    logic [21:0] address [2];
+
+    quiet = (event_index % 2 == 0) ? 4'b1100 : 4'b0011;
+    quiet_ports[0] = (event_index % 2 == 0) ? 2 : 0;
+    quiet_ports[1] = quiet_ports[0] + 1;
+    offsets[0] = 3;
+    offsets[1] = 1 + (event_index % 4);
+    if (offsets[1] == 3) begin
+      offsets[1] = 4;
+    end
+    wait_ports(quiet);
+    for (int q = 0; q < 2; q++) begin
+      address[q] = line_address(region[quiet_ports[q]] + $urandom_range(0, 60), $urandom_range(0, 3));
+    end
+    reset_traffic(~quiet, region);
+
+    // the interface in mid-transfer
+    case (event_index % 8)
+      1, 7: begin
+        launch = -1;
+        for (int i = 0; i < 60 && launch < 0; i++) begin
+          if (flash_reads.size() > 0 && flash_reads[flash_reads.size() - 1].launch == cycle) begin
+            launch = cycle;
+          end else begin
+            step();
+          end
+        end
+      end
+      2: begin
+        step(6);
+        post(SUSPEND_WORD);
+      end
+      3: begin
+        plan_random(26, 0, 4);
+        program_without_suspend(26, 1, 0);
+        step(20);
+      end
+      6, 4: begin
+        void'(push_burst(quiet_ports[0] ^ 2, line_address(region[quiet_ports[0] ^ 2], 1), SINGLE, 1, 1));
+      end
+      default: begin
+        step($urandom_range(5, 30));
+      end
+    endcase
+    step(event_index % 3);
+
+    $display("reset event %0d: rst_n low from cycle %0d for %0d cycles", event_index, cycle + 1, duration);
+    reset_request = 1;
+    step(duration);
+    reset_request = 0;
+    released = cycle + 1;
+    for (int o = 1; o <= 4; o++) begin
+      for (int q = 0; q < 2; q++) begin
+        if (offsets[q] == o) begin
+          void'(push_burst(quiet_ports[q], address[q], SINGLE));
+        end
+      end
+      if (o < 4) begin
+        step();
+      end
+    end
+    step(40);
+    wait_ports();
+    wait_link();
+
+    found = 0;
+    foreach (beats[i]) begin
+      if (beats[i].port == quiet_ports[0] && beats[i].accepted == released + 3) begin
+        found = 1;
+        if (beats[i].error) begin
+          fail($sformatf("port %0d access in the first cycle after release got ERROR", quiet_ports[0]));
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("bench: port %0d access was not accepted in the first cycle after release", quiet_ports[0]));
+    end
+    beats.delete();
+  endtask
+
+  task automatic run_reset();
+    int region [PORTS];
+    int durations [9] = '{2, 3, 2, 8, 20, 4, 2, 3, 5};
+    int guard;
+
+    start_block();
+    for (int p = 0; p < PORTS; p++) begin
+      region[p] = sector_line(20 + p, 0);
+      warm(p, region[p], 64);
+    end
+    wait_ports();
+    foreach (durations[i]) begin
+      reset_event(i, durations[i], region);
+    end
+
+    // a reset during an erase leaves the block suspended
+    wait_ports();
+    fork
+      begin
+        plan_random(27, 0, 8);
+        program_with_suspend(27, 400);
+      end
+    join_none
+    step(100);
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_burst(p, line_address(sector_line(27, 2 * p)), SINGLE));
+      void'(push_burst(p, line_address(fresh_line(30, 20)), SINGLE));
+    end
+    step(30);
+    $display("reset during an erase: rst_n low from cycle %0d", cycle + 1);
+    reset_request = 1;
+    step(5);
+    reset_request = 0;
+    step(10);
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_burst(p, line_address(sector_line(27, 2 * p), 1), SINGLE));
+    end
+    while (session_active) begin
+      step();
+    end
+    wait_ports();
+
+    // a short spell in test mode, then a reset and traffic again
+    checking = 0;
+    test_request = 1;
+    for (int i = 0; i < 200; i++) begin
+      scan_request = (i % 40) < 30;
+      step();
+    end
+    scan_request = 0;
+    test_request = 0;
+    step(5);
+    reset_request = 1;
+    while (!in_reset) begin
+      step();
+    end
+    checking = 1;
+    step(6);
+    reset_request = 0;
+    step(4);
+    while (suspended || link_busy) begin
+      step();
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_chain(p, region[p], 64, 4, 200, 0));
+    end
+    wait_ports();
+
+    // a reset during MBIST, which starts again after release
+    mbist_request = 1;
+    reset_traffic(4'b1111, region);
+    step(300);
+    $display("reset during MBIST: rst_n low from cycle %0d", cycle + 1);
+    reset_request = 1;
+    step(4);
+    reset_request = 0;
+    step(10);
+    guard = 0;
+    while (mbist_done_pin !== 1'b1 && guard < 45000) begin
+      step();
+      guard++;
+    end
+    if (mbist_pass_pin !== 20'hfffff) begin
+      fail($sformatf("after a reset during MBIST, mbist_done %b mbist_pass %05h", mbist_done_pin, mbist_pass_pin));
+    end
+    mbist_request = 0;
+    step(25);
+    wait_ports();
+    wait_link();
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_chain(p, region[p], 64, 4, 100, 0));
+    end
+    wait_ports();
+  endtask
+
+  // Wait states changed with reads in flight, cache and prefetch disabled, unknown opcodes
+  task automatic run_config();
+    int line;
+    int lines [8];
+    int waits [10] = '{0, 1, 2, 3, 5, 7, 10, 15, 6, 4};
+    int cached [8];
+    int port;
+    longint from;
+    longint accepted;
+    bit early;
+
+    start_block();
+
+    // CONFIG lowers or raises the wait states while a read is in the array
+    for (int i = 0; i < 12; i++) begin
+      wait_ports();
+      wait_flash_quiet(40);
+      send(config_word((i < 6) ? 15 : 4));
+      line = fresh_line(50, 10);
+      void'(push_burst(i % PORTS, line_address(line), INCR4));
+      step(i % 6);
+      post(config_word((i < 6) ? 4 : 15));
+      void'(push_burst((i + 1) % PORTS, line_address(fresh_line(50, 10)), SINGLE));
+      wait_ports();
+      wait_link();
+    end
+    send(config_word(4));
+
+    // every wait-state count, with a lone miss completing at A+9+W
+    foreach (waits[i]) begin
+      wait_ports();
+      wait_flash_quiet(40);
+      send(config_word(waits[i]));
+      port = i % PORTS;
+      beats.delete();
+      void'(push_burst(port, line_address(fresh_line(52, 10), i % 4), SINGLE, 1, 0, 0, 71));
+      wait_ports();
+      if (worst_latency(71) > 9 + waits[i]) begin
+        fail($sformatf("a lone miss at %0d wait states took %0d cycles", waits[i], worst_latency(71)));
+      end
+      for (int k = 0; k < 3; k++) begin
+        void'(push_burst((port + k) % PORTS, line_address(fresh_line(52, 10), k), SINGLE));
+      end
+      line = sector_line(54 + i, 0);
+      mark_used(line, 30);
+      warm(port, line, 24);
+      wait_ports();
+    end
+
+    // cache disabled: lookups miss and valid bits are kept
+    port = 1;
+    for (int i = 0; i < 8; i++) begin
+      cached[i] = sector_line(70, 8 * i);
+      void'(push_burst(port, line_address(cached[i]), INCR4));
+    end
+    mark_used(sector_line(70, 0), 64);
+    push_evictions(port, 72, 8);
+    wait_ports();
+    send(config_word(4, 0));
+    for (int i = 0; i < 4; i++) begin
+      from = cycle;
+      void'(push_burst(port, line_address(cached[i], 1), SINGLE));
+      wait_ports();
+      if (reads_of(cached[i], from, cycle) != 1) begin
+        fail($sformatf("with the cache disabled, a cached line %05h was not read from flash", cached[i]));
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      lines[i] = fresh_line(74, 2);
+      void'(push_burst(port, line_address(lines[i]), INCR4));
+      void'(push_burst(port, line_address(lines[i], 2), SINGLE));
+    end
+    wait_ports();
+    send(config_word(4, 1));
+    push_evictions(port, 76, 8);
+    wait_ports();
+    beats.delete();
+    for (int i = 4; i < 8; i++) begin
+      from = cycle;
+      void'(push_burst(port, line_address(cached[i], 2), SINGLE, 1, 0, 0, 70));
+      wait_ports();
+      if (reads_of(cached[i], from, cycle) != 0) begin
+        fail($sformatf("line %05h cached before the cache was disabled was read from flash after", cached[i]));
+      end
+    end
+    if (worst_latency(70) > HIT_LIMIT) begin
+      fail($sformatf("a line kept valid through the disabled cache took %0d cycles", worst_latency(70)));
+    end
+    for (int i = 0; i < 8; i++) begin
+      from = cycle;
+      void'(push_burst(port, line_address(lines[i], 3), SINGLE));
+      wait_ports();
+      if (reads_of(lines[i], from, cycle) != 1) begin
+        fail($sformatf("line %05h that arrived with the cache disabled was found in the cache", lines[i]));
+      end
+    end
+
+    // prefetch disabled on one port only
+    for (int run = 0; run < 2; run++) begin
+      wait_ports();
+      wait_flash_quiet(20);
+      send(config_word(4, 1, (run == 0) ? 4'b1011 : 4'b1111));
+      line = sector_line(80 + run, 0);
+      mark_used(line, 40);
+      beats.delete();
+      from = cycle;
+      warm(2, line, 32);
+      wait_ports();
+      early = 0;
+      foreach (flash_reads[i]) begin
+        if (flash_reads[i].launch >= from) begin
+          accepted = -1;
+          foreach (beats[b]) begin
+            if (int'(beats[b].address[21:5]) == flash_reads[i].line && accepted < 0) begin
+              accepted = beats[b].accepted;
+            end
+          end
+          if (accepted < 0 || accepted > flash_reads[i].launch) begin
+            early = 1;
+          end
+        end
+      end
+      if (run == 0 && early) begin
+        fail("port 2 prefetched with its prefetch disabled");
+      end
+      if (run == 1 && !early) begin
+        fail("port 2 never prefetched while streaming with prefetch enabled");
+      end
+    end
+
+    // words with other opcodes are taken and ignored
+    for (int i = 0; i < 12; i++) begin
+      post({4'((i < 1) ? 0 : 4 + i), 28'($urandom) & 28'hfff_ff00});
+      void'(push_burst(i % PORTS, line_address(fresh_line(84, 4)), SINGLE));
+      void'(push_burst((i + 2) % PORTS, line_address(fresh_line(84, 4)), SINGLE));
+      wait_ports();
+      wait_link();
+    end
+    send(config_word(4));
+  endtask
+
+  // A sustained mix for power: three CPU ports in loops with branches out while
+  // the DMA streams, then the CPU ports missing on every access, then programs
+  task automatic run_workload();
+    int hot [PORTS];
+    int counts [PORTS];
+    int tag;
+    logic [21:0] position;
+    int dma;
+    longint begin_cycle;
+    bit invalidated;
+    bit programmed;
+
+    start_block();
+    begin_cycle = cycle;
+    for (int p = 0; p < 3; p++) begin
+      hot[p] = sector_line(180 + p, 0);
+    end
+    dma = sector_line(190, 0);
+    mark_used(dma, 4096);
+    invalidated = 0;
+    programmed = 0;
+    beats.delete();
+    while (cycle < begin_cycle + 5000) begin
+      tag = (cycle >= begin_cycle + 1800 && cycle < begin_cycle + 3300) ? 80 : 0;
+      for (int p = 0; p < 3; p++) begin
+        if (ahb_queue[p].size() < 4) begin
+          if (tag == 80) begin
+            push_idle(p, $urandom_range(0, 2));
+            void'(push_burst(p, line_address(fresh_line(200, 40), $urandom_range(0, 3)), SINGLE, 1, 0, 0, tag));
+          end else if ($urandom_range(0, 19) == 0) begin
+            position = line_address(fresh_line(200, 40));
+            for (int i = 0; i < 3; i++) begin
+              position = push_burst(p, position, INCR4);
+            end
+          end else begin
+            void'(push_chain(p, hot[p] + 4 * $urandom_range(0, 6), 8, 4, $urandom_range(8, 24), 0));
+          end
+        end
+      end
+      if (ahb_queue[3].size() < 4) begin
+        for (int i = 0; i < 4; i++) begin
+          void'(push_burst(3, line_address(dma), INCR16, 1, 0, 0, tag));
+          dma += 4;
+        end
+        if (tag == 0) begin
+          push_idle(3, $urandom_range(0, 20));
+        end
+      end
+      if (!invalidated && cycle > begin_cycle + 3600) begin
+        invalidated = 1;
+        post(invalidate_word(190));
+      end
+      if (!programmed && cycle > begin_cycle + 4200) begin
+        programmed = 1;
+        fork
+          begin
+            plan_random(181, 0, 16);
+            program_with_suspend(181, 80);
+          end
+        join_none
+      end
+      step();
+    end
+    wait_ports();
+    while (session_active || link_busy) begin
+      step();
+    end
+
+    // three ports kept missing while the fourth streamed
+    for (int p = 0; p < PORTS; p++) begin
+      counts[p] = 0;
+    end
+    foreach (beats[i]) begin
+      if (beats[i].tag == 80) begin
+        counts[beats[i].port]++;
+        if (beats[i].completed - beats[i].accepted > CONTENDED_LIMIT) begin
+          fail($sformatf("port %0d beat at %06h took %0d cycles while three ports missed beside a stream",
+                         beats[i].port, beats[i].address, beats[i].completed - beats[i].accepted));
+        end
+      end
+    end
+    $display("while the DMA streamed, ports 0 to 2 completed %0d, %0d and %0d misses and the DMA %0d beats",
+             counts[0], counts[1], counts[2], counts[3]);
+    for (int p = 0; p < PORTS; p++) begin
+      if (counts[p] < 20) begin
+        fail($sformatf("port %0d completed only %0d beats while three ports missed beside a stream", p, counts[p]));
+      end
+    end
+    figure("cycles", real'(cycle - begin_cycle));
+  endtask
+
+endpackage
