@@ -1,0 +1,68 @@
+# creamery_fra: the assembled block with the four hardened partitions
+export DESIGN_NAME = creamery_fra
+export PLATFORM    = ihp-sg13g2
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+# The partition enters as its abstract, so its own RTL stays out.
+PARTITION_RTL = $(wildcard rtl/fra_port*.sv) rtl/fra_mbist.sv rtl/fra_sram.sv
+export VERILOG_FILES ?= rtl/fra_secded_pkg.sv \
+  $(filter-out rtl/fra_secded_pkg.sv $(PARTITION_RTL),$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE      = sdc/creamery_fra/flow.sdc
+export FLOW_SDC      = $(SDC_FILE)
+
+# The partition's abstract, one Liberty file a corner
+PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/fra_port/$(FLOW_VARIANT)
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/fra_port.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/fra_port_slow.lib
+export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/6_final.gds
+
+# Corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION_VIEWS)/fra_port_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/fra_port_fast.lib
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PARTITION_VIEWS)/fra_port_typ.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7300
+
+# Floorplan
+export PRE_FLOORPLAN_TCL  = flow/scripts/top_core.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
+export MAKE_TRACKS        = flow/scripts/tracks.tcl
+export FASTROUTE_TCL      = flow/scripts/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export PARTITION_GAP      = 20.16
+export TOP_MARGIN         = 10.08
+export TOP_PIN_ROWS       = 8
+
+export MACRO_PLACEMENT_TCL  = flow/scripts/top_macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export POST_MACRO_PLACE_TCL = flow/scripts/top_keepouts.tcl
+export PDN_TCL              = flow/scripts/top_pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL  = flow/scripts/top_pins.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = flow/scripts/place_repair.tcl
+export PLACE_DENSITY         = 0.50
+# Repair buffers on wires that cross a partition land over it and must travel to the band.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 1500}
+export SCAN_IN_PORTS   = scan_in[24] scan_in[25] scan_in[26] scan_in[27]
+export SCAN_OUT_PORTS  = scan_out[24] scan_out[25] scan_out[26] scan_out[27]
+export SCAN_MAX_LENGTH = 450
+export SCAN_NOT_LAST   = u_reset_sync/stage1*
+
+# Clock tree: IHP's fanout limit of 8 holds on the clock too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

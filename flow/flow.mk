@@ -1,0 +1,69 @@
+# Physical flow of both levels (OpenROAD-flow-scripts), included by the top Makefile
+# Every stage keeps its database under build/flow, so a target reruns only what is missing. A
+# single step reruns with its do- target, for example make port-do-3_3_place_gp.
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_CORES ?= 8
+FLOW_VARIANT ?= base
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(FLOW_VARIANT)
+PORT_ORFS = $(ORFS) DESIGN_CONFIG=flow/fra_port/config.mk
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/creamery_fra/config.mk
+
+PORT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fra_port/$(FLOW_VARIANT)
+TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/creamery_fra/$(FLOW_VARIANT)
+
+FLOW_STAGES = synth floorplan place cts route finish
+
+.PHONY: $(addprefix port-,$(FLOW_STAGES)) $(addprefix top-,$(FLOW_STAGES)) port-abstract \
+        check-floorplan flow-ci
+
+# Partition stages
+$(addprefix port-,$(FLOW_STAGES)): port-%:
+	$(PORT_ORFS) $*
+
+port-do-%:
+	$(PORT_ORFS) do-$*
+
+$(PORT_RESULTS)/%.odb:
+	$(PORT_ORFS) $@
+
+# Partition abstract for the top
+# Each corner's Liberty is written in a session of its own: with several corners loaded, the fast
+# view takes the slow clock-to-output and hides hold misses at the top. A model written before the
+# clock tree counts the unbuffered clock net (2.2 ns) into every arc, so the earliest source is
+# the partition after its tree.
+PORT_ABSTRACT_SOURCE ?= 4_cts
+PORT_ABSTRACT_CORNERS = slow typ fast
+
+port-abstract: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
+	for corner in $(PORT_ABSTRACT_CORNERS); do \
+	  $(PORT_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner CORNERS=$$corner || exit 1; \
+	done
+
+# Top stages, on the partition's abstract
+$(addprefix top-,$(FLOW_STAGES)): top-%: port-abstract
+	$(TOP_ORFS) $*
+
+top-do-%:
+	$(TOP_ORFS) do-$*
+
+# Floorplan and scan targets, on the placed database of each level
+CHECK_STAGE ?= 3_place
+
+check-floorplan:
+	$(PORT_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(PORT_RESULTS)/$(CHECK_STAGE).odb CHECK_LEVEL=partition
+	$(TOP_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(TOP_RESULTS)/$(CHECK_STAGE).odb CHECK_LEVEL=top
+
+# CI: the partition through global placement, held to its constraints, macros, supplies and the
+# floorplan and scan targets
+flow-ci: $(PORT_RESULTS)/3_3_place_gp.odb
+	$(PORT_ORFS) run RUN_SCRIPT=flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	  CHECK_ODB=$(PORT_RESULTS)/3_3_place_gp.odb
+	$(PORT_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_LEVEL=partition

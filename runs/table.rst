@@ -1,0 +1,110 @@
+Runs
+====
+
+Timing is at slow_1p08V_125C with 220 ps of setup uncertainty and 5% derates, from the flow SDC
+of each level, with placement parasitics. Before the clock tree the clock is ideal and hold is
+not repaired. No run has reached global routing yet, so overflow and DRC were not measured. The
+top's figures rest on the abstract of the partition and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells and macros
+   * - 01
+     - stand-in
+     - detailed placement
+     - -0.44
+     - -1.90
+     - not repaired
+     - not routed
+     - not run
+     - 613,152 um2, 62%
+   * - 03a
+     - fra_port, first
+     - detailed placement, no setup repair
+     - -3.14
+     - -783.56
+     - not repaired
+     - not routed
+     - not run
+     - not recorded
+   * - 03b
+     - fra_port, first
+     - detailed placement
+     - -2.37
+     - -722.32
+     - not repaired
+     - not routed
+     - not run
+     - not recorded
+   * - 03c
+     - fra_port, second
+     - detailed placement
+     - -1.22
+     - -443.28
+     - not repaired
+     - not routed
+     - not run
+     - 769,353 um2, 64%
+   * - 03d
+     - fra_port, second
+     - detailed placement, rebuffer chains removed
+     - -1.04
+     - -281.85
+     - not repaired
+     - not routed
+     - not run
+     - 769,747 um2, 64%
+   * - 04a
+     - creamery_fra, first
+     - detailed placement failed (DPL-0036)
+     - 
+     - 
+     - 
+     - not routed
+     - not run
+     - 
+   * - 04b
+     - creamery_fra, first
+     - detailed placement, abstract of the placed partition
+     - -4.51
+     - -607.89
+     - not repaired
+     - not routed
+     - not run
+     - 4,962,615 um2, 70%
+   * - 06
+     - fra_port, third
+     - detailed placement, slew limit 0.8 ns
+     - -0.49
+     - -19.28
+     - not repaired
+     - not routed
+     - not run
+     - 793,333 um2, 64%
+   * - 07
+     - fra_port, third
+     - clock tree, repaired against the tree
+     - -1.15
+     - -57.92
+     - 0.050
+     - not routed
+     - not run
+     - 827,333 um2, 67%
+   * - 08
+     - creamery_fra, third
+     - detailed placement, abstract of the partition after its tree
+     - -0.01
+     - -0.05
+     - not repaired
+     - not routed
+     - not run
+     - 5,117,207 um2, 72%

@@ -1,0 +1,21 @@
+# creamery_fra for the flow
+# The test pins are left free, so shift and MBIST paths are timed, and repaired for hold, at the
+# functional clock. scan_clk gets no clock here, so the tree is built from clk through the mux.
+
+create_clock -name clk -period 7.30 [get_ports clk]
+set clock_name clk
+
+# The library allows 2.5 ns of slew, at which one small gate drives a wire across the block. A
+# tighter limit makes the flow put repeaters on such wires before timing repair.
+set_max_transition 0.80 [current_design]
+
+source sdc/creamery_fra/environment.sdc
+source sdc/creamery_fra/ahb.sdc
+source sdc/creamery_fra/flash.sdc
+source sdc/creamery_fra/link.sdc
+source sdc/creamery_fra/test.sdc
+source sdc/creamery_fra/reset.sdc
+
+# scan_en and test_mode change only while the clocks are stopped, before shift, capture or MBIST
+# starts, so their own paths need no setup at the functional clock. Their hold checks stay.
+set_false_path -setup -from [get_ports {scan_en test_mode}]

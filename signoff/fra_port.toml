@@ -1,0 +1,63 @@
+# Port partition: implementation settings beside the specification's limits
+include = "signoff/fra_port.limits.toml"
+design = "designs/fra_port.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/fra_port/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/fra_port/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/fra_port/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/fra_port/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/fra_port/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/fra_port/shift.sdc"]
+
+# Port budgets of the partition, set for the placement farthest from the top's registers
+[[timing.port]]
+name = "ahb_*"
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["fill_*", "req_*", "ctl_*", "rst_n"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["mbist_*", "scan_in*", "scan_out*", "scan_en", "test_mode"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
