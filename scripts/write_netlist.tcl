@@ -1,0 +1,3 @@
+# Gate netlist of a database, for the netlist simulations
+read_db $::env(NETLIST_ODB)
+write_verilog $::env(NETLIST_FILE)

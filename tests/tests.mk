@@ -1,0 +1,74 @@
+# Netlist checks of both levels, also run alone from the repository's root (make -f tests/tests.mk)
+# A level is a database (.odb) or a netlist (.v), for example make scan-shift TEST_STAGE=3_place.
+
+TEST_VARIANT ?= base
+TEST_STAGE ?= 6_final
+TEST_RESULTS ?= build/flow/results/ihp-sg13g2
+TEST_WORK ?= build/testscripts
+
+PORT_DESIGN ?= $(TEST_RESULTS)/fra_port/$(TEST_VARIANT)/$(TEST_STAGE).odb
+TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TEST_VARIANT)/$(TEST_STAGE).odb
+
+.PHONY: scan-shift scan-shift-port scan-shift-top xcheck xcheck-port xcheck-top \
+        mbist-netlist mbist-netlist-port mbist-netlist-top test-doc
+
+# Scan shift on both levels
+scan-shift: scan-shift-port scan-shift-top
+
+scan-shift-port:
+	scripts/scan_shift.sh fra_port $(TEST_WORK)/scan_shift_fra_port $(PORT_DESIGN)
+
+scan-shift-top:
+	scripts/scan_shift.sh creamery_fra $(TEST_WORK)/scan_shift_creamery_fra $(TOP_DESIGN) $(PORT_DESIGN)
+
+# No control output unknown after reset, on the assembled block
+xcheck: xcheck-top
+
+xcheck-port:
+	scripts/xcheck_reset.sh fra_port $(TEST_WORK)/xcheck_fra_port $(PORT_DESIGN)
+
+xcheck-top:
+	scripts/xcheck_reset.sh creamery_fra $(TEST_WORK)/xcheck_creamery_fra $(TOP_DESIGN) $(PORT_DESIGN)
+
+# MBIST on the assembled block
+mbist-netlist: mbist-netlist-top
+
+mbist-netlist-port:
+	scripts/mbist_netlist.sh fra_port $(TEST_WORK)/mbist_fra_port $(PORT_DESIGN)
+
+mbist-netlist-top:
+	scripts/mbist_netlist.sh creamery_fra $(TEST_WORK)/mbist_creamery_fra $(TOP_DESIGN) $(PORT_DESIGN)
+
+# Chain tables of the test description
+test-doc:
+	scripts/test_doc.sh $(TEST_WORK)/test_doc $(TOP_DESIGN) $(PORT_DESIGN) doc/test_chains.rst
+
+# Each check on a damaged copy of the placed databases, where it must fail
+BAD_WORK ?= $(TEST_WORK)/bad
+BAD_PORT ?= $(TEST_RESULTS)/fra_port/$(TEST_VARIANT)/3_place.odb
+BAD_TOP ?= $(TEST_RESULTS)/creamery_fra/$(TEST_VARIANT)/3_place.odb
+BAD_ODB = CASE_OUTPUT=$(BAD_WORK)/$(1).odb openroad -exit -no_init -threads 4 tests/cases/$(1).tcl \
+          >$(BAD_WORK)/$(1).log 2>&1 || { cat $(BAD_WORK)/$(1).log; exit 1; }
+BAD_RUN = if $(MAKE) --no-print-directory -f tests/tests.mk $(1) TEST_WORK=$(BAD_WORK)/$(2) \
+            >$(BAD_WORK)/$(2).run.log 2>&1; then echo "$(2): $(1) passed on a bad input"; exit 1; fi; \
+          grep -E 'FAIL|wrong|unknown|is 0' $(BAD_WORK)/$(2).run.log
+
+.PHONY: bad-inputs
+bad-inputs:
+	rm -rf $(BAD_WORK)
+	mkdir -p $(BAD_WORK)
+	CASE_ODB=$(BAD_PORT) $(call BAD_ODB,scan_cut)
+	CASE_ODB=$(BAD_PORT) $(call BAD_ODB,scan_long)
+	CASE_ODB=$(BAD_PORT) $(call BAD_ODB,scan_enable)
+	CASE_ODB=$(BAD_PORT) $(call BAD_ODB,mbist_sram_fault)
+	CASE_ODB=$(BAD_TOP) $(call BAD_ODB,scan_sync_last)
+	CASE_ODB=$(BAD_TOP) $(call BAD_ODB,xcheck_lost_reset)
+	$(call BAD_RUN,scan-shift-port PORT_DESIGN=$(BAD_WORK)/scan_cut.odb,scan_cut)
+	$(call BAD_RUN,scan-shift-port PORT_DESIGN=$(BAD_WORK)/scan_long.odb,scan_long)
+	$(call BAD_RUN,scan-shift-port PORT_DESIGN=$(BAD_WORK)/scan_enable.odb,scan_enable)
+	$(call BAD_RUN,scan-shift-top TOP_DESIGN=$(BAD_WORK)/scan_sync_last.odb PORT_DESIGN=$(BAD_PORT),scan_sync_last)
+	$(call BAD_RUN,xcheck TOP_DESIGN=$(BAD_WORK)/xcheck_lost_reset.odb PORT_DESIGN=$(BAD_PORT),xcheck_lost_reset)
+	$(call BAD_RUN,mbist-netlist TOP_DESIGN=$(BAD_TOP) PORT_DESIGN=$(BAD_WORK)/mbist_sram_fault.odb,mbist_sram_fault)
+	$(call BAD_RUN,scan-shift-port PORT_DESIGN=$(BAD_WORK)/missing.odb,missing_database)
+	$(call BAD_RUN,mbist-netlist TOP_DESIGN=$(BAD_TOP) PORT_DESIGN=$(BAD_PORT) SIM_TIMEOUT=20,time_out)
+	@echo "bad-inputs: every check failed on its bad input"
