@@ -46,7 +46,9 @@ module fra_port #(
   output logic [5:0]   scan_out
 );
 
-  localparam int INDEX_BITS = $clog2(LINE_BUFFERS);
+  // DECISION_BITS is the width of the slave's next state, as fra_port_slave declares it.
+  localparam int INDEX_BITS    = $clog2(LINE_BUFFERS);
+  localparam int DECISION_BITS = 86;
 
   // control inputs
   logic       invalidate_request;
@@ -211,22 +213,22 @@ module fra_port #(
   logic                    lookup_valid;
   logic                    lookup_accepted;
   logic [21:3]             lookup_address;
-  logic [LINE_BUFFERS-1:0] lookup_buffer_match;
+  logic                    lookup_buffered;
   logic                    lookup_granted;
   logic [5:0]              stage1_set;
   logic [3:0]              stage1_valid_bits;
-  logic [LINE_BUFFERS-1:0] stage1_buffer_match;
-  logic [LINE_BUFFERS-1:0] stage2_buffer_match;
   logic [16:0]             beat_line;
   logic [1:0]              beat_word;
   logic                    beat_waiting;
-  logic [LINE_BUFFERS-1:0] beat_buffer_match;
+  logic                    beat_buffered;
   logic [63:0]             beat_buffer_data;
   logic                    beat_buffer_error;
   logic                    beat_buffer_read;
-  logic                    beat_covered;
-  logic                    demand_free;
-  logic                    demand_raise;
+  logic                    miss_enter;
+  logic [21:3]             take_address;
+  logic                    take_allowed;
+  logic [4:0][DECISION_BITS-1:0] decision_cases;
+  logic [DECISION_BITS-1:0] decision_chosen;
   logic                    miss_valid;
   logic [16:0]             miss_line;
   logic                    hit_valid;
@@ -236,39 +238,38 @@ module fra_port #(
   logic [7:0]              invalidate_sector;
   logic                    invalidate_start;
 
-  fra_port_slave #(.LINE_BUFFERS(LINE_BUFFERS)) u_slave (
+  fra_port_slave u_slave (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
     .ahb_htrans          (ahb_htrans),
-    .ahb_hwrite          (ahb_hwrite),
     .ahb_hburst          (ahb_hburst),
     .ahb_hready          (ahb_hready),
     .ahb_hrdata          (ahb_hrdata),
     .ahb_hreadyout       (ahb_hreadyout),
     .ahb_hresp           (ahb_hresp),
+    .take_address        (take_address),
+    .take_allowed        (take_allowed),
+    .decision_cases      (decision_cases),
+    .decision_chosen     (decision_chosen),
     .lookup_valid        (lookup_valid),
     .lookup_accepted     (lookup_accepted),
     .lookup_address      (lookup_address),
-    .lookup_buffer_match (lookup_buffer_match),
     .lookup_granted      (lookup_granted),
     .stage1_set          (stage1_set),
     .stage1_valid_bits   (stage1_valid_bits),
-    .stage1_buffer_match (stage1_buffer_match),
-    .stage2_buffer_match (stage2_buffer_match),
     .tag_read_data       (read_registers[4]),
     .way_read_data       (way_read_data),
     .beat_line           (beat_line),
     .beat_word           (beat_word),
     .beat_waiting        (beat_waiting),
-    .beat_buffer_match   (beat_buffer_match),
+    .beat_buffered       (beat_buffered),
     .beat_buffer_data    (beat_buffer_data),
     .beat_buffer_error   (beat_buffer_error),
     .beat_buffer_read    (beat_buffer_read),
-    .beat_covered        (beat_covered),
-    .demand_free         (demand_free),
-    .demand_raise        (demand_raise),
+    .miss_enter          (miss_enter),
     .miss_valid          (miss_valid),
     .miss_line           (miss_line),
     .hit_valid           (hit_valid),
@@ -282,14 +283,15 @@ module fra_port #(
   );
 
   // line buffers
-  logic                    fill_wanted;
+  logic                    fill_capture;
   logic                    fill_demand;
+  logic [LINE_BUFFERS-1:0] buffer_valid;
+  logic [16:0]             buffer_line [LINE_BUFFERS];
   logic [LINE_BUFFERS-1:0] write_pending;
   logic [INDEX_BITS-1:0]   check_index;
   logic [16:0]             check_line;
   logic [INDEX_BITS-1:0]   write_buffer;
   logic [1:0]              write_word;
-  logic [16:0]             write_line;
   logic [63:0]             write_data;
   logic [LINE_BUFFERS-1:0] write_finish;
   logic [16:0]             candidate_line;
@@ -297,40 +299,38 @@ module fra_port #(
   logic                    candidate_requested;
 
   fra_port_line_buffers #(.LINE_BUFFERS(LINE_BUFFERS)) u_line_buffers (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .cache_enable  (cache_enable),
-    .fill_valid    (fill_valid),
-    .fill_line     (fill_line),
-    .fill_data     (fill_data),
-    .fill_error    (fill_error),
-    .fill_wanted   (fill_wanted),
-    .fill_demand   (fill_demand),
-    .lookup_valid  (lookup_valid),
-    .lookup_line   (lookup_address[21:5]),
-    .lookup_match  (lookup_buffer_match),
-    .stage1_match  (stage1_buffer_match),
-    .stage2_match  (stage2_buffer_match),
-    .beat_line     (beat_line),
-    .beat_word     (beat_word),
-    .beat_match    (beat_buffer_match),
-    .beat_data     (beat_buffer_data),
-    .beat_error    (beat_buffer_error),
-    .beat_read     (beat_buffer_read),
-    .write_pending (write_pending),
-    .check_buffer  (check_index),
-    .check_line    (check_line),
-    .write_buffer  (write_buffer),
-    .write_word    (write_word),
-    .write_line    (write_line),
-    .write_data    (write_data),
-    .write_finish  (write_finish),
-    .drop_sector   (invalidate_start),
-    .sector        (invalidate_sector_request),
-    .clear         (mbist_clear),
-    .query_line    (candidate_line),
-    .query_hit     (candidate_buffered)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .cache_enable    (cache_enable),
+    .fill_line       (fill_line),
+    .fill_data       (fill_data),
+    .fill_error      (fill_error),
+    .fill_capture    (fill_capture),
+    .fill_demand     (fill_demand),
+    .buffer_valid    (buffer_valid),
+    .buffer_line     (buffer_line),
+    .lookup_valid    (lookup_valid),
+    .lookup_line     (lookup_address[21:5]),
+    .lookup_buffered (lookup_buffered),
+    .beat_line       (beat_line),
+    .beat_word       (beat_word),
+    .beat_buffered   (beat_buffered),
+    .beat_data       (beat_buffer_data),
+    .beat_error      (beat_buffer_error),
+    .beat_read       (beat_buffer_read),
+    .write_pending   (write_pending),
+    .check_buffer    (check_index),
+    .check_line      (check_line),
+    .write_buffer    (write_buffer),
+    .write_word      (write_word),
+    .write_data      (write_data),
+    .write_finish    (write_finish),
+    .drop_sector     (invalidate_start),
+    .sector          (invalidate_sector_request),
+    .clear           (mbist_clear),
+    .query_line      (candidate_line),
+    .query_hit       (candidate_buffered)
   );
 
   // cache control
@@ -342,7 +342,7 @@ module fra_port #(
     .lookup_valid              (lookup_valid),
     .lookup_accepted           (lookup_accepted),
     .lookup_index              (lookup_address[10:3]),
-    .lookup_buffered           (|lookup_buffer_match),
+    .lookup_buffered           (lookup_buffered),
     .lookup_granted            (lookup_granted),
     .stage1_set                (stage1_set),
     .stage1_valid_bits         (stage1_valid_bits),
@@ -354,7 +354,6 @@ module fra_port #(
     .check_line                (check_line),
     .write_buffer              (write_buffer),
     .write_word                (write_word),
-    .write_line                (write_line),
     .write_data                (write_data),
     .write_finish              (write_finish),
     .invalidate_request        (invalidate_request),
@@ -378,27 +377,38 @@ module fra_port #(
   );
 
   // requests
-  logic prefetch_raise;
+  logic        demand_active;
+  logic [2:0]  entry_valid;
+  logic [16:0] entry_line [3];
+  logic        fill_demand_match;
+  logic [2:0]  fill_entry_match;
+  logic        fill_beat_match;
+  logic        demand_allowed;
+  logic        demand_raise;
+  logic        prefetch_raise;
   logic [16:0] prefetch_line;
-  logic prefetch_free;
+  logic        prefetch_free;
 
   fra_port_request_table u_request_table (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .req_demand_valid   (req_demand_valid),
     .req_demand_line    (req_demand_line),
     .req_demand_ack     (req_demand_ack),
     .req_prefetch_valid (req_prefetch_valid),
     .req_prefetch_line  (req_prefetch_line),
     .req_prefetch_ack   (req_prefetch_ack),
-    .fill_valid         (fill_valid),
-    .fill_line          (fill_line),
-    .fill_wanted        (fill_wanted),
-    .fill_demand        (fill_demand),
-    .beat_waiting       (beat_waiting),
+    .demand_active      (demand_active),
+    .entry_valid        (entry_valid),
+    .entry_line         (entry_line),
+    .fill_demand_match  (fill_demand_match),
+    .fill_entry_match   (fill_entry_match),
+    .fill_beat_match    (fill_beat_match),
     .beat_line          (beat_line),
-    .beat_covered       (beat_covered),
-    .demand_free        (demand_free),
+    .beat_buffered      (beat_buffered),
+    .mbist_active       (mbist_active),
+    .demand_allowed     (demand_allowed),
     .demand_raise       (demand_raise),
     .prefetch_raise     (prefetch_raise),
     .prefetch_line      (prefetch_line),
@@ -421,5 +431,56 @@ module fra_port #(
     .prefetch_raise  (prefetch_raise),
     .prefetch_line   (prefetch_line)
   );
+
+  // Late inputs
+  // The AHB inputs and the fill bus arrive late in the cycle. Their compares and the selects right after
+  // them are kept here, apart from the large blocks that feed them, so that synthesis leaves them as short
+  // trees and each result crosses the partition once.
+
+  // bus case of the coming edge, in the slave's order: take, new, write, ready, wait
+  logic       accept;
+  logic       expected_taken;
+  logic [4:0] bus_case;
+
+  assign accept         = ahb_hready & ahb_hsel & ahb_htrans[1];
+  assign expected_taken = accept & ~ahb_hwrite & take_allowed & (ahb_haddr == take_address);
+  assign bus_case[0]    = expected_taken;
+  assign bus_case[1]    = accept & ~ahb_hwrite & ~expected_taken;
+  assign bus_case[2]    = accept & ahb_hwrite;
+  assign bus_case[3]    = ~accept & ahb_hready;
+  assign bus_case[4]    = ~accept & ~ahb_hready;
+
+  always_comb begin
+    decision_chosen = '0;
+    for (int c = 0; c < 5; c++) begin
+      decision_chosen = decision_chosen | ({DECISION_BITS{bus_case[c]}} & decision_cases[c]);
+    end
+  end
+
+  assign demand_raise = (miss_enter | beat_waiting) & demand_allowed;
+
+  // fill bus compares
+  logic       fill_waiting_match;
+  logic       fill_buffered;
+  logic       fill_wanted;
+
+  assign fill_demand_match  = fill_valid & demand_active & (fill_line == req_demand_line);
+  assign fill_beat_match    = fill_valid & (fill_line == beat_line);
+  assign fill_waiting_match = fill_beat_match & beat_waiting;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      fill_entry_match[i] = fill_valid & entry_valid[i] & (fill_line == entry_line[i]);
+    end
+    fill_buffered = 1'b0;
+    for (int b = 0; b < LINE_BUFFERS; b++) begin
+      fill_buffered = fill_buffered | (buffer_valid[b] & (fill_line == buffer_line[b]));
+    end
+  end
+
+  // A line already held by a buffer is not captured twice.
+  assign fill_demand  = fill_demand_match | fill_waiting_match;
+  assign fill_wanted  = fill_demand | (|fill_entry_match);
+  assign fill_capture = fill_wanted & ~fill_buffered & ~mbist_clear;
 
 endmodule

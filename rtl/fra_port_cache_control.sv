@@ -31,7 +31,6 @@ module fra_port_cache_control #(
   input  logic [16:0]             check_line,
   output logic [INDEX_BITS-1:0]   write_buffer,
   output logic [1:0]              write_word,
-  input  logic [16:0]             write_line,
   input  logic [63:0]             write_data,
   output logic [LINE_BUFFERS-1:0] write_finish,
 
@@ -73,8 +72,15 @@ module fra_port_cache_control #(
     WALK_DONE
   } walk_state_t;
 
+  // stored valid and pseudo-LRU bits, and the events not yet stored
   logic [3:0] valid_bits [64];
   logic [2:0] lru_bits [64];
+  logic       set_event;
+  logic [5:0] set_event_set;
+  logic [1:0] set_event_way;
+  logic [2:0] set_event_lru;
+  logic       clear_event;
+  logic [1:0] clear_event_way;
 
   // Tree pseudo-LRU: bit 0 points to the pair holding the victim, bits 1 and 2 to the way within it.
   function automatic logic [2:0] lru_touch(input logic [2:0] bits, input logic [1:0] way);
@@ -94,17 +100,18 @@ module fra_port_cache_control #(
     return bits[0] ? {1'b1, bits[2]} : {1'b0, bits[1]};
   endfunction
 
-  assign stage1_valid_bits = valid_bits[stage1_set];
-
   // cache write engine
   // Two steps overlap: the tag check of one line reads its set while the data words of the line before
   // are written. The tag goes into the SRAM with the last data word and the valid bit is set at that
-  // edge, which is safe because no lookup can read the tag SRAM in that cycle.
+  // edge, which is safe because no lookup can read the tag SRAM in that cycle. The line of a check is
+  // held here from its first cycle, since a pending buffer keeps its line, so that the set decodes start
+  // from registers and not from the line buffers.
   check_state_t          check_state;
   logic [INDEX_BITS-1:0] check_buffer;
   logic                  write_active;
   logic [1:0]            write_count;
   logic [1:0]            write_way;
+  logic [5:0]            check_first_set;
   logic [5:0]            check_set;
   logic [10:0]           check_tag;
   logic [5:0]            write_set;
@@ -117,14 +124,12 @@ module fra_port_cache_control #(
   logic [LINE_BUFFERS-1:0] check_candidates;
   logic [INDEX_BITS-1:0] first_candidate;
 
-  assign check_set   = check_line[5:0];
-  assign check_tag   = check_line[16:6];
-  assign write_set   = write_line[5:0];
-  assign write_tag   = write_line[16:6];
-  assign write_word  = write_count;
-  assign check_index = (check_state == CHECK_IDLE) ? first_candidate : check_buffer;
-  assign check_abort = ~write_pending[check_index] | mbist_active;
-  assign write_abort = ~write_pending[write_buffer] | mbist_active;
+  assign check_first_set = check_line[5:0];
+  assign write_word      = write_count;
+  assign check_index     = first_candidate;
+  assign check_abort     = ~write_pending[(check_state == CHECK_IDLE) ? first_candidate : check_buffer]
+                         | mbist_active;
+  assign write_abort     = ~write_pending[write_buffer] | mbist_active;
 
   always_comb begin
     check_candidates = write_pending;
@@ -172,8 +177,9 @@ module fra_port_cache_control #(
   assign predicted_lookup = lookup_needs & ~lookup_accepted;
   logic tag_to_check;
 
+  // A predicted lookup reads all four ways, so it waits for a cycle without a data write.
   assign tag_to_lookup    = accepted_lookup
-                          | (predicted_lookup & ~write_tag_request & ~check_tag_request & ~walk_tag_request);
+                          | (predicted_lookup & ~write_data_request & ~check_tag_request & ~walk_tag_request);
   assign tag_to_write     = ~accepted_lookup & write_tag_request;
   assign tag_to_check     = ~accepted_lookup & ~write_tag_request & check_tag_request;
   assign tag_to_walk      = ~accepted_lookup & ~write_tag_request & ~check_tag_request & walk_tag_request;
@@ -194,7 +200,8 @@ module fra_port_cache_control #(
   assign tag_write      = tag_to_write;
   assign tag_address    = tag_to_lookup ? lookup_index[7:2] :
                           tag_to_write  ? write_set :
-                          tag_to_check  ? check_set : walk_counter;
+                          tag_to_check  ? ((check_state == CHECK_IDLE) ? check_first_set : check_set) :
+                                          walk_counter;
   assign tag_write_data = {4{5'd0, write_tag}};
 
   always_comb begin
@@ -202,6 +209,32 @@ module fra_port_cache_control #(
       tag_write_mask[16*w +: 16] = {16{write_way == 2'(w)}};
     end
   end
+
+  // valid and pseudo-LRU bits of a set as the lookups see them
+  // A finishing cache write and a victim clear are decided late in their cycle, after the lookup has
+  // been granted its SRAM cycle, so they reach the 448 stored bits one edge later. Until then every reader
+  // applies the pending event to the stored bits of its set. The victim's set is check_set, which holds
+  // until the check after it starts.
+  function automatic logic [3:0] current_valid(input logic [5:0] set);
+    logic [3:0] bits;
+    bits = valid_bits[set];
+    if (clear_event && check_set == set) begin
+      bits[clear_event_way] = 1'b0;
+    end
+    if (set_event && set_event_set == set) begin
+      bits[set_event_way] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [2:0] current_lru(input logic [5:0] set);
+    if (set_event && set_event_set == set) begin
+      return lru_touch(set_event_lru, set_event_way);
+    end
+    return lru_bits[set];
+  endfunction
+
+  assign stage1_valid_bits = current_valid(stage1_set);
 
   // tag check
   logic [3:0] set_valid;
@@ -214,7 +247,7 @@ module fra_port_cache_control #(
   logic       check_finish;
   logic       victim_clear;
 
-  assign set_valid = valid_bits[check_set];
+  assign set_valid = current_valid(check_set);
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -225,7 +258,7 @@ module fra_port_cache_control #(
   assign already_cached = |tag_present;
 
   always_comb begin
-    chosen_victim = lru_victim(lru_bits[check_set]);
+    chosen_victim = lru_victim(current_lru(check_set));
     for (int w = 3; w >= 0; w--) begin
       if (!set_valid[w]) begin
         chosen_victim = 2'(w);
@@ -258,15 +291,21 @@ module fra_port_cache_control #(
     if (!rst_n) begin
       check_state     <= CHECK_IDLE;
       check_buffer    <= '0;
+      check_set       <= 6'd0;
+      check_tag       <= 11'd0;
       write_active    <= 1'b0;
       write_buffer    <= '0;
       write_count     <= 2'd0;
       write_way       <= 2'd0;
+      write_set       <= 6'd0;
+      write_tag       <= 11'd0;
     end else begin
       case (check_state)
         CHECK_IDLE: begin
           if ((|check_candidates) && cache_enable && !mbist_active) begin
             check_buffer <= first_candidate;
+            check_set    <= check_line[5:0];
+            check_tag    <= check_line[16:6];
             check_state  <= tag_to_check ? CHECK_WAIT : CHECK_READ;
           end
         end
@@ -301,6 +340,8 @@ module fra_port_cache_control #(
         write_buffer   <= check_buffer;
         write_way      <= chosen_victim;
         write_count    <= 2'd0;
+        write_set      <= check_set;
+        write_tag      <= check_tag;
       end else if (write_active) begin
         if (write_abort || write_last) begin
           write_active <= 1'b0;
@@ -385,7 +426,27 @@ module fra_port_cache_control #(
 
   // valid and pseudo-LRU bits
   // A valid bit set by a finishing cache write wins over a walk clear of the same bit, because the walk
-  // compared the tag that the write has just replaced.
+  // compared the tag that the write has just replaced. The pending events are stored together with the
+  // walk clears and hits of the next edge, and a write's LRU touch, which wins over a hit of its set, starts
+  // from that set's bits as they were before the hit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_event       <= 1'b0;
+      set_event_set   <= 6'd0;
+      set_event_way   <= 2'd0;
+      set_event_lru   <= 3'd0;
+      clear_event     <= 1'b0;
+      clear_event_way <= 2'd0;
+    end else begin
+      set_event       <= write_last & ~mbist_clear;
+      set_event_set   <= write_set;
+      set_event_way   <= write_way;
+      set_event_lru   <= current_lru(write_set);
+      clear_event     <= victim_clear & ~mbist_clear;
+      clear_event_way <= chosen_victim;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 64; s++) begin
@@ -399,20 +460,22 @@ module fra_port_cache_control #(
       end
     end else begin
       for (int s = 0; s < 64; s++) begin
+        logic [3:0] bits;
+        logic [2:0] order;
+
+        bits = current_valid(6'(s));
         for (int w = 0; w < 4; w++) begin
-          if (write_last && write_set == 6'(s) && write_way == 2'(w)) begin
-            valid_bits[s][w] <= 1'b1;
-          end else if ((walk_clear[w] && walk_check_set == 6'(s))
-                    || (victim_clear && check_set == 6'(s) && chosen_victim == 2'(w))) begin
-            valid_bits[s][w] <= 1'b0;
+          if (walk_clear[w] && walk_check_set == 6'(s)) begin
+            bits[w] = 1'b0;
           end
         end
+        valid_bits[s] <= bits;
 
-        if (write_last && write_set == 6'(s)) begin
-          lru_bits[s] <= lru_touch(lru_bits[s], write_way);
-        end else if (hit_valid && hit_set == 6'(s)) begin
-          lru_bits[s] <= lru_touch(lru_bits[s], hit_way);
+        order = current_lru(6'(s));
+        if (hit_valid && hit_set == 6'(s)) begin
+          order = lru_touch(order, hit_way);
         end
+        lru_bits[s] <= order;
       end
     end
   end

@@ -13,22 +13,22 @@ module fra_port_line_buffers #(
   input  logic                    scan_en,
   input  logic                    cache_enable,
 
-  input  logic                    fill_valid,
   input  logic [16:0]             fill_line,
   input  logic [255:0]            fill_data,
   input  logic [3:0]              fill_error,
-  input  logic                    fill_wanted,
+  input  logic                    fill_capture,
   input  logic                    fill_demand,
+
+  output logic [LINE_BUFFERS-1:0] buffer_valid,
+  output logic [16:0]             buffer_line [LINE_BUFFERS],
 
   input  logic                    lookup_valid,
   input  logic [16:0]             lookup_line,
-  output logic [LINE_BUFFERS-1:0] lookup_match,
-  input  logic [LINE_BUFFERS-1:0] stage1_match,
-  input  logic [LINE_BUFFERS-1:0] stage2_match,
+  output logic                    lookup_buffered,
 
   input  logic [16:0]             beat_line,
   input  logic [1:0]              beat_word,
-  output logic [LINE_BUFFERS-1:0] beat_match,
+  output logic                    beat_buffered,
   output logic [63:0]             beat_data,
   output logic                    beat_error,
   input  logic                    beat_read,
@@ -38,7 +38,6 @@ module fra_port_line_buffers #(
   output logic [16:0]             check_line,
   input  logic [INDEX_BITS-1:0]   write_buffer,
   input  logic [1:0]              write_word,
-  output logic [16:0]             write_line,
   output logic [63:0]             write_data,
   input  logic [LINE_BUFFERS-1:0] write_finish,
 
@@ -61,19 +60,24 @@ module fra_port_line_buffers #(
   logic [LINE_BUFFERS-1:0] older [LINE_BUFFERS];
 
   // compares
-  logic [LINE_BUFFERS-1:0] fill_match;
+  logic [LINE_BUFFERS-1:0] lookup_match;
+  logic [LINE_BUFFERS-1:0] beat_match;
   logic [LINE_BUFFERS-1:0] query_match;
 
   always_comb begin
     for (int b = 0; b < LINE_BUFFERS; b++) begin
       lookup_match[b] = lookup_valid & valid[b] & (line[b] == lookup_line);
       beat_match[b]   = valid[b] & (line[b] == beat_line);
-      fill_match[b]   = valid[b] & (line[b] == fill_line);
       query_match[b]  = valid[b] & (line[b] == query_line);
     end
   end
 
-  assign query_hit = |query_match;
+  assign buffer_valid = valid;
+  assign buffer_line  = line;
+
+  assign query_hit       = |query_match;
+  assign lookup_buffered = |lookup_match;
+  assign beat_buffered   = |beat_match;
 
   // word of the beat
   always_comb begin
@@ -85,11 +89,24 @@ module fra_port_line_buffers #(
     end
   end
 
-  // word of the cache write
+  // line of the cache check, word of the cache write
   assign check_line    = line[check_buffer];
-  assign write_line    = line[write_buffer];
   assign write_data    = data[write_buffer][64*write_word +: 64];
   assign write_pending = pending;
+
+  // lookups in the pipeline
+  logic [LINE_BUFFERS-1:0] stage1_match;
+  logic [LINE_BUFFERS-1:0] stage2_match;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_match <= '0;
+      stage2_match <= '0;
+    end else begin
+      stage1_match <= lookup_match;
+      stage2_match <= stage1_match;
+    end
+  end
 
   // allocation
   logic [LINE_BUFFERS-1:0] in_use;
@@ -101,7 +118,6 @@ module fra_port_line_buffers #(
   logic [LINE_BUFFERS-1:0] spare_pick;
   logic [LINE_BUFFERS-1:0] allocation;
   logic [LINE_BUFFERS-1:0] capture;
-  logic                    capture_any;
 
   assign in_use   = lookup_match | stage1_match | stage2_match | beat_match | pending;
   assign empty    = ~valid;
@@ -113,9 +129,9 @@ module fra_port_line_buffers #(
     logic                    found;
     pick  = '0;
     found = 1'b0;
-    for (int b = 0; b < LINE_BUFFERS; b++) begin
-      if (candidates[b] && !found) begin
-        pick[b] = 1'b1;
+    for (int n = 0; n < LINE_BUFFERS; n++) begin
+      if (candidates[n] && !found) begin
+        pick[n] = 1'b1;
         found   = 1'b1;
       end
     end
@@ -140,9 +156,7 @@ module fra_port_line_buffers #(
   assign spare_pick    = least_recent(spare);
   assign allocation    = (|empty) ? empty_pick : (|consumed) ? consumed_pick : spare_pick;
 
-  // A line already held by a buffer is not captured twice.
-  assign capture_any = fill_valid & fill_wanted & ~(|fill_match) & ~clear;
-  assign capture     = allocation & {LINE_BUFFERS{capture_any}};
+  assign capture = allocation & {LINE_BUFFERS{fill_capture}};
 
   // buffer state
   logic [LINE_BUFFERS-1:0] touch;
@@ -155,8 +169,6 @@ module fra_port_line_buffers #(
       unread  <= '0;
       pending <= '0;
       for (int b = 0; b < LINE_BUFFERS; b++) begin
-        line[b]  <= 17'd0;
-        error[b] <= 4'd0;
         for (int j = 0; j < LINE_BUFFERS; j++) begin
           older[b][j] <= b < j;
         end
@@ -169,8 +181,6 @@ module fra_port_line_buffers #(
           pending[b] <= 1'b0;
         end else if (capture[b]) begin
           valid[b]   <= 1'b1;
-          line[b]    <= fill_line;
-          error[b]   <= fill_error;
           unread[b]  <= ~fill_demand;
           pending[b] <= fill_demand & cache_enable & ~(|fill_error);
         end else if (drop_sector && valid[b] && line[b][16:9] == sector) begin
@@ -205,9 +215,11 @@ module fra_port_line_buffers #(
     end
   end
 
-  // buffer data, on gated clocks
+  // buffer line, error flags and data, on gated clocks
   for (genvar b = 0; b < LINE_BUFFERS; b++) begin : g_buffer
     logic         buffer_clock;
+    logic [16:0]  buffer_address;
+    logic [3:0]   buffer_error;
     logic [255:0] buffer_data;
 
     fra_clock_gate u_gate (
@@ -217,11 +229,23 @@ module fra_port_line_buffers #(
       .gated_clk   (buffer_clock)
     );
 
+    always_ff @(posedge buffer_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_address <= 17'd0;
+        buffer_error   <= 4'd0;
+      end else begin
+        buffer_address <= fill_line;
+        buffer_error   <= fill_error;
+      end
+    end
+
     always_ff @(posedge buffer_clock) begin
       buffer_data <= fill_data;
     end
 
-    assign data[b] = buffer_data;
+    assign line[b]  = buffer_address;
+    assign error[b] = buffer_error;
+    assign data[b]  = buffer_data;
   end
 
 endmodule

@@ -3,84 +3,103 @@
 // cannot be withdrawn, so a fill that arrives before the acknowledge marks the entry, and the entry is
 // retired when the acknowledge comes. A demand for a line that waits in the prefetch queue takes the line
 // over, and a prefetch already on its channel stays there while the demand goes out beside it.
-module fra_port_request_table (
-  input  logic        clk,
-  input  logic        rst_n,
+module fra_port_request_table #(
+  localparam int PREFETCHES = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
 
-  output logic        req_demand_valid,
-  output logic [16:0] req_demand_line,
-  input  logic        req_demand_ack,
-  output logic        req_prefetch_valid,
-  output logic [16:0] req_prefetch_line,
-  input  logic        req_prefetch_ack,
+  output logic                  req_demand_valid,
+  output logic [16:0]           req_demand_line,
+  input  logic                  req_demand_ack,
+  output logic                  req_prefetch_valid,
+  output logic [16:0]           req_prefetch_line,
+  input  logic                  req_prefetch_ack,
 
-  input  logic        fill_valid,
-  input  logic [16:0] fill_line,
-  output logic        fill_wanted,
-  output logic        fill_demand,
+  // requested lines and their fill compares
+  output logic                  demand_active,
+  output logic [PREFETCHES-1:0] entry_valid,
+  output logic [16:0]           entry_line [PREFETCHES],
+  input  logic                  fill_demand_match,
+  input  logic [PREFETCHES-1:0] fill_entry_match,
+  input  logic                  fill_beat_match,
 
   // beat in its data phase
-  input  logic        beat_waiting,
-  input  logic [16:0] beat_line,
-  output logic        beat_covered,
-  output logic        demand_free,
-  input  logic        demand_raise,
+  input  logic [16:0]           beat_line,
+  input  logic                  beat_buffered,
+  input  logic                  mbist_active,
+  output logic                  demand_allowed,
+  input  logic                  demand_raise,
 
   // stream detector
-  input  logic        prefetch_raise,
-  input  logic [16:0] prefetch_line,
-  output logic        prefetch_free,
-  input  logic [16:0] query_line,
-  output logic        query_hit
+  input  logic                  prefetch_raise,
+  input  logic [16:0]           prefetch_line,
+  output logic                  prefetch_free,
+  input  logic [16:0]           query_line,
+  output logic                  query_hit
 );
 
-  localparam int PREFETCHES = 3;
-
   // demand entry
+  logic        demand_free;
+  logic        beat_covered;
   logic        demand_acked;
   logic        demand_filled;
-  logic        demand_fill_match;
   logic        demand_beat_match;
   logic        demand_query_match;
 
+  assign demand_active      = req_demand_valid | demand_acked;
   assign demand_free        = ~req_demand_valid & ~demand_acked;
-  assign demand_fill_match  = fill_valid & (req_demand_valid | demand_acked) & (req_demand_line == fill_line);
-  assign demand_beat_match  = (req_demand_valid | demand_acked) & (req_demand_line == beat_line);
-  assign demand_query_match = (req_demand_valid | demand_acked) & (req_demand_line == query_line);
+  assign demand_allowed     = ~beat_buffered & ~beat_covered & demand_free & ~mbist_active;
+  assign demand_beat_match  = demand_active & (req_demand_line == beat_line);
+  assign demand_query_match = demand_active & (req_demand_line == query_line);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_demand_valid <= 1'b0;
-      req_demand_line  <= 17'd0;
       demand_acked     <= 1'b0;
       demand_filled    <= 1'b0;
     end else if (req_demand_valid) begin
       if (req_demand_ack) begin
         req_demand_valid <= 1'b0;
-        demand_acked     <= ~(demand_filled | demand_fill_match);
-      end else if (demand_fill_match) begin
+        demand_acked     <= ~(demand_filled | fill_demand_match);
+      end else if (fill_demand_match) begin
         demand_filled <= 1'b1;
       end
     end else if (demand_acked) begin
-      if (demand_fill_match) begin
+      if (fill_demand_match) begin
         demand_acked <= 1'b0;
       end
     end else if (demand_raise) begin
       req_demand_valid <= 1'b1;
-      req_demand_line  <= beat_line;
       demand_filled    <= 1'b0;
     end
   end
 
+  // The demand line loads on a gated clock, so that the late raise meets one clock gate.
+  logic demand_clock;
+
+  fra_clock_gate u_demand_gate (
+    .clk         (clk),
+    .enable      (demand_free & demand_raise),
+    .scan_enable (scan_en),
+    .gated_clk   (demand_clock)
+  );
+
+  always_ff @(posedge demand_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      req_demand_line <= 17'd0;
+    end else begin
+      req_demand_line <= beat_line;
+    end
+  end
+
   // prefetch entries
-  logic [PREFETCHES-1:0] entry_valid;
   logic [PREFETCHES-1:0] entry_presented;
   logic [PREFETCHES-1:0] entry_acked;
   logic [PREFETCHES-1:0] entry_filled;
-  logic [16:0]           entry_line [PREFETCHES];
   logic [PREFETCHES-1:0] entry_older [PREFETCHES];
 
-  logic [PREFETCHES-1:0] entry_fill_match;
   logic [PREFETCHES-1:0] entry_beat_match;
   logic [PREFETCHES-1:0] entry_query_match;
   logic [PREFETCHES-1:0] queued;
@@ -92,7 +111,6 @@ module fra_port_request_table (
 
   always_comb begin
     for (int i = 0; i < PREFETCHES; i++) begin
-      entry_fill_match[i]  = fill_valid & entry_valid[i] & (entry_line[i] == fill_line);
       entry_beat_match[i]  = entry_valid[i] & (entry_line[i] == beat_line);
       entry_query_match[i] = entry_valid[i] & (entry_line[i] == query_line);
     end
@@ -102,10 +120,10 @@ module fra_port_request_table (
   // A queued prefetch of the demand's line leaves the queue one cycle after the demand is raised.
   always_comb begin
     for (int i = 0; i < PREFETCHES; i++) begin
-      moved[i] = queued[i] & (req_demand_valid | demand_acked) & (entry_line[i] == req_demand_line);
+      moved[i] = queued[i] & demand_active & (entry_line[i] == req_demand_line);
     end
   end
-  assign presentable  = queued & ~entry_fill_match & ~moved;
+  assign presentable  = queued & ~fill_entry_match & ~moved;
   assign channel_free = ~req_prefetch_valid | req_prefetch_ack;
 
   // oldest entry that can go on the channel
@@ -169,18 +187,18 @@ module fra_port_request_table (
         end else if (entry_presented[i]) begin
           if (req_prefetch_ack) begin
             entry_presented[i] <= 1'b0;
-            entry_acked[i]     <= ~(entry_filled[i] | entry_fill_match[i]);
-            entry_valid[i]     <= ~(entry_filled[i] | entry_fill_match[i]);
-          end else if (entry_fill_match[i]) begin
+            entry_acked[i]     <= ~(entry_filled[i] | fill_entry_match[i]);
+            entry_valid[i]     <= ~(entry_filled[i] | fill_entry_match[i]);
+          end else if (fill_entry_match[i]) begin
             entry_filled[i] <= 1'b1;
           end
         end else if (entry_acked[i]) begin
-          if (entry_fill_match[i]) begin
+          if (fill_entry_match[i]) begin
             entry_acked[i] <= 1'b0;
             entry_valid[i] <= 1'b0;
           end
         end else if (entry_valid[i]) begin
-          if (entry_fill_match[i] || moved[i]) begin
+          if (fill_entry_match[i] || moved[i]) begin
             entry_valid[i] <= 1'b0;
           end else if (present_pick[i]) begin
             entry_presented[i] <= 1'b1;
@@ -199,14 +217,8 @@ module fra_port_request_table (
     end
   end
 
-  // fill capture and coverage of the waiting beat
-  logic waiting_fill_match;
-
-  assign waiting_fill_match = fill_valid & beat_waiting & (beat_line == fill_line);
-  assign fill_demand        = demand_fill_match | waiting_fill_match;
-  assign fill_wanted        = fill_demand | (|entry_fill_match);
-  assign beat_covered       = demand_beat_match | (|(entry_beat_match & entry_acked))
-                            | (fill_valid & (fill_line == beat_line));
-  assign query_hit          = demand_query_match | (|entry_query_match);
+  // coverage of the waiting beat
+  assign beat_covered = demand_beat_match | (|(entry_beat_match & entry_acked)) | fill_beat_match;
+  assign query_hit    = demand_query_match | (|entry_query_match);
 
 endmodule

@@ -6,31 +6,34 @@
 // other address or a gap flushes the predictions. Beats whose line is in a line buffer are served from it
 // directly, which is how the first beat of a fill and the beats after it keep up with the fill bus.
 module fra_port_slave #(
-  parameter int LINE_BUFFERS = 4
+  localparam int DECISION_BITS = 86
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    ahb_hsel,
   input  logic [21:3]             ahb_haddr,
   input  logic [1:0]              ahb_htrans,
-  input  logic                    ahb_hwrite,
   input  logic [2:0]              ahb_hburst,
   input  logic                    ahb_hready,
   output logic [63:0]             ahb_hrdata,
   output logic                    ahb_hreadyout,
   output logic                    ahb_hresp,
 
+  // next state for each bus case (take, new, write, ready, wait), chosen outside
+  output logic [21:3]             take_address,
+  output logic                    take_allowed,
+  output logic [4:0][DECISION_BITS-1:0] decision_cases,
+  input  logic [DECISION_BITS-1:0] decision_chosen,
+
   // request register
   output logic                    lookup_valid,
   output logic                    lookup_accepted,
   output logic [21:3]             lookup_address,
-  input  logic [LINE_BUFFERS-1:0] lookup_buffer_match,
   input  logic                    lookup_granted,
   output logic [5:0]              stage1_set,
   input  logic [3:0]              stage1_valid_bits,
-  output logic [LINE_BUFFERS-1:0] stage1_buffer_match,
-  output logic [LINE_BUFFERS-1:0] stage2_buffer_match,
 
   // read registers
   input  logic [63:0]             tag_read_data,
@@ -40,13 +43,11 @@ module fra_port_slave #(
   output logic [16:0]             beat_line,
   output logic [1:0]              beat_word,
   output logic                    beat_waiting,
-  input  logic [LINE_BUFFERS-1:0] beat_buffer_match,
+  input  logic                    beat_buffered,
   input  logic [63:0]             beat_buffer_data,
   input  logic                    beat_buffer_error,
   output logic                    beat_buffer_read,
-  input  logic                    beat_covered,
-  input  logic                    demand_free,
-  output logic                    demand_raise,
+  output logic                    miss_enter,
 
   output logic                    miss_valid,
   output logic [16:0]             miss_line,
@@ -95,6 +96,25 @@ module fra_port_slave #(
     return result;
   endfunction
 
+  // Beat counted up from the first beat of a burst, moved into that burst's wrap. The issue pointer runs
+  // at most four beats ahead, so past the end of a WRAP4 it can only stand on the beat after the wrap block.
+  function automatic beat_t reshaped(input beat_t       first,
+                                     input logic [21:3] follower,
+                                     input logic [3:0]  distance);
+    beat_t result;
+    if (distance <= first.remaining) begin
+      result.address   = {first.address[21:7],
+                          (first.address[6:3] & ~first.wrap_mask) | (follower[6:3] & first.wrap_mask)};
+      result.wrap_mask = first.wrap_mask;
+      result.remaining = first.remaining - distance;
+    end else begin
+      result.address   = {follower[21:7], follower[6:3] & ~first.wrap_mask};
+      result.wrap_mask = 4'd0;
+      result.remaining = 4'd0;
+    end
+    return result;
+  endfunction
+
   // data phase
   logic        phase_open;
   beat_state_t beat_state;
@@ -111,6 +131,12 @@ module fra_port_slave #(
   logic        running;
   logic        restart;
   beat_t       restart_beat;
+  logic        reshape;
+  beat_t       shaped_expected;
+  beat_t       shaped_issue;
+  logic [3:0]  issue_distance;
+  logic        first_beat_last;
+  logic        expected_usable;
   beat_t       base_expected;
   logic        base_expected_valid;
   beat_t       base_issue;
@@ -134,25 +160,14 @@ module fra_port_slave #(
   logic [3:0]              stage2_valid_bits;
 
   // bus cases of the coming edge
+  // The expected beat is taken when an accepted read's HADDR equals take_address while take_allowed holds.
   logic accept;
-  logic take_match;
-  logic case_take;
-  logic case_new;
-  logic case_write;
-  logic case_ready;
-  logic case_wait;
   logic beat_free;
-  logic beat_pending;
 
   assign accept       = ahb_hready & ahb_hsel & ahb_htrans[1];
   assign beat_free    = (beat_state == BEAT_IDLE) | (beat_state == BEAT_DONE) | (beat_state == BEAT_ERROR_SECOND);
-  assign beat_pending = (beat_state == BEAT_LOOKUP) | (beat_state == BEAT_WAITING) | (beat_state == BEAT_HELD);
-  assign take_match   = beat_free & base_expected_valid & ~mbist_active & (ahb_haddr == base_expected.address);
-  assign case_take    = accept & ~ahb_hwrite & take_match;
-  assign case_new     = accept & ~ahb_hwrite & ~take_match;
-  assign case_write   = accept & ahb_hwrite;
-  assign case_ready   = ~accept & ahb_hready;
-  assign case_wait    = ~accept & ~ahb_hready;
+  assign take_address = base_expected.address;
+  assign take_allowed = beat_free & base_expected_valid & ~mbist_active;
 
   // burst position of the accepted beat
   always_comb begin
@@ -188,10 +203,28 @@ module fra_port_slave #(
   // The cycle after a new lookup is accepted, the expected beat is derived from it directly, so the
   // first prediction enters stage 0 one edge after the accepted address.
   assign restart_beat        = successor(data_beat);
-  assign base_expected       = restart ? restart_beat : expected;
-  assign base_expected_valid = restart | expected_valid;
-  assign base_issue          = restart ? restart_beat : issue;
+  assign base_expected       = restart ? restart_beat : shaped_expected;
+  assign base_expected_valid = restart | expected_usable;
+  assign base_issue          = restart ? restart_beat : shaped_issue;
   assign base_running        = restart | running;
+
+  // The predictions ahead of a wrapping burst's first beat count up, since its HBURST is seen only when
+  // that beat is accepted. The cycle after, the expected beat takes the burst's shape and the issue
+  // pointer is moved into the wrap. A burst that starts on the last beat of its wrap block wraps at once,
+  // so its second beat is not expected and takes the four-cycle path.
+  assign first_beat_last = (data_beat.address[6:3] & data_beat.wrap_mask) == data_beat.wrap_mask;
+  assign expected_usable = expected_valid & ~(reshape & first_beat_last);
+
+  always_comb begin
+    shaped_expected = expected;
+    if (reshape) begin
+      shaped_expected.wrap_mask = data_beat.wrap_mask;
+      shaped_expected.remaining = data_beat.remaining - 4'd1;
+    end
+  end
+
+  assign issue_distance = issue.address[6:3] - data_beat.address[6:3];
+  assign shaped_issue   = reshape ? reshaped(data_beat, issue.address, issue_distance) : issue;
 
   // position of the expected beat in the pipeline
   logic        predicted_in_stage0;
@@ -211,24 +244,31 @@ module fra_port_slave #(
   assign oldest_prediction     = predicted_in_stage2 ? stage2_address :
                                  predicted_in_stage1 ? stage1_address : stage0_address;
   assign prediction_stale      = predictions_in_flight & ~restart
-                               & (~expected_valid | (oldest_prediction != expected.address));
+                               & (~expected_usable | (oldest_prediction != expected.address));
   assign expected_at_stage2    = predicted_in_stage2 & ~prediction_stale;
   assign expected_at_stage1    = ~predicted_in_stage2 & predicted_in_stage1 & ~prediction_stale;
   assign expected_at_stage0    = ~predicted_in_stage2 & ~predicted_in_stage1 & predicted_in_stage0
                                & ~prediction_stale;
 
   // beat compared with the line buffers and requests
-  assign beat_line    = beat_pending ? data_beat.address[21:5] : expected.address[21:5];
-  assign beat_word    = beat_pending ? data_beat.address[4:3] : expected.address[4:3];
+  // The beat's address is the pending beat's, or else the expected one. It is kept in a register loaded
+  // with the next state, so that it leaves for the line buffers and the request table straight from a flop.
+  logic [21:3] beat_address;
+
+  assign beat_line    = beat_address[21:5];
+  assign beat_word    = beat_address[4:3];
   assign beat_waiting = beat_state == BEAT_WAITING;
 
   logic buffer_hit;
 
-  assign buffer_hit = |beat_buffer_match;
+  assign buffer_hit = beat_buffered;
 
   // tag compare and way select
-  // Each pair of ways ORs its own hit-selected data, as the two bands between the SRAM strips do.
+  // Each pair of ways ORs its own hit-selected data, as the two bands between the SRAM strips do. The
+  // line buffers return zero when no buffer holds the beat, so their word is ORed in last and a buffer hit
+  // only has to turn off the four way selects.
   logic [3:0]  way_hit;
+  logic [3:0]  way_select;
   logic        stage2_invalidated;
   logic        stage2_cache_usable;
   logic        stage2_hit;
@@ -263,10 +303,11 @@ module fra_port_slave #(
   assign stage2_hit      = |way_hit;
   assign stage2_miss     = stage2_valid & stage2_granted & ~stage2_hit;
   assign stage2_failed   = stage2_valid & ~stage2_granted;
-  assign upper_band_data = ({64{way_hit[0]}} & way_read_data[0]) | ({64{way_hit[1]}} & way_read_data[1]);
-  assign lower_band_data = ({64{way_hit[2]}} & way_read_data[2]) | ({64{way_hit[3]}} & way_read_data[3]);
+  assign way_select      = way_hit & {4{~buffer_hit}};
+  assign upper_band_data = ({64{way_select[0]}} & way_read_data[0]) | ({64{way_select[1]}} & way_read_data[1]);
+  assign lower_band_data = ({64{way_select[2]}} & way_read_data[2]) | ({64{way_select[3]}} & way_read_data[3]);
   assign cache_data      = upper_band_data | lower_band_data;
-  assign result_data     = buffer_hit ? beat_buffer_data : cache_data;
+  assign result_data     = beat_buffer_data | cache_data;
 
   // results for the beat in its data phase
   logic beat_lookup;
@@ -294,16 +335,20 @@ module fra_port_slave #(
   assign expected_cache = expected_at_stage2 & stage2_hit & ~buffer_hit;
   assign expected_ready = buffer_hit | expected_cache;
   assign expected_miss  = expected_at_stage2 & stage2_miss & ~buffer_hit;
-  assign expected_bind  = (expected_at_stage1 | expected_at_stage0) & ~buffer_hit;
+  // A prediction that lost the SRAMs to a write, a tag check or a walk would fail at stage 2, so its beat
+  // is looked up again at once instead, which still completes a hit within four cycles.
+  assign expected_bind  = ((expected_at_stage1 & stage1_granted) | (expected_at_stage0 & lookup_granted))
+                        & ~buffer_hit;
 
   // next state for each bus case
   // The whole decision is formed from registers once per bus case, and the late AHB inputs only choose
-  // among the results, which keeps the paths from the ahb_* pins short.
+  // among the results. The choice is made in the partition top, outside this block, because synthesis
+  // would otherwise fold the late selects deep into the decision logic.
   beat_t expected_successor;
   beat_t issue_successor;
   beat_t skip_successor;
 
-  assign expected_successor = successor(expected);
+  assign expected_successor = successor(shaped_expected);
   assign issue_successor    = successor(base_issue);
   assign skip_successor     = successor(expected_successor);
 
@@ -329,6 +374,7 @@ module fra_port_slave #(
     logic           stage2_valid;
     logic           stage2_predicted;
     logic           stage2_bound;
+    logic [21:3]    beat_address;
   } decision_t;
 
   function automatic decision_t decide(input logic accepted, input logic write, input logic take, input logic ready);
@@ -477,14 +523,28 @@ module fra_port_slave #(
     consumed_stage0 = take & expected_at_stage0;
     consumed_stage1 = take & expected_at_stage1;
 
-    d.stage1_valid     = stage0_valid & (stage0_predicted ? (consumed_stage0 ? ~buffer_hit : ~flush)
+    d.stage1_valid     = stage0_valid & (stage0_predicted ? (consumed_stage0 ? expected_bind : ~flush)
                                                           : (stage0_bound & ~unbind));
     d.stage1_predicted = stage0_predicted & ~consumed_stage0;
     d.stage1_bound     = (stage0_bound & ~unbind) | consumed_stage0;
-    d.stage2_valid     = stage1_valid & (stage1_predicted ? (consumed_stage1 ? ~buffer_hit : ~flush)
+    d.stage2_valid     = stage1_valid & (stage1_predicted ? (consumed_stage1 ? expected_bind : ~flush)
                                                           : (stage1_bound & ~unbind));
     d.stage2_predicted = stage1_predicted & ~consumed_stage1;
     d.stage2_bound     = (stage1_bound & ~unbind) | consumed_stage1;
+
+    // beat compared in the next cycle
+    // A taken beat's HADDR equals the expected address, which is used in its place.
+    if ((d.state == BEAT_LOOKUP) || (d.state == BEAT_WAITING) || (d.state == BEAT_HELD)) begin
+      if (take) begin
+        d.beat_address = base_expected.address;
+      end else if (accepted) begin
+        d.beat_address = ahb_haddr;
+      end else begin
+        d.beat_address = data_beat.address;
+      end
+    end else begin
+      d.beat_address = d.expected_advance ? expected_successor.address : base_expected.address;
+    end
     return d;
   endfunction
 
@@ -495,16 +555,17 @@ module fra_port_slave #(
   decision_t decision_wait;
   decision_t decision;
 
-  assign decision_take  = decide(1'b1, 1'b0, 1'b1, 1'b1);
-  assign decision_new   = decide(1'b1, 1'b0, 1'b0, 1'b1);
-  assign decision_write = decide(1'b1, 1'b1, 1'b0, 1'b1);
-  assign decision_ready = decide(1'b0, 1'b0, 1'b0, 1'b1);
-  assign decision_wait  = decide(1'b0, 1'b0, 1'b0, 1'b0);
-  assign decision       = ({$bits(decision_t){case_take}}  & decision_take)
-                        | ({$bits(decision_t){case_new}}   & decision_new)
-                        | ({$bits(decision_t){case_write}} & decision_write)
-                        | ({$bits(decision_t){case_ready}} & decision_ready)
-                        | ({$bits(decision_t){case_wait}}  & decision_wait);
+  assign decision_take     = decide(1'b1, 1'b0, 1'b1, 1'b1);
+  assign decision_new      = decide(1'b1, 1'b0, 1'b0, 1'b1);
+  assign decision_write    = decide(1'b1, 1'b1, 1'b0, 1'b1);
+  assign decision_ready    = decide(1'b0, 1'b0, 1'b0, 1'b1);
+  assign decision_wait     = decide(1'b0, 1'b0, 1'b0, 1'b0);
+  assign decision_cases[0] = decision_take;
+  assign decision_cases[1] = decision_new;
+  assign decision_cases[2] = decision_write;
+  assign decision_cases[3] = decision_ready;
+  assign decision_cases[4] = decision_wait;
+  assign decision          = decision_chosen;
 
   // data phase flag and response registers
   // The flag has no reset, so that a data phase open when the reset came ends with ERROR afterwards.
@@ -530,10 +591,18 @@ module fra_port_slave #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decision.load) begin
-      read_data_q <= result_data;
-    end
+  // HRDATA loads on a gated clock, so that its late load enable meets one clock gate and not 64 flops.
+  logic read_data_clock;
+
+  fra_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (decision.load),
+    .scan_enable (scan_en),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    read_data_q <= result_data;
   end
 
   // While the reset holds ready_q low, HREADYOUT follows the inverted data phase flag.
@@ -549,12 +618,23 @@ module fra_port_slave #(
       issue          <= '0;
       running        <= 1'b0;
       restart        <= 1'b0;
+      reshape        <= 1'b0;
     end else begin
       expected_valid <= decision.expected_valid;
       expected       <= decision.expected_advance ? expected_successor : base_expected;
       running        <= decision.running;
       restart        <= decision.restart;
+      reshape        <= decision.expected_advance & ~ahb_htrans[0] & (accepted_beat.wrap_mask != 4'd0);
       issue          <= decision.issue;
+    end
+  end
+
+  // beat address register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_address <= '0;
+    end else begin
+      beat_address <= decision.beat_address;
     end
   end
 
@@ -572,8 +652,6 @@ module fra_port_slave #(
       stage2_predicted    <= 1'b0;
       stage2_bound        <= 1'b0;
       stage2_granted      <= 1'b0;
-      stage1_buffer_match <= '0;
-      stage2_buffer_match <= '0;
       stage2_valid_bits   <= 4'd0;
     end else begin
       stage0_valid        <= decision.stage0_valid;
@@ -583,12 +661,10 @@ module fra_port_slave #(
       stage1_predicted    <= decision.stage1_predicted;
       stage1_bound        <= decision.stage1_bound;
       stage1_granted      <= lookup_granted;
-      stage1_buffer_match <= lookup_buffer_match;
       stage2_valid        <= decision.stage2_valid;
       stage2_predicted    <= decision.stage2_predicted;
       stage2_bound        <= decision.stage2_bound;
       stage2_granted      <= stage1_granted;
-      stage2_buffer_match <= stage1_buffer_match;
       stage2_valid_bits   <= stage1_valid_bits;
     end
   end
@@ -604,10 +680,9 @@ module fra_port_slave #(
   assign lookup_address  = stage0_address;
   assign stage1_set      = stage1_address[10:5];
 
-  // buffer reads, misses and demands
+  // buffer reads and misses
   assign beat_buffer_read = decision.served_buffer;
-  assign demand_raise     = (decision.enter_waiting | beat_waiting) & ~buffer_hit & ~beat_covered & demand_free
-                          & ~mbist_active;
+  assign miss_enter       = decision.enter_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
