@@ -78,3 +78,12 @@ the partition's latency.
      - -0.01
      - -0.05
      - 5,117,207 um2, 72%
+   * - 11
+     - after its tree, fifth RTL
+     - +0.02
+     - 0.00
+     - 5,118,749 um2, 72%
+
+On the fifth RTL's partition (run 10) no top endpoint fails. The outline check holds: 3,801.60 x
+1,902.60 um (2.00:1), partitions 20.16 um apart, AHB pins above their partitions, four chains of
+171 and 172 flops.

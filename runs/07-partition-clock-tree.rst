@@ -23,7 +23,8 @@ balanced::
            2.06 network latency u_tag/g_tag.u_macro/A_CLK
            1.31 skew
 
-The SRAM clock pins come out last, on the tree's own macro branch, and the four line-buffer clock
-gates' branches come out early. The tree itself is the next work: SRAM clock pins hung on the
-register tree, and the gated branches balanced against the free one. Until then the abstract of
-this database serves the top as an estimate.
+``report_clock_latency -include_internal_latency`` counts the SRAMs' internal clock latency into
+their pins, so the 1.31 ns overstates the skew between registers. Between sinks of the register
+tree, ``report_clock_skew`` still finds 1.1 ns: the line-buffer clock gates see the clock at 0.67
+ns and slave registers at 1.76 ns. Balancing the gated branches against the free one is left to
+the clock-tree work, and until then the abstract of this database serves the top as an estimate.

@@ -108,3 +108,67 @@ top's figures rest on the abstract of the partition and are estimates.
      - not routed
      - not run
      - 5,117,207 um2, 72%
+   * - 09
+     - fra_port, fourth
+     - detailed placement
+     - -0.34
+     - -7.00
+     - not repaired
+     - not routed
+     - not run
+     - 783,694 um2, 64%
+   * - 10a
+     - fra_port, fifth
+     - detailed placement
+     - -0.125
+     - -0.42
+     - not repaired
+     - not routed
+     - not run
+     - 787,260 um2, 64%
+   * - 10b
+     - fra_port, fifth
+     - clock tree, repaired against the tree
+     - -0.283
+     - -4.28
+     - 0.044
+     - not routed
+     - not run
+     - 821,819 um2, 67%
+
+   * - 11
+     - creamery_fra, fifth
+     - detailed placement, abstract of the partition after its tree
+     - +0.02
+     - 0.00
+     - not repaired
+     - not routed
+     - not run
+     - 5,118,749 um2, 72%
+   * - 12a
+     - fra_port, sixth
+     - detailed placement
+     - -0.018
+     - -0.04
+     - not repaired
+     - not routed
+     - not run
+     - 760,624 um2, 63%
+   * - 12b
+     - fra_port, sixth
+     - clock tree, repaired against the tree
+     - 0.000
+     - 0.00
+     - 0.050
+     - not routed
+     - not run
+     - 799,001 um2, 66%
+   * - 12c
+     - creamery_fra, sixth
+     - detailed placement, abstract of the partition after its tree
+     - -0.05
+     - -0.07
+     - not repaired
+     - not routed
+     - not run
+     - 5,004,687 um2, 70%

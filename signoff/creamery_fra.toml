@@ -3,7 +3,7 @@ include = "signoff/creamery_fra.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/creamery_fra/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/creamery_fra/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/creamery_fra/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/creamery_fra/base/6_final.gds"
 

@@ -3,7 +3,7 @@ include = "signoff/fra_port.limits.toml"
 design = "designs/fra_port.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/fra_port/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/fra_port/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/fra_port/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/fra_port/base/6_final.gds"
 

@@ -26,18 +26,18 @@ export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # Synthesis
-export SYNTH_HIERARCHICAL    = 1
-export ABC_AREA              = 1
+export SYNTH_HIERARCHICAL     = 1
+export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7300
 
 # Floorplan
-export PRE_FLOORPLAN_TCL  = flow/scripts/port_core.tcl
-export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
-export MAKE_TRACKS        = flow/scripts/tracks.tcl
-export FASTROUTE_TCL      = flow/scripts/fastroute.tcl
-export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL     = flow/scripts/port_core.tcl
+export POST_FLOORPLAN_TCL    = flow/scripts/scan_replace.tcl
+export MAKE_TRACKS           = flow/scripts/tracks.tcl
+export FASTROUTE_TCL         = flow/scripts/fastroute.tcl
+export REMOVE_ABC_BUFFERS    = 1
 export PARTITION_UTILIZATION = 0.56
-export CHANNEL_WIDTH      = 70
+export CHANNEL_WIDTH         = 70
 
 export MACRO_PLACEMENT_TCL   = flow/scripts/port_macros.tcl
 export MACRO_PLACE_HALO      = 2 2

@@ -2,14 +2,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(ABSTRACT_SOURCE)
 set corner $::env(ABSTRACT_CORNER)
-load_design $stage.odb $stage.sdc
+lassign [find_sdc_file $stage.odb] stage_number sdc_file
+load_design $stage.odb [file tail $sdc_file]
 
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -placement
 }
-if {[string index $stage 0] >= 4} {
+if {$stage_number >= 4} {
   set_propagated_clock [all_clocks]
 }
 

@@ -1,5 +1,6 @@
 # Global routing capacity by layer
-# Crowding Metal2 slows detailed routing most, so it keeps a third of its tracks free.
+# Crowding Metal2 slows detailed routing most, so global routing counts only a third of its
+# tracks, and half of Metal3's.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
