@@ -45,12 +45,12 @@ docs:
 # Continuous integration: sources, bench and the partition's placement
 CI_OUT := build/ci
 PORT_PLACED_GP := build/flow/results/ihp-sg13g2/fra_port/base/3_3_place_gp.odb
-TOP_SYNTH := build/flow/results/ihp-sg13g2/creamery_fra/base/1_synth.v
+TOP_SYNTH := build/flow/results/ihp-sg13g2/creamery_fra/base/1_2_yosys.v
 
 ci: generated lint docs
 	$(SIGNOFF) run signoff/creamery_fra.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/creamery_fra_bench
 	$(SIGNOFF) run signoff/fra_port.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/fra_port_bench
 	$(MAKE) flow-ci
 	$(SIGNOFF) run signoff/fra_port.toml --early $(PORT_PLACED_GP) -j $(JOBS) --out $(CI_OUT)/fra_port_early
-	$(MAKE) top-synth
+	$(MAKE) top-synth PORT_ABSTRACT_SOURCE=3_3_place_gp
 	$(SIGNOFF) run signoff/creamery_fra.toml --early $(TOP_SYNTH) -j $(JOBS) --out $(CI_OUT)/creamery_fra_early
