@@ -311,9 +311,10 @@ for scan shift on its own west pin. A wrapped clock mux (``fra_clock_mux``)
 selects ``scan_clk`` while ``test_mode`` is high, and one tree from the mux
 feeds the top's registers and the four partition ``clk`` pins. There are no
 asynchronous clock domains. Clock gates are ``fra_clock_gate`` cells
-(sg13g2_slgcp_1) on the wide registers that load rarely, the line-buffer data,
-the flash input register and the fill register, with their test enable on
-``scan_en``.
+(sg13g2_slgcp_1) on the wide registers that load rarely, with their test enable
+on ``scan_en``. In a partition they gate each line buffer (data, line address
+and error flags), the HRDATA register and the demand line register. At the top
+they gate the flash input register and the fill register.
 
 A partition's insertion delay is held near 1.2 ns at the slow corner (est.). The
 top's tree reaches the partition pins and delays its own port registers to
