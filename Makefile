@@ -34,6 +34,7 @@ bench:
 
 include flow/flow.mk
 include tests/tests.mk
+include model/model.mk
 
 # documents build without warnings
 docs:
@@ -48,7 +49,7 @@ PORT_PLACED_GP := build/flow/results/ihp-sg13g2/fra_port/base/3_3_place_gp.odb
 TOP_SYNTH := build/flow/results/ihp-sg13g2/creamery_fra/base/1_2_yosys.v
 
 ci: generated lint docs
-	$(SIGNOFF) run signoff/creamery_fra.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/creamery_fra_bench
+	$(SIGNOFF) run signoff/creamery_fra.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(CI_OUT)/creamery_fra_bench
 	$(SIGNOFF) run signoff/fra_port.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/fra_port_bench
 	$(MAKE) flow-ci
 	$(SIGNOFF) run signoff/fra_port.toml --early $(PORT_PLACED_GP) -j $(JOBS) --out $(CI_OUT)/fra_port_early

@@ -53,6 +53,7 @@
       "+test=stream",
       "+test=contended",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=invalidate",
       "+test=buffers",
       "+test=mbist",
