@@ -5,9 +5,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show, each with its failing case (R1 to R14). A second
 review of the same plan, also made from the requirements and the plan alone,
-added four cases (S1 to S4). Every finding led to a fix now in the
-specification and the Creamery-FRA interface document. The runs named
-``test=`` are runs of the top-level testbench.
+added four cases (S1 to S4). The model checking of the link and fill protocol
+then found four faults in the fixed rules (M1 to M4), each with a
+counterexample. Every finding led to a fix now in the specification and the
+Creamery-FRA interface document. The runs named ``test=`` are runs of the
+top-level testbench.
 
 The reviewers also recomputed and accepted the outline, the fill bus delay
 (about 1.5 ns over 1.9 mm), the ``ctl_*`` path from the east end, the arbiter
@@ -183,3 +185,49 @@ are estimates until placed timing replaces them.
        victim's valid bit is cleared before its first data word is written.
      - test=mbist entered with a write half done, then a reread after the
        buffer is reused
+   * - M1
+     - serious
+     - A buffer whose line owed no cache write but was not in the cache (a
+       line with an uncorrectable word, one captured with the cache disabled,
+       or one written and since evicted) fitted none of the reuse classes. Once
+       every buffer held such a line, each fill was dropped, the waiting beat
+       raised its demand again, and the port hung.
+     - A buffer may be reused once it owes no write and no lookup or waiting
+       beat has matched it. A fill takes an empty buffer, then the least
+       recently used one that is not an unread prefetch, then the least
+       recently used unread prefetch.
+     - both models under ``make model``, and the directed test of finding 1 in
+       Model checking (not yet in the bench)
+   * - M2
+     - serious
+     - With the cache disabled, demand-fetched lines still owed a write that
+       could not start, so their buffers were never reused. After
+       ``LINE_BUFFERS`` misses the fill of the next miss was dropped on every
+       try, and its beat never completed.
+     - While ``ctl_cache_enable`` is low a captured line owes no write, and a
+       write that has not started when it falls is dropped.
+     - the message model under ``make model``, and the directed test of
+       finding 2 in Model checking (not yet in the bench). test=config reads
+       eight new lines on one port with the cache disabled but does not hold
+       them to the miss latency.
+   * - M3
+     - serious
+     - A line captured at A+2, after the second compare, retired its request,
+       so the miss at A+3 raised a new demand. Its fill put the line into a
+       second buffer, and with a program between the two reads the output mux
+       merged two versions of the line.
+     - At A+3 a miss raises a demand only if its line is in no buffer and has
+       no request-table entry. A line captured after the second compare serves
+       the beat as a waiting beat, which completes at A+5.
+     - the pipeline model under ``make model``, and the directed test of
+       finding 3 in Model checking (not yet in the bench)
+   * - M4
+     - serious
+     - During an INVALIDATE drain, a demand loaded while its line was on the
+       fill bus lost its entry to that fill but stayed unacknowledged on its
+       channel until the word moved. The port's next miss, in any sector,
+       waited for the whole walk.
+     - A request into the sector whose line is on the fill bus is still merged
+       during the drain. Other launches and merges into the sector wait.
+     - the pipeline model under ``make model``, and the directed test of
+       finding 4 in Model checking (not yet in the bench)

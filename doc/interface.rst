@@ -155,8 +155,9 @@ the cycle after the edge at which the arbiter took the request, by launching it
 or by merging it with a read in flight. The partition may present its next
 request at the edge that ends the ``ack`` cycle, and the top ignores the channel
 during that cycle. A request into a sector under invalidation is left
-unacknowledged until the INVALIDATE word has moved on the link, and other
-requests keep launching meanwhile.
+unacknowledged until the INVALIDATE word has moved on the link, unless its line
+is on the fill bus in that cycle, and requests into other sectors keep
+launching meanwhile (see Invalidation).
 
 The arbiter serves demands before prefetches, each in round-robin order starting
 after the port it served last. A read launches at most once every W+1 cycles,
@@ -175,7 +176,9 @@ read launched at F is on the bus in the cycle after edge F+W+2.
 
 Every partition compares ``fill_line`` with the requests in its request table,
 whether queued, on a channel or acknowledged, and at the end of the cycle it
-captures a matching line into a line buffer, whichever port asked for it. The
+captures a matching line into a line buffer, whichever port asked for it. An
+entry still waiting on its channel must count, because a request merged with
+the line on the bus is acknowledged only in the cycle after the capture. The
 capture retires every request of that line. A fill whose line is already in one
 of the partition's buffers only retires the requests, and a fill that matches no
 request is ignored. A beat waiting for the line gets ``HRDATA`` at the edge
@@ -237,8 +240,12 @@ prefetch enable         4      1111    CONFIG ``[11:8]``, bit p drives port p's
 ======================  =====  ======  ==========================================
 
 With the cache disabled every lookup is a cache miss and no cache write starts.
-A write already started completes, lines that arrive meanwhile are never
-written, line buffers still serve, valid bits are kept and walks still run. With
+A write owed but not started when ``ctl_cache_enable`` falls is dropped, and a
+line captured, or a prefetched line first read, while it is low owes no write,
+so these buffers can be reused at once. A write already started is stopped
+where it stands, and its victim way stays invalid.
+Lines that arrive while the cache is disabled are never written, line buffers
+still serve, valid bits are kept and walks still run. With
 prefetch disabled a port's stream detector raises no new request, and requests
 already in its table are served. A CONFIG applies to lookups accepted two or
 more cycles after it moves, and whether a lookup already in the pipeline sees
@@ -255,6 +262,14 @@ the SRAMs latch. A line-buffer match serves the beat from the buffer and leaves
 the SRAMs idle. A request-table match still reads the SRAMs, so a cache hit
 completes at A+4, and only a miss waits for the fill.
 
+The line buffers are compared a second time between A+1 and A+2 for the output
+mux, and a line can still be captured after that. At A+3 a lookup that misses
+the cache therefore raises a demand only if its line is in no line buffer and
+has no request-table entry. If the line reached a buffer after the second
+compare, the beat is served from that buffer as a waiting beat, with ``HRDATA``
+loaded at A+4 and the beat completing at A+5, and no second read of the line is
+requested.
+
 The request table holds one demand and up to three prefetches, each line at most
 once. A demand for a line queued as a prefetch takes over that entry and goes
 out on the demand channel. If the prefetch is already on the prefetch channel,
@@ -266,13 +281,16 @@ read, raising each as the predicted or accepted address enters a new line. A
 read outside the current line and the next one ends the stream, and requests
 already raised stay. Line addresses wrap at the end of the flash.
 
-A line buffer is allocated when its fill is captured. It is never reused while
-its cache write is pending, or while any lookup in the pipeline (predicted or
-accepted, edges A to A+3) or a waiting beat has matched it. A fill takes an
-empty buffer first, then the least recently used buffer that needs no cache
-write, and then the least recently used buffer holding a prefetched line that
-was never read. A buffer needs no cache write when its line has been written,
-was already cached, carries an error flag or arrived with the cache disabled. A
+A line buffer is allocated when its fill is captured. A buffer may be reused
+once it owes no cache write and no lookup in the pipeline (predicted or
+accepted, edges A to A+3) or waiting beat has matched it. A fill takes an empty
+buffer first, then the least recently used reusable buffer that does not hold
+an unread prefetched line, and then the least recently used unread prefetched
+line. A buffer owes a write from the capture of a demand-fetched line, or from
+the first read of a prefetched line, until the write sets its valid bit or is
+dropped. A buffer therefore owes none when its line was written (and perhaps
+since evicted), was already cached, carries an error flag, or arrived or lost
+its write while the cache was disabled, and it is then reused like any other. A
 fill that finds no buffer is dropped, and its request is retired.
 
 A beat waiting in its data phase keeps a demand outstanding. Whenever its line
@@ -285,8 +303,13 @@ when a beat is first served from it. A write first reads the tags of its set
 and is dropped if the line is already valid in a way. Otherwise it takes the
 pseudo-LRU victim, preferring an invalid way, clears the victim's valid bit no
 later than the edge that writes the first data word, writes the four data words
-and the tag field, and sets the valid bit at the edge after the tag write. A
-lookup therefore sees a way either wholly before or wholly after a write. A
+and the tag field, and sets the valid bit at the edge of the tag write. A
+lookup takes the valid bits of its set in the cycle in which the SRAMs return
+its tag word, and registers them with that word. No lookup reads the tag SRAM at
+the edge of the tag write, so a lookup that read the victim's old tag also sees
+its cleared valid bit. A lookup therefore sees a way either wholly before or
+wholly after a write. (A compare that took the valid bits one cycle later would
+need the valid bit set one edge after the tag write instead.) A
 line with any error flag is never written. Which way is replaced is not visible
 at the ports except through latency.
 
@@ -299,12 +322,19 @@ Invalidation
 
 An INVALIDATE of sector s runs as follows:
 
-1. From the edge after the top first samples the word, it neither launches nor
-   merges requests into s. Other sectors keep launching.
+1. From the edge after the top first samples the word, it launches no request
+   into s and merges one only when its line is on the fill bus in that cycle.
+   Every partition with an entry for that line captures it in that cycle, and
+   step 3 drops it. Without that merge, a demand loaded while its line is on
+   the bus would hold the port's demand channel until the word moves, and the
+   port's next miss in any sector would wait for the walk. Other sectors keep
+   launching.
 2. It waits until every read of s already launched has been on the fill bus,
    then raises ``ctl_invalidate`` with ``ctl_sector`` = s. The last fill of s is
-   on the bus no later than the cycle before ``ctl_invalidate`` is first high,
-   and it is raised only while every ``ctl_done`` is low.
+   on the bus no later than the cycle before ``ctl_invalidate`` is first high.
+   ``ctl_invalidate`` is raised only while all four ``ctl_done`` are low, so
+   that a ``ctl_done`` still high from the previous INVALIDATE cannot end this
+   one before its walks have run.
 3. Each partition, at the first edge that samples ``ctl_invalidate`` high,
    drops the line buffers of s with their pending writes, flushes every held
    prediction, and starts walking its 64 tag words, clearing the valid bit of
@@ -489,9 +519,10 @@ SUSPEND with a beat waiting
 
 A fill meets an invalidation of its sector
    Fills of the sector reach the buffers before ``ctl_invalidate`` rises, and the
-   rise drops them with their pending writes. A write already under way leaves
-   its way invalid. A beat waiting for such a line raises a new demand, which
-   launches after the INVALIDATE moves.
+   rise drops them with their pending writes. A request of the sector raised
+   while its line is on the bus is merged with that fill. A write already under
+   way leaves its way invalid. A beat waiting for such a line raises a new
+   demand, which launches after the INVALIDATE moves.
 
 A cache write meets a lookup
    Accepted lookups go first on every SRAM, the write goes ahead of predicted
@@ -505,8 +536,9 @@ A cache write meets a walk
    of ``ctl_invalidate``, and no fill of that sector arrives during the walk.
 
 INVALIDATE without SUSPEND
-   Only launches and merges into the sector wait. Misses in other sectors meet
-   the 14 and 34 cycle bounds, and hits complete at A+4.
+   Only launches into the sector, and merges other than with a line on the fill
+   bus, wait. Misses in other sectors meet the 14 and 34 cycle bounds, and hits
+   complete at A+4.
 
 INVALIDATE during SUSPEND or MBIST
    During a SUSPEND the walk runs as usual, and nothing is in flight. If MBIST
@@ -540,8 +572,9 @@ A fill meets a full request table or a second request of its line
 An uncorrectable ECC error
    The line is captured and forwarded as usual. Each beat of the flagged 64-bit
    word gets ERROR, the other words of the line return OKAY, and the line is
-   never written into the cache. Reading the word again gets ERROR while the
-   line stays in a buffer, and a new read from the flash afterwards.
+   never written into the cache, so its buffer owes no write and is reused like
+   any other. Reading the word again gets ERROR while the line stays in a
+   buffer, and a new read from the flash afterwards.
 
 A correctable ECC error
    The bit is corrected and nothing else shows. The line is cached as usual.
