@@ -21,6 +21,7 @@ all: lint
 
 # generated sources
 generated:
+	mkdir -p build
 	$(PYTHON) scripts/gen_secded.py build/generated_secded_pkg.sv build/generated_secded_matrix.rst
 	diff -u rtl/fra_secded_pkg.sv build/generated_secded_pkg.sv
 	diff -u doc/secded_matrix.rst build/generated_secded_matrix.rst
