@@ -32,10 +32,11 @@ $(PORT_RESULTS)/%.odb:
 
 # Partition abstract for the top
 # Each corner's Liberty is written in a session of its own: with several corners loaded, the fast
-# view takes the slow clock-to-output and hides hold misses at the top. A model written before the
-# clock tree counts the unbuffered clock net (2.2 ns) into every arc, so the earliest source is
-# the partition after its tree.
-PORT_ABSTRACT_SOURCE ?= 4_cts
+# view takes the slow clock-to-output and hides hold misses at the top. The views come from the
+# routed partition with its extracted parasitics. A model written before the clock tree counts the
+# unbuffered clock net (2.2 ns) into every arc, so an earlier source is the partition after its
+# tree (PORT_ABSTRACT_SOURCE=4_cts).
+PORT_ABSTRACT_SOURCE ?= 6_final
 PORT_ABSTRACT_CORNERS = slow typ fast
 
 port-abstract: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
@@ -44,12 +45,27 @@ port-abstract: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
 	    ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner CORNERS=$$corner || exit 1; \
 	done
 
-# Top stages, on the partition's abstract
-$(addprefix top-,$(FLOW_STAGES)): top-%: port-abstract
+# Top stages, on the partition's hand-off views
+# The views are made by port-abstract and read where they stand, so a top stage never rewrites
+# them. PARTITION_VIEWS points the top at another set, for example a copy kept while the
+# partition is rebuilt.
+PARTITION_VIEWS ?= $(PORT_RESULTS)
+TOP_VIEWS = $(PARTITION_VIEWS)/fra_port.lef $(foreach corner,$(PORT_ABSTRACT_CORNERS),$(PARTITION_VIEWS)/fra_port_$(corner).lib)
+TOP_ORFS += PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS))
+
+$(TOP_VIEWS):
+	$(MAKE) --no-print-directory port-abstract
+
+$(addprefix top-,$(FLOW_STAGES)): top-%: | $(TOP_VIEWS)
 	$(TOP_ORFS) $*
 
-top-do-%:
+top-do-%: | $(TOP_VIEWS)
 	$(TOP_ORFS) do-$*
+
+$(TOP_RESULTS)/%.odb: | $(TOP_VIEWS)
+	$(TOP_ORFS) $@
+
+include flow/top_checks.mk
 
 # Floorplan and scan targets, on the placed database of each level
 CHECK_STAGE ?= 3_place

@@ -2,9 +2,10 @@ Runs
 ====
 
 Timing is at slow_1p08V_125C with 220 ps of setup uncertainty and 5% derates, from the flow SDC
-of each level, with placement parasitics. Before the clock tree the clock is ideal and hold is
-not repaired. No run has reached global routing yet, so overflow and DRC were not measured. The
-top's figures rest on the abstract of the partition and are estimates.
+of each level, with placement parasitics, global-routing parasitics at global routing and
+extracted ones at the final stage. Before the clock tree the clock is ideal and hold is not
+repaired. Overflow is the global router's total, and DRC counts the detailed router's
+violations. The top's figures rest on the abstract of the partition and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,57 @@ top's figures rest on the abstract of the partition and are estimates.
      - not routed
      - not run
      - 5,004,687 um2, 70%
+   * - 13
+     - fra_port, seventh
+     - clock tree with the SRAMs on the register tree, repaired against it
+     - -0.035
+     - -0.20
+     - +0.050
+     - not routed
+     - not run
+     - about 790,000 um2, 65%
+   * - 14a
+     - fra_port, seventh
+     - global routing, no repair at this stage
+     - -1.85
+     - -161.60
+     - not reported
+     - 7,993
+     - not run
+     - 791,772 um2, 66%
+   * - 20a
+     - creamery_fra, sixth
+     - routed, abstract of the partition after its tree
+     - -0.171
+     - -1.75
+     - -0.032
+     - 0
+     - 0
+     - 5,031,718 um2, 71%
+   * - 20b
+     - creamery_fra, sixth
+     - routed, local clock buffers
+     - -0.206
+     - -0.24
+     - -0.005
+     - 0
+     - 0
+     - not recorded
+   * - 20c
+     - creamery_fra, sixth
+     - routed, repaired with margin
+     - +0.207
+     - 0.00
+     - -0.004
+     - 0
+     - 0
+     - 5,041,762 um2, 71%
+   * - 14b
+     - fra_port, seventh
+     - GDS, detailed routing stopped after three passes
+     - -2.14
+     - -164.30
+     - -0.273 (sign-off)
+     - 7,993
+     - 13,080 (router)
+     - 791,772 um2, 66%

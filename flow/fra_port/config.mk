@@ -34,7 +34,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7300
 export PRE_FLOORPLAN_TCL     = flow/scripts/port_core.tcl
 export POST_FLOORPLAN_TCL    = flow/scripts/scan_replace.tcl
 export MAKE_TRACKS           = flow/scripts/tracks.tcl
-export FASTROUTE_TCL         = flow/scripts/fastroute.tcl
+export FASTROUTE_TCL         = flow/scripts/port_fastroute.tcl
 export REMOVE_ABC_BUFFERS    = 1
 export PARTITION_UTILIZATION = 0.56
 export CHANNEL_WIDTH         = 70
@@ -56,12 +56,33 @@ export SCAN_OUT_PORTS = scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out
 export SCAN_MAX_LENGTH = 450
 
 # Clock tree: IHP's fanout limit of 8 holds on the clock too
+# Buffers 200 um apart and clusters up to 100 um across took the mean latency at the slow
+# corner from 1.67 to 1.44 ns. The SRAMs join the register tree after it is built.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_CLUSTER_DIAMETER   = 100
+export CTS_BUF_DISTANCE       = 200
+export PRE_CTS_TCL            = flow/scripts/port_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/scripts/post_cts.tcl
+export POST_CTS_TCL           = flow/scripts/port_post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
 # Routing
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/port_global_route.tcl
+# The strips' side channels overflow at global routing, so the router keeps going and detailed
+# routing works the crossings out on every track. Each incremental reroute, of the repairs or of
+# an antenna round, then took from five to over ten minutes, so the repairs and the antenna
+# rounds wait for the routed database. Detailed routing stops after its third pass, since the
+# first alone left about 20,000 violations in seven minutes.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 2
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Plain fill only: IHP's decap cells break M1.b beside routed wires
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Final database
+export PRE_FINAL_REPORT_TCL = flow/scripts/port_final.tcl

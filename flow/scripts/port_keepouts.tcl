@@ -40,3 +40,40 @@ foreach inst $macros {
     }
   }
 }
+
+# Read registers along their SRAM's pin edge
+# Left to the placer, the read registers of ways 0 and 1 went to band M2 and pulled their
+# A_DOUT wires and the way select across the strips, whose side channels then overflowed. Each
+# read register is placed and fixed in one of the two rows beside its SRAM's pins, under the
+# A_DOUT pin that it reads, so that neighbouring bits take alternate rows.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set first [expr {[$core yMin] + ([$box yMin] - $pin_halo - [$core yMin]) / $row_height * $row_height - $row_height}]
+    set step [expr {-$row_height}]
+  } else {
+    set first [expr {[$core yMin] + ([$box yMax] + $pin_halo - [$core yMin] + $row_height - 1) / $row_height * $row_height}]
+    set step $row_height
+  }
+  set placed 0
+  foreach pin [$inst getITerms] {
+    if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+    regexp {\[(\d+)\]} [[$pin getMTerm] getName] -> bit
+    foreach load [[$pin getNet] getITerms] {
+      set register [$load getInst]
+      if {[$register findITerm CLK] eq "NULL"} continue
+      lassign [$pin getAvgXY] found x y
+      set width [[$register getMaster] getWidth]
+      set x [expr {[$core xMin] + (($x - $width / 2) - [$core xMin]) / $site_width * $site_width}]
+      set y [expr {$first + ($bit % 2) * $step}]
+      $register setOrient [expr {($y - [$core yMin]) / $row_height % 2 ? "MX" : "R0"}]
+      $register setLocation $x $y
+      $register setPlacementStatus FIRM
+      incr placed
+    }
+  }
+  puts [format "%s: %d read registers fixed beside its pins" [$inst getName] $placed]
+}

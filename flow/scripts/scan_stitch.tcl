@@ -79,7 +79,9 @@ proc drive_output {port net near} {
       $driver disconnect
       if {[string match sg13g2_tie* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "[$port getName]_buffer"]
+    # A bracket in the instance name keeps signoff's extraction from matching the instance.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] \
+      "[string map {[ _ ] {}} [$port getName]]_buffer"]
     [$buffer findITerm X] connect $port_net
     lassign [$near getLocation] x y
     $buffer setLocation $x $y
