@@ -301,7 +301,9 @@ INVALIDATE or by MBIST exit.
 A line fetched by a demand is written into the cache at once, a prefetched line
 when a beat is first served from it. A write first reads the tags of its set
 and is dropped if the line is already valid in a way. Otherwise it takes the
-pseudo-LRU victim, preferring an invalid way, clears the victim's valid bit no
+pseudo-LRU victim (a tree over the four ways, updated by every cache hit and
+every cache write, so a new line never replaces either of the two lines of its
+set used last), preferring an invalid way, clears the victim's valid bit no
 later than the edge that writes the first data word, writes the four data words
 and the tag field, and sets the valid bit at the edge of the tag write. A
 lookup takes the valid bits of its set in the cycle in which the SRAMs return
@@ -406,8 +408,10 @@ It runs first with a solid background (0) and then with a checkerboard
 SRAMs run 256 words and the tag SRAM takes part at addresses 0 to 63 only. A
 pass bit is 1 when its SRAM had no mismatch.
 
-``mbist_done`` rises about 5,130 cycles after ``mbist_en`` rises, within the
-specification's 40,000, once all four partitions are done. ``mbist_pass`` is valid
+``mbist_done`` rises 5,132 cycles after the cycle in which ``mbist_en`` rises
+(the top's input register, the partition's register and 5,120 accesses with
+their guard and compare cycles), within the specification's 40,000, once all
+four partitions are done. ``mbist_pass`` is valid
 while ``mbist_done`` is high. Both are low while ``mbist_en`` is low, and they
 fall at the latest one edge after the edge that first samples the pin low.
 
@@ -423,6 +427,9 @@ Scan and test mode
 ``test_mode`` high selects ``scan_clk`` for the whole block, bypasses the reset
 synchronizer so that ``rst_n`` reaches the flops directly, and forces every
 SRAM enable low, functional and BIST, to keep capture away from the arrays.
+With ``test_mode`` high and ``scan_en`` low the block works as in functional
+mode on ``scan_clk`` with every SRAM disabled, so reads are correct only with
+the cache disabled.
 ``scan_en`` high shifts the chains and opens the clock gates. Partition p's six
 chains run from ``scan_in[6p+5:6p]`` to ``scan_out[6p+5:6p]``, and the top's
 four from bits 27 to 24, none longer than 450 flops. ``rst_n`` is held high

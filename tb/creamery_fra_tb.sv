@@ -12,6 +12,7 @@ module creamery_fra_tb;
 
   logic         clk;
   logic         scan_clk;
+  logic         bench_clk;
   logic         rst_n;
   logic         hsel [PORTS];
   logic [21:3]  haddr [PORTS];
@@ -95,7 +96,7 @@ module creamery_fra_tb;
     fra_tb_master #(
       .PORT (p)
     ) u_master (
-      .clk       (clk),
+      .clk       (bench_clk),
       .hsel      (hsel[p]),
       .haddr     (haddr[p]),
       .htrans    (htrans[p]),
@@ -109,14 +110,14 @@ module creamery_fra_tb;
   end
 
   fra_tb_flash u_flash (
-    .clk         (clk),
+    .clk         (bench_clk),
     .flash_addr  (flash_addr),
     .flash_rd    (flash_rd),
     .flash_rdata (flash_rdata)
   );
 
   fra_tb_sequencer u_sequencer (
-    .clk        (clk),
+    .clk        (bench_clk),
     .link_valid (link_valid),
     .link_data  (link_data),
     .link_ready (link_ready)
@@ -143,8 +144,12 @@ module creamery_fra_tb;
     end
   end
 
+  // The bench runs on the block's own clock, which test_mode switches to scan_clk.
+  assign bench_clk = test_mode ? scan_clk : clk;
+
   // Static pins, driven just after the clock edge
   bit reset_history [3];
+  bit released;
 
   initial begin
     rst_n = 1'b0;
@@ -155,7 +160,7 @@ module creamery_fra_tb;
     in_reset = 1;
   end
 
-  always @(posedge clk) begin
+  always @(posedge bench_clk) begin
     cycle++;
     #(period_ns * 0.05);
     rst_n = !reset_request;
@@ -175,20 +180,22 @@ module creamery_fra_tb;
     mbist_en = mbist_request;
     mbist_active = mbist_en || cycle < mbist_fall + 20;
 
-    // the synchronizer puts the partitions in reset two cycles after the pin
-    if (!rst_n && reset_history[0]) begin
+    // The synchronizer puts the partitions in reset two cycles after the pin. Test mode
+    // bypasses it, so there rst_n acts in the cycle in which it changes.
+    if (!rst_n && (test_mode ? !in_reset : reset_history[0])) begin
       forget_all(FAR, 1);
     end
     reset_history[2] = reset_history[1];
     reset_history[1] = reset_history[0];
     reset_history[0] = rst_n;
-    if (in_reset && reset_history[2]) begin
+    released = test_mode ? rst_n : reset_history[2];
+    if (in_reset && released) begin
       release_cycle = cycle;
       for (int p = 0; p < PORTS; p++) begin
         track_from[p] = cycle + 4;
       end
     end
-    in_reset = !reset_history[2];
+    in_reset = !released;
     if (cycle == 4) begin
       checking = 1;
     end
@@ -197,7 +204,7 @@ module creamery_fra_tb;
   // MBIST outputs
   int mbist_low_cycles;
 
-  always @(negedge clk) begin
+  always @(negedge bench_clk) begin
     mbist_done_pin = mbist_done;
     mbist_pass_pin = mbist_pass;
     mbist_low_cycles = mbist_en ? 0 : mbist_low_cycles + 1;
@@ -209,12 +216,12 @@ module creamery_fra_tb;
   // Watchdog
   longint watchdog_limit = WATCHDOG_CYCLES;
 
-  always @(negedge clk) begin
+  always @(negedge bench_clk) begin
     if (cycle >= watchdog_limit) begin
       fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_limit));
       finish_run();
     end
-    if (errors > 40) begin
+    if (errors > 40 || stalled) begin
       finish_run();
     end
   end
@@ -230,7 +237,7 @@ module creamery_fra_tb;
   endfunction
 
   // The runs act after every monitor has sampled the cycle.
-  always @(negedge clk) begin
+  always @(negedge bench_clk) begin
     #(period_ns * 0.1);
     ->tick;
   end

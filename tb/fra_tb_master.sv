@@ -187,6 +187,7 @@ module fra_tb_master #(
             if (phase.waited == BEAT_TIMEOUT) begin
               fail($sformatf("port %0d beat at %06h accepted at %0d waits for over %0d cycles", PORT,
                              phase.address, phase.accepted, BEAT_TIMEOUT));
+              stalled = 1;
             end
           end
         end else if (hreadyout === 1'b1) begin

@@ -39,6 +39,7 @@ package fra_tb_model_pkg;
   longint cycle;
   real    period_ns = 7.3;
   int     errors;
+  bit     stalled = 0;
   int     beats_checked;
   bit     checking;
   bit     in_reset;

@@ -164,6 +164,7 @@ package fra_tb_runs_pkg;
     longint from;
     int ecc_lines [$];
     logic [287:0] flips;
+    logic [21:0] position;
 
     start_block();
 
@@ -288,6 +289,23 @@ package fra_tb_runs_pkg;
         fail($sformatf("line %05h with corrected words was not cached", ecc_lines[i]));
       end
     end
+
+    // every one of the 288 bits flipped alone is corrected: line i has bit i of each codeword flipped
+    line = sector_line(43, 0);
+    for (int i = 0; i < 72; i++) begin
+      flips = '0;
+      for (int k = 0; k < 4; k++) begin
+        flips = flip(flips, k, i);
+      end
+      initial_flips[line + i] = flips;
+    end
+    mark_used(line, 80);
+    wait_ports();
+    position = line_address(line);
+    for (int i = 0; i < 18; i++) begin
+      position = push_burst(2, position, INCR16);
+    end
+    wait_ports();
 
     // writes get the two-cycle ERROR, reads around them are served
     for (int p = 0; p < PORTS; p++) begin
@@ -702,6 +720,39 @@ package fra_tb_runs_pkg;
       wait_ports();
     end
 
+    // A write cut by the INVALIDATE must not go on later with the data of another line. Lines of
+    // other sectors fill the buffers first, so the line's buffer is the only one emptied and the
+    // next line to arrive takes it.
+    for (int offset = 4; offset <= 10; offset++) begin
+      wait_ports();
+      wait_flash_quiet(20);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 4; i++) begin
+          void'(push_burst(p, line_address(fresh_line(130, 8)), SINGLE));
+        end
+      end
+      wait_ports();
+      step(10);
+      line = sector_line(sector, 330 + 3 * offset);
+      for (int p = 0; p < PORTS; p++) begin
+        void'(push_burst(p, line_address(line), SINGLE));
+      end
+      wait_launch_of(line, 30, launch);
+      if (launch < 0) begin
+        fail($sformatf("bench: no flash read of line %05h", line));
+      end
+      step(offset);
+      plan_random(sector, 330 + 3 * offset, 1);
+      program_without_suspend(sector, 0, 0);
+      wait_ports();
+      wait_link();
+      for (int p = 0; p < PORTS; p++) begin
+        void'(push_burst(p, line_address(fresh_line(130, 8)), SINGLE));
+        void'(push_burst(p, line_address(line), INCR4));
+      end
+      wait_ports();
+    end
+
     // a stream through the sector while it is programmed
     void'(push_chain(3, sector_line(sector, 400), 64, 4, 256, 48));
     step(40);
@@ -722,10 +773,118 @@ package fra_tb_runs_pkg;
       void'(push_chain(p, region[p], 64, 4, 100, 49));
     end
     wait_ports();
+
+    // A walk must clear the sector's lines in exactly their own sets. Sector 140 is cached only in
+    // sets whose bit 3 is 0 and sector 141 only in the others, and while one of them is walked,
+    // every port streams hits on the lines of the other.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int set = 0; set < SETS; set++) begin
+        void'(push_burst(p, line_address(sector_line(140 + set / 8 % 2, set)), INCR4));
+      end
+    end
+    mark_used(sector_line(140, 0), SETS);
+    mark_used(sector_line(141, 0), SETS);
+    wait_ports();
+    for (int walked = 0; walked < 2; walked++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 16; i++) begin
+          void'(push_chain(p, sector_line(141 - walked, 16 * (i % 4) + 8 * (1 - walked)), 8, 1, 32, 0));
+        end
+      end
+      step(20);
+      for (int set = 0; set < SETS; set++) begin
+        if (set / 8 % 2 == walked) begin
+          plan_random(140 + walked, set, 1);
+        end
+      end
+      program_without_suspend(140 + walked);
+      wait_ports();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int set = 0; set < SETS; set++) begin
+          if (set / 8 % 2 == walked) begin
+            void'(push_burst(p, line_address(sector_line(140 + walked, set), p), SINGLE));
+          end
+        end
+      end
+      wait_ports();
+    end
+  endtask
+
+  // Cache replacement in every set. Each round starts from an empty cache and streams four lines
+  // into every set, then brings new lines into each set in a scattered order, so that they form no
+  // stream. The first round checks that a new line never replaces either of the two lines of its
+  // set used last, which holds for a tree pseudo-LRU as for true LRU: a hit on the set's first
+  // line, a new line, a second hit once that line is written, and a second new line must leave the
+  // first line and the first new line cached. The later rounds read the victim's old line a few
+  // cycles after the new line has returned, while it is being written over, and the old line must
+  // return its own words.
+  task automatic cache_replacement();
+    int base;
+    int set;
+    int previous;
+    int order [SETS];
+    longint from;
+
+    for (int i = 0; i < SETS; i++) begin
+      order[i] = (7 * i) % SETS;
+    end
+
+    for (int round = 0; round < 5; round++) begin
+      start_block();
+      base = sector_line(100 + round, 0);
+      for (int p = 0; p < PORTS; p++) begin
+        warm(p, base, 4 * SETS);
+      end
+      wait_ports();
+      from = cycle;
+      for (int i = 0; i < SETS + 4; i++) begin
+        set = order[i % SETS];
+        previous = order[(i + SETS - 4) % SETS];
+        for (int p = 0; p < PORTS; p++) begin
+          if (round == 0) begin
+            if (i < SETS) begin
+              void'(push_burst(p, line_address(base + set, 1), SINGLE));
+              void'(push_burst(p, line_address(base + 5 * SETS + set), SINGLE));
+              push_idle(p, 8);
+              void'(push_burst(p, line_address(base + set, 2), SINGLE));
+              void'(push_burst(p, line_address(base + 6 * SETS + set), SINGLE));
+            end else begin
+              void'(push_burst(p, line_address(base + 7 * SETS + set), SINGLE));
+            end
+
+            // the first new line of a set checked four sets later has left the buffers
+            if (i >= 4) begin
+              void'(push_burst(p, line_address(base + previous, 3), SINGLE));
+              void'(push_burst(p, line_address(base + 5 * SETS + previous, 1), SINGLE));
+            end
+          end else if (i < SETS) begin
+            void'(push_burst(p, line_address(base + 5 * SETS + set), SINGLE));
+            push_idle(p, (i + round) % 4 + 1);
+            void'(push_burst(p, line_address(base + set), SINGLE));
+          end
+        end
+      end
+      wait_ports();
+      if (round == 0) begin
+        for (int i = 0; i < SETS; i++) begin
+          if (reads_of(base + i, from, cycle) != 0 || reads_of(base + 5 * SETS + i, from, cycle) != 1) begin
+            fail($sformatf("set %0d replaced a line used last (line %05h read %0d times, line %05h %0d times)",
+                           i, base + i, reads_of(base + i, from, cycle), base + 5 * SETS + i,
+                           reads_of(base + 5 * SETS + i, from, cycle)));
+          end
+        end
+      end
+    end
+    start_block();
   endtask
 
   // Line-buffer reuse against a matched lookup, and cached lines under outstanding prefetches
   task automatic run_buffers();
+    int lines [PORTS];
+    int order [$];
+    int counts [PORTS];
+    int rounds [$];
+    bit served [PORTS];
     longint from;
     int first;
     int target;
@@ -738,6 +897,68 @@ package fra_tb_runs_pkg;
     logic [21:0] position;
 
     start_block();
+    cache_replacement();
+
+    // no prefetch is raised for a line that a buffer holds
+    for (int p = 0; p < PORTS; p++) begin
+      lines[p] = sector_line(116 + p, 8);
+    end
+    from = cycle;
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_burst(p, line_address(lines[p] + 2, 1), SINGLE));
+    end
+    wait_ports();
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_burst(p, line_address(lines[p]), INCR8));
+    end
+    wait_ports();
+    step(60);
+    for (int p = 0; p < PORTS; p++) begin
+      if (reads_of(lines[p] + 2, from, cycle) != 1) begin
+        fail($sformatf("port %0d line %05h, held in a buffer when its stream was detected, was read %0d times", p,
+                       lines[p] + 2, reads_of(lines[p] + 2, from, cycle)));
+      end
+    end
+
+    // prefetches of four ports are launched in round-robin order
+    for (int trial = 0; trial < 2; trial++) begin
+      wait_ports();
+      wait_flash_quiet(20);
+      from = cycle;
+      for (int p = 0; p < PORTS; p++) begin
+        lines[p] = sector_line(124 + p, 64 * trial);
+        void'(push_burst(p, line_address(lines[p]), INCR8));
+      end
+      wait_ports();
+      step(80);
+
+      // each port keeps prefetches queued, so every round of four launches serves each port once
+      order.delete();
+      counts = '{default: 0};
+      foreach (flash_reads[i]) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (flash_reads[i].launch >= from && flash_reads[i].line >= lines[p] + 2
+              && flash_reads[i].line < lines[p] + 8) begin
+            order.push_back(p);
+            counts[p]++;
+          end
+        end
+      end
+      rounds = counts.min();
+      if (rounds[0] < 2) begin
+        fail($sformatf("bench: the streams of trial %0d launched only %0d prefetches on one port", trial, rounds[0]));
+      end
+      for (int r = 0; r < rounds[0]; r++) begin
+        served = '{default: 0};
+        for (int i = 0; i < PORTS; i++) begin
+          if (served[order[PORTS * r + i]]) begin
+            fail($sformatf("port %0d got two prefetch launches in round %0d of trial %0d", order[PORTS * r + i], r,
+                           trial));
+          end
+          served[order[PORTS * r + i]] = 1;
+        end
+      end
+    end
 
     // a prefetch fill arrives while a lookup has matched a buffer of a cached line
     found = 0;
@@ -940,6 +1161,10 @@ package fra_tb_runs_pkg;
     for (int q = 0; q < 2; q++) begin
       address[q] = line_address(region[quiet_ports[q]] + $urandom_range(0, 60), $urandom_range(0, 3));
     end
+
+    // The flash port leaves reset with a discarded read whose address is line 0, so one
+    // of the quiet ports reads line 0, which must not be merged with that read.
+    address[event_index % 2] = '0;
     reset_traffic(~quiet, region);
 
     // the interface in mid-transfer
@@ -1006,6 +1231,84 @@ package fra_tb_runs_pkg;
     beats.delete();
   endtask
 
+  // Test mode with scan_en low runs the block on scan_clk and resets it straight from rst_n. The
+  // SRAMs stay disabled there, so the sequencer keeps the cache off and every read is served from
+  // flash through the line buffers.
+  task automatic test_mode_traffic(int region [PORTS]);
+    longint first;
+    bit found;
+
+    wait_ports();
+    wait_link();
+    wait_flash_quiet(20);
+    desired_config = config_word(4, 0);
+    test_request = 1;
+    step(2);
+    reset_request = 1;
+    step(2);
+    reset_request = 0;
+    step(2);
+    while (suspended || link_busy) begin
+      step();
+    end
+
+    // resets in mid-traffic, with line 0 read in the first cycle after release
+    for (int round = 0; round < 3; round++) begin
+      reset_traffic(4'b0011, region);
+      for (int p = 0; p < 2; p++) begin
+        void'(push_burst(p, line_address(sector_line(28, 4 * round + p)), INCR4));
+      end
+      step(12 + 3 * round);
+      $display("reset in test mode: rst_n low from cycle %0d", cycle + 1);
+      reset_request = 1;
+      step(2);
+      reset_request = 0;
+      first = cycle + 2;
+      void'(push_burst(2, '0, SINGLE));
+      void'(push_burst(3, line_address(fresh_line(30, 20), 1), SINGLE));
+      step(10);
+      wait_ports();
+      wait_link();
+      found = 0;
+      foreach (beats[i]) begin
+        if (beats[i].port == 2 && beats[i].accepted == first) begin
+          found = 1;
+          if (beats[i].error) begin
+            fail("port 2 access in the first cycle after a reset in test mode got ERROR");
+          end
+        end
+      end
+      if (!found) begin
+        fail("bench: port 2 access was not accepted in the first cycle after a reset in test mode");
+      end
+      beats.delete();
+    end
+
+    // a program: lines held in the buffers return the new data once the INVALIDATE has moved
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_burst(p, line_address(sector_line(28, 40 + 2 * p)), INCR4));
+    end
+    wait_ports();
+    plan_random(28, 40, 8);
+    program_without_suspend(28);
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_burst(p, line_address(sector_line(28, 40 + 2 * p), 2), SINGLE));
+    end
+    wait_ports();
+
+    // leave test mode in reset
+    desired_config = config_word(4);
+    reset_request = 1;
+    step(4);
+    test_request = 0;
+    step(4);
+    reset_request = 0;
+    step(4);
+    while (suspended || link_busy) begin
+      step();
+    end
+  endtask
+
   task automatic run_reset();
     int region [PORTS];
     int durations [9] = '{2, 3, 2, 8, 20, 4, 2, 3, 5};
@@ -1019,6 +1322,25 @@ package fra_tb_runs_pkg;
     wait_ports();
     foreach (durations[i]) begin
       reset_event(i, durations[i], region);
+    end
+
+    // resets while every port streams hits, so that beats complete at the edge that enters reset
+    for (int i = 0; i < 4; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        warm(p, region[p], 16);
+      end
+      wait_ports();
+      for (int p = 0; p < PORTS; p++) begin
+        void'(push_chain(p, region[p], 16, 1, 160, 0));
+      end
+      step(30 + i);
+      $display("reset during hit streams: rst_n low from cycle %0d", cycle + 1);
+      reset_request = 1;
+      step(2 + i % 2);
+      reset_request = 0;
+      step(10);
+      wait_ports();
+      wait_link();
     end
 
     // a reset during an erase leaves the block suspended
@@ -1073,6 +1395,7 @@ package fra_tb_runs_pkg;
       void'(push_chain(p, region[p], 64, 4, 200, 0));
     end
     wait_ports();
+    test_mode_traffic(region);
 
     // a reset during MBIST, which starts again after release
     mbist_request = 1;

@@ -132,6 +132,7 @@ module fra_tb_sequencer (
       waited++;
       if (waited == accept_limit(word[31:28])) begin
         fail($sformatf("link word %08h waits for over %0d cycles", word, waited));
+        stalled = 1;
       end
     end
   end
