@@ -227,3 +227,12 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 7,993
      - 13,080 (router)
      - 791,772 um2, 66%
+   * - 21
+     - creamery_fra, sixth
+     - GDS, routed partition's views
+     - -0.59
+     - -29.03
+     - 0.00
+     - 0
+     - 0
+     - 5,071,168 um2, 71%

@@ -2,6 +2,10 @@
 include = "signoff/creamery_fra.limits.toml"
 design = "design.json"
 
+# The partition's hand-off views that the top was built on
+[vars]
+views = "build/flow/results/ihp-sg13g2/fra_port/base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/creamery_fra/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/creamery_fra/base/6_final.odb"
@@ -9,9 +13,9 @@ gds = "build/flow/results/ihp-sg13g2/creamery_fra/base/6_final.gds"
 
 [[macro]]
 name = "fra_port"
-lef = "build/flow/results/ihp-sg13g2/fra_port/base/fra_port.lef"
-gds = "build/flow/results/ihp-sg13g2/fra_port/base/6_final.gds"
-lib = { slow = "build/flow/results/ihp-sg13g2/fra_port/base/fra_port_slow.lib", typical = "build/flow/results/ihp-sg13g2/fra_port/base/fra_port_typ.lib", fast = "build/flow/results/ihp-sg13g2/fra_port/base/fra_port_fast.lib" }
+lef = "$views/fra_port.lef"
+gds = "$views/6_final.gds"
+lib = { slow = "$views/fra_port_slow.lib", typical = "$views/fra_port_typ.lib", fast = "$views/fra_port_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -47,3 +51,8 @@ reason = "test_mode bypasses the reset synchronizer, and rst_n stays static whil
 scheme = "reset"
 from = ["rst_n"]
 reason = "rst_n passes the two-stage synchronizer for assertion and release"
+
+[[allow]]
+what = "unread_input"
+names = ["link_data[12]", "link_data[13]", "link_data[14]", "link_data[15]", "link_data[16]", "link_data[17]", "link_data[18]", "link_data[19]", "link_data[20]", "link_data[21]", "link_data[22]", "link_data[23]", "link_data[24]", "link_data[25]", "link_data[26]", "link_data[27]"]
+reason = "no link packet uses bits 27 to 12, which the decoder ignores as the interface document states"

@@ -12,7 +12,7 @@ export SDC_FILE      = sdc/creamery_fra/flow.sdc
 export FLOW_SDC      = $(SDC_FILE)
 
 # The partition's abstract, one Liberty file a corner
-PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/fra_port/$(FLOW_VARIANT)
+export PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/fra_port/$(FLOW_VARIANT)
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/fra_port.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/fra_port_slow.lib
 export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/6_final.gds
@@ -60,9 +60,26 @@ export SCAN_NOT_LAST   = u_reset_sync/stage1*
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+export POST_CTS_TCL           = flow/scripts/top_clock.tcl
+# Extraction at the slow corner's maximum RC read the fill bus 0.3 ns worse than the repair's
+# estimate after global routing, where a fanout buffer of the smallest size drove 266 fF at 1.7 ns
+# of slew. Setup, slew and load are therefore repaired with margin.
+export SETUP_SLACK_MARGIN     = 0.30
+export HOLD_SLACK_MARGIN      = 0.10
+export SLEW_MARGIN            = 50
+export CAP_MARGIN             = 30
 
 # Routing
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
+# The stock metrics report after global routing had not ended after five minutes. Its path report
+# does not end where an input selects the clock ahead of the reference pins, as the free test_mode
+# does here.
+export SKIP_REPORT_METRICS     = 1
+export MIN_ROUTING_LAYER       = Metal2
+export MAX_ROUTING_LAYER       = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL    = flow/scripts/top_antennas.tcl
+export POST_GLOBAL_ROUTE_TCL   = flow/scripts/top_route_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
+
+# Plain filler only, because decap cells break Metal1 spacing next to some cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,87 @@
+# Own checks of the assembled block, on the sign-off runs of both levels and the routed databases
+# make top-checks runs them all; each also runs alone, and top-checks-bad shows each failing.
+
+TOP_SIGNOFF ?= build/signoff/creamery_fra
+PORT_SIGNOFF ?= build/signoff/fra_port
+TOP_CHECKS ?= build/top/checks
+TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
+PORT_FINAL_ODB ?= $(PORT_RESULTS)/6_final.odb
+
+.PHONY: top-checks flat-timing sram-slack partition-utilization partition-channels top-outline \
+        levels-ir-drop top-checks-bad
+
+top-checks: flat-timing sram-slack partition-utilization partition-channels top-outline levels-ir-drop
+
+# Flat timing across both levels
+# One sta session a mode and corner, on the netlists and parasitics that sign-off wrote for each
+# level, each partition's parasitics read on its own instance.
+FLAT_MODES = func mbist shift
+FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+FLAT_OUTPUT ?= $(TOP_CHECKS)/flat
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_PORT_NETLIST=$(PORT_SIGNOFF)/layout/final.v \
+              FLAT_TOP_PARASITICS=$(TOP_SIGNOFF)/parasitics FLAT_PORT_PARASITICS=$(PORT_SIGNOFF)/parasitics
+FLAT_SUMMARIES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUTPUT)/$(mode).$(corner).summary))
+
+$(FLAT_OUTPUT)/%.summary:
+	mkdir -p $(FLAT_OUTPUT)
+	rm -f $@
+	$(FLAT_INPUTS) FLAT_OUTPUT=$(FLAT_OUTPUT) FLAT_MODE=$(word 1,$(subst ., ,$*)) \
+	  FLAT_CORNER=$(word 2,$(subst ., ,$*)) sta -no_init -exit scripts/top_flat_timing.tcl \
+	  >$(FLAT_OUTPUT)/$*.log 2>&1 || { tail -5 $(FLAT_OUTPUT)/$*.log; exit 1; }
+
+flat-timing: $(FLAT_SUMMARIES)
+	tclsh scripts/top_flat_slack.tcl 0 setup,hold $(FLAT_SUMMARIES)
+
+# Functional SRAM paths, from the flat timing in func mode
+SRAM_SUMMARIES ?= $(filter $(FLAT_OUTPUT)/func.%,$(FLAT_SUMMARIES))
+
+sram-slack: $(SRAM_SUMMARIES)
+	tclsh scripts/top_flat_slack.tcl 0.365 sram_setup $^
+
+# Floorplan targets on the routed databases
+TARGET = openroad -exit -no_init -threads 4 scripts/top_targets.tcl
+
+partition-utilization:
+	TARGET=utilization TARGET_ODB=$(PORT_FINAL_ODB) $(TARGET)
+
+partition-channels:
+	TARGET=channels TARGET_ODB=$(TOP_FINAL_ODB) $(TARGET)
+
+top-outline:
+	TARGET=outline TARGET_ODB=$(TOP_FINAL_ODB) $(TARGET)
+
+# Static IR drop of both levels together
+levels-ir-drop:
+	$(PYTHON) scripts/top_ir_drop.py $(PORT_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+# Each check on a bad input, where it must fail
+TOP_BAD = $(TOP_CHECKS)/bad
+EXPECT_FAIL = if $(MAKE) --no-print-directory $(1) >$(TOP_BAD)/$(2).log 2>&1; then \
+                echo "$(2): passed on a bad input"; exit 1; fi; grep -h -E 'FAIL|Error' $(TOP_BAD)/$(2).log | head -3
+
+top-checks-bad:
+	rm -rf $(TOP_BAD)
+	mkdir -p $(TOP_BAD)/top/parasitics $(TOP_BAD)/top/layout
+	cp $(TOP_SIGNOFF)/layout/final.v $(TOP_BAD)/top/layout/
+	cp $(TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(TOP_BAD)/top/parasitics/
+	sed 's/"ir_drop_pct": [0-9.]*/"ir_drop_pct": 2.9/' $(TOP_SIGNOFF)/report.json >$(TOP_BAD)/top/report.json
+	@echo "flat timing without the top's slow parasitics"
+	@$(call EXPECT_FAIL,flat-timing TOP_SIGNOFF=$(TOP_BAD)/top FLAT_OUTPUT=$(TOP_BAD)/flat,flat_timing)
+	@echo "SRAM slack with the slow corner's SRAM path at 0.300 ns"
+	sed 's/sram_setup .*/sram_setup 0.300/' $(FLAT_OUTPUT)/func.slow_1p08V_125C.summary >$(TOP_BAD)/func.slow_1p08V_125C.summary
+	@$(call EXPECT_FAIL,sram-slack SRAM_SUMMARIES=$(TOP_BAD)/func.slow_1p08V_125C.summary,sram_slack)
+	@echo "utilization of the top, which is not 56%"
+	@$(call EXPECT_FAIL,partition-utilization PORT_FINAL_ODB=$(TOP_FINAL_ODB),utilization)
+	@echo "channels of the partition, which has no partitions"
+	@$(call EXPECT_FAIL,partition-channels TOP_FINAL_ODB=$(PORT_FINAL_ODB),channels)
+	@echo "outline of the partition, which is not 2:1"
+	@$(call EXPECT_FAIL,top-outline TOP_FINAL_ODB=$(PORT_FINAL_ODB),outline)
+	@echo "IR drop with the top at 2.9%"
+	@$(call EXPECT_FAIL,levels-ir-drop TOP_SIGNOFF=$(TOP_BAD)/top,ir_drop)
+	@echo "top-checks-bad: every check failed on its bad input"
+
+# Layout picture of the top for the documents
+.PHONY: top-picture
+top-picture: $(TOP_RESULTS)/6_final.gds
+	klayout -zz -r scripts/top_picture.py -rd gds=$< -rd png=doc/images/creamery_fra.png \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp

@@ -1,0 +1,75 @@
+# Flat timing of the assembled block in one mode at one corner, from both levels' netlists and parasitics
+# Run by make flat-timing from the repository's root, with sta. Every missing file stops the run.
+
+set mode $env(FLAT_MODE)
+set corner $env(FLAT_CORNER)
+set output $env(FLAT_OUTPUT)/$mode.$corner
+set partitions {u_port0 u_port1 u_port2 u_port3}
+
+foreach name {FLAT_TOP_NETLIST FLAT_PORT_NETLIST FLAT_TOP_PARASITICS FLAT_PORT_PARASITICS} {
+  if {![file exists $env($name)]} { error "$name: $env($name) does not exist" }
+}
+
+# Libraries of the corner
+# The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C one.
+set sram_corner [string map {m40C m55C} $corner]
+read_liberty $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  read_liberty $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
+}
+
+# Both levels, the partition as its own netlist
+read_verilog $env(FLAT_PORT_NETLIST)
+read_verilog $env(FLAT_TOP_NETLIST)
+link_design creamery_fra
+foreach partition $partitions {
+  if {[llength [get_cells -quiet $partition/*]] == 0} { error "$partition did not link to the partition's netlist" }
+}
+
+# Parasitics, the partition's on each instance
+foreach file [list $env(FLAT_TOP_PARASITICS)/$corner.spef $env(FLAT_PORT_PARASITICS)/$corner.spef] {
+  if {![file exists $file]} { error "$file does not exist" }
+}
+read_spef $env(FLAT_TOP_PARASITICS)/$corner.spef
+foreach partition $partitions {
+  read_spef -path $partition $env(FLAT_PORT_PARASITICS)/$corner.spef
+}
+report_parasitic_annotation -report_unannotated > $output.unannotated.txt
+
+# The mode's constraints, with the tree built
+# mbist_en reaches the partitions through a register at the top, so the partitions' own mode pin
+# is held here as their own constraints hold it.
+set ::clock_tree_built 1
+source sdc/creamery_fra/$mode.sdc
+switch $mode {
+  func { set_case_analysis 0 [get_pins u_port*/mbist_en] }
+  mbist { set_case_analysis 1 [get_pins u_port*/mbist_en] }
+}
+
+# Figures
+set summary [open $output.summary w]
+puts $summary [format "%s %s setup %.3f" $mode $corner [expr {[sta::worst_slack_cmd max] * 1e9}]]
+puts $summary [format "%s %s setup_tns %.3f" $mode $corner [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+puts $summary [format "%s %s hold %.3f" $mode $corner [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+# SRAM paths, into the macros and out of them
+set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+if {[llength $srams] != 20} { error "found [llength $srams] SRAMs, expected 20" }
+set sram_slack ""
+foreach direction {-from -to} {
+  foreach path [find_timing_paths $direction $srams -path_delay max -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$sram_slack eq "" || $slack < $sram_slack} { set sram_slack $slack }
+  }
+}
+if {$sram_slack eq ""} { error "no timed path into or out of the SRAMs" }
+puts $summary [format "%s %s sram_setup %.3f" $mode $corner $sram_slack]
+close $summary
+
+# Worst paths
+report_checks -path_delay max -group_path_count 20 -format end > $output.paths.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $output.paths.txt
+report_checks -path_delay max -fields {fanout cap slew} >> $output.paths.txt
+report_checks -path_delay min -fields {fanout cap slew} >> $output.paths.txt
+report_checks -path_delay max -from $srams >> $output.paths.txt
+report_checks -path_delay max -to $srams >> $output.paths.txt
