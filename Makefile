@@ -15,7 +15,7 @@ SRAM_MODELS := $(addprefix $(KIT_VERILOG)/sg13g2_sram/verilog/, \
 
 RTL := rtl/fra_secded_pkg.sv $(filter-out rtl/fra_secded_pkg.sv, $(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all lint generated bench ci signoff
+.PHONY: all lint generated bench ci signoff handoff docs
 
 all: lint
 
@@ -56,3 +56,35 @@ ci: generated lint docs
 	$(SIGNOFF) run signoff/fra_port.toml --early $(PORT_PLACED_GP) -j $(JOBS) --out $(CI_OUT)/fra_port_early
 	$(MAKE) top-synth PORT_ABSTRACT_SOURCE=3_3_place_gp
 	$(SIGNOFF) run signoff/creamery_fra.toml --early $(TOP_SYNTH) -j $(JOBS) --out $(CI_OUT)/creamery_fra_early
+
+# Hand-off views of both levels, collected from the final databases
+HANDOFF := build/handoff
+PORT_FINAL := build/flow/results/ihp-sg13g2/fra_port/base
+TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/base
+
+handoff:
+	$(MAKE) port-finish
+	$(MAKE) port-abstract
+	$(MAKE) top-finish
+	mkdir -p $(HANDOFF)/fra_port $(HANDOFF)/creamery_fra
+	cp $(PORT_FINAL)/6_final.gds $(HANDOFF)/fra_port/fra_port.gds
+	cp $(PORT_FINAL)/6_final.v $(HANDOFF)/fra_port/fra_port.v
+	cp $(PORT_FINAL)/6_final.spef $(HANDOFF)/fra_port/fra_port.spef
+	cp $(PORT_FINAL)/fra_port.lef $(PORT_FINAL)/fra_port_slow.lib $(PORT_FINAL)/fra_port_typ.lib \
+	  $(PORT_FINAL)/fra_port_fast.lib $(HANDOFF)/fra_port/
+	cp sdc/fra_port/*.sdc $(HANDOFF)/fra_port/
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/creamery_fra/creamery_fra.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/creamery_fra/creamery_fra.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/creamery_fra/creamery_fra.spef
+	cp sdc/creamery_fra/*.sdc $(HANDOFF)/creamery_fra/
+
+# Every level from a clean checkout to GDS, then the sign-off command and the own checks.
+# Each step runs even when one before it fails, and the target fails if any did.
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) run signoff/fra_port.toml -j $(JOBS) --out build/signoff/fra_port || status=1; \
+	$(SIGNOFF) run signoff/creamery_fra.toml -j $(JOBS) --out build/signoff/creamery_fra || status=1; \
+	for check in scan-shift xcheck mbist-netlist top-checks; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
