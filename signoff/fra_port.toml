@@ -34,6 +34,13 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = ["req_demand_valid", "req_demand_line*", "req_prefetch_valid", "req_prefetch_line*"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
 name = ["fill_*", "req_*", "ctl_*", "rst_n"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
