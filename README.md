@@ -77,7 +77,7 @@ counts as signed off. `rumur` (Debian package) is needed for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: generated files, lint, documents, bench with coverage and mutants at both levels, the partition through global placement with its checks, and early sign-off of both levels |
+| `make ci` | the CI checks: generated files, lint, documents, the bench with coverage and mutants on the assembled block and the bench at the partition, the partition through global placement with its checks, and early sign-off of both levels (about 13 minutes) |
 | `make port-place`, `make port-route`, ... | partition flow stages (see `flow/flow.mk`) |
 | `make top-place`, `make top-route`, ... | top flow stages on the partition's abstract |
 | `make scan-shift`, `make xcheck`, `make mbist-netlist` | own netlist checks |
