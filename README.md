@@ -21,8 +21,8 @@ it. Open items are listed in `signoff/pending` and under Open items below.
 Figures come from the runs named in the last column (records in `runs/`).
 The partition's sign-off is run 15 (`signoff run signoff/fra_port.toml`,
 SIGNOFF FAIL), the top's layout is run 21, the bench figures come from the
-testbench on the RTL at the commit that states them, and the netlist checks
-from run 08 on the placed databases.
+bench runs of `make ci` on this RTL, and the netlist checks from run 08 on the
+placed databases.
 
 | target | specification | measured | run |
 |---|---|---|---|
