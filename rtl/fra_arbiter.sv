@@ -3,8 +3,9 @@
 // Demands win over prefetches, and each class is served round-robin starting after the port it
 // served last. A request whose line is in flight (in the array, the flash input register or the
 // fill register) or equals the line being launched is merged, that is, acknowledged without a
-// launch. Requests into a sector under invalidation are neither launched nor merged. The requests
-// arrive late in the cycle, so the compares between channels run in parallel with the selection.
+// launch. Requests into a sector under invalidation are not launched, and are merged only with the
+// line on the fill bus. The requests arrive late in the cycle, so the compares between channels
+// run in parallel with the selection.
 module fra_arbiter (
   input  logic             clk,
   input  logic             rst_n,
@@ -41,6 +42,7 @@ module fra_arbiter (
   logic [7:0]       ack;
   logic [7:0]       blocked;
   logic [7:0]       in_flight;
+  logic [7:0]       on_fill_bus;
   logic [7:0]       merged;
   logic [7:0]       candidate;
   logic [7:0][7:0]  same_line;
@@ -56,17 +58,21 @@ module fra_arbiter (
 
   // in-flight, sector and pairwise compares
   for (genvar i = 0; i < 8; i++) begin : g_channel
-    assign blocked[i]   = block_valid & (line[i][16:9] == block_sector);
-    assign in_flight[i] = (array_busy & (line[i] == array_line))
-                        | (input_valid & (line[i] == input_line))
-                        | (fill_valid & (line[i] == fill_line));
+    assign blocked[i]     = block_valid & (line[i][16:9] == block_sector);
+    assign on_fill_bus[i] = fill_valid & (line[i] == fill_line);
+    assign in_flight[i]   = (array_busy & (line[i] == array_line))
+                          | (input_valid & (line[i] == input_line))
+                          | on_fill_bus[i];
 
     for (genvar j = 0; j < 8; j++) begin : g_other
       assign same_line[i][j] = line[i] == line[j];
     end
   end
 
-  assign merged    = valid & ~blocked & in_flight;
+  // A blocked request still merges with the line on the fill bus, because every partition with an
+  // entry for that line captures it at this edge. Left waiting, it would hold its channel, and the
+  // port's next demand, until the INVALIDATE word moves.
+  assign merged    = valid & ((~blocked & in_flight) | on_fill_bus);
   assign candidate = valid & ~blocked & ~in_flight & {8{launch_enable}};
 
   // round-robin selection
