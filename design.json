@@ -16,6 +16,7 @@
     "rtl/fra_port_request_table.sv",
     "rtl/fra_port_slave.sv",
     "rtl/fra_port_stream_detector.sv",
+    "rtl/fra_port_way_pair.sv",
     "rtl/fra_reset_sync.sv",
     "rtl/fra_secded_decoder.sv",
     "rtl/fra_sram.sv"

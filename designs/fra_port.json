@@ -7,6 +7,7 @@
     "rtl/fra_port_request_table.sv",
     "rtl/fra_port_slave.sv",
     "rtl/fra_port_stream_detector.sv",
+    "rtl/fra_port_way_pair.sv",
     "rtl/fra_mbist.sv",
     "rtl/fra_sram.sv",
     "rtl/fra_clock_gate.sv"

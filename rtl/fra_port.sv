@@ -202,12 +202,23 @@ module fra_port #(
     end
   end
 
-  logic [63:0] way_read_data [4];
+  // hit-selected data of ways 0 and 1, and of ways 2 and 3
+  logic [3:0]  way_select;
+  logic [63:0] pair_data [2];
 
-  assign way_read_data[0] = read_registers[0];
-  assign way_read_data[1] = read_registers[1];
-  assign way_read_data[2] = read_registers[2];
-  assign way_read_data[3] = read_registers[3];
+  fra_port_way_pair u_pair0 (
+    .select      (way_select[1:0]),
+    .first_data  (read_registers[0]),
+    .second_data (read_registers[1]),
+    .pair_data   (pair_data[0])
+  );
+
+  fra_port_way_pair u_pair1 (
+    .select      (way_select[3:2]),
+    .first_data  (read_registers[2]),
+    .second_data (read_registers[3]),
+    .pair_data   (pair_data[1])
+  );
 
   // slave to the rest of the partition
   logic                    lookup_valid;
@@ -261,7 +272,8 @@ module fra_port #(
     .stage1_set          (stage1_set),
     .stage1_valid_bits   (stage1_valid_bits),
     .tag_read_data       (read_registers[4]),
-    .way_read_data       (way_read_data),
+    .way_select          (way_select),
+    .pair_data           (pair_data),
     .beat_line           (beat_line),
     .beat_word           (beat_word),
     .beat_waiting        (beat_waiting),

@@ -37,7 +37,8 @@ module fra_port_slave #(
 
   // read registers
   input  logic [63:0]             tag_read_data,
-  input  logic [63:0]             way_read_data [4],
+  output logic [3:0]              way_select,
+  input  logic [63:0]             pair_data [2],
 
   // beat in its data phase, or the expected beat
   output logic [16:0]             beat_line,
@@ -268,14 +269,11 @@ module fra_port_slave #(
   // line buffers return zero when no buffer holds the beat, so their word is ORed in last and a buffer hit
   // only has to turn off the four way selects.
   logic [3:0]  way_hit;
-  logic [3:0]  way_select;
   logic        stage2_invalidated;
   logic        stage2_cache_usable;
   logic        stage2_hit;
   logic        stage2_miss;
   logic        stage2_failed;
-  logic [63:0] upper_band_data;
-  logic [63:0] lower_band_data;
   logic [63:0] cache_data;
   logic [63:0] result_data;
 
@@ -304,9 +302,7 @@ module fra_port_slave #(
   assign stage2_miss     = stage2_valid & stage2_granted & ~stage2_hit;
   assign stage2_failed   = stage2_valid & ~stage2_granted;
   assign way_select      = way_hit & {4{~buffer_hit}};
-  assign upper_band_data = ({64{way_select[0]}} & way_read_data[0]) | ({64{way_select[1]}} & way_read_data[1]);
-  assign lower_band_data = ({64{way_select[2]}} & way_read_data[2]) | ({64{way_select[3]}} & way_read_data[3]);
-  assign cache_data      = upper_band_data | lower_band_data;
+  assign cache_data      = pair_data[0] | pair_data[1];
   assign result_data     = beat_buffer_data | cache_data;
 
   // results for the beat in its data phase
