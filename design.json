@@ -11,6 +11,7 @@
     "rtl/fra_mbist.sv",
     "rtl/fra_mbist_scheduler.sv",
     "rtl/fra_port.sv",
+    "rtl/fra_port_bist_compare.sv",
     "rtl/fra_port_cache_control.sv",
     "rtl/fra_port_line_buffers.sv",
     "rtl/fra_port_request_table.sv",

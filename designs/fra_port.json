@@ -2,6 +2,7 @@
   "top": "fra_port",
   "files": [
     "rtl/fra_port.sv",
+    "rtl/fra_port_bist_compare.sv",
     "rtl/fra_port_cache_control.sv",
     "rtl/fra_port_line_buffers.sv",
     "rtl/fra_port_request_table.sv",

@@ -4,7 +4,8 @@
 // BIST port with idle guard cycles around the change, and runs March C- on a solid and then on a
 // checkerboard background. All five macros follow one sequence over 256 addresses, and the tag
 // SRAM takes part only while the address is below 64. Reads are checked on the partition's read
-// registers, and when mbist_en falls the engine leaves BIST mode and pulses clear.
+// registers, each by a compare beside it, and when mbist_en falls the engine leaves BIST mode and
+// pulses clear.
 module fra_mbist (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,7 +17,8 @@ module fra_mbist (
   output logic        bist_write,
   output logic [7:0]  bist_address,
   output logic [63:0] bist_write_data,
-  input  logic [63:0] read_data [5],
+  output logic [63:0] expected,
+  input  logic [4:0]  read_mismatch,
   output logic        mbist_done,
   output logic [4:0]  mbist_pass
 );
@@ -64,7 +66,6 @@ module fra_mbist (
   logic        expect_odd_sampled;
   logic        expect_even;
   logic        expect_odd;
-  logic [63:0] expected;
   logic [4:0]  mismatch;
   logic [4:0]  mismatch_seen;
 
@@ -256,7 +257,7 @@ module fra_mbist (
       expect_even         <= expect_even_sampled;
       expect_odd          <= expect_odd_sampled;
       for (int i = 0; i < 5; i++) begin
-        mismatch[i] <= read_valid[i] & (|(read_data[i] ^ expected));
+        mismatch[i] <= read_valid[i] & read_mismatch[i];
       end
     end
   end

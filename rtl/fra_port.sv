@@ -82,6 +82,8 @@ module fra_port #(
   logic [7:0]  bist_address;
   logic [63:0] bist_write_data;
   logic [63:0] read_registers [5];
+  logic [63:0] bist_expected;
+  logic [4:0]  bist_mismatch;
 
   fra_mbist u_mbist (
     .clk             (clk),
@@ -94,7 +96,8 @@ module fra_port #(
     .bist_write      (bist_write),
     .bist_address    (bist_address),
     .bist_write_data (bist_write_data),
-    .read_data       (read_registers),
+    .expected        (bist_expected),
+    .read_mismatch   (bist_mismatch),
     .mbist_done      (mbist_done),
     .mbist_pass      (mbist_pass)
   );
@@ -201,6 +204,37 @@ module fra_port #(
       read_registers[i] <= sram_read_data[i];
     end
   end
+
+  // MBIST compares, each beside its read register
+  fra_port_bist_compare u_compare0 (
+    .read_data (read_registers[0]),
+    .expected  (bist_expected),
+    .mismatch  (bist_mismatch[0])
+  );
+
+  fra_port_bist_compare u_compare1 (
+    .read_data (read_registers[1]),
+    .expected  (bist_expected),
+    .mismatch  (bist_mismatch[1])
+  );
+
+  fra_port_bist_compare u_compare2 (
+    .read_data (read_registers[2]),
+    .expected  (bist_expected),
+    .mismatch  (bist_mismatch[2])
+  );
+
+  fra_port_bist_compare u_compare3 (
+    .read_data (read_registers[3]),
+    .expected  (bist_expected),
+    .mismatch  (bist_mismatch[3])
+  );
+
+  fra_port_bist_compare u_compare4 (
+    .read_data (read_registers[4]),
+    .expected  (bist_expected),
+    .mismatch  (bist_mismatch[4])
+  );
 
   // hit-selected data of ways 0 and 1, and of ways 2 and 3
   logic [3:0]  way_select;
