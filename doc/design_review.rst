@@ -7,8 +7,11 @@ the faults they could show, each with its failing case (R1 to R14). A second
 review of the same plan, also made from the requirements and the plan alone,
 added four cases (S1 to S4). The model checking of the link and fill protocol
 then found four faults in the fixed rules (M1 to M4), each with a
-counterexample. Every finding led to a fix now in the specification and the
-Creamery-FRA interface document. The runs named ``test=`` are runs of the
+counterexample. After the first full pass the partition's floorplan changed
+from horizontal SRAM strips to upright columns, and that floorplan was reviewed
+again in the same way, from the requirements and the revised plan alone (F1 to
+F4). Every finding led to a fix now in the specification and the
+Creamery-FRA interface document, or to the reason for none. The runs named ``test=`` are runs of the
 top-level testbench.
 
 The reviewers also recomputed and accepted the outline, the fill bus delay
@@ -231,3 +234,38 @@ are estimates until placed timing replaces them.
        during the drain. Other launches and merges into the sector wait.
      - the pipeline model under ``make model``, and the directed test of
        finding 4 in Model checking (not yet in the bench)
+   * - F1
+     - serious (estimate)
+     - At 0.1 ns per 100 um of buffered wire, ``ctl_*`` from a link decoder
+       at the east end reaches ``u_port0`` about 3.4 mm away in about 4.0 ns,
+       over its 3.3 ns budget, and ``ctl_done`` and the MBIST results back
+       to the top miss theirs in the same way.
+     - None in the plan. The wire figure is an estimate, and the placed and
+       routed top measures these paths against the partition's budgets with
+       its own timing views. A miss there moves the link decoder beside the
+       arbiter or adds a register stage.
+     - the top's setup check in every mode (run 24)
+   * - F2
+     - minor
+     - The four channels measure 365.28 um together, not 365.60.
+     - Corrected in the plan. The track count stands.
+     - plan
+   * - F3
+     - minor
+     - Placed 10.08 um from the north die edge, the partitions would leave a
+       band of 351.54 um and put the eight rows for the AHB wires south of
+       them.
+     - The plan gives the partitions' lower edge (y = 331.38 um) and the
+       eight rows between them and the north edge.
+     - the floorplan check of ``make flow-ci`` at the top
+   * - F4
+     - minor
+     - The plan did not say that strap pitches count per net, nor name
+       VDDARRAY!. Read as alternating straps, 11 um could miss the tag's
+       VDDARRAY! band of 18.9 um, and 50.4 um could leave a channel without
+       a strap of one net.
+     - The plan gives the pitches per net and names the three SRAM supply
+       pins. The grid over a column later changed to Metal5 straps along
+       every sixth row of supply pins, and one strap joins VDD! and
+       VDDARRAY!, which share a row.
+     - the sign-off power-grid check of the partition (run 23)

@@ -178,36 +178,43 @@ register (278), and its four chains hold about 200 each.
 Partition area
 --------------
 
-The utilization of 56% counts cells and macros over the core.
+The utilization of 56% counts cells and macros over the core of the routed
+partition. Scan flops, the clock tree, hold buffers and timing repair grow the
+synthesized cells on the way to the routed database, and the first full pass
+measured that growth as 1.45 (251,933 um² synthesized without ABC's buffers,
+366,765 um² routed). The core is sized for it:
 
 =================================================================  ===========
 item                                                               um²
 =================================================================  ===========
 4 way SRAMs, 784.48 x 118.78 um each                               372,722
 tag SRAM, 784.48 x 64.36 um                                        50,489
-2,300 scan flops at 63.5 um²                                       146,059 est.
-13,700 other cells at 11 um² (six 0.48 um sites)                   150,700 est.
-clock tree, hold cells at the SRAM inputs and repair, +10%         29,676 est.
-cells and macros                                                   749,646 est.
-core at 56%                                                        1,338,654
+synthesized cells without ABC's buffers (``LINE_BUFFERS`` = 4)     250,906
+routed cells, x 1.45 (est.)                                        363,814
+cells and macros, routed (est.)                                    787,025
+core at 56%                                                        1,405,402
 =================================================================  ===========
 
-The SRAMs are 784.48 um wide, and a routing channel of at least 70 um on each
-side makes the partition 930 um wide. The core is then 1,338,654 / 930 = 1,439 um high,
-rounded to 381 rows of 3.78 um, 1,440.18 um. The height is set again from the
-synthesized area.
+The partition is 930.24 um wide, so that four of them fit the die, which
+leaves a core of 924.48 um between margins of six sites. The core is
+1,405,402 / 924.48 = 1,520 um high, rounded up to 403 rows of 3.78 um,
+1,523.34 um, and the partition is 930.24 x 1,530.90 um. The floorplan step
+recomputes these figures from the synthesized netlist.
 
 Floorplan
 ---------
 
-The block is a rectangle of 3,800 x 1,810 um (2.1:1, the height est.). The four partitions stand
-side by side along the north edge in R0, ``u_port0`` in the west, 10 um from the
-die edges and 20 um apart, which is inside the specification's 25 um channel
-limit: 10 + 4 x 930 + 3 x 20 + 10 = 3,800 um. Below them a band of 350 um holds
-the top logic, and 10 + 1,440 + 350 + 10 = 1,810 um. The top's cells fill
-about 14% of the band (191,000 um², est.). Its height follows from the
-outline, not from its logic. The spare room is used by the fill bus and the
-buffers on its long runs.
+The block is a rectangle of 3,801.60 x 1,902.60 um (2:1). The four partitions
+stand side by side along the north edge in R0, ``u_port0`` in the west, 10.08 um
+from the west and east die edges and 20.16 um apart, which is inside the
+specification's 25 um channel limit: 10.08 + 4 x 930.24 + 3 x 20.16 + 10.08 =
+3,801.60 um. The height is half the width, so the core is 1,882.44 um high (498
+rows). Eight rows (30.24 um) between the partitions and the core's north edge
+carry the AHB pins' wires, so a partition's lower edge is at y = 331.38 um and
+its upper edge 40.32 um below the die's, and the band of 321.30 um below the partitions holds the top logic. The top's cells fill about a sixth of
+the band (191,000 um², est.). Its height follows from the outline, not from
+its logic. The spare room is used by the fill bus and the buffers on its long
+runs.
 
 In the band, the flash input register, the ECC decoders, the fill register and
 the arbiter sit in the middle, just above the flash pins. The fill bus (278
@@ -218,58 +225,79 @@ scheduler are at the west end, but the clock mux and the reset synchronizer
 sit at the ``clk`` and ``rst_n`` pins in the middle of the south edge, where
 the clock tree starts.
 
-Inside a partition the SRAMs stack as horizontal strips, with the bands of
-logic between their pin edges. SRAM signal pins lie on the bottom edge on
-Metal2, and MX turns a strip's pins north. The strips take 539.48 um of the
-height. Bands M1 and M2 get 80 um each for the wires to their pins, and bands N
-and S share the rest in about the ratio of their estimated cells (37 to 63%).
-The table gives the lower edge of each row.
+Inside a partition the SRAMs stand upright in one row of columns across the
+middle of the core, with band N above them and band S below. SRAM signal pins
+lie on one long edge on Metal2. R90 turns a column's pins east and MXR90 turns
+them west, so the ways stand in pairs whose pins face a shared channel, and the
+tag SRAM faces the east channel. The columns are 784.48 um high and take
+539.48 um of the width. Bands N and S share the rest of the height in about
+the ratio of their cells (40 to 60%).
 
-==========  ================  =================================================
-row         y (um)            contents
-==========  ================  =================================================
-band N      1,165.18 to top   AHB slave, predictor, request register, valid and
-                              pseudo-LRU bits, tag compare, output mux, HRDATA
-tag, MX     1,100.82          pins face band N
-way 0, R0   982.04            pins face band M1
-band M1     902.04            read registers and way select of ways 0 and 1
-way 1, MX   783.26            pins face band M1
-way 2, R0   664.48            pins face band M2
-band M2     584.48            read registers and way select of ways 2 and 3
-way 3, MX   465.70            pins face band M2
-band S      0                 line buffers, request table, stream detector,
-                              write path, walk, MBIST engine
-==========  ================  =================================================
+==============  =====================  ========================================
+column          x (um)                 pins face, contents of that channel
+==============  =====================  ========================================
+west channel    2.88 to 62.88          wires between bands N and S
+way 0, R90      62.88 to 181.66        channel A
+channel A       181.66 to 261.60       read registers and way select of ways 0
+                                       and 1, their write data and controls
+way 1, MXR90    261.60 to 380.38       channel A
+way 2, R90      390.24 to 509.02       channel B
+channel B       509.02 to 588.96       read registers and way select of ways 2
+                                       and 3, their write data and controls
+way 3, MXR90    588.96 to 707.74       channel B
+tag, R90        717.60 to 781.96       east channel
+east channel    781.96 to 927.36       tag read registers and the tag write
+                                       data, wires between bands N and S
+==============  =====================  ========================================
 
-Each middle band ORs the hit-selected data of its two ways and sends 64 bits
-north rather than 128. A band of 80 um has 190 Metal3 tracks to bring its
-pins out to the side channels.
+The columns stand from y = 446.04 to 1,230.52 um. Band N (296.60 um) holds
+the AHB slave, the predictor, the request register, the valid and pseudo-LRU
+bits, the tag compare, the output mux and HRDATA. Band S (442.26 um) holds the
+line buffers, the request table, the stream detector, the write path, the walk
+and the MBIST engine. Columns that stand back to back (ways 1 and 2, way 3 and
+the tag) are 10 um apart, and that gap has no rows, so no cell or fill cell
+stands beside an SRAM's well there.
 
-Metal5 runs horizontally and a partition routes no signals above it, and the
-SRAMs block Metal1 to Metal4. Every north-south wire therefore passes through
-the side channels, each 72.76 um wide with 151 tracks of 0.48 um on Metal2 and
-on Metal4, 604 tracks in all. The side channels carry a soft placement blockage,
-so only buffers from repair go there. The busiest crossing is the pair of
-strips of ways 1 and 2:
+Each read register is fixed beside the A_DOUT pin that it reads. Each pair
+channel ORs the hit-selected data of its two ways and sends 64 bits north.
+
+The SRAMs block Metal1 to Metal4, and Metal5, which runs east and west, passes
+over them. Wires between the bands run through the four channels on Metal2 and
+Metal4, 365.28 um in all with 761 tracks of 0.48 um on each layer. A pair
+channel is 79.94 um wide, with 166 tracks on each of Metal2 and Metal4. Along
+it, the write data rises from band S to the data pins and the hit-selected data
+rises to band N, so at any height about 64 of those 128 wires pass, and at the
+foot of the channel all 64 write bits:
 
 =================================================================  ===========
-signals across ways 1 and 2                                        wires (est.)
+signals along a pair channel, at its foot                          wires (est.)
 =================================================================  ===========
-line-buffer word for the output mux, north                         64
-hit-selected data of ways 2 and 3, north                           64
-write data for ways 0 and 1 and tag for the tag SRAM, north        75
-SRAM addresses, enables and write controls                         40
-lookup address to the buffer and request compare, south            19
-match results, hit and victim way, miss and stream events          30
+write data of the two ways, from band S                            64
+SRAM addresses, enables, bit masks and write controls              40
 MBIST address and controls, two background nets, mismatch bits     20
-walk, sector and configuration controls                            15
-waiting beat's line and spare                                      13
-total                                                              340
+hit and victim way                                                 4
+total                                                              128
 =================================================================  ===========
 
-That is 56% of the tracks. MBIST write data crosses as two nets because both
-backgrounds repeat a two-bit pattern, and each compare reduces to a mismatch bit
-next to its read registers.
+That is 39% of the channel's 332 tracks. MBIST write data crosses as two nets
+because both backgrounds repeat a two-bit pattern, and each compare reduces to
+a mismatch bit next to its read registers. The wires between bands N and S
+(the line-buffer word for the output mux, the lookup address for the buffer and
+request compare, match results, walk and configuration controls, about 160 in
+all, est.) take the west and east channels, 205 um wide. Each pair's way select
+is a module of its own (``fra_port_way_pair``), which synthesis keeps whole, so
+that the placer puts it between its two columns. Merged into the slave's output
+mux, the selects of all four ways mixed, and their wires crossed the columns.
+
+Wires between channels, such as the SRAM addresses, write data and MBIST nets
+that reach pins in every channel, cross the columns on Metal5. The SRAM grid
+therefore covers only every sixth row of supply pins, which leaves over 90% of
+Metal5 over a column free.
+
+An earlier floorplan laid the SRAMs as horizontal strips, with bands between
+their pin edges and 70 um side channels as the only way north and south. On
+the first full pass over 470 nets had to cross each strip in 604 tracks, and
+global routing overflowed (runs 14 and 15).
 
 Pins face their neighbors. Each AHB port has 93 pins on the north edge over
 its partition (10 um pitch), and the partition's ``ahb_*`` pins lie on its north
@@ -282,9 +310,14 @@ Power
 -----
 
 A partition routes signals on Metal1 to Metal5. Its grid is Metal1 rails,
-horizontal Metal5 straps across the whole partition, which also join the
-SRAMs' Metal4 supply pins, and vertical TopMetal1 straps, which are its supply
-pins. The top routes signals up to TopMetal1 and has its power on TopMetal2
+horizontal Metal5 straps across the whole partition, and vertical TopMetal1
+straps 50.4 um apart for each net, which are its supply pins and give every
+channel between columns a strap of each net. Upright, the SRAMs' Metal4 supply
+pins run east and west in rows 11.24 um apart, VDD! and VDDARRAY! in one row
+and VSS! in the next. Over each column Metal5 straps lie along every sixth row
+of each net (67.44 um apart) and connect the whole row, and the TopMetal1
+straps cross them. Because VDD! and VDDARRAY! share a row, one strap joins
+both. The top routes signals up to TopMetal1 and has its power on TopMetal2
 straps, which connect to the partitions' TopMetal1. In the band the top has
 its own rails and straps joined to TopMetal2.
 

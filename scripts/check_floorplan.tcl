@@ -99,21 +99,28 @@ foreach inst [$block getInsts] {
 set macros [lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a getBBox] yMax]}}}} $macros]
 
 if {$level eq "partition"} {
-  # SRAM strips, north to south: tag MX, way 0 R0, way 1 MX, way 2 R0, way 3 MX
-  set roles {u_tag MX u_way0 R0 u_way1 MX u_way2 R0 u_way3 MX}
-  check [expr {[llength $macros] == 5}] "[llength $macros] SRAMs, target 5"
-  foreach inst $macros {role orientation} $roles {
+  # SRAM columns, west to east: way 0 R90, way 1 MXR90, way 2 R90, way 3 MXR90, tag R90
+  set roles {u_way0 R90 u_way1 MXR90 u_way2 R90 u_way3 MXR90 u_tag R90}
+  set columns [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+  check [expr {[llength $columns] == 5}] "[llength $columns] SRAMs, target 5"
+  foreach inst $columns {role orientation} $roles {
     if {$inst eq ""} break
     check [expr {[string match $role/* [$inst getName]] && [$inst getOrient] eq $orientation}] \
       "[$inst getName] [$inst getOrient] in the place of $role $orientation"
-    set box [$inst getBBox]
-    set west [um [expr {[$box xMin] - [$core xMin]}]]
-    set east [um [expr {[$core xMax] - [$box xMax]}]]
-    check [expr {$west >= 69.5 && $east >= 69.5}] \
-      [format "%s side channels %.2f and %.2f um, target 70" [$inst getName] $west $east]
-    check [expr {[covered [$core xMin] [$box yMin] [expr {[$box xMin] - 2 * $dbu}] [$box yMax] 1] &&
-      [covered [expr {[$box xMax] + 2 * $dbu}] [$box yMin] [$core xMax] [$box yMax] 1]}] \
-      "[$inst getName] side channels kept free for wires"
+    check [expr {[[$inst getBBox] yMin] == [[[lindex $columns 0] getBBox] yMin]}] \
+      "[$inst getName] in the row of columns"
+  }
+  if {[llength $columns] == 5} {
+    lassign $columns way0 way1 way2 way3 tag
+    set pair [expr {$::env(PORT_PAIR_CHANNEL) - 0.5}]
+    set channels [list \
+      west [um [expr {[[$way0 getBBox] xMin] - [$core xMin]}]] [expr {$::env(PORT_WEST_CHANNEL) - 0.5}] \
+      A [um [expr {[[$way1 getBBox] xMin] - [[$way0 getBBox] xMax]}]] $pair \
+      B [um [expr {[[$way3 getBBox] xMin] - [[$way2 getBBox] xMax]}]] $pair \
+      east [um [expr {[$core xMax] - [[$tag getBBox] xMax]}]] $pair]
+    foreach {name width least} $channels {
+      check [expr {$width >= $least}] [format "channel %s %.2f um wide, at least %.1f" $name $width $least]
+    }
   }
 
   # Utilization from the synthesized netlist beside the placed database
@@ -126,9 +133,10 @@ if {$level eq "partition"} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set utilization [expr {100.0 * ($cell_area * $::env(PORT_CELL_GROWTH) + $macro_area) / $core_area}]
   check [expr {abs($utilization - 56.0) <= 0.5}] \
-    [format "utilization %.1f%% of the synthesized cells and SRAMs, target 56%%" $utilization]
+    [format "utilization %.1f%% of the SRAMs and the synthesized cells grown by %s, target 56%%" \
+      $utilization $::env(PORT_CELL_GROWTH)]
 
   expect_side {ahb_*} north
   expect_side {fill_* req_* ctl_* clk rst_n} south

@@ -27,6 +27,11 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # Synthesis
 export SYNTH_HIERARCHICAL     = 1
+# Each pair of ways keeps its select apart, and each SRAM its MBIST compare, so that they are
+# placed beside the read registers they read. The front end names a module once for each instance.
+KEEP_PAIRS    = $(foreach index,0 1,fra_port_way_pair$$fra_port.u_pair$(index))
+KEEP_COMPARES = $(foreach index,0 1 2 3 4,fra_port_bist_compare$$fra_port.u_compare$(index))
+export SYNTH_KEEP_MODULES = $(KEEP_PAIRS) $(KEEP_COMPARES)
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7300
 
@@ -36,21 +41,30 @@ export POST_FLOORPLAN_TCL    = flow/scripts/scan_replace.tcl
 export MAKE_TRACKS           = flow/scripts/tracks.tcl
 export FASTROUTE_TCL         = flow/scripts/port_fastroute.tcl
 export REMOVE_ABC_BUFFERS    = 1
+export PARTITION_WIDTH       = 930.24
 export PARTITION_UTILIZATION = 0.56
-export CHANNEL_WIDTH         = 70
+# Routed over synthesized cell area of the first full pass (run 15): 366,765 over 251,933 um2
+export PORT_CELL_GROWTH      = 1.45
 
 export MACRO_PLACEMENT_TCL   = flow/scripts/port_macros.tcl
 export MACRO_PLACE_HALO      = 2 2
 export POST_MACRO_PLACE_TCL  = flow/scripts/port_keepouts.tcl
-export PORT_BAND_MIDDLE      = 80
-export PORT_BAND_NORTH_SHARE = 0.35
+export TAPCELL_TCL           = flow/scripts/port_rows.tcl
+export POST_TAPCELL_TCL      = flow/scripts/port_read_registers.tcl
+export PORT_WEST_CHANNEL     = 60
+export PORT_PAIR_CHANNEL     = 80
+export PORT_BACK_GAP         = 10
+export PORT_NORTH_SHARE      = 0.40
 export PDN_TCL               = flow/scripts/port_pdn.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL  = flow/scripts/port_pins.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = flow/scripts/place_repair.tcl
-export PLACE_DENSITY         = 0.60
+export PLACE_DENSITY         = 0.45
+# improve_placement moves cells into the rowless keep-outs beside the upright SRAM columns and
+# then stops (bad optional access), while the legalizer alone places them cleanly
+export ENABLE_DPO            = 0
 export SCAN_IN_PORTS  = scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
 export SCAN_OUT_PORTS = scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
 export SCAN_MAX_LENGTH = 450
@@ -70,16 +84,10 @@ export HOLD_SLACK_MARGIN      = 0.05
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/port_global_route.tcl
-# The strips' side channels overflow at global routing, so the router keeps going and detailed
-# routing works the crossings out on every track. Each incremental reroute, of the repairs or of
-# an antenna round, then took from five to over ten minutes, so the repairs and the antenna
-# rounds wait for the routed database. Detailed routing stops after its third pass, since the
-# first alone left about 20,000 violations in seven minutes.
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 2
-export SKIP_ANTENNA_REPAIR          = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Global routing leaves an overflow of about 1,400, nearly all in one column of gcells over
+# each SRAM, where its VDD! pins end, and two or three tracks short in each. The detailed
+# router has the tracks beside them.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -allow_congestion -verbose
 
 # Plain fill only: IHP's decap cells break M1.b beside routed wires
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

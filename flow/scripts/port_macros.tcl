@@ -1,7 +1,13 @@
-# SRAM strips of the partition
-# From north to south: band N, tag (MX), way 0 (R0), band M1, way 1 (MX), way 2 (R0), band M2,
-# way 3 (MX), band S. Every SRAM has its pins on its bottom edge, so the orientations turn them
-# towards the band that reads them.
+# SRAM columns of the partition
+# The five SRAMs stand upright in one row across the middle of the core, between band N above
+# and band S below. Every SRAM has its signal pins on one long edge, so the ways stand in pairs
+# whose pins face a shared channel (way 0 and way 1, way 2 and way 3), and the tag SRAM faces the
+# east channel. From west to east: west channel, way 0 (R90), channel A, way 1 (MXR90), way 2
+# (R90), channel B, way 3 (MXR90), tag (R90), east channel.
+#
+# Standing upright, the columns leave every channel open from band N to band S, and Metal5,
+# which runs east and west, crosses over the SRAMs. Laid as horizontal strips, every wire
+# between the bands had to pass two 70 um side channels, which overflowed at global routing.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,7 +16,9 @@ set core_lx [expr {double([$core xMin]) / $dbu}]
 set core_ly [expr {double([$core yMin]) / $dbu}]
 set core_ux [expr {double([$core xMax]) / $dbu}]
 set core_uy [expr {double([$core yMax]) / $dbu}]
-set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
 
 # SRAMs by master
 set tag {}
@@ -27,53 +35,51 @@ if {[llength $tag] != 1 || [llength $ways] != 4} {
 set ways [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ways]
 lassign $ways way0 way1 way2 way3
 
-proc macro_height {inst} {
+# Upright, an SRAM's width is its master's height
+proc upright_width {inst} {
   expr {double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
-proc macro_width {inst} {
-  expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}
+proc snap {value origin pitch} {
+  expr {$origin + round(($value - $origin) / $pitch) * $pitch}
 }
-proc row_below {y} {
-  global core_ly row_height
-  expr {$core_ly + floor(($y - $core_ly) / $row_height + 1e-6) * $row_height}
+set column_height [expr {double([[$way0 getMaster] getWidth]) / $dbu}]
+
+# Columns across the core
+set pair_channel $::env(PORT_PAIR_CHANNEL)
+set back_gap $::env(PORT_BACK_GAP)
+set order [list \
+  $way0 R90 $::env(PORT_WEST_CHANNEL) \
+  $way1 MXR90 $pair_channel \
+  $way2 R90 $back_gap \
+  $way3 MXR90 $pair_channel \
+  $tag R90 $back_gap]
+set used 0.0
+foreach {inst orientation space} $order {
+  set used [expr {$used + $space + [upright_width $inst]}]
+}
+set east_channel [expr {$core_ux - $core_lx - $used}]
+if {$east_channel < $pair_channel} {
+  utl::error FLW 902 [format "east channel of %.2f um is narrower than the pair channels" $east_channel]
 }
 
-# Band heights
-# The middle bands hold two ways' read registers and way select, and carry the SRAM buses along
-# their 784 um; 80 um gives Metal3 and Metal5 about 380 tracks there. Bands N and S share what is
-# left in proportion to their logic. Stacked SRAMs face each other with their pinless edges, a
-# gap of two rows apart.
-set band_middle [expr {round($::env(PORT_BAND_MIDDLE) / $row_height) * $row_height}]
-set gap [expr {2 * $row_height}]
-set way_height [macro_height $way0]
-set tag_height [macro_height $tag]
-set stack [expr {$tag_height + 4 * $way_height + 2 * $gap + 2 * $band_middle + 2 * $row_height}]
-set spare [expr {$core_uy - $core_ly - $stack}]
-if {$spare < 20 * $row_height} {
-  utl::error FLW 902 "core of [expr {$core_uy - $core_ly}] um is too low for the SRAM stack of $stack um"
-}
-set band_north [expr {round($spare * $::env(PORT_BAND_NORTH_SHARE) / $row_height) * $row_height}]
+# Band N takes PORT_NORTH_SHARE of the height that the columns leave
+set spare [expr {$core_uy - $core_ly - $column_height}]
+set band_south [snap [expr {$spare * (1.0 - $::env(PORT_NORTH_SHARE))}] 0.0 $row_height]
+set column_y [expr {$core_ly + $band_south}]
 
-# Stack
-set macro_x [expr {$core_lx + $::env(CHANNEL_WIDTH)}]
-set tag_top [expr {$core_uy - $band_north}]
-set tag_bottom [expr {$tag_top - $tag_height}]
-set way0_bottom [row_below [expr {$tag_bottom - $gap - $way_height}]]
-set way1_top [expr {$way0_bottom - $band_middle}]
-set way1_bottom [expr {$way1_top - $way_height}]
-set way2_bottom [row_below [expr {$way1_bottom - $gap - $way_height}]]
-set way3_top [expr {$way2_bottom - $band_middle}]
-set way3_bottom [expr {$way3_top - $way_height}]
-
-set placements [list \
-  $tag $tag_bottom MX \
-  $way0 $way0_bottom R0 \
-  $way1 $way1_bottom MX \
-  $way2 $way2_bottom R0 \
-  $way3 $way3_bottom MX]
-foreach {inst y orientation} $placements {
-  place_macro -macro_name [$inst getName] -location [list $macro_x $y] -orientation $orientation -exact
+set x $core_lx
+foreach {inst orientation space} $order {
+  set x [snap [expr {$x + $space}] $core_lx $site_width]
+  # place_macro checks a rotated macro against the core as if unrotated, so odb places it
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($column_y * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts [format "%-40s %s at (%.2f, %.2f)" [$inst getName] $orientation $macro_x $y]
+  set box [$inst getBBox]
+  puts [format "%-28s %-4s x %.2f to %.2f, y %.2f to %.2f" [$inst getName] $orientation \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+    [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  set x [expr {double([$box xMax]) / $dbu}]
 }
-puts [format "Bands: N %.2f um, M1 and M2 %.2f um, S %.2f um" $band_north $band_middle [expr {$way3_bottom - $core_ly}]]
+puts [format "Bands: N %.2f um, S %.2f um; channels: west %.2f, pairs %.2f, east %.2f um" \
+  [expr {$core_uy - $column_y - $column_height}] $band_south $::env(PORT_WEST_CHANNEL) \
+  $pair_channel [expr {$core_ux - $x}]]

@@ -75,15 +75,23 @@ foreach inst [$block getInsts] {
   }
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
 
+  # Upright SRAMs have their clock pin halfway along a 784 um column, where the nearest tree nets
+  # may all be full leaves or later than the read registers. A second search takes nets up to
+  # three times as far, and a third lets the SRAM's clock come after its earliest read register,
+  # which the read path's margin of over a nanosecond covers.
   set best ""
-  foreach candidate $tree {
-    lassign $candidate net driver loads latency
-    if {$loads + [llength $pins] > $max_fanout || $latency > $earliest - 0.02e-9} continue
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance > $max_distance} continue
-    set cost [expr {($earliest - $latency) * 1e9 + $distance / double($dbu) / 1000.0}]
-    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $latency $distance] }
+  foreach {reach lead} [list $max_distance 0.02e-9 [expr {3 * $max_distance}] 0.02e-9 \
+      [expr {3 * $max_distance}] -1.0] {
+    foreach candidate $tree {
+      lassign $candidate net driver loads latency
+      if {$loads + [llength $pins] > $max_fanout || $latency > $earliest - $lead} continue
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $reach} continue
+      set cost [expr {abs($earliest - $latency) * 1e9 + $distance / double($dbu) / 1000.0}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $latency $distance] }
+    }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
     utl::error FLW 920 "no tree net reaches [$inst getName] before its read registers"
