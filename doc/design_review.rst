@@ -199,8 +199,8 @@ are estimates until placed timing replaces them.
        beat has matched it. A fill takes an empty buffer, then the least
        recently used one that is not an unread prefetch, then the least
        recently used unread prefetch.
-     - both models under ``make model``, and the directed test of finding 1 in
-       Model checking (not yet in the bench)
+     - both models under ``make model``, and the directed case of finding 1 in
+       test=config
    * - M2
      - serious
      - With the cache disabled, demand-fetched lines still owed a write that
@@ -209,10 +209,9 @@ are estimates until placed timing replaces them.
        try, and its beat never completed.
      - While ``ctl_cache_enable`` is low a captured line owes no write, and a
        write that has not started when it falls is dropped.
-     - the message model under ``make model``, and the directed test of
-       finding 2 in Model checking (not yet in the bench). test=config reads
-       eight new lines on one port with the cache disabled but does not hold
-       them to the miss latency.
+     - the message model under ``make model``, and the directed case of
+       finding 2 in test=config, which holds seven misses with the cache
+       disabled to the miss latency
    * - M3
      - serious
      - A line captured at A+2, after the second compare, retired its request,
@@ -222,8 +221,8 @@ are estimates until placed timing replaces them.
      - At A+3 a miss raises a demand only if its line is in no buffer and has
        no request-table entry. A line captured after the second compare serves
        the beat as a waiting beat, which completes at A+5.
-     - the pipeline model under ``make model``, and the directed test of
-       finding 3 in Model checking (not yet in the bench)
+     - the pipeline model under ``make model``, and the directed case of
+       finding 3 in test=buffers
    * - M4
      - serious
      - During an INVALIDATE drain, a demand loaded while its line was on the
@@ -232,8 +231,9 @@ are estimates until placed timing replaces them.
        waited for the whole walk.
      - A request into the sector whose line is on the fill bus is still merged
        during the drain. Other launches and merges into the sector wait.
-     - the pipeline model under ``make model``, and the directed test of
-       finding 4 in Model checking (not yet in the bench)
+     - the pipeline model under ``make model``, and the directed case of
+       finding 4 in test=invalidate, which fails on the arbiter before the fix
+       (the next miss took 84 cycles) and passes with it (13)
    * - F1
      - serious (estimate)
      - At 0.1 ns per 100 um of buffered wire, ``ctl_*`` from a link decoder

@@ -114,6 +114,13 @@ the top's register has taken the low pin, and the partitions clear their cache
 state, so function may follow without a reset. The engine needs no CONFIG, but
 the netlist check sends one first, as the sequencer does after every reset.
 
+A reset during MBIST abandons the run. If ``mbist_en`` is still high, a new run
+starts after release, and ``mbist_done`` rises 5,132 cycles after the first
+cycle after release, as if ``mbist_en`` had risen in that cycle. The top-level
+testbench holds every MBIST run on the RTL to exactly 5,132 cycles, including
+the runs after a reset in mid-run and after a reset of the minimum two cycles
+during the entry sequence.
+
 Netlist checks
 --------------
 

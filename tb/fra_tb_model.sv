@@ -14,6 +14,8 @@ package fra_tb_model_pkg;
   localparam int MISS_LIMIT = 14;
   localparam int CONTENDED_LIMIT = 34;
   localparam int BEAT_TIMEOUT = 600;
+  localparam int MBIST_CYCLES = 5132;
+  localparam int MAX_LINE_BUFFERS = 6;
   localparam longint FAR = 64'sd1 << 60;
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -136,7 +138,12 @@ package fra_tb_model_pkg;
     if (initial_erased.exists(line / SECTOR_LINES)) begin
       version.data = '1;
     end
-    version.flips = initial_flips.exists(line) ? initial_flips[line] : '0;
+    // Read the entry only when it exists. Verilator reads it ahead of exists() in a ?:, and that read of a
+    // missing entry inserts the array's default, which gate-level runs fill with ones or random bits.
+    version.flips = '0;
+    if (initial_flips.exists(line)) begin
+      version.flips = initial_flips[line];
+    end
     version.change = 0;
     return version;
   endfunction

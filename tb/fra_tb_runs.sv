@@ -808,6 +808,147 @@ package fra_tb_runs_pkg;
       end
       wait_ports();
     end
+
+    demand_during_drain(sector);
+    write_cut_during_check();
+  endtask
+
+  // Cache writes cut by an INVALIDATE while their tag check waits for another line's write. A stream
+  // prefetches line L+2 of sector 170, a demand line of another sector is read, and L+2 is first read
+  // 0 to 2 cycles after it, so that both lines owe writes at once. The INVALIDATE of sector 170 is sent
+  // 0 to 3 cycles later and drops L+2's write. Two lines with an uncorrectable word, which owe no write,
+  // then take emptied buffers, and a new line takes the last one. Every line must return its own words,
+  // and L+2 must be read from flash again after the INVALIDATE has moved.
+  task automatic write_cut_during_check();
+    int port;
+    int trial;
+    int stream;
+    int demand;
+    int next;
+    int faulty;
+    longint moved;
+    bit done;
+
+    trial = 0;
+    for (int delay = 0; delay < 3; delay++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        port = trial % PORTS;
+        stream = sector_line(170, 8 * trial);
+        demand = sector_line(171, 8 * trial);
+        next = sector_line(172, 8 * trial);
+        mark_used(stream, 6);
+        wait_ports();
+        wait_link();
+        wait_flash_quiet(20);
+        void'(push_burst(port, line_address(stream), SINGLE));
+        void'(push_burst(port, line_address(stream + 1), SINGLE));
+        wait_ports();
+        step(40);
+
+        beats.delete();
+        void'(push_burst(port, line_address(demand), SINGLE, 1, 0, 0, 55));
+        push_idle(port, delay);
+        void'(push_burst(port, line_address(stream + 2), SINGLE));
+        done = 0;
+        while (!done) begin
+          foreach (beats[i]) begin
+            done |= (beats[i].tag == 55);
+          end
+          if (!done) begin
+            step();
+          end
+        end
+        step(delay + offset);
+        post(invalidate_word(170));
+        wait_ports();
+        wait_link();
+        moved = invalidate_accepted_at[170];
+
+        for (int k = 0; k < 2; k++) begin
+          faulty = sector_line(173, 16 * trial + 8 * k);
+          initial_flips[faulty] = flip(flip('0, 0, 3 + k), 0, 30 + k);
+          void'(push_burst(port, line_address(faulty, 1), SINGLE));
+        end
+        void'(push_burst(port, line_address(next), SINGLE));
+        wait_ports();
+        step(30);
+        void'(push_burst(port, line_address(stream + 2), INCR4));
+        void'(push_burst(port, line_address(next), INCR4));
+        wait_ports();
+        if (reads_of(stream + 2, moved, cycle) != 1) begin
+          fail($sformatf("port %0d line %05h, whose write an INVALIDATE cut, was read %0d times after the word moved",
+                         port, stream + 2, reads_of(stream + 2, moved, cycle)));
+        end
+        trial++;
+      end
+    end
+    $display("cache writes cut during their tag check: %0d trials", trial);
+  endtask
+
+  // Model-checking finding M4. Another port misses on a line of the sector, and this port's read of it
+  // is accepted at A = F + W - 1, so that its demand is loaded in the cycle in which the line is on the
+  // fill bus, while the INVALIDATE of the sector drains. The port's next miss, in another sector, must
+  // then meet the miss latency while the walk still runs.
+  task automatic demand_during_drain(int sector);
+    int port;
+    int other;
+    int line;
+    int next;
+    longint launch;
+    beat_t joined;
+    beat_t following;
+    int found;
+
+    for (int pair = 0; pair < 2; pair++) begin
+      port = 2 * pair;
+      other = port + 1;
+      line = sector_line(sector, 480 + 4 * pair);
+      next = fresh_line(160, 4);
+      wait_ports();
+      wait_link();
+      wait_flash_quiet(20);
+      beats.delete();
+      void'(push_burst(other, line_address(line), SINGLE));
+      wait_launch_of(line, 30, launch);
+      if (launch < 0) begin
+        fail($sformatf("bench: no flash read of line %05h", line));
+        continue;
+      end
+      step(wait_states - 3);
+      void'(push_burst(port, line_address(line, 1), SINGLE, 1, 0, 0, 53));
+      void'(push_burst(port, line_address(next), SINGLE, 1, 0, 0, 54));
+      plan_random(sector, 480 + 4 * pair, 1);
+      program_without_suspend(sector, 0, 0);
+      wait_ports();
+      wait_link();
+
+      found = 0;
+      foreach (beats[i]) begin
+        if (beats[i].tag == 53) begin
+          joined = beats[i];
+          found++;
+        end
+        if (beats[i].tag == 54) begin
+          following = beats[i];
+          found++;
+        end
+      end
+      if (found != 2 || joined.accepted != launch + wait_states - 1) begin
+        fail($sformatf("bench: M4 case on port %0d not set up (read of %05h launched at %0d)", port, line, launch));
+        continue;
+      end
+      $display("M4 case port %0d: line %05h launched at %0d, read at A = %0d done at +%0d, next miss done at +%0d, INVALIDATE moved at +%0d",
+               port, line, launch, joined.accepted, joined.completed - joined.accepted, following.completed - following.accepted,
+               invalidate_accepted_at[sector] - joined.accepted);
+      if (following.completed - following.accepted > MISS_LIMIT) begin
+        fail($sformatf("port %0d miss at %06h after a demand met its line on the fill bus during a drain took %0d cycles",
+                       port, following.address, following.completed - following.accepted));
+      end
+      if (following.completed >= invalidate_accepted_at[sector]) begin
+        fail($sformatf("port %0d miss at %06h completed only after the INVALIDATE of sector %0d moved", port,
+                       following.address, sector));
+      end
+    end
   endtask
 
   // Cache replacement in every set. Each round starts from an empty cache and streams four lines
@@ -878,6 +1019,135 @@ package fra_tb_runs_pkg;
     start_block();
   endtask
 
+  // A full set gets a hit on its third line and then two new lines: a demand line, and a prefetched
+  // line first read 0 to 7 cycles after the demand line's beat, so that its tag check falls at
+  // different points of the demand line's cache write. Neither may replace the line hit or the
+  // demand line, which are the two lines of the set used last when the prefetched line is written.
+  task automatic replacement_after_hit();
+    int port;
+    int set;
+    int lines [4];
+    int demand;
+    int stream;
+    longint from;
+
+    for (int trial = 0; trial < 16; trial++) begin
+      port = trial % PORTS;
+      set = 8 + trial;
+      for (int k = 0; k < 4; k++) begin
+        lines[k] = sector_line(64, SETS * k + set);
+      end
+      demand = sector_line(65, set);
+      stream = sector_line(66, 2 * SETS * (trial / PORTS) + SETS + set - 2);
+      mark_used(stream, 5);
+
+      // four lines into the set, then out of the buffers
+      wait_ports();
+      wait_flash_quiet(20);
+      for (int k = 0; k < 4; k++) begin
+        void'(push_burst(port, line_address(lines[k]), SINGLE));
+      end
+      push_evictions(port, 67, 4);
+      wait_ports();
+      step(20);
+
+      // a hit, a stream that prefetches a line of the set, and the demand line
+      void'(push_burst(port, line_address(lines[2], 1), SINGLE));
+      void'(push_burst(port, line_address(stream), SINGLE));
+      void'(push_burst(port, line_address(stream + 1), SINGLE));
+      wait_ports();
+      step(40);
+      from = cycle;
+      void'(push_burst(port, line_address(demand), SINGLE));
+      push_idle(port, trial % 8);
+      void'(push_burst(port, line_address(stream + 2), SINGLE));
+      wait_ports();
+      step(20);
+
+      void'(push_burst(port, line_address(lines[2], 2), SINGLE));
+      void'(push_burst(port, line_address(demand, 3), SINGLE));
+      wait_ports();
+      if (reads_of(stream + 2, from, cycle) != 0) begin
+        fail($sformatf("bench: line %05h was not prefetched before it was read", stream + 2));
+      end
+      if (reads_of(lines[2], from, cycle) != 0 || reads_of(demand, from, cycle) != 1) begin
+        fail($sformatf("port %0d set %0d replaced a line used last (line %05h hit before, read %0d times; line %05h written before, read %0d times)",
+                       port, set, lines[2], reads_of(lines[2], from, cycle), demand, reads_of(demand, from, cycle)));
+      end
+    end
+    $display("replacement after a hit: 16 sets, the new lines read 0 to 7 cycles apart");
+  endtask
+
+  // Model-checking finding M3. A stream's prefetch of line L+2 launches at F and is captured at F+W+3.
+  // A read of L+2 is accepted around A = F + W + 1, where the capture comes after the second
+  // line-buffer compare. That beat must complete by A+5 from the buffer, a beat accepted later by A+4,
+  // and one accepted earlier as a waiting beat two cycles after the capture, each with the one flash
+  // read of L+2.
+  task automatic capture_after_compare();
+    int port;
+    int line;
+    longint limit;
+    longint launch;
+    longint from;
+    beat_t beat;
+    int found;
+    int proper;
+
+    proper = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      port = trial % PORTS;
+      line = sector_line(110 + trial, 16);
+      mark_used(line, 8);
+      wait_ports();
+      wait_flash_quiet(20);
+      beats.delete();
+      from = cycle;
+      void'(push_burst(port, line_address(line), SINGLE));
+      void'(push_burst(port, line_address(line + 1), SINGLE));
+      wait_launch_of(line + 2, 60, launch);
+      if (launch < 0) begin
+        fail($sformatf("bench: no prefetch of line %05h", line + 2));
+        continue;
+      end
+      step(wait_states - 2 + trial / 2);
+      void'(push_burst(port, line_address(line + 2, 1), SINGLE, 1, 0, 0, 52));
+      wait_ports();
+      step(20);
+
+      found = 0;
+      foreach (beats[i]) begin
+        if (beats[i].tag == 52) begin
+          beat = beats[i];
+          found = 1;
+        end
+      end
+      if (found == 0) begin
+        fail($sformatf("bench: the read of line %05h did not complete", line + 2));
+        continue;
+      end
+      if (beat.accepted == launch + wait_states + 1) begin
+        limit = beat.accepted + 5;
+        proper++;
+      end else begin
+        limit = (beat.accepted + 4 > launch + wait_states + 5) ? beat.accepted + 4 : launch + wait_states + 5;
+      end
+      $display("M3 case port %0d: line %05h launched at F = %0d, read at A = F + W + %0d, done at A+%0d", port, line + 2,
+               launch, beat.accepted - launch - wait_states, beat.completed - beat.accepted);
+      if (beat.completed > limit) begin
+        fail($sformatf("port %0d read of %06h accepted at F + W + %0d took %0d cycles, expected completion by A+%0d",
+                       port, beat.address, beat.accepted - launch - wait_states, beat.completed - beat.accepted,
+                       limit - beat.accepted));
+      end
+      if (reads_of(line + 2, from, cycle) != 1) begin
+        fail($sformatf("line %05h captured around its lookup was read %0d times", line + 2,
+                       reads_of(line + 2, from, cycle)));
+      end
+    end
+    if (proper == 0) begin
+      fail("bench: no read of a prefetched line was accepted at F + W + 1");
+    end
+  endtask
+
   // Line-buffer reuse against a matched lookup, and cached lines under outstanding prefetches
   task automatic run_buffers();
     int lines [PORTS];
@@ -898,6 +1168,9 @@ package fra_tb_runs_pkg;
 
     start_block();
     cache_replacement();
+    replacement_after_hit();
+    capture_after_compare();
+    start_block();
 
     // no prefetch is raised for a line that a buffer holds
     for (int p = 0; p < PORTS; p++) begin
@@ -1312,6 +1585,8 @@ package fra_tb_runs_pkg;
   task automatic run_reset();
     int region [PORTS];
     int durations [9] = '{2, 3, 2, 8, 20, 4, 2, 3, 5};
+    int low_cycles [2] = '{4, 2};
+    int reset_after [2] = '{300, 2};
     int guard;
 
     start_block();
@@ -1397,31 +1672,38 @@ package fra_tb_runs_pkg;
     wait_ports();
     test_mode_traffic(region);
 
-    // a reset during MBIST, which starts again after release
-    mbist_request = 1;
-    reset_traffic(4'b1111, region);
-    step(300);
-    $display("reset during MBIST: rst_n low from cycle %0d", cycle + 1);
-    reset_request = 1;
-    step(4);
-    reset_request = 0;
-    step(10);
-    guard = 0;
-    while (mbist_done_pin !== 1'b1 && guard < 45000) begin
-      step();
-      guard++;
+    // Resets during MBIST, one in mid-run and one as short as allowed during its entry. A new run
+    // starts after release as if mbist_en had risen in the first cycle after it.
+    foreach (low_cycles[i]) begin
+      mbist_request = 1;
+      reset_traffic(4'b1111, region);
+      step(reset_after[i]);
+      $display("reset during MBIST: rst_n low from cycle %0d for %0d cycles", cycle + 1, low_cycles[i]);
+      reset_request = 1;
+      step(low_cycles[i]);
+      reset_request = 0;
+      step(10);
+      guard = 0;
+      while (mbist_done_pin !== 1'b1 && guard < 45000) begin
+        step();
+        guard++;
+      end
+      if (mbist_pass_pin !== 20'hfffff) begin
+        fail($sformatf("after a reset during MBIST, mbist_done %b mbist_pass %05h", mbist_done_pin, mbist_pass_pin));
+      end
+      if (cycle - release_cycle != MBIST_CYCLES) begin
+        fail($sformatf("mbist_done rose %0d cycles after a reset during MBIST ended, expected %0d",
+                       cycle - release_cycle, MBIST_CYCLES));
+      end
+      mbist_request = 0;
+      step(25);
+      wait_ports();
+      wait_link();
+      for (int p = 0; p < PORTS; p++) begin
+        void'(push_chain(p, region[p], 64, 4, 100, 0));
+      end
+      wait_ports();
     end
-    if (mbist_pass_pin !== 20'hfffff) begin
-      fail($sformatf("after a reset during MBIST, mbist_done %b mbist_pass %05h", mbist_done_pin, mbist_pass_pin));
-    end
-    mbist_request = 0;
-    step(25);
-    wait_ports();
-    wait_link();
-    for (int p = 0; p < PORTS; p++) begin
-      void'(push_chain(p, region[p], 64, 4, 100, 0));
-    end
-    wait_ports();
   endtask
 
   // Wait states changed with reads in flight, cache and prefetch disabled, unknown opcodes
@@ -1561,6 +1843,56 @@ package fra_tb_runs_pkg;
       void'(push_burst((i + 2) % PORTS, line_address(fresh_line(84, 4)), SINGLE));
       wait_ports();
       wait_link();
+    end
+    send(config_word(4));
+
+    buffers_without_writes();
+  endtask
+
+  // Model-checking findings M1 and M2. A port reads new lines one at a time, more than the six line
+  // buffers that the specification allows, in three rounds: lines with an uncorrectable word and
+  // prefetch disabled on the port (M1), clean lines with the cache and prefetch disabled (M1), and
+  // clean lines with the cache disabled (M2). None of these lines owes a cache write, so every buffer
+  // can be reused and each miss completes within the miss latency with one flash read.
+  task automatic buffers_without_writes();
+    int port;
+    int line;
+    int limit;
+    int worst;
+    longint from;
+    bit bad;
+    string names [3] = '{"M1 case, uncorrectable lines", "M1 case, cache disabled", "M2 case, cache disabled"};
+
+    port = 2;
+    for (int round = 0; round < 3; round++) begin
+      wait_ports();
+      send(config_word(4, round == 0, (round < 2) ? 4'b1011 : 4'b1111));
+      worst = 0;
+      for (int i = 0; i <= MAX_LINE_BUFFERS; i++) begin
+        line = sector_line(86 + round, 8 * i);
+        bad = (round == 0 && i < MAX_LINE_BUFFERS);
+        if (bad) begin
+          initial_flips[line] = flip(flip('0, 0, 5 + i), 0, 40 + i);
+        end
+        mark_used(line, 1);
+        wait_ports();
+        wait_flash_quiet(20);
+        beats.delete();
+        from = cycle;
+        void'(push_burst(port, line_address(line), SINGLE, 1, 0, 0, 72));
+        wait_ports();
+        limit = bad ? MISS_LIMIT + 1 : MISS_LIMIT;
+        worst = max_of(worst, worst_latency(72));
+        if (tagged_beats(72) != 1 || worst_latency(72) > limit) begin
+          fail($sformatf("port %0d miss %0d of %05h in the %s took %0d cycles, expected at most %0d", port, i, line,
+                         names[round], worst_latency(72), limit));
+        end
+        if (reads_of(line, from, cycle) != 1) begin
+          fail($sformatf("port %0d line %05h in the %s was read %0d times", port, line, names[round],
+                         reads_of(line, from, cycle)));
+        end
+      end
+      $display("%s: %0d misses on port %0d, worst %0d cycles", names[round], MAX_LINE_BUFFERS + 1, port, worst);
     end
     send(config_word(4));
   endtask

@@ -97,12 +97,18 @@ package fra_tb_steps_pkg;
   endfunction
 
   function automatic void apply_change(int sector, bit erase);
+    logic [287:0] flips;
     begin_change(sector);
     if (erase) begin
       erase_sector(sector);
     end
+    // no read of a missing entry, as in initial_version
     foreach (plan_data[line]) begin
-      write_line(line, plan_data[line], plan_flips.exists(line) ? plan_flips[line] : '0, 0);
+      flips = '0;
+      if (plan_flips.exists(line)) begin
+        flips = plan_flips[line];
+      end
+      write_line(line, plan_data[line], flips, 0);
     end
     plan_data.delete();
     plan_flips.delete();
@@ -336,6 +342,9 @@ package fra_tb_steps_pkg;
       fail("mbist_done never rose");
     end else if (mbist_pass_pin !== 20'hfffff) begin
       fail($sformatf("mbist_pass %05h at mbist_done, expected every bit set", mbist_pass_pin));
+    end
+    if (mbist_done_pin === 1'b1 && cycles != MBIST_CYCLES) begin
+      fail($sformatf("mbist_done rose %0d cycles after mbist_en, expected %0d", cycles, MBIST_CYCLES));
     end
     for (int i = 0; i < hold; i++) begin
       step();
