@@ -236,3 +236,48 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0
      - 0
      - 5,071,168 um2, 71%
+   * - 22a
+     - fra_port, seventh, upright columns
+     - global routing (scratch, congestion allowed)
+     - -0.43 (placed)
+     - -0.70 (placed)
+     - not repaired
+     - 21,239
+     - not run
+     - not recorded
+   * - 22b
+     - fra_port, seventh
+     - global routing (scratch)
+     - -0.12 (placed)
+     - -0.35 (placed)
+     - not repaired
+     - 4,245
+     - not run
+     - not recorded
+   * - 22c
+     - fra_port, eighth (way-pair modules)
+     - global routing (scratch)
+     - 0.00 (placed)
+     - 0.00 (placed)
+     - not repaired
+     - 3,208
+     - not run
+     - not recorded
+   * - 22d
+     - fra_port, eighth
+     - global routing (scratch)
+     - 0.00 (placed)
+     - 0.00 (placed)
+     - not repaired
+     - 1,330
+     - not run
+     - not recorded
+   * - 22e
+     - fra_port, ninth (MBIST compare modules)
+     - global routing (scratch)
+     - -0.01 (placed)
+     - -0.01 (placed)
+     - not repaired
+     - 1,442
+     - not run
+     - 790,000 um2 at the tree, 56%

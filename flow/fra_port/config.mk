@@ -54,6 +54,11 @@ export POST_TAPCELL_TCL      = flow/scripts/port_read_registers.tcl
 export PORT_WEST_CHANNEL     = 60
 export PORT_PAIR_CHANNEL     = 80
 export PORT_BACK_GAP         = 10
+# Upright, an SRAM's signal pins stand along its edge as close as 0.51 um, and Metal2, their
+# layer, runs along that edge, so each pin leaves on a short Metal2 jog. The keep-out on the pin
+# edge leaves room for those jogs, and the read registers stand beyond it. 10 um changed global
+# routing little (overflow 1,442 to 1,134, run 22).
+export PORT_PIN_HALO         = 4
 export PORT_NORTH_SHARE      = 0.40
 export PDN_TCL               = flow/scripts/port_pdn.tcl
 
@@ -88,6 +93,11 @@ export PRE_GLOBAL_ROUTE_TCL = flow/scripts/port_global_route.tcl
 # each SRAM, where its VDD! pins end, and two or three tracks short in each. The detailed
 # router has the tracks beside them.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -allow_congestion -verbose
+# With that overflow each incremental reroute of the repairs at global routing ran for over
+# twenty minutes on one thread, so timing repair and antenna repair wait for the routed database
+# (detailed routing's own antenna repair, then the ECO stage).
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
 
 # Plain fill only: IHP's decap cells break M1.b beside routed wires
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

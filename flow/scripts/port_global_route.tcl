@@ -8,4 +8,14 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
+# The flow's incremental reroutes would stop on the overflow that its first route allows, so
+# every call allows it.
+if {[info commands ::flow_global_route] eq ""} {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    if {"-start_incremental" ni $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
+    ::flow_global_route {*}$args
+  }
+}
+
 source flow/scripts/port_antennas.tcl

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set halo [expr {round(2.0 * $dbu)}]
-set pin_halo [expr {round(4.0 * $dbu)}]
+set pin_halo [expr {round($::env(PORT_PIN_HALO) * $dbu)}]
 set back_gap [expr {round(($::env(PORT_BACK_GAP) + 0.5) * $dbu)}]
 
 proc pins_east {inst} {

@@ -5,7 +5,7 @@
 # leaves rows with fixed cells whole.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set pin_halo [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
+set pin_halo [expr {round($::env(PORT_PIN_HALO) * [$block getDbUnitsPerMicron])}]
 proc pins_east {inst} {
   expr {[$inst getOrient] in {R90 MYR90}}
 }
