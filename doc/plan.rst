@@ -189,17 +189,18 @@ item                                                               um²
 =================================================================  ===========
 4 way SRAMs, 784.48 x 118.78 um each                               372,722
 tag SRAM, 784.48 x 64.36 um                                        50,489
-synthesized cells without ABC's buffers (``LINE_BUFFERS`` = 4)     250,906
-routed cells, x 1.45 (est.)                                        363,814
-cells and macros, routed (est.)                                    787,025
-core at 56%                                                        1,405,402
+synthesized cells without ABC's buffers (``LINE_BUFFERS`` = 4)     256,079
+routed cells, x 1.45 (est.)                                        371,315
+cells and macros, routed (est.)                                    794,526
+core at 56%                                                        1,418,796
 =================================================================  ===========
 
 The partition is 930.24 um wide, so that four of them fit the die, which
 leaves a core of 924.48 um between margins of six sites. The core is
-1,405,402 / 924.48 = 1,520 um high, rounded up to 403 rows of 3.78 um,
-1,523.34 um, and the partition is 930.24 x 1,530.90 um. The floorplan step
-recomputes these figures from the synthesized netlist.
+1,418,796 / 924.48 = 1,535 um high, rounded up to 407 rows of 3.78 um,
+1,538.46 um, and the partition is 930.24 x 1,546.02 um. The floorplan step
+recomputes these figures from the synthesized netlist. The routed partition
+of run 23 fills 56.4% of its core.
 
 Floorplan
 ---------
@@ -210,8 +211,8 @@ from the west and east die edges and 20.16 um apart, which is inside the
 specification's 25 um channel limit: 10.08 + 4 x 930.24 + 3 x 20.16 + 10.08 =
 3,801.60 um. The height is half the width, so the core is 1,882.44 um high (498
 rows). Eight rows (30.24 um) between the partitions and the core's north edge
-carry the AHB pins' wires, so a partition's lower edge is at y = 331.38 um and
-its upper edge 40.32 um below the die's, and the band of 321.30 um below the partitions holds the top logic. The top's cells fill about a sixth of
+carry the AHB pins' wires, so a partition's lower edge is at y = 316.26 um and
+its upper edge 40.32 um below the die's, and the band of 306.18 um below the partitions holds the top logic. The top's cells fill about a sixth of
 the band (191,000 um², est.). Its height follows from the outline, not from
 its logic. The spare room is used by the fill bus and the buffers on its long
 runs.
@@ -250,9 +251,9 @@ east channel    781.96 to 927.36       tag read registers and the tag write
                                        data, wires between bands N and S
 ==============  =====================  ========================================
 
-The columns stand from y = 446.04 to 1,230.52 um. Band N (296.60 um) holds
+The columns stand from y = 457.38 to 1,241.86 um. Band N (300.38 um) holds
 the AHB slave, the predictor, the request register, the valid and pseudo-LRU
-bits, the tag compare, the output mux and HRDATA. Band S (442.26 um) holds the
+bits, the tag compare, the output mux and HRDATA. Band S (453.60 um) holds the
 line buffers, the request table, the stream detector, the write path, the walk
 and the MBIST engine. Columns that stand back to back (ways 1 and 2, way 3 and
 the tag) are 10 um apart, and that gap has no rows, so no cell or fill cell

@@ -80,8 +80,12 @@ top-checks-bad:
 	@$(call EXPECT_FAIL,levels-ir-drop TOP_SIGNOFF=$(TOP_BAD)/top,ir_drop)
 	@echo "top-checks-bad: every check failed on its bad input"
 
-# Layout picture of the top for the documents
-.PHONY: top-picture
+# Layout pictures of both levels for the documents
+.PHONY: top-picture port-picture
 top-picture: $(TOP_RESULTS)/6_final.gds
 	klayout -zz -r scripts/top_picture.py -rd gds=$< -rd png=doc/images/creamery_fra.png \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
+port-picture: $(PORT_RESULTS)/6_final.gds
+	klayout -zz -r scripts/top_picture.py -rd gds=$< -rd png=doc/images/fra_port.png \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd size=420x690

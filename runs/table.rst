@@ -281,3 +281,12 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 1,442
      - not run
      - 790,000 um2 at the tree, 56%
+   * - 23
+     - fra_port, ninth
+     - GDS, sign-off (extracted, slow func)
+     - -1.450
+     - -77.7
+     - -0.083 (fast)
+     - 2,660 (allowed)
+     - 0 (router and sign-off)
+     - 805,063 um2, 56.6%

@@ -1,4 +1,5 @@
 # Layout picture of a GDS, drawn by klayout -zz -r scripts/top_picture.py -rd gds=IN -rd png=OUT -rd lyp=LAYERS
+# (optionally -rd size=WIDTHxHEIGHT in pixels)
 import pya
 
 view = pya.LayoutView()
@@ -15,4 +16,5 @@ for layer in view.each_layer():
     if layer.source_layer in (1, 5, 7, 8, 31, 14):
         layer.visible = False
 
-view.save_image_with_options(png, 1200, 600, 0, 0, 0, pya.DBox(), False)
+width, height = (int(value) for value in globals().get('size', '1200x600').split('x'))
+view.save_image_with_options(png, width, height, 0, 0, 0, pya.DBox(), False)
