@@ -22,12 +22,15 @@ FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_PORT_NETLIST=$
               FLAT_TOP_PARASITICS=$(TOP_SIGNOFF)/parasitics FLAT_PORT_PARASITICS=$(PORT_SIGNOFF)/parasitics
 FLAT_SUMMARIES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUTPUT)/$(mode).$(corner).summary))
 
-$(FLAT_OUTPUT)/%.summary:
+# Each summary is made again on every call, since its inputs are the latest sign-off runs.
+$(FLAT_OUTPUT)/%.summary: FORCE
 	mkdir -p $(FLAT_OUTPUT)
 	rm -f $@
 	$(FLAT_INPUTS) FLAT_OUTPUT=$(FLAT_OUTPUT) FLAT_MODE=$(word 1,$(subst ., ,$*)) \
 	  FLAT_CORNER=$(word 2,$(subst ., ,$*)) sta -no_init -exit scripts/top_flat_timing.tcl \
 	  >$(FLAT_OUTPUT)/$*.log 2>&1 || { tail -5 $(FLAT_OUTPUT)/$*.log; exit 1; }
+
+FORCE:
 
 flat-timing: $(FLAT_SUMMARIES)
 	tclsh scripts/top_flat_slack.tcl 0 setup,hold $(FLAT_SUMMARIES)

@@ -78,7 +78,13 @@ module fra_sram #(
   logic access_previous;
   logic mode_previous;
   logic mode_changed_previous;
-  logic checking;
+  // armed and checking start cleared in simulation, and only a reset sets armed,
+  // so that the check waits for the first reset whatever state a gate-level run
+  // powers up in.
+  /* verilator lint_off PROCASSINIT */
+  logic armed = 1'b0;
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   assign access = enable | bist_enable;
 
@@ -90,9 +96,10 @@ module fra_sram #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      armed    <= 1'b1;
       checking <= 1'b0;
     end else begin
-      checking <= 1'b1;
+      checking <= armed;
     end
   end
 
