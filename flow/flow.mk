@@ -17,7 +17,7 @@ TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/creamery_fra/$(FLOW_VARIANT)
 
 FLOW_STAGES = synth floorplan place cts route finish
 
-.PHONY: $(addprefix port-,$(FLOW_STAGES)) $(addprefix top-,$(FLOW_STAGES)) port-abstract \
+.PHONY: $(addprefix port-,$(FLOW_STAGES)) $(addprefix top-,$(FLOW_STAGES)) port-abstract port-eco \
         check-floorplan flow-ci
 
 # Partition stages
@@ -44,6 +44,20 @@ port-abstract: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
 	  $(PORT_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner CORNERS=$$corner || exit 1; \
 	done
+
+# Repair stage on the routed partition
+# The routed database of FLOW_VARIANT is copied into the variant eco, repaired and routed again
+# there (flow/scripts/port_route_repair.tcl), and finished to GDS. Run 25 records its result.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fra_port/eco
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
+           NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=eco DESIGN_CONFIG=flow/fra_port/config.mk
+
+port-eco: $(PORT_RESULTS)/5_2_route.odb
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/objects/ihp-sg13g2/fra_port/eco
+	cp -p $(PORT_RESULTS)/[1-5]_* $(PORT_RESULTS)/mem.json $(PORT_RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	cp -rp $(FLOW_WORK)/objects/ihp-sg13g2/fra_port/$(FLOW_VARIANT)/. $(FLOW_WORK)/objects/ihp-sg13g2/fra_port/eco/
+	$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/port_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	for step in do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; do $(ECO_ORFS) $$step || exit 1; done
 
 # Top stages, on the partition's hand-off views
 # The views are made by port-abstract and read where they stand, so a top stage never rewrites
