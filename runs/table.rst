@@ -290,3 +290,21 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 2,660 (allowed)
      - 0 (router and sign-off)
      - 805,063 um2, 56.6%
+   * - 24
+     - creamery_fra, ninth partition's views
+     - GDS, sign-off (extracted, slow func)
+     - -1.101
+     - -18.15
+     - -0.111 (fast), -0.155 (fast, shift)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - 25
+     - fra_port, repair stage on run 23 (not adopted)
+     - GDS, sign-off timing only
+     - -1.685
+     - -203
+     - -0.021 (fast)
+     - not recorded
+     - 0 (router)
+     - not recorded

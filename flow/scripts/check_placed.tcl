@@ -63,7 +63,15 @@ set grid [[[ord::get_db] getTech] getManufacturingGrid]
 foreach inst $macros {
   set box [$inst getBBox]
   lassign [$inst getOrigin] x y
-  set symmetric [expr {[$inst getOrient] in {R0 MX} || ([$inst getOrient] in {MY R180} && [[$inst getMaster] getSymmetryY])}]
+  set master [$inst getMaster]
+  switch [$inst getOrient] {
+    R0 { set symmetric 1 }
+    MX { set symmetric [$master getSymmetryX] }
+    MY { set symmetric [$master getSymmetryY] }
+    R180 { set symmetric [expr {[$master getSymmetryX] && [$master getSymmetryY]}] }
+    R90 - R270 { set symmetric [$master getSymmetryR90] }
+    default { set symmetric [expr {[$master getSymmetryR90] && ([$master getSymmetryX] || [$master getSymmetryY])}] }
+  }
   check [expr {[$inst isPlaced] && [$inst getPlacementStatus] ne "PLACED" && $symmetric &&
     [$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax] &&
     $x % $grid == 0 && $y % $grid == 0}] \

@@ -12,16 +12,20 @@ MBIST and full scan.
 
 ![creamery_fra layout](doc/images/creamery_fra.png)
 
-**Status: not signed off.** Both levels are built at full size. The table
-below gives each target with the figure measured so far and the run that made
-it. Open items are listed in `signoff/pending` and under Open items below.
+**Status: not signed off.** Both levels are built at full size and routed.
+The partition now routes clean on a floorplan of upright SRAM columns, with
+0 router violations, DRC, LVS and antenna errors in its sign-off run, and
+misses only on timing and slew into its SRAMs. The table gives each target with
+the figure measured so far and the run that made it. Open items are listed in
+`signoff/pending` and under Open items below.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
-The partition's sign-off is run 15 (`signoff run signoff/fra_port.toml`,
-SIGNOFF FAIL), the top's layout is run 21, the bench figures come from the
-bench runs of `make ci` on this RTL, and the netlist checks from run 08 on the
+The partition's sign-off is run 23 (`signoff run signoff/fra_port.toml`,
+SIGNOFF FAIL), the top's is run 24 (`signoff run signoff/creamery_fra.toml`),
+both on the RTL and flow of commit `c25adf9`. The bench figures come from the bench
+runs of these sign-off runs, and the netlist checks from run 08 on earlier
 placed databases.
 
 | target | specification | measured | run |
@@ -31,21 +35,21 @@ placed databases.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines | bench, test=stream |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and placed netlists) | bench, test=mbist; run 08 |
-| clk 7.30 ns, partition, slow corner | setup slack at least 0 | -2.781 ns (func, mbist) | 15 |
-| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -0.482 ns | 21 |
-| hold, both levels, fast corner | hold slack at least 0 | partition -0.262 ns, top -0.017 ns | 15, 21 |
-| flat timing across both levels | setup and hold met | setup -2.897 ns, hold -0.319 ns | 21 (`make flat-timing`) |
-| functional SRAM paths, func mode | at least 365 ps setup slack | reads 1.229 ns or more, inputs -2.781 ns | 15 |
-| partition utilization | 56% | 56.0% at the floorplan, 65.5% routed | 02, 21 |
-| channels between partitions | at most 25 um | 20.16 um | 21 |
-| outline | about 2:1 | 3,801.60 x 1,902.60 um (1.998:1) | 21 |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | partition 0.19%, top not yet measured | 15 |
-| scan chains | 6 a partition, 4 at the top, at most 450 flops | 6 x 416 to 417, top 4 x 171 to 172 | 08 |
-| partition routing, DRC, LVS | clean | 13,090 router violations, 2,813 DRC markers, 823 LVS shorts | 15 |
-| top routing | clean | 0 router violations; DRC not yet reported | 21 |
-| coverage and mutants | sign-off bars | coverage passes; 27 of 30 and 15 of 20 mutants caught | bench runs in CI |
-| cells | about 16,000 a partition, 12,000 at the top | 17,330 a partition, about 6,050 at the top (without ABC buffers) | 13, 21 |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL; placed netlists of run 08) | bench, test=mbist; 08 |
+| clk 7.30 ns, partition, slow corner | setup slack at least 0 | -1.450 ns (func, mbist), into the ways' A_DIN | 23 |
+| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -1.101 ns, `u_port0`'s prefetch request into the flash port's address register | 24 |
+| hold, both levels, fast corner | hold slack at least 0 | partition -0.083 ns, top -0.111 ns (-0.155 ns in shift) | 23, 24 |
+| flat timing across both levels | setup and hold met | setup -1.569 ns (inside the partitions), hold -0.145 ns | 24 (`make flat-timing`) |
+| functional SRAM paths, func mode | at least 365 ps setup slack | inputs -1.450 ns (write data) | 23 |
+| partition utilization | 56% | 56.4% routed (own script), 56.6% (sign-off) | 23 |
+| channels between partitions | at most 25 um | 20.16 um | 24 |
+| outline | about 2:1 | 3,801.60 x 1,902.60 um (1.998:1) | 24 |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | partition 0.15%, top TOPIR | 23, 24 |
+| scan chains | 6 a partition, 4 at the top, at most 450 flops | 6 x 416 to 417, top 4 x 171 to 172 | 22, 24 |
+| partition routing, DRC, LVS, antennas | clean | 0, 0, clean, 0 | 23 |
+| top routing, DRC, LVS | clean | 0 router violations; DRC and LVS see run 24 | 24 |
+| coverage and mutants | sign-off bars | coverage 98.3% lines, 98.4% branches; mutants 26 of 30 and 16 of 20 at the partition; 25 of 30 and 15 of 20 at the top (all-module bar 85% missed) | 23, 24 |
+| cells | about 16,000 a partition, 12,000 at the top | 17,669 a partition, about 6,050 at the top (without ABC buffers) | 23 |
 
 `LINE_BUFFERS` is 4. The first synthesis gave 11,919 cells and 2,432 flops at
 four buffers and 2,724 flops at five, over the 2,700 that six chains of 450
@@ -81,6 +85,8 @@ counts as signed off. `rumur` (Debian package) is needed for `make model`.
 | `make port-place`, `make port-route`, ... | partition flow stages (see `flow/flow.mk`) |
 | `make top-place`, `make top-route`, ... | top flow stages on the partition's abstract |
 | `make scan-shift`, `make xcheck`, `make mbist-netlist` | own netlist checks |
+| `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, utilization, channels, outline, IR drop of both levels |
+| `make port-picture`, `make top-picture` | the layout pictures in `doc/images` |
 | `make model` | the Murphi models |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own scripts |
 
@@ -91,29 +97,39 @@ The test command is `make ci`; CI runs it through `.ci/run`.
 The design is not signed off. Every failing sign-off item stands in
 `signoff/pending` with its figure. The main ones:
 
-- **Partition routing.** Over 470 nets must cross each SRAM strip through the
-  two 70 um side channels, more than their tracks. Global routing ends with an
-  overflow of 7,993 and detailed routing was stopped after three passes. The
-  DRC, LVS, antenna, setup, hold, clock and slew misses of the partition follow
-  from it. The next floorplan must cut the strip crossings, by keeping general
-  logic out of bands M1 and M2 or by standing the SRAMs upright.
-- **Gate-level simulation of the partition** fails on the synthesized netlist
-  as on the final one (no line is cached in test=hit). The cause lies before
-  layout and is not yet found.
-- **AHB budget at the top.** The routed partition asks more setup on
-  `ahb_hready` than its 3.6 ns budget leaves, which gives the top's -0.482 ns.
-- **Partition utilization.** The core is sized for 56% of the synthesized
-  cells and SRAMs. After scan, the clock tree and repair it is 65.5%. If the
-  target is read on the routed partition, the core grows by about a sixth, to
-  roughly 1,530 um high, which would also bring the top's south band to the
-  plan's 200 to 350 um.
-- **Model checking finding M4.** The arbiter does not yet merge a request into
-  a sector under INVALIDATE whose line is on the fill bus, so a port's next
-  demand can wait behind it for the walk. The four directed bench tests of the
-  model's counterexamples are not yet in the bench.
-- **Not yet run:** the top's whole sign-off run (DRC, power, IR and the
-  project checks had not reported), the netlist checks on the final databases,
-  the stream run at `LINE_BUFFERS` = 2, and the top's LEF and Liberty views.
+- **Nets into the partition's SRAMs.** Setup misses by 1.450 ns on the write
+  data to the ways' `A_DIN` (one net to the same pin of four SRAMs in two
+  channels), hold by 0.083 ns at the fast corner on line-buffer data to
+  `A_DIN`, and 222 SRAM input pins exceed the slew limit, the worst on inputs
+  held by tie cells that the placer left far from their pins. The flow's
+  repairs at global routing were skipped, because with the remaining global
+  overflow each incremental reroute ran for over twenty minutes. A repair stage
+  on the routed database (`flow/scripts/port_route_repair.tcl`: tie cells
+  beside their pins, slew and timing repair, then a new detailed route) is
+  written and was running when this was landed; it is not yet part of the
+  flow, and its result is not yet measured.
+- **Scan inputs.** `scan_in[0]`, `[2]`, `[3]` and `[4]` reach their first scan
+  flop with no buffer, since the scan stitch takes the port net where the port
+  has none.
+- **Top.** Setup misses by 1.101 ns on `u_port0`'s prefetch request into the
+  flash port's address register (the routed partition's view gives its request
+  outputs later than the view after its tree), hold by 0.111 ns at the fast
+  corner on AHB inputs into the partitions, and the MBIST scheduler's pass
+  registers hang on a late clock net (port skew 0.772 ns, clock slew 195.6 ps).
+  The top's DRC and LVS inside the partition stand as run 24 gives them.
+- **Mutants at the top.** With each SRAM's MBIST compare in a module of its
+  own, the top's sample gives 25 of 30 over all modules, under the bar of 85%
+  (listed in `signoff/pending`). The survivors include a compare bit stuck at
+  0 and early pass bits, which only a faulty SRAM shows; the bench may not
+  reach inside the block and no input makes a working SRAM fail. Only the
+  bad-input test of the MBIST netlist check (`make bad-inputs`) injects such a
+  fault, into a netlist, and sign-off's mutants run the bench alone. Survivors 23 and 90 are not yet analysed.
+- **Not yet run on the final databases:** the scan shift, the four-state
+  reset check and the MBIST run on the final netlists (run 08 ran them on
+  placed databases), the stream run at `LINE_BUFFERS` = 2, and the top's LEF
+  and Liberty views.
 
 The command's `help` was read for every check used; no item is a tool fault so
-far. RTL is not frozen.
+far. RTL is not frozen: this session changed the partition's RTL twice for the
+floorplan (way-pair and MBIST-compare modules) and the arbiter for model
+finding M4.
