@@ -44,7 +44,7 @@ placed databases.
 | partition utilization | 56% | 56.4% routed (own script), 56.6% (sign-off) | 23 |
 | channels between partitions | at most 25 um | 20.16 um | 24 |
 | outline | about 2:1 | 3,801.60 x 1,902.60 um (1.998:1) | 24 |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | partition 0.15%, top TOPIR | 23, 24 |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | partition 0.15%, top 0.14% (VDD); the own script that adds them waits for run 24's report | 23, 24 |
 | scan chains | 6 a partition, 4 at the top, at most 450 flops | 6 x 416 to 417, top 4 x 171 to 172 | 22, 24 |
 | partition routing, DRC, LVS, antennas | clean | 0, 0, clean, 0 | 23 |
 | top routing, DRC, LVS | clean | 0 router violations; DRC and LVS see run 24 | 24 |
