@@ -81,9 +81,10 @@ counts as signed off. `rumur` (Debian package) is needed for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: generated files, lint, documents, the bench with coverage and mutants on the assembled block and the bench at the partition, the partition through global placement with its checks, and early sign-off of both levels (about 13 minutes) |
+| `make ci` | the CI checks: generated files, lint, documents, the bench with coverage and mutants on the assembled block and the bench at the partition, the partition through global placement with its checks, and early sign-off of both levels (about 17 minutes on four cores) |
 | `make port-place`, `make port-route`, ... | partition flow stages (see `flow/flow.mk`) |
 | `make top-place`, `make top-route`, ... | top flow stages on the partition's abstract |
+| `make port-eco` | the repair stage on the routed partition, in the flow variant `eco` (run 25, not adopted) |
 | `make scan-shift`, `make xcheck`, `make mbist-netlist` | own netlist checks |
 | `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, utilization, channels, outline, IR drop of both levels |
 | `make port-picture`, `make top-picture` | the layout pictures in `doc/images` |
