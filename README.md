@@ -25,8 +25,8 @@ Figures come from the runs named in the last column (records in `runs/`).
 The partition's sign-off is run 23 (`signoff run signoff/fra_port.toml`,
 SIGNOFF FAIL), the top's is run 24 (`signoff run signoff/creamery_fra.toml`),
 both on the RTL and flow of commit `c25adf9`. The bench figures come from the bench
-runs of these sign-off runs, and the netlist checks from run 08 on earlier
-placed databases.
+runs of these sign-off runs, and the netlist checks from run 26 on the final
+databases.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ placed databases.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines | bench, test=stream |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL; placed netlists of run 08) | bench, test=mbist; 08 |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of both levels) | bench, test=mbist; 26 |
 | clk 7.30 ns, partition, slow corner | setup slack at least 0 | -1.450 ns (func, mbist), into the ways' A_DIN | 23 |
 | clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -1.101 ns, `u_port0`'s prefetch request into the flash port's address register | 24 |
 | hold, both levels, fast corner | hold slack at least 0 | partition -0.083 ns, top -0.111 ns (-0.155 ns in shift) | 23, 24 |
@@ -45,7 +45,7 @@ placed databases.
 | channels between partitions | at most 25 um | 20.16 um | 24 |
 | outline | about 2:1 | 3,801.60 x 1,902.60 um (1.998:1) | 24 |
 | static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | partition 0.15%, top 0.14% (VDD); the own script that adds them waits for run 24's report | 23, 24 |
-| scan chains | 6 a partition, 4 at the top, at most 450 flops | 6 x 416 to 417, top 4 x 171 to 172 | 22, 24 |
+| scan chains | 6 a partition, 4 at the top, at most 450 flops | 6 x 416 to 417, top 4 x 171 to 172, all shifted on the final netlists | 26 |
 | partition routing, DRC, LVS, antennas | clean | 0, 0, clean, 0 | 23 |
 | top routing, DRC, LVS | clean | 0 router violations; DRC and LVS see run 24 | 24 |
 | coverage and mutants | sign-off bars | coverage 98.3% lines, 98.4% branches; mutants 26 of 30 and 16 of 20 at the partition; 25 of 30 and 15 of 20 at the top (all-module bar 85% missed) | 23, 24 |
@@ -125,10 +125,10 @@ The design is not signed off. Every failing sign-off item stands in
   reach inside the block and no input makes a working SRAM fail. Only the
   bad-input test of the MBIST netlist check (`make bad-inputs`) injects such a
   fault, into a netlist, and sign-off's mutants run the bench alone. Survivors 23 and 90 are not yet analysed.
-- **Not yet run on the final databases:** the scan shift, the four-state
-  reset check and the MBIST run on the final netlists (run 08 ran them on
-  placed databases), the stream run at `LINE_BUFFERS` = 2, and the top's LEF
-  and Liberty views.
+- **Not yet run:** the stream run at `LINE_BUFFERS` = 2, the top's LEF and
+  Liberty views, and the netlist checks' bad inputs on the final databases.
+  The scan shift, the four-state reset check and the MBIST run pass on the
+  final netlists (run 26).
 
 The command's `help` was read for every check used; no item is a tool fault so
 far. RTL is not frozen: this session changed the partition's RTL twice for the
