@@ -31,5 +31,10 @@ The lines from the logs::
    mbist_done after 5132 cycles, mbist_pass 11111111111111111111
    MBIST PASS: 5132 cycles, all 20 pass bits set
 
-The checks' bad inputs (``make bad-inputs``) were not run again in this pass; they last ran on
-the placed databases of run 08.
+The checks' bad inputs (``make -f tests/tests.mk bad-inputs``, on damaged copies of the placed
+databases of the same runs) then ended ``bad-inputs: every check failed on its bad input``. Two
+case scripts had to follow the new netlists first. The too-long chain moved 30 flops onto a chain
+of 417, which gave 447 and passed the 450 limit as it should, so the case now moves as many flops
+as make the chain 460 long (``FAIL  chain scan_in[0] has 460 flops, at most 450``). The case that
+ends a top chain on the reset synchronizer's first stage looked for one buffer between the last
+flop and ``scan_out[24]``, and now follows a chain of buffers.

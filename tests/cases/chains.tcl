@@ -38,14 +38,25 @@ proc output_flop {port} {
   }
 }
 
-# The buffer input on a net that drives an output pin
+# The buffer input on a net that drives an output pin, through any further buffers
+proc reaches_port {net bterm} {
+  if {[lsearch [$net getBTerms] $bterm] >= 0} { return 1 }
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set buffer [$pin getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    if {[reaches_port [[$buffer findITerm X] getNet] $bterm]} { return 1 }
+  }
+  return 0
+}
+
 proc output_buffer_pin {net port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
     set buffer [$pin getInst]
     if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
-    if {[lsearch [[[$buffer findITerm X] getNet] getBTerms] $bterm] >= 0} { return $pin }
+    if {[reaches_port [[$buffer findITerm X] getNet] $bterm]} { return $pin }
   }
   error "no buffer from [$net getName] to $port"
 }

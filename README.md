@@ -125,10 +125,9 @@ The design is not signed off. Every failing sign-off item stands in
   reach inside the block and no input makes a working SRAM fail. Only the
   bad-input test of the MBIST netlist check (`make bad-inputs`) injects such a
   fault, into a netlist, and sign-off's mutants run the bench alone. Survivors 23 and 90 are not yet analysed.
-- **Not yet run:** the stream run at `LINE_BUFFERS` = 2, the top's LEF and
-  Liberty views, and the netlist checks' bad inputs on the final databases.
-  The scan shift, the four-state reset check and the MBIST run pass on the
-  final netlists (run 26).
+- **Not yet run:** the stream run at `LINE_BUFFERS` = 2 and the top's LEF and
+  Liberty views. The scan shift, the four-state reset check and the MBIST run
+  pass on the final netlists, and each fails on its bad input (run 26).
 
 The command's `help` was read for every check used; no item is a tool fault so
 far. RTL is not frozen: this session changed the partition's RTL twice for the
