@@ -37,8 +37,10 @@ are estimates until placed timing replaces them.
        stream settled at 0.5 beats per cycle.
      - A line-buffer match found before the SRAMs latch keeps A_MEN low, and
        the free cycles carry the cache writes.
-     - test=stream at ``LINE_BUFFERS`` = 2 and at the chosen value, test=buffers
-       with an assertion that no fill finds every buffer waiting on a write
+     - test=stream at the chosen value (4) and, on a copy of the RTL, at
+       ``LINE_BUFFERS`` = 2 (``make -f tests/tests.mk stream-two-buffers``,
+       0.801 beats per cycle in run 27), test=buffers with an assertion that
+       no fill finds every buffer waiting on a write
    * - R2
      - serious
      - A single request channel per port let a waiting prefetch hide the port's

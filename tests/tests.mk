@@ -10,7 +10,7 @@ PORT_DESIGN ?= $(TEST_RESULTS)/fra_port/$(TEST_VARIANT)/$(TEST_STAGE).odb
 TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TEST_VARIANT)/$(TEST_STAGE).odb
 
 .PHONY: scan-shift scan-shift-port scan-shift-top xcheck xcheck-port xcheck-top \
-        mbist-netlist mbist-netlist-port mbist-netlist-top test-doc
+        mbist-netlist mbist-netlist-port mbist-netlist-top test-doc stream-two-buffers
 
 # Scan shift on both levels
 scan-shift: scan-shift-port scan-shift-top
@@ -38,6 +38,10 @@ mbist-netlist-port:
 
 mbist-netlist-top:
 	scripts/mbist_netlist.sh creamery_fra $(TEST_WORK)/mbist_creamery_fra $(TOP_DESIGN) $(PORT_DESIGN)
+
+# Stream run at the smallest LINE_BUFFERS that the specification allows, on a copy of the RTL
+stream-two-buffers:
+	scripts/stream_buffers.sh 2 $(TEST_WORK)/stream_two_buffers
 
 # Chain tables of the test description
 test-doc:

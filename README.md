@@ -34,7 +34,7 @@ databases.
 | miss latency, no contention | at most 14 cycles | 13 | bench, test=miss |
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
-| one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines | bench, test=stream |
+| one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
 | MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of both levels) | bench, test=mbist; 26 |
 | clk 7.30 ns, partition, slow corner | setup slack at least 0 | -1.450 ns (func, mbist), into the ways' A_DIN | 23 |
 | clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -1.101 ns, `u_port0`'s prefetch request into the flash port's address register | 24 |
@@ -86,6 +86,7 @@ counts as signed off. `rumur` (Debian package) is needed for `make model`.
 | `make top-place`, `make top-route`, ... | top flow stages on the partition's abstract |
 | `make port-eco` | the repair stage on the routed partition, in the flow variant `eco` (run 25, not adopted) |
 | `make scan-shift`, `make xcheck`, `make mbist-netlist` | own netlist checks |
+| `make -f tests/tests.mk stream-two-buffers` | test=stream at `LINE_BUFFERS` = 2, on a copy of the RTL |
 | `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, utilization, channels, outline, IR drop of both levels |
 | `make port-picture`, `make top-picture` | the layout pictures in `doc/images` |
 | `make model` | the Murphi models |
@@ -125,8 +126,7 @@ The design is not signed off. Every failing sign-off item stands in
   reach inside the block and no input makes a working SRAM fail. Only the
   bad-input test of the MBIST netlist check (`make bad-inputs`) injects such a
   fault, into a netlist, and sign-off's mutants run the bench alone. Survivors 23 and 90 are not yet analysed.
-- **Not yet run:** the stream run at `LINE_BUFFERS` = 2 and the top's LEF and
-  Liberty views. The scan shift, the four-state reset check and the MBIST run
+- **Not yet run:** the top's LEF and Liberty views. The scan shift, the four-state reset check and the MBIST run
   pass on the final netlists, and each fails on its bad input (run 26).
 
 The command's `help` was read for every check used; no item is a tool fault so
