@@ -106,10 +106,10 @@ The design is not signed off. Every failing sign-off item stands in
   held by tie cells that the placer left far from their pins. The flow's
   repairs at global routing were skipped, because with the remaining global
   overflow each incremental reroute ran for over twenty minutes. A repair stage
-  on the routed database (`flow/scripts/port_route_repair.tcl`: tie cells
-  beside their pins, slew and timing repair, then a new detailed route) is
-  written and was running when this was landed; it is not yet part of the
-  flow, and its result is not yet measured.
+  on the routed database (`make port-eco`: tie cells beside their pins, slew
+  and timing repair, then a new detailed route) halved the slew misses and
+  nearly cleared hold, but setup got worse after the full reroute (-1.685 ns),
+  so it was not adopted (run 25).
 - **Scan inputs.** `scan_in[0]`, `[2]`, `[3]` and `[4]` reach their first scan
   flop with no buffer, since the scan stitch takes the port net where the port
   has none.
@@ -118,18 +118,21 @@ The design is not signed off. Every failing sign-off item stands in
   outputs later than the view after its tree), hold by 0.111 ns at the fast
   corner on AHB inputs into the partitions, and the MBIST scheduler's pass
   registers hang on a late clock net (port skew 0.772 ns, clock slew 195.6 ps).
-  The top's DRC and LVS inside the partition stand as run 24 gives them.
+  The top's DRC had not ended when this list was written, and LVS inside the
+  partition stays open while the partition's own run fails.
 - **Mutants at the top.** With each SRAM's MBIST compare in a module of its
   own, the top's sample gives 25 of 30 over all modules, under the bar of 85%
   (listed in `signoff/pending`). The survivors include a compare bit stuck at
   0 and early pass bits, which only a faulty SRAM shows; the bench may not
   reach inside the block and no input makes a working SRAM fail. Only the
   bad-input test of the MBIST netlist check (`make bad-inputs`) injects such a
-  fault, into a netlist, and sign-off's mutants run the bench alone. Survivors 23 and 90 are not yet analysed.
-- **Not yet run:** the top's LEF and Liberty views. The scan shift, the four-state reset check and the MBIST run
-  pass on the final netlists, and each fails on its bad input (run 26).
+  fault, into a netlist, and sign-off's mutants run the bench alone.
+  Survivors 23 and 90 are not yet analysed.
+- **Not yet run:** the top's LEF and Liberty views. The scan shift, the
+  four-state reset check and the MBIST run pass on the final netlists, and
+  each fails on its bad input (run 26).
 
 The command's `help` was read for every check used; no item is a tool fault so
-far. RTL is not frozen: this session changed the partition's RTL twice for the
-floorplan (way-pair and MBIST-compare modules) and the arbiter for model
-finding M4.
+far. RTL is not frozen: in the last pass the partition's RTL changed twice for
+the floorplan (way-pair and MBIST-compare modules), the SRAM wrapper's check
+for gate-level runs, and the arbiter for model finding M4.
