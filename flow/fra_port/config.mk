@@ -25,6 +25,9 @@ export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                         $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
+# Wire parasitics matched to sign-off's extraction (run 23)
+export LAYER_PARASITICS_FILE = flow/scripts/port_rc.tcl
+
 # Synthesis
 export SYNTH_HIERARCHICAL     = 1
 # Each pair of ways keeps its select apart, and each SRAM its MBIST compare, so that they are
@@ -65,8 +68,12 @@ export PDN_TCL               = flow/scripts/port_pdn.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL  = flow/scripts/port_pins.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL  = flow/scripts/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL  = flow/scripts/port_place_repair.tcl
 export PLACE_DENSITY         = 0.45
+# Slew and capacitance repair keeps a fifth of each limit in hand: after routing, nets over the
+# SRAM columns still read more capacitance than the corrected estimate gives (run 23).
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 # improve_placement moves cells into the rowless keep-outs beside the upright SRAM columns and
 # then stops (bad optional access), while the legalizer alone places them cleanly
 export ENABLE_DPO            = 0
@@ -83,7 +90,9 @@ export CTS_BUF_DISTANCE       = 200
 export PRE_CTS_TCL            = flow/scripts/port_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/port_post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+# At 0.05 ns, 33 SRAM data inputs missed hold at the fast corner by up to 0.083 ns after
+# extraction (run 23), behind line-buffer registers on an early gated branch.
+export HOLD_SLACK_MARGIN      = 0.08
 
 # Routing
 export MIN_ROUTING_LAYER    = Metal2

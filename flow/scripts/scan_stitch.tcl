@@ -56,7 +56,18 @@ proc input_net {port} {
       return [[[$load getInst] findITerm X] getNet]
     }
   }
-  return $net
+
+  # A scan input that the RTL leaves unread gets no port buffer from the flow, which buffers
+  # ports before the chains exist, so the chain starts behind one of its own.
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
+  set chain_net [odb::dbNet_create [ord::get_db_block] ${name}_chain]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $chain_net
+  lassign [$port getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $chain_net
 }
 
 # Drive an output port from a net, through its port buffer or a new one
