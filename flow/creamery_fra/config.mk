@@ -46,7 +46,8 @@ export PDN_TCL              = flow/scripts/top_pdn.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL  = flow/scripts/top_pins.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/top_place.tcl
+export TOP_ARBITER_SPREAD   ?= 0.4
 export PRE_DETAIL_PLACE_TCL  = flow/scripts/place_repair.tcl
 export PLACE_DENSITY         = 0.50
 # Repair buffers on wires that cross a partition land over it and must travel to the band.

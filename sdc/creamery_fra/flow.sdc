@@ -11,6 +11,11 @@ set_max_transition 0.80 [current_design]
 
 source sdc/creamery_fra/environment.sdc
 source sdc/creamery_fra/ahb.sdc
+
+# The flow repairs hold with both corners loaded, where the registers' mean arrival that the AHB
+# inputs count from reads late at the fast corner. Sign-off found AHB inputs into the partitions
+# 0.111 ns short of hold at fast (run 24), so the flow takes 0.2 ns off their earliest arrival.
+set_input_delay {*}$outside -min -0.2 $ahb_inputs
 source sdc/creamery_fra/flash.sdc
 source sdc/creamery_fra/link.sdc
 source sdc/creamery_fra/test.sdc
