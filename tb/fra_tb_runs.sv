@@ -811,6 +811,70 @@ package fra_tb_runs_pkg;
 
     demand_during_drain(sector);
     write_cut_during_check();
+    walk_every_way();
+  endtask
+
+  // Line of a set in sector 142 or 143, by the parity of the set number
+  function automatic int parity_line(int index);
+    return sector_line(142 + $countones(index % SETS) % 2, index);
+  endfunction
+
+  // A walk must clear the sector's lines in every way of their own sets. After a reset each set
+  // takes four lines and so holds one in every way, all of sector 142 in the sets with an even
+  // number of ones in their set number and all of sector 143 in the others. Two sets whose numbers
+  // differ in one bit then hold different sectors. After sector 142 is programmed and walked, its
+  // lines must return the new data and the lines of sector 143 must still hit.
+  task automatic walk_every_way();
+    int line;
+    int reread;
+    longint moved;
+
+    wait_ports();
+    wait_link();
+    start_block();
+
+    // four lines in every set
+    for (int p = 0; p < PORTS; p++) begin
+      for (int index = 0; index < 4 * SETS; index++) begin
+        void'(push_burst(p, line_address(parity_line(index), p), SINGLE));
+      end
+    end
+    mark_used(sector_line(142, 0), 4 * SETS);
+    mark_used(sector_line(143, 0), 4 * SETS);
+    wait_ports();
+
+    // program and walk sector 142, then read every line again
+    for (int index = 0; index < 4 * SETS; index++) begin
+      if (parity_line(index) / SECTOR_LINES == 142) begin
+        plan_random(142, index, 1);
+      end
+    end
+    program_without_suspend(142);
+    moved = invalidate_accepted_at[142];
+    for (int p = 0; p < PORTS; p++) begin
+      if (known_count(p) != 2 * SETS) begin
+        fail($sformatf("bench: port %0d holds %0d lines of sector 143 for certain, expected %0d", p,
+                       known_count(p), 2 * SETS));
+      end
+      for (int index = 0; index < 4 * SETS; index++) begin
+        void'(push_burst(p, line_address(parity_line(index), 3 - p), SINGLE));
+      end
+    end
+    wait_ports();
+
+    // every line of sector 142 came from flash again
+    reread = 0;
+    for (int index = 0; index < 4 * SETS; index++) begin
+      line = parity_line(index);
+      if (line / SECTOR_LINES == 142 && reads_of(line, moved, cycle) > 0) begin
+        reread++;
+      end
+    end
+    $display("walk over every way: %0d of %0d lines of sector 142 read from flash again", reread, 2 * SETS);
+    if (reread != 2 * SETS) begin
+      fail($sformatf("%0d lines of sector 142 were not read from flash again after its INVALIDATE",
+                     2 * SETS - reread));
+    end
   endtask
 
   // Cache writes cut by an INVALIDATE while their tag check waits for another line's write. A stream
