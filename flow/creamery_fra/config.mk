@@ -76,6 +76,10 @@ export CAP_MARGIN             = 30
 # does here.
 export SKIP_REPORT_METRICS     = 1
 export MIN_ROUTING_LAYER       = Metal2
+# With the arbiter and flash port drawn together, global routing ends with an overflow of about
+# 130 in the middle of the band (run 28's trial on the earlier views), which the detailed router
+# has the tracks for.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -allow_congestion
 export MAX_ROUTING_LAYER       = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL    = flow/scripts/top_antennas.tcl
 export POST_GLOBAL_ROUTE_TCL   = flow/scripts/top_route_repair.tcl

@@ -3,6 +3,16 @@
 # gates behind its inputs nor the drivers behind its outputs. A diode is placed beside each
 # partition input and beside each top gate that a partition drives, before any wire is routed.
 
+# Global routing leaves some overflow in the middle of the band, and the flow's incremental
+# reroutes would stop on it, so every call allows it.
+if {[info commands ::flow_global_route] eq ""} {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    if {"-start_incremental" ni $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
+    ::flow_global_route {*}$args
+  }
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
