@@ -308,3 +308,12 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - not recorded
      - 0 (router)
      - not recorded
+   * - 28
+     - fra_port, ninth (tie cells at their pins, estimates matched to extraction)
+     - GDS, sign-off (extracted, slow func)
+     - -1.289
+     - -86.5
+     - -0.288 (fast)
+     - 299 (allowed)
+     - 0 (router and sign-off)
+     - 817,066 um2, 57.4%
