@@ -59,12 +59,17 @@ ci: generated lint docs
 
 # Hand-off views of both levels, collected from the final databases
 HANDOFF := build/handoff
-PORT_FINAL := build/flow/results/ihp-sg13g2/fra_port/base
+PORT_FINAL := build/flow/results/ihp-sg13g2/fra_port/eco
 TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/base
 
+# The partition's ECO reads sign-off's extraction of the routed partition (variant base), and
+# the views and the top come from the ECO's result (variant eco).
 handoff:
 	$(MAKE) port-finish
-	$(MAKE) port-abstract
+	$(SIGNOFF) run signoff/fra_port.toml -D variant=base --only parasitics -j $(JOBS) \
+	  --out build/signoff/fra_port_routed
+	$(MAKE) port-eco ECO_PARASITICS=build/signoff/fra_port_routed/parasitics
+	$(MAKE) port-abstract FLOW_VARIANT=eco
 	$(MAKE) top-finish
 	mkdir -p $(HANDOFF)/fra_port $(HANDOFF)/creamery_fra
 	cp $(PORT_FINAL)/6_final.gds $(HANDOFF)/fra_port/fra_port.gds

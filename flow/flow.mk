@@ -45,30 +45,38 @@ port-abstract: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
 	    ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner CORNERS=$$corner || exit 1; \
 	done
 
-# Repair stage on the routed partition
-# The routed database of FLOW_VARIANT is copied into the variant eco, repaired and routed again
-# there (flow/scripts/port_route_repair.tcl), and finished to GDS. Run 25 records its result.
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fra_port/eco
+# ECO on the finished partition
+# The finished database of FLOW_VARIANT is copied into the variant ECO_VARIANT and repaired there
+# against sign-off's extracted parasitics of it (flow/scripts/port_eco.tcl), which a sign-off run
+# must have written to ECO_PARASITICS. The report and GDS steps then finish it.
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fra_port/$(ECO_VARIANT)
+ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/fra_port/$(ECO_VARIANT)
+ECO_PARASITICS ?= build/signoff/fra_port/parasitics
+ECO_REPAIRS ?= hold
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
-           NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=eco DESIGN_CONFIG=flow/fra_port/config.mk
+           NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(ECO_VARIANT) DESIGN_CONFIG=flow/fra_port/config.mk
 
-port-eco: $(PORT_RESULTS)/5_2_route.odb
-	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/objects/ihp-sg13g2/fra_port/eco
-	cp -p $(PORT_RESULTS)/[1-5]_* $(PORT_RESULTS)/mem.json $(PORT_RESULTS)/clock_period.txt $(ECO_RESULTS)/
-	cp -rp $(FLOW_WORK)/objects/ihp-sg13g2/fra_port/$(FLOW_VARIANT)/. $(FLOW_WORK)/objects/ihp-sg13g2/fra_port/eco/
-	$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/port_eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	for step in do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; do $(ECO_ORFS) $$step || exit 1; done
+port-eco: $(PORT_RESULTS)/6_final.odb
+	test -f $(ECO_PARASITICS)/slow_1p08V_125C.spef -a -f $(ECO_PARASITICS)/fast_1p32V_m40C.spef
+	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)
+	cp -p $(PORT_RESULTS)/[1-6]_* $(PORT_RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	cp -rp $(FLOW_WORK)/objects/ihp-sg13g2/fra_port/$(FLOW_VARIANT)/. $(ECO_OBJECTS)/
+	$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/port_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_REPAIRS="$(ECO_REPAIRS)"
+	for step in do-6_report do-gds; do $(ECO_ORFS) $$step || exit 1; done
 
 # Top stages, on the partition's hand-off views
 # The views are made by port-abstract and read where they stand, so a top stage never rewrites
-# them. PARTITION_VIEWS points the top at another set, for example a copy kept while the
-# partition is rebuilt.
-PARTITION_VIEWS ?= $(PORT_RESULTS)
+# them. They come from the finished partition, the variant eco; PARTITION_VIEWS points the top
+# at another set, for example a copy kept while the partition is rebuilt.
+PARTITION_VIEWS ?= $(ECO_RESULTS)
 TOP_VIEWS = $(PARTITION_VIEWS)/fra_port.lef $(foreach corner,$(PORT_ABSTRACT_CORNERS),$(PARTITION_VIEWS)/fra_port_$(corner).lib)
 TOP_ORFS += PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS))
 
 $(TOP_VIEWS):
-	$(MAKE) --no-print-directory port-abstract
+	$(MAKE) --no-print-directory port-abstract FLOW_VARIANT=eco
 
 $(addprefix top-,$(FLOW_STAGES)): top-%: | $(TOP_VIEWS)
 	$(TOP_ORFS) $*

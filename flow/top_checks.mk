@@ -5,7 +5,7 @@ TOP_SIGNOFF ?= build/signoff/creamery_fra
 PORT_SIGNOFF ?= build/signoff/fra_port
 TOP_CHECKS ?= build/top/checks
 TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
-PORT_FINAL_ODB ?= $(PORT_RESULTS)/6_final.odb
+PORT_FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
 
 .PHONY: top-checks flat-timing sram-slack partition-utilization partition-channels top-outline \
         levels-ir-drop top-checks-bad

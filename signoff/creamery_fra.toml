@@ -4,7 +4,7 @@ design = "design.json"
 
 # The partition's hand-off views that the top was built on
 [vars]
-views = "build/flow/results/ihp-sg13g2/fra_port/base"
+views = "build/flow/results/ihp-sg13g2/fra_port/eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/creamery_fra/base/1_2_yosys.v"

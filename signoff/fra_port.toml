@@ -2,10 +2,15 @@
 include = "signoff/fra_port.limits.toml"
 design = "designs/fra_port.json"
 
+# The finished partition: the flow variant eco, after the ECO on the routed variant base.
+# -D variant=base judges the routed partition before the ECO, whose parasitics the ECO reads.
+[vars]
+variant = "eco"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/fra_port/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/fra_port/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/fra_port/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/fra_port/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/fra_port/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/fra_port/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -6,7 +6,9 @@ TEST_STAGE ?= 6_final
 TEST_RESULTS ?= build/flow/results/ihp-sg13g2
 TEST_WORK ?= build/testscripts
 
-PORT_DESIGN ?= $(TEST_RESULTS)/fra_port/$(TEST_VARIANT)/$(TEST_STAGE).odb
+# The finished partition is the variant eco (flow/flow.mk, port-eco).
+PORT_VARIANT ?= eco
+PORT_DESIGN ?= $(TEST_RESULTS)/fra_port/$(PORT_VARIANT)/$(TEST_STAGE).odb
 TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TEST_VARIANT)/$(TEST_STAGE).odb
 
 .PHONY: scan-shift scan-shift-port scan-shift-top xcheck xcheck-port xcheck-top \

@@ -12,7 +12,7 @@ export SDC_FILE      = sdc/creamery_fra/flow.sdc
 export FLOW_SDC      = $(SDC_FILE)
 
 # The partition's abstract, one Liberty file a corner
-export PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/fra_port/$(FLOW_VARIANT)
+export PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/fra_port/eco
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/fra_port.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/fra_port_slow.lib
 export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/6_final.gds
@@ -47,7 +47,7 @@ export PDN_TCL              = flow/scripts/top_pdn.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL  = flow/scripts/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/top_place.tcl
-export TOP_ARBITER_SPREAD   ?= 0.4
+export TOP_ARBITER_SPREAD   ?= 0.6
 export PRE_DETAIL_PLACE_TCL  = flow/scripts/place_repair.tcl
 export PLACE_DENSITY         = 0.50
 # Repair buffers on wires that cross a partition land over it and must travel to the band.

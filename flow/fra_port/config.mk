@@ -46,8 +46,9 @@ export FASTROUTE_TCL         = flow/scripts/port_fastroute.tcl
 export REMOVE_ABC_BUFFERS    = 1
 export PARTITION_WIDTH       = 930.24
 export PARTITION_UTILIZATION = 0.56
-# Routed over synthesized cell area of the first full pass (run 15): 366,765 over 251,933 um2
-export PORT_CELL_GROWTH      = 1.45
+# Routed over synthesized cell area (run 28): 393,855 over 256,079 um2. Run 15's 1.45 left
+# run 28 at 57.4%, after the repairs that tie cells and matched estimates brought.
+export PORT_CELL_GROWTH      = 1.54
 
 export MACRO_PLACEMENT_TCL   = flow/scripts/port_macros.tcl
 export MACRO_PLACE_HALO      = 2 2

@@ -4,13 +4,20 @@
 # partition input and beside each top gate that a partition drives, before any wire is routed.
 
 # Global routing leaves some overflow in the middle of the band, and the flow's incremental
-# reroutes would stop on it, so every call allows it.
+# reroutes would stop on it, so every call allows it, and an incremental one gets five rounds.
 if {[info commands ::flow_global_route] eq ""} {
   rename ::global_route ::flow_global_route
   proc ::global_route {args} {
     if {"-start_incremental" ni $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
+    if {"-end_incremental" in $args && "-congestion_iterations" ni $args} { lappend args -congestion_iterations 5 }
     ::flow_global_route {*}$args
   }
+}
+
+# While any gcell overflows, the router drops one clock net's non-default rule per round of
+# iterations, so the tree's wider rules are taken off beforehand, as in the partition.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
 set block [ord::get_db_block]

@@ -15,7 +15,9 @@ global_route -start_incremental
 detailed_placement -max_displacement {1500 1500}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
-repair_antennas -iterations 5
+# Antennas wait for the routed wires. With the overflow that the middle of the band keeps, the
+# incremental reroute inside repair_antennas ran for over half an hour here, so the repair after
+# detailed routing takes them, beside the diodes at the partitions' edges.
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
