@@ -59,17 +59,22 @@ ci: generated lint docs
 
 # Hand-off views of both levels, collected from the final databases
 HANDOFF := build/handoff
-PORT_FINAL := build/flow/results/ihp-sg13g2/fra_port/eco
+PORT_FINAL := build/flow/results/ihp-sg13g2/fra_port/eco2
 TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/base
 
-# The partition's ECO reads sign-off's extraction of the routed partition (variant base), and
-# the views and the top come from the ECO's result (variant eco).
+# Each ECO round of the partition reads sign-off's extraction of the round before: hold on the
+# routed variant base, then setup. The views and the top come from the last (eco2).
+EXTRACT = $(SIGNOFF) run signoff/fra_port.toml --only parasitics -j $(JOBS)
+
 handoff:
 	$(MAKE) port-finish
-	$(SIGNOFF) run signoff/fra_port.toml -D variant=base --only parasitics -j $(JOBS) \
-	  --out build/signoff/fra_port_routed
-	$(MAKE) port-eco ECO_PARASITICS=build/signoff/fra_port_routed/parasitics
-	$(MAKE) port-abstract FLOW_VARIANT=eco
+	$(EXTRACT) -D variant=base --out build/signoff/fra_port_base
+	$(MAKE) port-eco FLOW_VARIANT=base ECO_VARIANT=eco ECO_REPAIRS=hold \
+	  ECO_PARASITICS=build/signoff/fra_port_base/parasitics
+	$(EXTRACT) -D variant=eco --out build/signoff/fra_port_eco
+	$(MAKE) port-eco FLOW_VARIANT=eco ECO_VARIANT=eco2 ECO_REPAIRS=setup \
+	  ECO_PARASITICS=build/signoff/fra_port_eco/parasitics
+	$(MAKE) port-abstract FLOW_VARIANT=eco2
 	$(MAKE) top-finish
 	mkdir -p $(HANDOFF)/fra_port $(HANDOFF)/creamery_fra
 	cp $(PORT_FINAL)/6_final.gds $(HANDOFF)/fra_port/fra_port.gds

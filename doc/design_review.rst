@@ -257,7 +257,7 @@ are estimates until placed timing replaces them.
      - Placed 10.08 um from the north die edge, the partitions would leave a
        band of 351.54 um and put the eight rows for the AHB wires south of
        them.
-     - The plan gives the partitions' lower edge (y = 316.26 um) and the
+     - The plan gives the partitions' lower edge (y = 274.68 um since run 29) and the
        eight rows between them and the north edge.
      - the floorplan check of ``make flow-ci`` at the top
    * - F4

@@ -180,9 +180,10 @@ Partition area
 
 The utilization of 56% counts cells and macros over the core of the routed
 partition. Scan flops, the clock tree, hold buffers and timing repair grow the
-synthesized cells on the way to the routed database, and the first full pass
-measured that growth as 1.45 (251,933 um² synthesized without ABC's buffers,
-366,765 um² routed). The core is sized for it:
+synthesized cells on the way to the routed database. With tie cells beside
+their SRAM pins and the long nets repaired against their extracted capacitance,
+run 28 measured that growth as 1.54 (256,079 um² synthesized without ABC's
+buffers, 393,855 um² routed). The core is sized for it:
 
 =================================================================  ===========
 item                                                               um²
@@ -190,17 +191,18 @@ item                                                               um²
 4 way SRAMs, 784.48 x 118.78 um each                               372,722
 tag SRAM, 784.48 x 64.36 um                                        50,489
 synthesized cells without ABC's buffers (``LINE_BUFFERS`` = 4)     256,079
-routed cells, x 1.45 (est.)                                        371,315
-cells and macros, routed (est.)                                    794,526
-core at 56%                                                        1,418,796
+routed cells, x 1.54 (est.)                                        394,362
+cells and macros, routed (est.)                                    817,573
+core at 56%                                                        1,459,952
 =================================================================  ===========
 
 The partition is 930.24 um wide, so that four of them fit the die, which
 leaves a core of 924.48 um between margins of six sites. The core is
-1,418,796 / 924.48 = 1,535 um high, rounded up to 407 rows of 3.78 um,
-1,538.46 um, and the partition is 930.24 x 1,546.02 um. The floorplan step
-recomputes these figures from the synthesized netlist. The routed partition
-of run 23 fills 56.4% of its core.
+1,459,952 / 924.48 = 1,579 um high, rounded up to 418 rows of 3.78 um,
+1,580.04 um, and the partition is 930.24 x 1,587.60 um. The floorplan step
+recomputes these figures from the synthesized netlist. The routed partition of
+run 29 fills 57.0% of its core, since its ECO added 274 hold buffers and 202
+antenna diodes.
 
 Floorplan
 ---------
@@ -211,8 +213,9 @@ from the west and east die edges and 20.16 um apart, which is inside the
 specification's 25 um channel limit: 10.08 + 4 x 930.24 + 3 x 20.16 + 10.08 =
 3,801.60 um. The height is half the width, so the core is 1,882.44 um high (498
 rows). Eight rows (30.24 um) between the partitions and the core's north edge
-carry the AHB pins' wires, so a partition's lower edge is at y = 316.26 um and
-its upper edge 40.32 um below the die's, and the band of 306.18 um below the partitions holds the top logic. The top's cells fill about a sixth of
+carry the AHB pins' wires, so a partition's upper edge is 40.32 um below the
+die's and its lower edge at y = 274.68 um, and the band of 264.60 um below the
+partitions holds the top logic. The top's cells fill about a sixth of
 the band (191,000 um², est.). Its height follows from the outline, not from
 its logic. The spare room is used by the fill bus and the buffers on its long
 runs.

@@ -46,6 +46,12 @@ port-abstract: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
 	done
 
 # ECO on the finished partition
+# The partition is finished in two rounds of ECO: hold on the routed variant base into eco, then
+# setup by sizing into eco2, the variant that sign-off, the netlist checks and the top read
+# (PORT_FINAL_VARIANT). make handoff runs the rounds in order. A third round (setup again) moved
+# the worst slack by 5 ps (run 29).
+PORT_FINAL_VARIANT ?= eco2
+
 # The finished database of FLOW_VARIANT is copied into the variant ECO_VARIANT and repaired there
 # against sign-off's extracted parasitics of it (flow/scripts/port_eco.tcl), which a sign-off run
 # must have written to ECO_PARASITICS. The report and GDS steps then finish it.
@@ -69,14 +75,14 @@ port-eco: $(PORT_RESULTS)/6_final.odb
 
 # Top stages, on the partition's hand-off views
 # The views are made by port-abstract and read where they stand, so a top stage never rewrites
-# them. They come from the finished partition, the variant eco; PARTITION_VIEWS points the top
+# them. They come from the finished partition, PORT_FINAL_VARIANT; PARTITION_VIEWS points the top
 # at another set, for example a copy kept while the partition is rebuilt.
-PARTITION_VIEWS ?= $(ECO_RESULTS)
+PARTITION_VIEWS ?= $(FLOW_WORK)/results/ihp-sg13g2/fra_port/$(PORT_FINAL_VARIANT)
 TOP_VIEWS = $(PARTITION_VIEWS)/fra_port.lef $(foreach corner,$(PORT_ABSTRACT_CORNERS),$(PARTITION_VIEWS)/fra_port_$(corner).lib)
 TOP_ORFS += PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS))
 
 $(TOP_VIEWS):
-	$(MAKE) --no-print-directory port-abstract FLOW_VARIANT=eco
+	$(MAKE) --no-print-directory port-abstract FLOW_VARIANT=$(PORT_FINAL_VARIANT)
 
 $(addprefix top-,$(FLOW_STAGES)): top-%: | $(TOP_VIEWS)
 	$(TOP_ORFS) $*

@@ -318,11 +318,11 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0 (router and sign-off)
      - 817,066 um2, 57.4%
    * - 29
-     - fra_port, ninth (core for 56%, ECO against sign-off's extraction)
+     - fra_port, ninth (core for 56%, two ECO rounds against sign-off's extraction)
      - GDS, sign-off (extracted, slow func)
-     - -0.923
-     - -36.1
-     - met
+     - -0.345
+     - -3.4
+     - 0.021 (met)
      - 357 (allowed)
      - 0 (router and sign-off)
-     - 832,523 um2, 57.0%
+     - 832,999 um2, 57.0%

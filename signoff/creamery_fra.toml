@@ -4,7 +4,7 @@ design = "design.json"
 
 # The partition's hand-off views that the top was built on
 [vars]
-views = "build/flow/results/ihp-sg13g2/fra_port/eco"
+views = "build/flow/results/ihp-sg13g2/fra_port/eco2"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/creamery_fra/base/1_2_yosys.v"

@@ -6,8 +6,8 @@ TEST_STAGE ?= 6_final
 TEST_RESULTS ?= build/flow/results/ihp-sg13g2
 TEST_WORK ?= build/testscripts
 
-# The finished partition is the variant eco (flow/flow.mk, port-eco).
-PORT_VARIANT ?= eco
+# The finished partition is the variant after the last ECO round (flow/flow.mk, port-eco).
+PORT_VARIANT ?= eco2
 PORT_DESIGN ?= $(TEST_RESULTS)/fra_port/$(PORT_VARIANT)/$(TEST_STAGE).odb
 TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TEST_VARIANT)/$(TEST_STAGE).odb
 

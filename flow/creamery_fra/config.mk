@@ -12,7 +12,7 @@ export SDC_FILE      = sdc/creamery_fra/flow.sdc
 export FLOW_SDC      = $(SDC_FILE)
 
 # The partition's abstract, one Liberty file a corner
-export PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/fra_port/eco
+export PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/fra_port/eco2
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/fra_port.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/fra_port_slow.lib
 export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/6_final.gds

@@ -58,7 +58,7 @@ if {"setup" in $::env(ECO_REPAIRS)} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap" -verbose
 }
 
-# A hold buffer on an input's net is a new first gate of that input, far from the diode that
+# A new hold buffer on an input's net is a new first gate of that input, far from the diode that
 # the flow put beside the old one, and 15 such nets broke the antenna rule. Each gets a diode
 # of its own, as the inputs' first gates do (port_antennas.tcl).
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -68,8 +68,9 @@ foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT" || $net eq "NULL"} continue
   foreach pin [$net getITerms] {
     set gate [$pin getInst]
-    if {![$pin isInputSignal] || ![string match hold* [$gate getName]]} continue
-    set inst [odb::dbInst_create $block $diode "antenna_eco_[incr diodes]"]
+    if {![$pin isInputSignal] || [dict exists $masters [$gate getName]]} continue
+    if {![string match hold* [$gate getName]]} continue
+    set inst [odb::dbInst_create $block $diode "antenna_$::env(FLOW_VARIANT)_[incr diodes]"]
     [$inst findITerm A] connect $net
     lassign [$gate getLocation] x y
     $inst setLocation $x $y
@@ -84,7 +85,11 @@ global_connect
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    # A resized read register, fixed beside its SRAM pin, must be free to move as well.
+    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+    continue
+  }
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
