@@ -326,3 +326,12 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 357 (allowed)
      - 0 (router and sign-off)
      - 832,999 um2, 57.0%
+   * - 30
+     - creamery_fra, ninth, on run 29's views (arbiter placement trials)
+     - global routing and detailed routing stopped
+     - -0.34 to +0.10 placed (request paths, ideal clocks, run 23's views)
+     - not recorded
+     - not recorded
+     - 130 to 1,697 congested gcells
+     - 1,581 after ten iterations (stopped)
+     - not recorded

@@ -47,7 +47,13 @@ export PDN_TCL              = flow/scripts/top_pdn.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL  = flow/scripts/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/top_place.tcl
-export TOP_ARBITER_SPREAD   ?= 0.6
+# The arbiter and flash port stay where global placement puts them unless TOP_ARBITER_SPREAD is
+# set. Drawn to 0.4 of their spread around their centres, placed setup on the request paths went
+# from -0.34 to +0.10 ns, but global routing overflowed in the middle of the band; at 0.6
+# detailed routing still had 1,581 violations after ten iterations and 40 minutes, and moved
+# to their centres with their shape kept, global routing reported 1,697 congested gcells
+# (run 30).
+export TOP_ARBITER_SPREAD   ?=
 export PRE_DETAIL_PLACE_TCL  = flow/scripts/place_repair.tcl
 export PLACE_DENSITY         = 0.50
 # Repair buffers on wires that cross a partition land over it and must travel to the band.

@@ -12,21 +12,24 @@ MBIST and full scan.
 
 ![creamery_fra layout](doc/images/creamery_fra.png)
 
-**Status: not signed off.** Both levels are built at full size and routed.
-The partition now routes clean on a floorplan of upright SRAM columns, with
-0 router violations, DRC, LVS and antenna errors in its sign-off run, and
-misses only on timing and slew into its SRAMs. The table gives each target with
-the figure measured so far and the run that made it. Open items are listed in
-`signoff/pending` and under Open items below.
+**Status: not signed off.** Both levels are built at full size, routed and
+streamed to GDS. The partition routes clean on upright SRAM columns, and its
+sign-off (run 29) passes everything but setup (-0.345 ns), 22 SRAM input pins
+over the slew limit, two register outputs over the capacitance limit and one
+antenna net, all listed. The top has not yet been rebuilt on that partition.
+The table gives each target with the figure measured so far and the run that
+made it. Open items are listed in `signoff/pending` and under Open
+items below.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (records in `runs/`).
-The partition's sign-off is run 23 (`signoff run signoff/fra_port.toml`,
-SIGNOFF FAIL), the top's is run 24 (`signoff run signoff/creamery_fra.toml`),
-both on the RTL and flow of commit `c25adf9`. The bench figures come from the bench
-runs of these sign-off runs, and the netlist checks from run 26 on the final
-databases.
+The partition's sign-off is run 29 (`signoff run signoff/fra_port.toml`,
+SIGNOFF OPEN) on the flow of commit `e25e3ac`. The top has not yet been
+routed on that partition (run 30), so its timing figures are still those of
+run 24 on the partition of run 23. The bench figures come from the bench runs
+of these sign-off runs, and the netlist checks from run 26 on the final
+databases of runs 23 and 24.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,20 +38,20 @@ databases.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of both levels) | bench, test=mbist; 26 |
-| clk 7.30 ns, partition, slow corner | setup slack at least 0 | -1.450 ns (func, mbist), into the ways' A_DIN | 23 |
-| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -1.101 ns, `u_port0`'s prefetch request into the flash port's address register | 24 |
-| hold, both levels, fast corner | hold slack at least 0 | partition -0.083 ns, top -0.111 ns (-0.155 ns in shift) | 23, 24 |
-| flat timing across both levels | setup and hold met | setup -1.569 ns (inside the partitions), hold -0.145 ns | 24 (`make flat-timing`) |
-| functional SRAM paths, func mode | at least 365 ps setup slack | inputs -1.450 ns (write data) | 23 |
-| partition utilization | 56% | 56.4% routed (own script), 56.6% (sign-off) | 23 |
-| channels between partitions | at most 25 um | 20.16 um | 24 |
-| outline | about 2:1 | 3,801.60 x 1,902.60 um (1.998:1) | 24 |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | partition 0.15%, top 0.14% (VDD); the own script that adds them waits for run 24's report | 23, 24 |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of runs 23 and 24) | bench, test=mbist; 26 |
+| clk 7.30 ns, partition, slow corner | setup slack at least 0 | -0.345 ns (func, mbist) on 49 endpoints, into two clock gates' enables | 29 |
+| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -1.101 ns on run 23's views, `u_port0`'s prefetch request into the flash port's address register | 24 |
+| hold, both levels, fast corner | hold slack at least 0 | partition met at every corner (0.021 ns); top -0.111 ns on run 23's views | 29, 24 |
+| flat timing across both levels | setup and hold met | setup -1.569 ns, hold -0.145 ns on runs 23 and 24; not yet run on run 29 | 24 (`make flat-timing`) |
+| functional SRAM paths, func mode | at least 365 ps setup slack | inputs 0.02 ns (way 0 `A_DIN[14]`), read paths 1.04 ns, from an sta report on sign-off's extraction | 29 |
+| partition utilization | 56% | 57.03% routed (own script, 56 within a point: fails) | 29 |
+| channels between partitions | at most 25 um | 20.16 um | 24, 30 (floorplan) |
+| outline | about 2:1 | 3,801.60 x 1,902.60 um (1.998:1), partitions 930.24 x 1,587.60 um, band 264.60 um | 30 (floorplan) |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | partition 0.21% on VDD, 0.12% on VSS; the own script that adds both levels waits for a whole run of the top | 29 |
 | scan chains | 6 a partition, 4 at the top, at most 450 flops | 6 x 416 to 417, top 4 x 171 to 172, all shifted on the final netlists | 26 |
-| partition routing, DRC, LVS, antennas | clean | 0, 0, clean, 0 | 23 |
-| top routing, DRC, LVS | clean | 0 router violations; DRC and LVS see run 24 | 24 |
-| coverage and mutants | sign-off bars | coverage 98.3% lines, 98.4% branches; mutants 26 of 30 and 16 of 20 at the partition; 25 of 30 and 15 of 20 at the top (all-module bar 85% missed) | 23, 24 |
+| partition routing, DRC, LVS, antennas | clean | 0 router violations, DRC clean, LVS clean, 1 antenna net | 29 |
+| top routing, DRC, LVS | clean | 0 router violations on run 23's views; DRC and LVS not measured (run 24's whole run did not end) | 24 |
+| coverage and mutants | sign-off bars | coverage 98.3% lines, 98.4% branches; mutants pass at the partition and at the top (26 of 30 and 15 of 20) | 29, CI |
 | cells | about 16,000 a partition, 12,000 at the top | 17,669 a partition, about 6,050 at the top (without ABC buffers) | 23 |
 
 `LINE_BUFFERS` is 4. The first synthesis gave 11,919 cells and 2,432 flops at
@@ -84,7 +87,7 @@ counts as signed off. `rumur` (Debian package) is needed for `make model`.
 | `make ci` | the CI checks: generated files, lint, documents, the bench with coverage and mutants on the assembled block and the bench at the partition, the partition through global placement with its checks, and early sign-off of both levels (about 17 minutes on four cores) |
 | `make port-place`, `make port-route`, ... | partition flow stages (see `flow/flow.mk`) |
 | `make top-place`, `make top-route`, ... | top flow stages on the partition's abstract |
-| `make port-eco` | the repair stage on the routed partition, in the flow variant `eco` (run 25, not adopted) |
+| `make port-eco` | one ECO round on a finished partition against sign-off's extraction of it (`ECO_REPAIRS` hold or setup, `FLOW_VARIANT` into `ECO_VARIANT`); `make handoff` runs both rounds, `base` to `eco` to `eco2`, which sign-off and the top read (run 29) |
 | `make scan-shift`, `make xcheck`, `make mbist-netlist` | own netlist checks |
 | `make -f tests/tests.mk stream-two-buffers` | test=stream at `LINE_BUFFERS` = 2, on a copy of the RTL |
 | `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, utilization, channels, outline, IR drop of both levels |
@@ -99,40 +102,35 @@ The test command is `make ci`; CI runs it through `.ci/run`.
 The design is not signed off. Every failing sign-off item stands in
 `signoff/pending` with its figure. The main ones:
 
-- **Nets into the partition's SRAMs.** Setup misses by 1.450 ns on the write
-  data to the ways' `A_DIN` (one net to the same pin of four SRAMs in two
-  channels), hold by 0.083 ns at the fast corner on line-buffer data to
-  `A_DIN`, and 222 SRAM input pins exceed the slew limit, the worst on inputs
-  held by tie cells that the placer left far from their pins. The flow's
-  repairs at global routing were skipped, because with the remaining global
-  overflow each incremental reroute ran for over twenty minutes. A repair stage
-  on the routed database (`make port-eco`: tie cells beside their pins, slew
-  and timing repair, then a new detailed route) halved the slew misses and
-  nearly cleared hold, but setup got worse after the full reroute (-1.685 ns),
-  so it was not adopted (run 25).
-- **Scan inputs.** `scan_in[0]`, `[2]`, `[3]` and `[4]` reach their first scan
-  flop with no buffer, since the scan stitch takes the port net where the port
-  has none.
-- **Top.** Setup misses by 1.101 ns on `u_port0`'s prefetch request into the
-  flash port's address register (the routed partition's view gives its request
-  outputs later than the view after its tree), hold by 0.111 ns at the fast
-  corner on AHB inputs into the partitions, and the MBIST scheduler's pass
-  registers hang on a late clock net (port skew 0.772 ns, clock slew 195.6 ps).
-  The top's DRC had not ended when this list was written, and LVS inside the
-  partition stays open while the partition's own run fails.
-- **Mutants at the top.** With each SRAM's MBIST compare in a module of its
-  own, the top's sample gives 25 of 30 over all modules, under the bar of 85%
-  (listed in `signoff/pending`). The survivors include a compare bit stuck at
-  0 and early pass bits, which only a faulty SRAM shows; the bench may not
-  reach inside the block and no input makes a working SRAM fail. Only the
-  bad-input test of the MBIST netlist check (`make bad-inputs`) injects such a
-  fault, into a netlist, and sign-off's mutants run the bench alone.
-  Survivors 23 and 90 are not yet analysed.
-- **Not yet run:** the top's LEF and Liberty views. The scan shift, the
-  four-state reset check and the MBIST run pass on the final netlists, and
-  each fails on its bad input (run 26).
+- **Partition setup.** -0.345 ns on 49 endpoints (run 29), the worst into the
+  line buffers' clock gates from the fill inputs and on the ways' control nets.
+  The cache control stands east of the tag column, and global routing takes
+  its way control nets around the columns instead of over them: the net to way
+  2's `A_MEN` had about 4.4 mm of guides for 450 um between its ends. The
+  global router reads no horizontal capacity in one column of gcells inside
+  each SRAM, about 40 to 48 um from its pin edge, where the SRAM's periphery
+  supply pins (to 38.8 um) give way to its array supply pins (from 45.5 um);
+  the cause was not found. Two ECO rounds against sign-off's
+  extraction (hold, then setup by sizing) took setup from -0.923 to -0.345 ns;
+  a third gave nothing more.
+- **Partition electrical.** 22 SRAM input pins over the slew limit (worst way
+  2 `A_BIST_REN`, 1.72 ns against 0.595), the same way control and MBIST nets;
+  two read register outputs over the capacitance limit; one antenna net that the
+  hold ECO split between an input and its port buffer.
+- **Top.** Not yet routed on the finished partition. Run 24 (on run 23's
+  views) missed setup by 1.101 ns on the request paths into the flash address
+  register, because global placement spread the arbiter over the east half of
+  the band and the flash port over the west half. Drawing both to the middle
+  after global placement gained 0.44 ns at placement but left congestion that
+  detailed routing did not clear (run 30), so it is off
+  (`TOP_ARBITER_SPREAD`). Also open from run 24: hold of -0.111 ns on AHB inputs
+  into the partitions (the flow SDC now repairs them with 0.2 ns of margin, not
+  yet judged), the MBIST scheduler's pass registers on a late clock net, and
+  `scan_out` output timing across the band.
+- **Flat timing and combined IR drop** were not run on the final databases of
+  both levels; the figures in `signoff/pending` are from runs 23 and 24.
 
 The command's `help` was read for every check used; no item is a tool fault so
-far. RTL is not frozen: in the last pass the partition's RTL changed twice for
-the floorplan (way-pair and MBIST-compare modules), the SRAM wrapper's check
-for gate-level runs, and the arbiter for model finding M4.
+far. RTL is not frozen: the partition's remaining setup misses run through the
+slave's address pipeline and the request table's demand clock gate, where a
+change of the logic, not of the layout, may be needed.
