@@ -335,3 +335,12 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 130 to 1,697 congested gcells
      - 1,581 after ten iterations (stopped)
      - not recorded
+   * - 31
+     - creamery_fra, ninth, on run 29's views
+     - GDS, sign-off without DRC (extracted, slow func)
+     - -0.237
+     - -5.36
+     - -0.007 (fast, shift)
+     - 12 (allowed)
+     - 0 (router)
+     - 176,950 um2 of top cells

@@ -16,7 +16,9 @@ MBIST and full scan.
 streamed to GDS. The partition routes clean on upright SRAM columns, and its
 sign-off (run 29) passes everything but setup (-0.345 ns), 22 SRAM input pins
 over the slew limit, two register outputs over the capacitance limit and one
-antenna net, all listed. The top has not yet been rebuilt on that partition.
+antenna net, all listed. The top, rebuilt on that partition (run 31, sign-off
+without its DRC), misses setup by 0.237 ns on the fill bus and hold by 7 ps on
+one scan input.
 The table gives each target with the figure measured so far and the run that
 made it. Open items are listed in `signoff/pending` and under Open
 items below.
@@ -25,9 +27,8 @@ items below.
 
 Figures come from the runs named in the last column (records in `runs/`).
 The partition's sign-off is run 29 (`signoff run signoff/fra_port.toml`,
-SIGNOFF OPEN) on the flow of commit `e25e3ac`. The top has not yet been
-routed on that partition (run 30), so its timing figures are still those of
-run 24 on the partition of run 23. The bench figures come from the bench runs
+SIGNOFF OPEN) on the flow of commit `e25e3ac`; the top's is run 31 on its
+views, without the DRC check, on the flow of commit `ebe9bfb`. The bench figures come from the bench runs
 of these sign-off runs, and the netlist checks from run 26 on the final
 databases of runs 23 and 24.
 
@@ -40,17 +41,17 @@ databases of runs 23 and 24.
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
 | MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of runs 23 and 24) | bench, test=mbist; 26 |
 | clk 7.30 ns, partition, slow corner | setup slack at least 0 | -0.345 ns (func, mbist) on 49 endpoints, into two clock gates' enables | 29 |
-| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -1.101 ns on run 23's views, `u_port0`'s prefetch request into the flash port's address register | 24 |
-| hold, both levels, fast corner | hold slack at least 0 | partition met at every corner (0.021 ns); top -0.111 ns on run 23's views | 29, 24 |
-| flat timing across both levels | setup and hold met | setup -1.569 ns, hold -0.145 ns on runs 23 and 24; not yet run on run 29 | 24 (`make flat-timing`) |
-| functional SRAM paths, func mode | at least 365 ps setup slack | inputs 0.02 ns (way 0 `A_DIN[14]`), read paths 1.04 ns, from an sta report on sign-off's extraction | 29 |
+| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -0.237 ns on 67 endpoints, the fill bus to `u_port0` | 31 |
+| hold, both levels, fast corner | hold slack at least 0 | partition met at every corner (0.021 ns); top met in func and mbist, -0.007 ns on one scan input in shift | 29, 31 |
+| flat timing across both levels | setup and hold met | setup -0.694 ns (inside `u_port0`, behind the fill bus), hold met in every mode | 31 (`make flat-timing`) |
+| functional SRAM paths, func mode | at least 365 ps setup slack | -0.110 ns flat (`make sram-slack`); in the partition alone, inputs 0.02 ns and read paths 1.04 ns | 31, 29 |
 | partition utilization | 56% | 57.03% routed (own script, 56 within a point: fails) | 29 |
-| channels between partitions | at most 25 um | 20.16 um | 24, 30 (floorplan) |
-| outline | about 2:1 | 3,801.60 x 1,902.60 um (1.998:1), partitions 930.24 x 1,587.60 um, band 264.60 um | 30 (floorplan) |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | partition 0.21% on VDD, 0.12% on VSS; the own script that adds both levels waits for a whole run of the top | 29 |
+| channels between partitions | at most 25 um | 20.16 um | 31 |
+| outline | about 2:1 | 3,801.60 x 1,902.60 um (1.998:1), partitions 930.24 x 1,587.60 um, band 264.60 um | 31 |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.44% of both levels together (partition 0.21%, top 0.23%, `make levels-ir-drop`) | 29, 31 |
 | scan chains | 6 a partition, 4 at the top, at most 450 flops | 6 x 416 to 417, top 4 x 171 to 172, all shifted on the final netlists | 26 |
 | partition routing, DRC, LVS, antennas | clean | 0 router violations, DRC clean, LVS clean, 1 antenna net | 29 |
-| top routing, DRC, LVS | clean | 0 router violations on run 23's views; DRC and LVS not measured (run 24's whole run did not end) | 24 |
+| top routing, DRC, LVS | clean | 0 router violations, LVS clean, antennas clean; DRC not run | 31 |
 | coverage and mutants | sign-off bars | coverage 98.3% lines, 98.4% branches; mutants pass at the partition and at the top (26 of 30 and 15 of 20) | 29, CI |
 | cells | about 16,000 a partition, 12,000 at the top | 17,669 a partition, about 6,050 at the top (without ABC buffers) | 23 |
 
@@ -117,18 +118,16 @@ The design is not signed off. Every failing sign-off item stands in
   2 `A_BIST_REN`, 1.72 ns against 0.595), the same way control and MBIST nets;
   two read register outputs over the capacitance limit; one antenna net that the
   hold ECO split between an input and its port buffer.
-- **Top.** Not yet routed on the finished partition. Run 24 (on run 23's
-  views) missed setup by 1.101 ns on the request paths into the flash address
-  register, because global placement spread the arbiter over the east half of
-  the band and the flash port over the west half. Drawing both to the middle
-  after global placement gained 0.44 ns at placement but left congestion that
-  detailed routing did not clear (run 30), so it is off
-  (`TOP_ARBITER_SPREAD`). Also open from run 24: hold of -0.111 ns on AHB inputs
-  into the partitions (the flow SDC now repairs them with 0.2 ns of margin, not
-  yet judged), the MBIST scheduler's pass registers on a late clock net, and
-  `scan_out` output timing across the band.
-- **Flat timing and combined IR drop** were not run on the final databases of
-  both levels; the figures in `signoff/pending` are from runs 23 and 24.
+- **Top.** Setup misses by 0.237 ns on the fill bus from the middle of the band
+  to the west partition, `u_port0`, and flat timing by 0.694 ns behind it,
+  inside `u_port0` (run 31). One scan input misses hold by 7 ps in shift. The
+  top's DRC was left out of run 31, as it took most of run 24's whole run.
+  Drawing the arbiter and flash port together after global placement gained
+  0.44 ns at placement but left congestion that detailed routing did not
+  clear (run 30), so it is off (`TOP_ARBITER_SPREAD`).
+- **Not run in this pass:** the top's DRC, the netlist checks (scan shift,
+  four-state reset, MBIST on a netlist) on the new databases, and a whole
+  `make signoff` from a clean checkout.
 
 The command's `help` was read for every check used; no item is a tool fault so
 far. RTL is not frozen: the partition's remaining setup misses run through the
