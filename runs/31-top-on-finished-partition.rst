@@ -71,5 +71,11 @@ partition-channels top-outline levels-ir-drop``) gave channels of 20.16 um and a
 lists 855 drivers without parasitics; they are the tree's dummy loads and unread link inputs,
 whose outputs drive nothing.
 
-Not run: the top's DRC, bench, coverage, mutants and gate-level runs in this pass (CI runs the
-bench, coverage and mutants on every landing), and the netlist checks on the new databases.
+The netlist checks on the final databases of both levels (run 29's ``eco2`` and this run's) then
+ran with ``make -f tests/tests.mk scan-shift xcheck mbist-netlist`` and pass: scan shift through
+the partition's 6 chains and the block's 28, no control output unknown after reset, and MBIST in
+5,132 cycles with all 20 pass bits set.
+
+Not run: the top's DRC as part of this run, and its bench, coverage, mutants and gate-level runs
+in this pass (CI runs the bench, coverage and mutants on every landing). A DRC-only run of the top
+was started after this record.

@@ -29,8 +29,8 @@ Figures come from the runs named in the last column (records in `runs/`).
 The partition's sign-off is run 29 (`signoff run signoff/fra_port.toml`,
 SIGNOFF OPEN) on the flow of commit `e25e3ac`; the top's is run 31 on its
 views, without the DRC check, on the flow of commit `ebe9bfb`. The bench figures come from the bench runs
-of these sign-off runs, and the netlist checks from run 26 on the final
-databases of runs 23 and 24.
+of these sign-off runs, and the netlist checks from run 31 on the final
+databases of both levels.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ databases of runs 23 and 24.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of runs 23 and 24) | bench, test=mbist; 26 |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of runs 29 and 31) | bench, test=mbist; 31 |
 | clk 7.30 ns, partition, slow corner | setup slack at least 0 | -0.345 ns (func, mbist) on 49 endpoints, into two clock gates' enables | 29 |
 | clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -0.237 ns on 67 endpoints, the fill bus to `u_port0` | 31 |
 | hold, both levels, fast corner | hold slack at least 0 | partition met at every corner (0.021 ns); top met in func and mbist, -0.007 ns on one scan input in shift | 29, 31 |
@@ -49,7 +49,7 @@ databases of runs 23 and 24.
 | channels between partitions | at most 25 um | 20.16 um | 31 |
 | outline | about 2:1 | 3,801.60 x 1,902.60 um (1.998:1), partitions 930.24 x 1,587.60 um, band 264.60 um | 31 |
 | static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.44% of both levels together (partition 0.21%, top 0.23%, `make levels-ir-drop`) | 29, 31 |
-| scan chains | 6 a partition, 4 at the top, at most 450 flops | 6 x 416 to 417, top 4 x 171 to 172, all shifted on the final netlists | 26 |
+| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 417 flops, all shifted on the final netlists | 31 |
 | partition routing, DRC, LVS, antennas | clean | 0 router violations, DRC clean, LVS clean, 1 antenna net | 29 |
 | top routing, DRC, LVS | clean | 0 router violations, LVS clean, antennas clean; DRC not run | 31 |
 | coverage and mutants | sign-off bars | coverage 98.3% lines, 98.4% branches; mutants pass at the partition and at the top (26 of 30 and 15 of 20) | 29, CI |
@@ -125,9 +125,10 @@ The design is not signed off. Every failing sign-off item stands in
   Drawing the arbiter and flash port together after global placement gained
   0.44 ns at placement but left congestion that detailed routing did not
   clear (run 30), so it is off (`TOP_ARBITER_SPREAD`).
-- **Not run in this pass:** the top's DRC, the netlist checks (scan shift,
-  four-state reset, MBIST on a netlist) on the new databases, and a whole
-  `make signoff` from a clean checkout.
+- **Not run in this pass:** the top's DRC as part of its sign-off run, and a
+  whole `make signoff` from a clean checkout. The netlist checks (scan shift,
+  four-state reset, MBIST on a netlist) pass on the final databases of runs 29
+  and 31.
 
 The command's `help` was read for every check used; no item is a tool fault so
 far. RTL is not frozen: the partition's remaining setup misses run through the
