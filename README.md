@@ -103,17 +103,21 @@ The test command is `make ci`; CI runs it through `.ci/run`.
 The design is not signed off. Every failing sign-off item stands in
 `signoff/pending` with its figure. The main ones:
 
-- **Partition setup.** -0.345 ns on 49 endpoints (run 29), the worst into the
-  line buffers' clock gates from the fill inputs and on the ways' control nets.
-  The cache control stands east of the tag column, and global routing takes
-  its way control nets around the columns instead of over them: the net to way
-  2's `A_MEN` had about 4.4 mm of guides for 450 um between its ends. The
-  global router reads no horizontal capacity in one column of gcells inside
-  each SRAM, about 40 to 48 um from its pin edge, where the SRAM's periphery
-  supply pins (to 38.8 um) give way to its array supply pins (from 45.5 um);
-  the cause was not found. Two ECO rounds against sign-off's
-  extraction (hold, then setup by sizing) took setup from -0.923 to -0.345 ns;
-  a third gave nothing more.
+- **Partition setup.** -0.345 ns on 49 endpoints (run 29), the worst on the
+  enables of two clock gates early in the tree (line buffer 3's, from the fill
+  inputs, and the request table's demand gate), then on the slave's HRDATA and
+  address registers. The SRAM inputs meet with 0.02 ns, short of the 365 ps
+  target. Two ECO rounds against sign-off's extraction (hold, then setup by
+  sizing) took setup from -0.923 to -0.345 ns; a third gave nothing more.
+- **Partition routing over the columns.** The cache control stands east of the
+  tag column, and global routing takes its way control nets around the columns
+  instead of over them (in run 28 the net to way 2's `A_MEN` had about 4.4 mm of
+  guides for 450 um between its ends). The global router reads no horizontal
+  capacity in one column of gcells inside each SRAM, about 40 to 48 um from its
+  pin edge, where the SRAM's periphery supply pins (to 38.8 um) give way to its
+  array supply pins (from 45.5 um); the cause was not found.
+- **Partition utilization.** 57.03% against 56% within a point: the ECO rounds
+  added 16,300 um2 after the core had been sized.
 - **Partition electrical.** 22 SRAM input pins over the slew limit (worst way
   2 `A_BIST_REN`, 1.72 ns against 0.595), the same way control and MBIST nets;
   two read register outputs over the capacitance limit; one antenna net that the
