@@ -76,6 +76,11 @@ ran with ``make -f tests/tests.mk scan-shift xcheck mbist-netlist`` and pass: sc
 the partition's 6 chains and the block's 28, no control output unknown after reset, and MBIST in
 5,132 cycles with all 20 pass bits set.
 
-Not run: the top's DRC as part of this run, and its bench, coverage, mutants and gate-level runs
-in this pass (CI runs the bench, coverage and mutants on every landing). A DRC-only run of the top
-was started after this record.
+The DRC check then ran alone on the same database::
+
+   signoff run signoff/creamery_fra.toml --only drc -j 4 --out build/signoff/creamery_fra_drc
+
+and passes (3 of 3 items, 16 minutes; the partition is a black box there, passed in its own run,
+and density was not checked). Not run on this database: the top's bench, coverage, mutants and
+gate-level runs (CI runs the bench, coverage and mutants on every landing), and a whole run with
+``--record``, so ``runs/signoff.csv`` holds the partition's figures only.

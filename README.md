@@ -18,7 +18,7 @@ sign-off (run 29) passes everything but setup (-0.345 ns), 22 SRAM input pins
 over the slew limit, two register outputs over the capacitance limit and one
 antenna net, all listed. The top, rebuilt on that partition (run 31, sign-off
 without its DRC), misses setup by 0.237 ns on the fill bus and hold by 7 ps on
-one scan input.
+one scan input; its DRC, LVS and electrical checks pass.
 The table gives each target with the figure measured so far and the run that
 made it. Open items are listed in `signoff/pending` and under Open
 items below.
@@ -28,7 +28,7 @@ items below.
 Figures come from the runs named in the last column (records in `runs/`).
 The partition's sign-off is run 29 (`signoff run signoff/fra_port.toml`,
 SIGNOFF OPEN) on the flow of commit `e25e3ac`; the top's is run 31 on its
-views, without the DRC check, on the flow of commit `ebe9bfb`. The bench figures come from the bench runs
+views, in two parts (DRC alone), on the flow of commit `ebe9bfb`. The bench figures come from the bench runs
 of these sign-off runs, and the netlist checks from run 31 on the final
 databases of both levels.
 
@@ -51,7 +51,7 @@ databases of both levels.
 | static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.44% of both levels together (partition 0.21%, top 0.23%, `make levels-ir-drop`) | 29, 31 |
 | scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 417 flops, all shifted on the final netlists | 31 |
 | partition routing, DRC, LVS, antennas | clean | 0 router violations, DRC clean, LVS clean, 1 antenna net | 29 |
-| top routing, DRC, LVS | clean | 0 router violations, LVS clean, antennas clean; DRC not run | 31 |
+| top routing, DRC, LVS | clean | 0 router violations, DRC clean (run alone), LVS clean, antennas clean | 31 |
 | coverage and mutants | sign-off bars | coverage 98.3% lines, 98.4% branches; mutants pass at the partition and at the top (26 of 30 and 15 of 20) | 29, CI |
 | cells | about 16,000 a partition, 12,000 at the top | 17,669 a partition, about 6,050 at the top (without ABC buffers) | 23 |
 
@@ -125,11 +125,12 @@ The design is not signed off. Every failing sign-off item stands in
 - **Top.** Setup misses by 0.237 ns on the fill bus from the middle of the band
   to the west partition, `u_port0`, and flat timing by 0.694 ns behind it,
   inside `u_port0` (run 31). One scan input misses hold by 7 ps in shift. The
-  top's DRC was left out of run 31, as it took most of run 24's whole run.
+  top's DRC passes, run alone after the rest of its sign-off.
   Drawing the arbiter and flash port together after global placement gained
   0.44 ns at placement but left congestion that detailed routing did not
   clear (run 30), so it is off (`TOP_ARBITER_SPREAD`).
-- **Not run in this pass:** the top's DRC as part of its sign-off run, and a
+- **Not run in this pass:** a whole sign-off run of the top with `--record`
+  (its checks ran in two parts, DRC alone), the top's gate-level runs, and a
   whole `make signoff` from a clean checkout. The netlist checks (scan shift,
   four-state reset, MBIST on a netlist) pass on the final databases of runs 29
   and 31.
