@@ -337,10 +337,10 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - not recorded
    * - 31
      - creamery_fra, ninth, on run 29's views
-     - GDS, sign-off without DRC (extracted, slow func)
+     - GDS, sign-off in two parts (extracted, slow func)
      - -0.237
      - -5.36
      - -0.007 (fast, shift)
      - 12 (allowed)
-     - 0 (router)
+     - 0 (router and sign-off)
      - 176,950 um2 of top cells
