@@ -81,6 +81,16 @@ The DRC check then ran alone on the same database::
    signoff run signoff/creamery_fra.toml --only drc -j 4 --out build/signoff/creamery_fra_drc
 
 and passes (3 of 3 items, 16 minutes; the partition is a black box there, passed in its own run,
-and density was not checked). Not run on this database: the top's bench, coverage, mutants and
-gate-level runs (CI runs the bench, coverage and mutants on every landing), and a whole run with
-``--record``, so ``runs/signoff.csv`` holds the partition's figures only.
+and density was not checked).
+
+In the next session the whole run followed on the same database, with ``--record``::
+
+   signoff run signoff/creamery_fra.toml -j 6 --out build/signoff/creamery_fra --record
+
+It ends ``SIGNOFF OPEN creamery_fra``: 28 checks pass (the bench, coverage, mutants, 24 of 24
+gate-level runs, DRC in 20 minutes, LVS, IR, power 167.2 mW among them), and two are open on
+their pending rows, slack (the setup and shift hold paths above, unchanged) and levels (the
+partition's run is OPEN). Its figures are the top's rows of ``runs/signoff.csv``. The working
+tree then already held the partition RTL of run 32 (split line-buffer clock gates, the demand line
+on an enable), so the bench, coverage and mutants ran on it; the top's own RTL and this run's
+database are those of run 31.
