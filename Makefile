@@ -59,11 +59,13 @@ ci: generated lint docs
 
 # Hand-off views of both levels, collected from the final databases
 HANDOFF := build/handoff
-PORT_FINAL := build/flow/results/ihp-sg13g2/fra_port/eco2
-TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/base
+PORT_FINAL := build/flow/results/ihp-sg13g2/fra_port/eco3
+TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/eco
 
 # Each ECO round of the partition reads sign-off's extraction of the round before: hold on the
-# routed variant base, then setup. The views and the top come from the last (eco2).
+# routed variant base, then setup (with the rebuffer chains taken out), then clock fanout and
+# antennas. The views and the top come from the last (eco3). The top then gets one round of hold
+# and setup against its own extraction.
 EXTRACT = $(SIGNOFF) run signoff/fra_port.toml --only parasitics -j $(JOBS)
 
 handoff:
@@ -72,10 +74,17 @@ handoff:
 	$(MAKE) port-eco FLOW_VARIANT=base ECO_VARIANT=eco ECO_REPAIRS=hold \
 	  ECO_PARASITICS=build/signoff/fra_port_base/parasitics
 	$(EXTRACT) -D variant=eco --out build/signoff/fra_port_eco
-	$(MAKE) port-eco FLOW_VARIANT=eco ECO_VARIANT=eco2 ECO_REPAIRS=setup \
+	$(MAKE) port-eco FLOW_VARIANT=eco ECO_VARIANT=eco2 ECO_REPAIRS="unchain setup hold" \
 	  ECO_PARASITICS=build/signoff/fra_port_eco/parasitics
-	$(MAKE) port-abstract FLOW_VARIANT=eco2
+	$(EXTRACT) -D variant=eco2 --out build/signoff/fra_port_eco2
+	$(MAKE) port-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="fanout antennas" \
+	  ECO_PARASITICS=build/signoff/fra_port_eco2/parasitics
+	$(MAKE) port-abstract FLOW_VARIANT=eco3
 	$(MAKE) top-finish
+	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=base \
+	  --out build/signoff/creamery_fra_base
+	$(MAKE) top-eco FLOW_VARIANT=base ECO_VARIANT=eco ECO_REPAIRS="hold setup" \
+	  ECO_PARASITICS=build/signoff/creamery_fra_base/parasitics
 	mkdir -p $(HANDOFF)/fra_port $(HANDOFF)/creamery_fra
 	cp $(PORT_FINAL)/6_final.gds $(HANDOFF)/fra_port/fra_port.gds
 	cp $(PORT_FINAL)/6_final.v $(HANDOFF)/fra_port/fra_port.v

@@ -298,6 +298,13 @@ that reach pins in every channel, cross the columns on Metal5. The SRAM grid
 therefore covers only every sixth row of supply pins, which leaves over 90% of
 Metal5 over a column free.
 
+With Metal5 as its top layer, the global router carries the SRAMs' Metal4
+obstructions up onto Metal5. Over a column it then found no Metal5 track in
+about half of the gcells, and none in the strip between each SRAM's periphery
+and array supply pins, so nets between the channels went round the columns
+(run 32 before the fix). Global routing therefore runs up to TopMetal1, which is
+given no capacity, and detailed routing is held to Metal2 to Metal5.
+
 An earlier floorplan laid the SRAMs as horizontal strips, with bands between
 their pin edges and 70 um side channels as the only way north and south. On
 the first full pass over 470 nets had to cross each strip in 604 tracks, and
@@ -349,9 +356,14 @@ selects ``scan_clk`` while ``test_mode`` is high, and one tree from the mux
 feeds the top's registers and the four partition ``clk`` pins. There are no
 asynchronous clock domains. Clock gates are ``fra_clock_gate`` cells
 (sg13g2_slgcp_1) on the wide registers that load rarely, with their test enable
-on ``scan_en``. In a partition they gate each line buffer (data, line address
-and error flags), the HRDATA register and the demand line register. At the top
-they gate the flash input register and the fill register.
+on ``scan_en``. In a partition they gate each line buffer, with one gate for
+its line address and error flags and one for each 64-bit word of its data, and
+the HRDATA register. At the top they gate the flash input register and the fill
+register. A gate stands ahead of the tree below it, so its enable has that much
+less time than a register's input. A gate for a whole line buffer (277 flops)
+stood about 1.2 ns early, and its enable from the fill bus missed setup (run 29),
+so the gates are split by word. The demand line register loads through an
+enable at its input for the same reason.
 
 A partition's insertion delay is held near 1.2 ns at the slow corner (est.). The
 top's tree reaches the partition pins and delays its own port registers to

@@ -17,7 +17,7 @@ TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/creamery_fra/$(FLOW_VARIANT)
 
 FLOW_STAGES = synth floorplan place cts route finish
 
-.PHONY: $(addprefix port-,$(FLOW_STAGES)) $(addprefix top-,$(FLOW_STAGES)) port-abstract port-eco \
+.PHONY: $(addprefix port-,$(FLOW_STAGES)) $(addprefix top-,$(FLOW_STAGES)) port-abstract port-eco top-eco \
         check-floorplan flow-ci
 
 # Partition stages
@@ -46,32 +46,42 @@ port-abstract: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
 	done
 
 # ECO on the finished partition
-# The partition is finished in two rounds of ECO: hold on the routed variant base into eco, then
-# setup by sizing into eco2, the variant that sign-off, the netlist checks and the top read
-# (PORT_FINAL_VARIANT). make handoff runs the rounds in order. A third round (setup again) moved
-# the worst slack by 5 ps (run 29).
-PORT_FINAL_VARIANT ?= eco2
+# The partition is finished in three rounds of ECO: hold on the routed variant base into eco,
+# setup by sizing into eco2 (after taking out chains of rebuffer cells, and with hold checked
+# again), then clock fanout and antennas into eco3, the variant that sign-off,
+# the netlist checks and the top read (PORT_FINAL_VARIANT). make handoff runs the rounds in order.
+# A second setup round moved the worst slack by 5 ps (run 29).
+PORT_FINAL_VARIANT ?= eco3
+
+# The top is finished in one round, hold and setup by sizing on the routed variant base, into eco.
+TOP_FINAL_VARIANT ?= eco
 
 # The finished database of FLOW_VARIANT is copied into the variant ECO_VARIANT and repaired there
-# against sign-off's extracted parasitics of it (flow/scripts/port_eco.tcl), which a sign-off run
-# must have written to ECO_PARASITICS. The report and GDS steps then finish it.
+# against sign-off's extracted parasitics of it (flow/scripts/eco.tcl), which a sign-off run
+# must have written to ECO_PARASITICS. The report and GDS steps then finish it. port-eco works on
+# the partition and top-eco on the top.
 ECO_VARIANT ?= eco
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fra_port/$(ECO_VARIANT)
-ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/fra_port/$(ECO_VARIANT)
 ECO_PARASITICS ?= build/signoff/fra_port/parasitics
 ECO_REPAIRS ?= hold
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
-           NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(ECO_VARIANT) DESIGN_CONFIG=flow/fra_port/config.mk
+           NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(ECO_VARIANT) DESIGN_CONFIG=flow/$(1)/config.mk \
+           PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS))
+
+define eco_round
+	test -f $(ECO_PARASITICS)/slow_1p08V_125C.spef -a -f $(ECO_PARASITICS)/fast_1p32V_m40C.spef
+	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/$(1)/$(ECO_VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+	mkdir -p $(FLOW_WORK)/results/ihp-sg13g2/$(1)/$(ECO_VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/$(1)/$(ECO_VARIANT)
+	cp -p $(FLOW_WORK)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/[1-6]_* \
+	  $(FLOW_WORK)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/clock_period.txt \
+	  $(FLOW_WORK)/results/ihp-sg13g2/$(1)/$(ECO_VARIANT)/
+	cp -rp $(FLOW_WORK)/objects/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/. $(FLOW_WORK)/objects/ihp-sg13g2/$(1)/$(ECO_VARIANT)/
+	$(call ECO_ORFS,$(1)) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_REPAIRS="$(ECO_REPAIRS)"
+	for step in do-6_report do-gds; do $(call ECO_ORFS,$(1)) $$step || exit 1; done
+endef
 
 port-eco: $(PORT_RESULTS)/6_final.odb
-	test -f $(ECO_PARASITICS)/slow_1p08V_125C.spef -a -f $(ECO_PARASITICS)/fast_1p32V_m40C.spef
-	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS)
-	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)
-	cp -p $(PORT_RESULTS)/[1-6]_* $(PORT_RESULTS)/clock_period.txt $(ECO_RESULTS)/
-	cp -rp $(FLOW_WORK)/objects/ihp-sg13g2/fra_port/$(FLOW_VARIANT)/. $(ECO_OBJECTS)/
-	$(ECO_ORFS) run RUN_SCRIPT=flow/scripts/port_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_REPAIRS="$(ECO_REPAIRS)"
-	for step in do-6_report do-gds; do $(ECO_ORFS) $$step || exit 1; done
+	$(call eco_round,fra_port)
 
 # Top stages, on the partition's hand-off views
 # The views are made by port-abstract and read where they stand, so a top stage never rewrites
@@ -92,6 +102,9 @@ top-do-%: | $(TOP_VIEWS)
 
 $(TOP_RESULTS)/%.odb: | $(TOP_VIEWS)
 	$(TOP_ORFS) $@
+
+top-eco: $(TOP_RESULTS)/6_final.odb | $(TOP_VIEWS)
+	$(call eco_round,creamery_fra)
 
 include flow/top_checks.mk
 

@@ -4,7 +4,7 @@
 TOP_SIGNOFF ?= build/signoff/creamery_fra
 PORT_SIGNOFF ?= build/signoff/fra_port
 TOP_CHECKS ?= build/top/checks
-TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/creamery_fra/$(TOP_FINAL_VARIANT)/6_final.odb
 PORT_FINAL_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/fra_port/$(PORT_FINAL_VARIANT)/6_final.odb
 
 .PHONY: top-checks flat-timing sram-slack partition-utilization partition-channels top-outline \
@@ -85,7 +85,7 @@ top-checks-bad:
 
 # Layout pictures of both levels for the documents
 .PHONY: top-picture port-picture
-top-picture: $(TOP_RESULTS)/6_final.gds
+top-picture: $(FLOW_WORK)/results/ihp-sg13g2/creamery_fra/$(TOP_FINAL_VARIANT)/6_final.gds
 	klayout -zz -r scripts/top_picture.py -rd gds=$< -rd png=doc/images/creamery_fra.png \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 

@@ -438,7 +438,6 @@ module fra_port #(
   fra_port_request_table u_request_table (
     .clk                (clk),
     .rst_n              (rst_n),
-    .scan_en            (scan_en),
     .req_demand_valid   (req_demand_valid),
     .req_demand_line    (req_demand_line),
     .req_demand_ack     (req_demand_ack),

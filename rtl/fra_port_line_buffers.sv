@@ -54,7 +54,7 @@ module fra_port_line_buffers #(
   logic [LINE_BUFFERS-1:0] pending;
   logic [16:0]             line [LINE_BUFFERS];
   logic [3:0]              error [LINE_BUFFERS];
-  logic [255:0]            data [LINE_BUFFERS];
+  logic [63:0]             data [LINE_BUFFERS][4];
 
   // older[i][j] is set when buffer i was used less recently than buffer j
   logic [LINE_BUFFERS-1:0] older [LINE_BUFFERS];
@@ -84,14 +84,14 @@ module fra_port_line_buffers #(
     beat_data  = 64'd0;
     beat_error = 1'b0;
     for (int b = 0; b < LINE_BUFFERS; b++) begin
-      beat_data  = beat_data | ({64{beat_match[b]}} & data[b][64*beat_word +: 64]);
+      beat_data  = beat_data | ({64{beat_match[b]}} & data[b][beat_word]);
       beat_error = beat_error | (beat_match[b] & error[b][beat_word]);
     end
   end
 
   // line of the cache check, word of the cache write
   assign check_line    = line[check_buffer];
-  assign write_data    = data[write_buffer][64*write_word +: 64];
+  assign write_data    = data[write_buffer][write_word];
   assign write_pending = pending;
 
   // lookups in the pipeline
@@ -216,11 +216,13 @@ module fra_port_line_buffers #(
   end
 
   // buffer line, error flags and data, on gated clocks
+  // Each word has a clock gate of its own. With one gate for the whole buffer, the gate stood
+  // early in the tree, ahead of 277 registers, and its enable from the fill bus lost about a
+  // nanosecond to that.
   for (genvar b = 0; b < LINE_BUFFERS; b++) begin : g_buffer
-    logic         buffer_clock;
-    logic [16:0]  buffer_address;
-    logic [3:0]   buffer_error;
-    logic [255:0] buffer_data;
+    logic        buffer_clock;
+    logic [16:0] buffer_address;
+    logic [3:0]  buffer_error;
 
     fra_clock_gate u_gate (
       .clk         (clk),
@@ -239,13 +241,26 @@ module fra_port_line_buffers #(
       end
     end
 
-    always_ff @(posedge buffer_clock) begin
-      buffer_data <= fill_data;
-    end
-
     assign line[b]  = buffer_address;
     assign error[b] = buffer_error;
-    assign data[b]  = buffer_data;
+
+    for (genvar w = 0; w < 4; w++) begin : g_word
+      logic        word_clock;
+      logic [63:0] word_data;
+
+      fra_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (capture[b]),
+        .scan_enable (scan_en),
+        .gated_clk   (word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        word_data <= fill_data[64*w +: 64];
+      end
+
+      assign data[b][w] = word_data;
+    end
   end
 
 endmodule

@@ -8,7 +8,6 @@ module fra_port_request_table #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  scan_en,
 
   output logic                  req_demand_valid,
   output logic [16:0]           req_demand_line,
@@ -76,20 +75,12 @@ module fra_port_request_table #(
     end
   end
 
-  // The demand line loads on a gated clock, so that the late raise meets one clock gate.
-  logic demand_clock;
-
-  fra_clock_gate u_demand_gate (
-    .clk         (clk),
-    .enable      (demand_free & demand_raise),
-    .scan_enable (scan_en),
-    .gated_clk   (demand_clock)
-  );
-
-  always_ff @(posedge demand_clock or negedge rst_n) begin
+  // The demand line loads through an enable at the register. On a clock gate, which stands early
+  // in the tree, the late raise from the address phase missed setup by 0.32 ns.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_demand_line <= 17'd0;
-    end else begin
+    end else if (demand_free && demand_raise) begin
       req_demand_line <= beat_line;
     end
   end

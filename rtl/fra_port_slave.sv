@@ -123,6 +123,7 @@ module fra_port_slave #(
   logic        response_q;
   logic [63:0] read_data_q;
   beat_t       data_beat;
+  beat_t       data_successor;
   beat_t       accepted_beat;
 
   // predictor
@@ -203,7 +204,7 @@ module fra_port_slave #(
   // predictor base
   // The cycle after a new lookup is accepted, the expected beat is derived from it directly, so the
   // first prediction enters stage 0 one edge after the accepted address.
-  assign restart_beat        = successor(data_beat);
+  assign restart_beat        = data_successor;
   assign base_expected       = restart ? restart_beat : shaped_expected;
   assign base_expected_valid = restart | expected_usable;
   assign base_issue          = restart ? restart_beat : shaped_issue;
@@ -584,6 +585,17 @@ module fra_port_slave #(
       if (accept) begin
         data_beat <= accepted_beat;
       end
+    end
+  end
+
+  // The beat after the one in its data phase is counted up when that beat is accepted. Counted from
+  // data_beat, the 19-bit increment led the predictor's paths into the line buffers and the demand
+  // request, which missed setup by 0.23 ns (run 32).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_successor <= successor(beat_t'(0));
+    end else if (accept) begin
+      data_successor <= successor(accepted_beat);
     end
   end
 

@@ -344,3 +344,21 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 12 (allowed)
      - 0 (router and sign-off)
      - 176,950 um2 of top cells
+   * - 32
+     - fra_port, tenth (split line-buffer gates, demand line on an enable, global route up to TopMetal1, SRAM input margin in the flow)
+     - GDS, sign-off (extracted, slow func)
+     - -0.233
+     - -7.72
+     - 0.018 (met)
+     - 0 (287 before the TopMetal1 fix)
+     - 0 (router and sign-off)
+     - 819,115 um2, 54.6%
+   * - 33
+     - fra_port, eleventh (predictor's next beat in a register), core of run 32
+     - clock tree (stopped)
+     - -0.35 (flow, tree stage; run 32: -0.85)
+     - -6.91
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded

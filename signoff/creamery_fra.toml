@@ -2,14 +2,17 @@
 include = "signoff/creamery_fra.limits.toml"
 design = "design.json"
 
-# The partition's hand-off views that the top was built on
+# The partition's hand-off views that the top was built on, and the finished top: the flow
+# variant eco, after the ECO round on the routed variant base (flow/flow.mk). -D variant=base
+# judges the routed top, whose parasitics the round reads.
 [vars]
-views = "build/flow/results/ihp-sg13g2/fra_port/eco2"
+views = "build/flow/results/ihp-sg13g2/fra_port/eco3"
+variant = "eco"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/creamery_fra/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/creamery_fra/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/creamery_fra/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/creamery_fra/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/creamery_fra/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/creamery_fra/$variant/6_final.gds"
 
 [[macro]]
 name = "fra_port"

@@ -2,11 +2,11 @@
 include = "signoff/fra_port.limits.toml"
 design = "designs/fra_port.json"
 
-# The finished partition: the flow variant eco2, after the ECO rounds on the routed variant base
-# (flow/flow.mk). -D variant=base or eco judges an earlier round, whose parasitics the next round
+# The finished partition: the flow variant eco3, after the ECO rounds on the routed variant base
+# (flow/flow.mk). -D variant=base, eco or eco2 judges an earlier round, whose parasitics the next round
 # reads.
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/fra_port/$variant/1_2_yosys.v"

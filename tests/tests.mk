@@ -6,10 +6,11 @@ TEST_STAGE ?= 6_final
 TEST_RESULTS ?= build/flow/results/ihp-sg13g2
 TEST_WORK ?= build/testscripts
 
-# The finished partition is the variant after the last ECO round (flow/flow.mk, port-eco).
-PORT_VARIANT ?= eco2
+# The finished levels are the variants after their last ECO rounds (flow/flow.mk).
+PORT_VARIANT ?= eco3
 PORT_DESIGN ?= $(TEST_RESULTS)/fra_port/$(PORT_VARIANT)/$(TEST_STAGE).odb
-TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TEST_VARIANT)/$(TEST_STAGE).odb
+TOP_VARIANT ?= eco
+TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TOP_VARIANT)/$(TEST_STAGE).odb
 
 .PHONY: scan-shift scan-shift-port scan-shift-top xcheck xcheck-port xcheck-top \
         mbist-netlist mbist-netlist-port mbist-netlist-top test-doc stream-two-buffers

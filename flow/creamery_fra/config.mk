@@ -12,7 +12,7 @@ export SDC_FILE      = sdc/creamery_fra/flow.sdc
 export FLOW_SDC      = $(SDC_FILE)
 
 # The partition's abstract, one Liberty file a corner
-export PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/fra_port/eco2
+export PARTITION_VIEWS ?= $(WORK_HOME)/results/ihp-sg13g2/fra_port/eco3
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/fra_port.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/fra_port_slow.lib
 export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/6_final.gds
@@ -38,6 +38,7 @@ export REMOVE_ABC_BUFFERS = 1
 export PARTITION_GAP      = 20.16
 export TOP_MARGIN         = 10.08
 export TOP_PIN_ROWS       = 8
+export TOP_MIN_BAND       = 260
 
 export MACRO_PLACEMENT_TCL  = flow/scripts/top_macros.tcl
 export MACRO_PLACE_HALO     = 2 2

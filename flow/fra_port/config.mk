@@ -46,9 +46,10 @@ export FASTROUTE_TCL         = flow/scripts/port_fastroute.tcl
 export REMOVE_ABC_BUFFERS    = 1
 export PARTITION_WIDTH       = 930.24
 export PARTITION_UTILIZATION = 0.56
-# Routed over synthesized cell area (run 28): 393,855 over 256,079 um2. Run 15's 1.45 left
-# run 28 at 57.4%, after the repairs that tie cells and matched estimates brought.
-export PORT_CELL_GROWTH      = 1.54
+# Routed over synthesized cell area: 395,904 over 255,906 um2 (1.547) after the ECO rounds of run
+# 32, where 1.62 left 54.6%. Run 29's 1.54 had left 57.0% before global routing used Metal5 over
+# the columns.
+export PORT_CELL_GROWTH      = 1.56
 
 export MACRO_PLACEMENT_TCL   = flow/scripts/port_macros.tcl
 export MACRO_PLACE_HALO      = 2 2
@@ -99,13 +100,14 @@ export HOLD_SLACK_MARGIN      = 0.08
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/port_global_route.tcl
-# Global routing leaves an overflow of about 1,400, nearly all in one column of gcells over
-# each SRAM, where its VDD! pins end, and two or three tracks short in each. The detailed
-# router has the tracks beside them.
+export PRE_DETAIL_ROUTE_TCL = flow/scripts/route_layers.tcl
+# Overflow is allowed, so that a congested gcell leaves a route to judge rather than none. Up to
+# run 32 nearly all of it (287 to 1,400) stood in one column of gcells over each SRAM, which the
+# route up to TopMetal1 removed (port_fastroute.tcl).
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -allow_congestion -verbose
 # With that overflow each incremental reroute of the repairs at global routing ran for over
-# twenty minutes on one thread, so timing repair and antenna repair wait for the routed database
-# (detailed routing's own antenna repair, then the ECO stage).
+# twenty minutes on one thread (run 22), so timing repair and antenna repair wait for the routed
+# database (detailed routing's own antenna repair, then the ECO stage).
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
 

@@ -1,4 +1,5 @@
 # Before global routing: capacities, clock wires and the inputs' antenna diodes
+set ::global_route_top TopMetal1
 source flow/scripts/port_fastroute.tcl
 
 # While any gcell overflows, the router drops one clock net's non-default rule per round of

@@ -23,10 +23,15 @@ set partition_width [expr {double([$master getWidth]) / $dbu}]
 set partition_height [expr {double([$master getHeight]) / $dbu}]
 
 # Width from the partitions, height from the 2:1 outline, both on the site grid
+# The band below the partitions keeps at least TOP_MIN_BAND, which may make the outline a little
+# less than 2:1. At a band of 223 um global placement did not converge (run 35, a trial on
+# the views of run 32).
 set margin $::env(TOP_MARGIN)
 set core_width [expr {4 * $partition_width + 3 * $::env(PARTITION_GAP)}]
 set die_width [expr {$core_width + 2 * $margin}]
 set rows [expr {round(($die_width / 2.0 - 2 * $margin) / $row_height)}]
+set band_rows [expr {int(ceil(($partition_height + $::env(TOP_MIN_BAND)) / $row_height)) + $::env(TOP_PIN_ROWS)}]
+set rows [expr {max($rows, $band_rows)}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set band [expr {$core_height - $partition_height - $::env(TOP_PIN_ROWS) * $row_height}]

@@ -1,4 +1,4 @@
-# ECO on the finished partition against sign-off's extracted parasitics
+# ECO on a finished level against sign-off's extracted parasitics
 # The flow's estimates and sign-off's extraction still differ on the long nets over the SRAM
 # columns and on the tree's upper nets, so the last slew, setup and hold misses are repaired
 # here with the slow and fast corners' parasitics from sign-off's own extraction. Only nets
@@ -40,22 +40,92 @@ remove_fillers
 set before [net_pins]
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set ::global_route_top TopMetal1
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Repairs named in ECO_REPAIRS, in this order. A first round with all three (on run 28) cleared
-# hold but rerouted the resized drivers' long nets around the columns, and setup fell from
-# -1.29 to -2.23 ns, so the stage repairs hold alone unless told otherwise. Hold buffers stand
-# at their endpoints, and only short nets change.
+# Repairs named in ECO_REPAIRS, in this order. A first round with design, hold and setup (on run
+# 28) cleared hold but rerouted the resized drivers' long nets around the columns, and setup fell
+# from -1.29 to -2.23 ns, so a round repairs little at a time. Hold buffers stand at their
+# endpoints, and only short nets change.
 if {"design" in $::env(ECO_REPAIRS)} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
-if {"hold" in $::env(ECO_REPAIRS)} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# The flow's setup repair can string buffers of the smallest size one after another, 60 of them
+# in run 34, one chain of twenty (2.4 ns) on an input's path into a line buffer. A rebuffer cell
+# that is the only load of another rebuffer cell is taken out, and its loads move to its input.
+if {"unchain" in $::env(ECO_REPAIRS)} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![string match *rebuffer* [[$driver getInst] getName]]} continue
+    set loads [lmap pin [$input getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+    if {[llength $loads] != 1 || [llength [$output getBTerms]]} continue
+    foreach pin [$output getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin disconnect
+        $pin connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "Removed $removed buffers from chains of rebuffer cells"
 }
+
 # Setup is repaired by sizing and pin swaps alone: rebuffering reads the incremental global
 # routes, which stopped it on a net with a route to one pin of two (RSZ-0074).
 if {"setup" in $::env(ECO_REPAIRS)} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap" -verbose
+}
+if {"hold" in $::env(ECO_REPAIRS)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+
+# The tree builder gave the root buffer of the HRDATA register's gated tree 16 loads (run 32),
+# over IHP's fanout limit of 8. A tree buffer with more than 8 loads gets copies beside it on the
+# same input net, and each copy takes up to 8 of the loads, nearest first in x.
+if {"fanout" in $::env(ECO_REPAIRS)} {
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || $input eq "NULL"} continue
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} { lappend loads [list [lindex [$pin getAvgXY] 1] $pin] }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 8} {$first < [llength $loads]} {incr first 8} {
+      set copy [odb::dbInst_create $block [$inst getMaster] "clkbuf_copy_[incr copies]"]
+      set copy_net [odb::dbNet_create $block "clknet_copy_$copies"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      set group [lrange $loads $first [expr {$first + 7}]]
+      foreach load $group {
+        set pin [lindex $load 1]
+        $pin disconnect
+        $pin connect $copy_net
+        lassign [[$pin getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+    }
+    puts "[$inst getName]: [llength $loads] loads shared with copies up to clkbuf_copy_$copies"
+  }
 }
 
 # A new hold buffer on an input's net is a new first gate of that input, far from the diode that
@@ -111,12 +181,25 @@ dict for {name entry} $after {
 puts "Routing $rerouted changed nets again"
 
 global_route -end_incremental -allow_congestion
+source flow/scripts/route_layers.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # A round of antenna repair here left the guides too crowded for the router (DRT-0352), so the
 # ECO only checks; sign-off's antenna check judges the result.
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Hold buffers stand at their endpoints, so the wire from their driver is long, and three such
+# nets broke the antenna rule after the rounds of run 32. A round of its own repairs them as the
+# flow's router does, with diodes and another detailed route.
+if {"antennas" in $::env(ECO_REPAIRS)} {
+  set rounds 0
+  while {[check_antennas] && [incr rounds] <= 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
