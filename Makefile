@@ -62,20 +62,17 @@ HANDOFF := build/handoff
 PORT_FINAL := build/flow/results/ihp-sg13g2/fra_port/eco3
 TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/eco
 
-# Each ECO round of the partition reads sign-off's extraction of the round before: hold on the
-# routed variant base, then setup (with the rebuffer chains taken out), then clock fanout and
-# antennas. The views and the top come from the last (eco3). The top then gets one round of hold
-# and setup against its own extraction.
+# Each ECO round of the partition reads sign-off's extraction of the database it starts from:
+# rebuffer chains, setup and hold on the routed variant base into eco2, then clock fanout and
+# antennas into eco3, whose views the top reads. (Run 29's hold-only round wrote eco.) The top then
+# gets one round against its own extraction: long clock wires, hold and setup.
 EXTRACT = $(SIGNOFF) run signoff/fra_port.toml --only parasitics -j $(JOBS)
 
 handoff:
 	$(MAKE) port-finish
 	$(EXTRACT) -D variant=base --out build/signoff/fra_port_base
-	$(MAKE) port-eco FLOW_VARIANT=base ECO_VARIANT=eco ECO_REPAIRS=hold \
+	$(MAKE) port-eco FLOW_VARIANT=base ECO_VARIANT=eco2 ECO_REPAIRS="unchain setup hold" \
 	  ECO_PARASITICS=build/signoff/fra_port_base/parasitics
-	$(EXTRACT) -D variant=eco --out build/signoff/fra_port_eco
-	$(MAKE) port-eco FLOW_VARIANT=eco ECO_VARIANT=eco2 ECO_REPAIRS="unchain setup hold" \
-	  ECO_PARASITICS=build/signoff/fra_port_eco/parasitics
 	$(EXTRACT) -D variant=eco2 --out build/signoff/fra_port_eco2
 	$(MAKE) port-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="fanout antennas" \
 	  ECO_PARASITICS=build/signoff/fra_port_eco2/parasitics
@@ -83,7 +80,7 @@ handoff:
 	$(MAKE) top-finish
 	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=base \
 	  --out build/signoff/creamery_fra_base
-	$(MAKE) top-eco FLOW_VARIANT=base ECO_VARIANT=eco ECO_REPAIRS="hold setup" \
+	$(MAKE) top-eco FLOW_VARIANT=base ECO_VARIANT=eco ECO_REPAIRS="clockwire hold setup antennas" \
 	  ECO_PARASITICS=build/signoff/creamery_fra_base/parasitics
 	mkdir -p $(HANDOFF)/fra_port $(HANDOFF)/creamery_fra
 	cp $(PORT_FINAL)/6_final.gds $(HANDOFF)/fra_port/fra_port.gds

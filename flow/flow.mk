@@ -46,14 +46,14 @@ port-abstract: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
 	done
 
 # ECO on the finished partition
-# The partition is finished in three rounds of ECO: hold on the routed variant base into eco,
-# setup by sizing into eco2 (after taking out chains of rebuffer cells, and with hold checked
-# again), then clock fanout and antennas into eco3, the variant that sign-off,
-# the netlist checks and the top read (PORT_FINAL_VARIANT). make handoff runs the rounds in order.
-# A second setup round moved the worst slack by 5 ps (run 29).
+# The partition is finished in two rounds of ECO: on the routed variant base, chains of rebuffer
+# cells, setup by sizing and hold into eco2, then clock fanout and antennas into eco3, the variant
+# that sign-off, the netlist checks and the top read (PORT_FINAL_VARIANT). make handoff runs the
+# rounds in order. A second setup round moved the worst slack by 5 ps (run 29).
 PORT_FINAL_VARIANT ?= eco3
 
-# The top is finished in one round, hold and setup by sizing on the routed variant base, into eco.
+# The top is finished in one round on the routed variant base, into eco: long clock wires to
+# registers, hold, setup by sizing, and antennas after routing.
 TOP_FINAL_VARIANT ?= eco
 
 # The finished database of FLOW_VARIANT is copied into the variant ECO_VARIANT and repaired there

@@ -26,15 +26,15 @@ fra_port,bench_hit_latency_cycles,4
 fra_port,bench_mbist_cycles,5132
 fra_port,bench_miss_latency_cycles,13
 fra_port,bench_stream_beats_per_cycle,0.801
-fra_port,cell_area_um2,398555
-fra_port,core_area_um2,1.49916e+06
-fra_port,die_area_um2,1.51553e+06
+fra_port,cell_area_um2,404315
+fra_port,core_area_um2,1.48168e+06
+fra_port,die_area_um2,1.49795e+06
 fra_port,excepted_endpoints,0
 fra_port,exceptions,4
-fra_port,hold_slack_ns,0.018354
+fra_port,hold_slack_ns,0.026136
 fra_port,period_ns,7.3
-fra_port,power_mw,37.9647
-fra_port,setup_slack_ns,-0.23256
-fra_port,synth_cells,19556
-fra_port,timed_endpoints,20097
-fra_port,wire_length_um,1.72267e+06
+fra_port,power_mw,38.5203
+fra_port,setup_slack_ns,-0.442903
+fra_port,synth_cells,19973
+fra_port,timed_endpoints,20340
+fra_port,wire_length_um,1.72892e+06

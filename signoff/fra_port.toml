@@ -3,8 +3,8 @@ include = "signoff/fra_port.limits.toml"
 design = "designs/fra_port.json"
 
 # The finished partition: the flow variant eco3, after the ECO rounds on the routed variant base
-# (flow/flow.mk). -D variant=base, eco or eco2 judges an earlier round, whose parasitics the next round
-# reads.
+# (flow/flow.mk). -D variant=base or eco2 judges an earlier round, whose parasitics the next
+# round reads.
 [vars]
 variant = "eco3"
 

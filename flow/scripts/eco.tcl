@@ -128,11 +128,60 @@ if {"fanout" in $::env(ECO_REPAIRS)} {
   }
 }
 
+# At the top the MBIST pass registers stand by their west output pins, 1.5 mm from the tree buffer
+# that clocks them, and their clock pins read 290 ps of slew (run 35). A net of the tree that
+# clocks only registers, with loads more than 800 um from its driver, gets a buffer of the
+# driver's cell halfway to them.
+if {"clockwire" in $::env(ECO_REPAIRS)} {
+  set reach [expr {800 * [$block getDbUnitsPerMicron]}]
+  set repeaters 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {![string match sg13g2_buf* [[$driver_inst getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    set leaf 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set master [[$pin getInst] getMaster]
+      if {[$master isBlock] || [string match sg13g2_buf* [$master getName]]} { set leaf 0 }
+      lassign [$pin getAvgXY] found x y
+      lappend loads $pin
+      incr sum_x $x
+      incr sum_y $y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {!$leaf || $far <= $reach || ![llength $loads]} continue
+    set repeater [odb::dbInst_create $block [$driver_inst getMaster] "clock_repeater_[incr repeaters]"]
+    set repeater_net [odb::dbNet_create $block "clock_repeater_net_$repeaters"]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $repeater_net
+    foreach pin $loads {
+      $pin disconnect
+      $pin connect $repeater_net
+    }
+    set center_x [expr {$sum_x / [llength $loads]}]
+    set center_y [expr {$sum_y / [llength $loads]}]
+    $repeater setLocation [expr {($driver_x + $center_x) / 2}] [expr {($driver_y + $center_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    puts [format "%s: loads up to %.0f um away, repeater clock_repeater_%d halfway" \
+      [$net getName] [expr {double($far) / [$block getDbUnitsPerMicron]}] $repeaters]
+  }
+}
+
 # A new hold buffer on an input's net is a new first gate of that input, far from the diode that
 # the flow put beside the old one, and 15 such nets broke the antenna rule. Each gets a diode
 # of its own, as the inputs' first gates do (port_antennas.tcl).
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
+set diode_index 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || $net eq "NULL"} continue
@@ -140,7 +189,9 @@ foreach port [$block getBTerms] {
     set gate [$pin getInst]
     if {![$pin isInputSignal] || [dict exists $masters [$gate getName]]} continue
     if {![string match hold* [$gate getName]]} continue
-    set inst [odb::dbInst_create $block $diode "antenna_$::env(FLOW_VARIANT)_[incr diodes]"]
+    while {[$block findInst "hold_antenna_[incr diode_index]"] ne "NULL"} {}
+    set inst [odb::dbInst_create $block $diode "hold_antenna_$diode_index"]
+    incr diodes
     [$inst findITerm A] connect $net
     lassign [$gate getLocation] x y
     $inst setLocation $x $y

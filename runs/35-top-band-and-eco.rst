@@ -1,0 +1,62 @@
+Top on the taller partition, with a band of 260 um and an ECO round
+===================================================================
+
+The partition of runs 32 and 34 is 1,610 to 1,629 um high, against 1,588 um in run 31, and with
+the die held at 2:1 the band below the partitions shrank from 264.60 to 223.02 um. On the views
+of run 32 the top's global placement did not converge there: after 17 routability rounds its
+overflow rose again from 0.60 to 0.95, with the density penalty at 1e28, and it was stopped.
+The movable cells and their fillers filled 53% of the free area, which was the target density.
+
+``top_core.tcl`` now keeps at least ``TOP_MIN_BAND`` (260 um) below the partitions and lets the
+outline fall a little short of 2:1 (the own outline check allows 1.9 to 2.1). On the same views
+the top then placed in 12 routability rounds. On run 34's views the die is
+3,801.60 x 1,921.50 um (1.978:1) with a band of 260.82 um.
+
+This run is the top on run 34's views. Its sign-off checks of timing, parasitics, electrical,
+clocks and antennas ran on the routed top (``-D variant=base``) and after one ECO round
+(``make top-eco``, ``ECO_REPAIRS="hold setup"``, the script of the partition's rounds)::
+
+   signoff run signoff/creamery_fra.toml --only parasitics,slack,electrical,clocks,antenna \
+     -D variant=base -j 4 --out build/signoff/creamery_fra_base34
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 31
+     - routed
+     - after the ECO round
+   * - setup WNS (ns), endpoints
+     - -0.237, 67 (fill bus to ``u_port0``)
+     - -0.630, 20 (``u_port0/req_demand_line[0]`` to ``u_arbiter/ack[4]``)
+     - -0.328, 10 (``u_port0/req_prefetch_line[14]`` to ``u_arbiter/ack[4]``)
+   * - hold WNS, func, fast (ns)
+     - met
+     - -0.102, 11 (``ahb3_hready`` into ``u_port3``)
+     - -0.023, 1 (``ahb3_htrans[0]`` into ``u_port3``)
+   * - hold WNS, shift, fast (ns)
+     - -0.007, 1
+     - -0.145, 23
+     - -0.066, 7
+   * - scan output setup (ns)
+     - met
+     - -0.091 (``scan_out[22]``)
+     - met
+   * - clock slew
+     - pass
+     - 6 pins over, 290 ps at typical (limit 150)
+     - 6 pins over, 290 ps
+   * - antenna nets
+     - 0
+     - 0
+     - 1 (ratio 205.9, a net the round routed again)
+
+The sizing round moved 51 cells and routed 182 nets again. The fill bus no longer leads: the
+partition's setup at its ``fill_line`` pins fell by about 0.07 ns with the split clock gates,
+and the round sized the bus's drivers. The request paths from the west partition to the
+arbiter now lead; the demand line leaves its register on the partition's ungated tree, later
+than from the gated one it had until run 29, which was not measured on its own. The slow clock
+pins are the MBIST pass registers, which stand by their west output pins, 1.5 mm from the leaf
+of the tree that drives them through one long-wire buffer (314 fF). The DRC, LVS, bench and
+gate-level checks were not run on this trial; the top is built again on the partition of run 36
+(run 37).
