@@ -180,45 +180,43 @@ Partition area
 
 The utilization of 56% counts cells and macros over the core of the routed
 partition. Scan flops, the clock tree, hold buffers and timing repair grow the
-synthesized cells on the way to the routed database. With tie cells beside
-their SRAM pins and the long nets repaired against their extracted capacitance,
-run 28 measured that growth as 1.54 (256,079 um² synthesized without ABC's
-buffers, 393,855 um² routed). The core is sized for it:
+synthesized cells on the way to the routed database. Once global routing used
+Metal5 over the SRAM columns, run 32 measured that growth as 1.547 (255,906 um²
+synthesized without ABC's buffers, 395,904 um² after the ECO rounds). The core
+is sized for 1.56 from the synthesized netlist, here that of run 34:
 
 =================================================================  ===========
 item                                                               um²
 =================================================================  ===========
 4 way SRAMs, 784.48 x 118.78 um each                               372,722
 tag SRAM, 784.48 x 64.36 um                                        50,489
-synthesized cells without ABC's buffers (``LINE_BUFFERS`` = 4)     256,079
-routed cells, x 1.54 (est.)                                        394,362
-cells and macros, routed (est.)                                    817,573
-core at 56%                                                        1,459,952
+synthesized cells without ABC's buffers (``LINE_BUFFERS`` = 4)     259,490
+routed cells, x 1.56 (est.)                                        404,804
+cells and macros, routed (est.)                                    828,015
+core at 56%                                                        1,478,598
 =================================================================  ===========
 
 The partition is 930.24 um wide, so that four of them fit the die, which
 leaves a core of 924.48 um between margins of six sites. The core is
-1,459,952 / 924.48 = 1,579 um high, rounded up to 418 rows of 3.78 um,
-1,580.04 um, and the partition is 930.24 x 1,587.60 um. The floorplan step
+1,478,598 / 924.48 = 1,599 um high, rounded up to 424 rows of 3.78 um,
+1,602.72 um, and the partition is 930.24 x 1,610.28 um. The floorplan step
 recomputes these figures from the synthesized netlist. The routed partition of
-run 29 fills 57.0% of its core, since its ECO added 274 hold buffers and 202
-antenna diodes.
+run 34 fills 55.7% of its core (401,485 um² of cells).
 
 Floorplan
 ---------
 
-The block is a rectangle of 3,801.60 x 1,902.60 um (2:1). The four partitions
-stand side by side along the north edge in R0, ``u_port0`` in the west, 10.08 um
-from the west and east die edges and 20.16 um apart, which is inside the
-specification's 25 um channel limit: 10.08 + 4 x 930.24 + 3 x 20.16 + 10.08 =
-3,801.60 um. The height is half the width, so the core is 1,882.44 um high (498
-rows). Eight rows (30.24 um) between the partitions and the core's north edge
-carry the AHB pins' wires, so a partition's upper edge is 40.32 um below the
-die's and its lower edge at y = 274.68 um, and the band of 264.60 um below the
-partitions holds the top logic. The top's cells fill about a sixth of
-the band (191,000 um², est.). Its height follows from the outline, not from
-its logic. The spare room is used by the fill bus and the buffers on its long
-runs.
+The block is a rectangle of 3,801.60 x 1,921.50 um (1.978:1). The four
+partitions stand side by side along the north edge in R0, ``u_port0`` in the
+west, 10.08 um from the west and east die edges and 20.16 um apart, which is
+inside the specification's 25 um channel limit: 10.08 + 4 x 930.24 + 3 x 20.16
++ 10.08 = 3,801.60 um. Eight rows (30.24 um) between the partitions and the
+core's north edge carry the AHB pins' wires, and the band below the partitions
+holds the top logic. At exactly 2:1 (498 rows) the band would be 223 um under
+partitions of 1,629 um, where the top's global placement did not converge (run
+35), so the core keeps a band of at least 260 um: 503 rows, 1,901.34 um, a band
+of 260.82 um. The top's cells fill about a sixth of the band. The spare room is
+used by the fill bus and the buffers on its long runs.
 
 In the band, the flash input register, the ECC decoders, the fill register and
 the arbiter sit in the middle, just above the flash pins. The fill bus (278

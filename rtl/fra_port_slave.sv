@@ -81,22 +81,16 @@ module fra_port_slave #(
 
   // Next beat of a burst. Within a wrapping burst the low address bits wrap, and after its last beat
   // the sequence goes on from the beat after the highest address of the wrap block.
-  // The block above the wrap bits is counted up apart from them, and their carry only selects it,
-  // so that the burst decode does not lead the 15-bit carry chain (run 34: -0.44 ns from HTRANS).
   function automatic beat_t successor(input beat_t beat);
-    beat_t       result;
-    logic [3:0]  low;
-    logic [4:0]  past_wrap;
-    logic [21:7] next_block;
-    low        = beat.address[6:3] + 4'd1;
-    past_wrap  = {1'b0, beat.address[6:3] | beat.wrap_mask} + 5'd1;
-    next_block = beat.address[21:7] + 15'd1;
+    beat_t      result;
+    logic [3:0] low;
+    low = beat.address[6:3] + 4'd1;
     if (beat.remaining != 4'd0) begin
       result.address   = {beat.address[21:7], (beat.address[6:3] & ~beat.wrap_mask) | (low & beat.wrap_mask)};
       result.wrap_mask = beat.wrap_mask;
       result.remaining = beat.remaining - 4'd1;
     end else begin
-      result.address   = {past_wrap[4] ? next_block : beat.address[21:7], past_wrap[3:0]};
+      result.address   = (beat.address | {15'd0, beat.wrap_mask}) + 19'd1;
       result.wrap_mask = 4'd0;
       result.remaining = 4'd0;
     end

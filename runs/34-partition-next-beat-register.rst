@@ -1,5 +1,5 @@
 Partition with the predictor's next beat in a register
-=====================================================
+======================================================
 
 In run 32, 76 of the paths that missed setup started at the slave's ``data_beat`` and ran through
 the predictor's 19-bit increment (``successor``) before the line buffers' use order and the demand
@@ -29,18 +29,25 @@ violation. No tree buffer was over the fanout limit in this run.
 Sign-off
 --------
 
-::
+The first whole run ended ``SIGNOFF FAIL`` only because ``signoff/pending`` still held rows for
+slew, capacitance and antennas under which nothing failed any more. With those rows removed the
+whole run was repeated on the same database and RTL::
 
-   signoff run signoff/fra_port.toml -j 6 --out build/signoff/fra_port --record
+   signoff run signoff/fra_port.toml -j 10 --out build/signoff/fra_port --record
 
-ends ``SIGNOFF FAIL fra_port``: 25 checks pass, among them DRC, LVS, routing, clocks, IR drop,
-power (38.5 mW), the gate-level runs and mutants; hold is met at every corner (0.026 ns); no pin
-is over the slew, capacitance or fanout limit and no net breaks an antenna rule, so antenna and
-electrical fail only because their pending rows are now empty. The own utilization script reads
-55.7% (cells 401,485 um2, SRAMs 423,211 um2, core 1,481,683 um2) and passes. Setup::
+It ends ``SIGNOFF OPEN fra_port``: 27 checks pass, among them DRC, LVS, antennas, routing,
+clocks, electrical (no pin over the slew, capacitance or fanout limit), IR drop, power
+(38.5 mW), the gate-level runs, coverage and mutants, and hold is met at every corner
+(0.026 ns). Only setup stays open on its pending row. The own utilization script reads 55.7%
+(cells 401,485 um2, SRAMs 423,211 um2, core 1,481,683 um2) and passes. Setup::
 
    fail setup/func/slow_1p08V_125C: -0.4429 ns (at least 0), ahb_htrans[0] to
      u_slave/data_successor[26]$_DFFE_PN0P_/D; 29 of 5866 endpoints miss, by 2.618 ns in all
+
+The netlist checks on this partition's final database and run 35's top (``make -f
+tests/tests.mk scan-shift xcheck mbist-netlist test-doc``) pass: 6 and 28 chains shift, with
+421 or 422 flops in each partition chain, no control output is unknown after reset, and MBIST
+finishes in 5,132 cycles with all 20 pass bits set.
 
 The increment now starts at the AHB inputs, 3.6 ns into the cycle, and the burst decode of
 ``HTRANS`` and ``HBURST`` leads its 15-stage carry chain (2.3 ns). The paths from ``data_beat``
@@ -74,3 +81,7 @@ only selects it.
      - 57.03%
      - 54.6%
      - 55.7%
+
+The diodes that this run's hold repair placed beside hold buffers on inputs are named
+``antenna_eco2_N``; the ECO script now names them ``hold_antenna_N`` whatever the variant, so a
+rebuilt database differs from this one in those names.

@@ -25,38 +25,69 @@ clocks and antennas ran on the routed top (``-D variant=base``) and after one EC
    * - figure
      - run 31
      - routed
-     - after the ECO round
+     - first ECO round
+     - final ECO round
    * - setup WNS (ns), endpoints
      - -0.237, 67 (fill bus to ``u_port0``)
      - -0.630, 20 (``u_port0/req_demand_line[0]`` to ``u_arbiter/ack[4]``)
      - -0.328, 10 (``u_port0/req_prefetch_line[14]`` to ``u_arbiter/ack[4]``)
+     - -0.221, 10 (``u_port0/req_prefetch_line[10]`` to ``u_arbiter/ack[4]``)
    * - hold WNS, func, fast (ns)
      - met
      - -0.102, 11 (``ahb3_hready`` into ``u_port3``)
      - -0.023, 1 (``ahb3_htrans[0]`` into ``u_port3``)
+     - -0.022, 1 (the same)
    * - hold WNS, shift, fast (ns)
      - -0.007, 1
      - -0.145, 23
      - -0.066, 7
+     - -0.064, 7
    * - scan output setup (ns)
      - met
      - -0.091 (``scan_out[22]``)
+     - met
      - met
    * - clock slew
      - pass
      - 6 pins over, 290 ps at typical (limit 150)
      - 6 pins over, 290 ps
+     - pass
    * - antenna nets
      - 0
      - 0
      - 1 (ratio 205.9, a net the round routed again)
+     - 0
 
-The sizing round moved 51 cells and routed 182 nets again. The fill bus no longer leads: the
+The first round (``ECO_REPAIRS="hold setup"``) sized 51 cells and routed 182 nets again. The fill bus no longer leads: the
 partition's setup at its ``fill_line`` pins fell by about 0.07 ns with the split clock gates,
 and the round sized the bus's drivers. The request paths from the west partition to the
 arbiter now lead; the demand line leaves its register on the partition's ungated tree, later
 than from the gated one it had until run 29, which was not measured on its own. The slow clock
 pins are the MBIST pass registers, which stand by their west output pins, 1.5 mm from the leaf
-of the tree that drives them through one long-wire buffer (314 fF). The DRC, LVS, bench and
-gate-level checks were not run on this trial; the top is built again on the partition of run 36
-(run 37).
+of the tree that drives them through one long-wire buffer (314 fF).
+
+The round was then run again from the routed top with two more repairs (``ECO_REPAIRS=
+"clockwire hold setup antennas"``): a clock net that clocks only registers, with loads more than
+800 um from its driver, gets a buffer of the driver's cell halfway to them (5 such nets, all to
+the MBIST pass registers), and antennas are repaired after routing. That is the final top
+(variant ``eco``), and its whole sign-off::
+
+   signoff run signoff/creamery_fra.toml -j 12 --out build/signoff/creamery_fra --record
+
+ends ``SIGNOFF OPEN creamery_fra``: 28 checks pass (DRC in 20 minutes, LVS, the bench, coverage,
+mutants, 24 gate-level runs, IR drop 0.21%, power 168.0 mW among them), and slack and levels are
+open on their pending rows. Clocks, antennas and electrical now pass; setup misses by 0.221 ns on 10
+endpoints (``u_port0/req_prefetch_line[10]`` to ``u_arbiter/ack[4]``), and hold by 22 ps at fast
+in func and mbist (``ahb3_htrans[0]`` into ``u_port3``, 1 endpoint) and by 64 ps in shift (7
+endpoints), where the round's hold repair stopped at -0.188 ns against the flow's 0.2 ns margin
+on AHB inputs.
+
+The own checks on both runs (``make flat-timing sram-slack partition-utilization
+partition-channels top-outline levels-ir-drop``): SRAM paths 0.588 ns at slow (pass, against
+0.365), utilization 55.7%, channels 20.16 um and outline 1.978:1 pass, IR drop of both levels
+0.37% (pass); flat timing misses setup by 0.675 ns (``ahb1_hburst[2]`` into ``u_port1``'s
+next-beat register, the partition's own miss with the top's input wire ahead of it) and hold by
+8 ps at fast in func (a line-buffer word into ``u_port2``'s way 2 ``A_DIN``, which the partition
+alone meets with 26 ps) and 5 ps in shift. The netlist checks pass on this top and run 34's
+partition (scan shift of 28 chains, four-state reset, MBIST in 5,132 cycles with all 20 pass
+bits).

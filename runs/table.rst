@@ -362,3 +362,30 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - not routed
      - not routed
      - not recorded
+   * - 34
+     - fra_port, eleventh (next beat in a register), core for 56% (``PORT_CELL_GROWTH`` 1.56)
+     - GDS, sign-off (extracted, slow func)
+     - -0.443
+     - -2.62
+     - 0.026 (met)
+     - 0
+     - 0 (router and sign-off)
+     - 824,696 um2, 55.7%
+   * - 35
+     - creamery_fra, on run 34's views (band of 260 um, ECO round)
+     - GDS, sign-off (extracted, slow func)
+     - -0.630 routed, -0.221 after the ECO round
+     - -4.93, -0.73
+     - -0.102 routed, -0.022 after the ECO round (fast, func)
+     - 0
+     - 0 (router and sign-off)
+     - 184,690 um2 of top cells
+   * - 36
+     - fra_port, twelfth (next block counted apart), not adopted
+     - first ECO round (stopped)
+     - -0.91 (flow, final report), -0.744 after sizing
+     - -12.4 (flow)
+     - not measured
+     - 0
+     - 0 (router)
+     - 817,696 um2, 55.3% before the ECO
