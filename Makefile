@@ -60,12 +60,12 @@ ci: generated lint docs
 # Hand-off views of both levels, collected from the final databases
 HANDOFF := build/handoff
 PORT_FINAL := build/flow/results/ihp-sg13g2/fra_port/eco3
-TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/eco
+TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/eco3
 
 # Each ECO round of the partition reads sign-off's extraction of the database it starts from:
 # rebuffer chains, setup and hold on the routed variant base into eco2, then clock fanout and
 # antennas into eco3, whose views the top reads. (Run 29's hold-only round wrote eco.) The top then
-# gets one round against its own extraction: long clock wires, hold and setup.
+# gets three rounds against its own extraction (flow/flow.mk).
 EXTRACT = $(SIGNOFF) run signoff/fra_port.toml --only parasitics -j $(JOBS)
 
 handoff:
@@ -82,6 +82,14 @@ handoff:
 	  --out build/signoff/creamery_fra_base
 	$(MAKE) top-eco FLOW_VARIANT=base ECO_VARIANT=eco ECO_REPAIRS="clockwire hold setup antennas" \
 	  ECO_PARASITICS=build/signoff/creamery_fra_base/parasitics
+	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=eco \
+	  --out build/signoff/creamery_fra_eco
+	$(MAKE) top-eco FLOW_VARIANT=eco ECO_VARIANT=eco2 ECO_REPAIRS="hold holdpins" \
+	  ECO_PARASITICS=build/signoff/creamery_fra_eco/parasitics
+	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=eco2 \
+	  --out build/signoff/creamery_fra_eco2
+	$(MAKE) top-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="hold holdpins" \
+	  ECO_PARASITICS=build/signoff/creamery_fra_eco2/parasitics
 	mkdir -p $(HANDOFF)/fra_port $(HANDOFF)/creamery_fra
 	cp $(PORT_FINAL)/6_final.gds $(HANDOFF)/fra_port/fra_port.gds
 	cp $(PORT_FINAL)/6_final.v $(HANDOFF)/fra_port/fra_port.v

@@ -52,9 +52,10 @@ port-abstract: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
 # rounds in order. A second setup round moved the worst slack by 5 ps (run 29).
 PORT_FINAL_VARIANT ?= eco3
 
-# The top is finished in one round on the routed variant base, into eco: long clock wires to
-# registers, hold, setup by sizing, and antennas after routing.
-TOP_FINAL_VARIANT ?= eco
+# The top is finished in three rounds on the routed variant base: long clock wires to registers,
+# hold, setup by sizing and antennas after routing into eco, then hold with delay cells in front
+# of the endpoints that hold repair leaves into eco2 and again into eco3.
+TOP_FINAL_VARIANT ?= eco3
 
 # The finished database of FLOW_VARIANT is copied into the variant ECO_VARIANT and repaired there
 # against sign-off's extracted parasitics of it (flow/scripts/eco.tcl), which a sign-off run

@@ -58,8 +58,8 @@ clocks and antennas ran on the routed top (``-D variant=base``) and after one EC
      - 1 (ratio 205.9, a net the round routed again)
      - 0
 
-The first round (``ECO_REPAIRS="hold setup"``) sized 51 cells and routed 182 nets again. The fill bus no longer leads: the
-partition's setup at its ``fill_line`` pins fell by about 0.07 ns with the split clock gates,
+The first round (``ECO_REPAIRS="hold setup"``) sized 51 cells and routed 182 nets again. The
+fill bus no longer leads: the partition's setup at its ``fill_line`` pins fell by about 0.07 ns with the split clock gates,
 and the round sized the bus's drivers. The request paths from the west partition to the
 arbiter now lead; the demand line leaves its register on the partition's ungated tree, later
 than from the gated one it had until run 29, which was not measured on its own. The slow clock
@@ -69,25 +69,34 @@ of the tree that drives them through one long-wire buffer (314 fF).
 The round was then run again from the routed top with two more repairs (``ECO_REPAIRS=
 "clockwire hold setup antennas"``): a clock net that clocks only registers, with loads more than
 800 um from its driver, gets a buffer of the driver's cell halfway to them (5 such nets, all to
-the MBIST pass registers), and antennas are repaired after routing. That is the final top
-(variant ``eco``), and its whole sign-off::
+the MBIST pass registers), and antennas are repaired after routing (variant ``eco``). Its whole
+sign-off run with ``--record`` ended ``SIGNOFF OPEN`` with 28 checks passing, DRC, LVS, clocks and
+antennas among them (power 168.0 mW, IR drop 0.21%).
+
+The hold repair left AHB inputs into the partitions short of the flow's margin (RSZ-0064), and
+sign-off found 22 ps of hold missing in func and 64 ps in shift there. Two more rounds
+(``ECO_REPAIRS="hold holdpins"``, variants ``eco2`` and ``eco3``) put a delay cell
+(``sg13g2_dlygate4sd1_1``) in front of each endpoint that hold repair leaves, where its setup
+slack stays above 0.3 ns: 45 cells, then 9. ``insert_buffer`` crashed on the second pin of the
+first try, so the script connects the cell itself. After ``eco2`` only ``link_data[5]`` into the
+link register missed, by 4 ps in shift, and the flow SDC gives the link inputs 0.1 ns of hold
+margin as it does the scan inputs; ``eco3`` ran with it (``eco2`` ran without, so ``make handoff``
+rebuilds a slightly different ``eco2``). The final top is ``eco3``, and its whole sign-off::
 
    signoff run signoff/creamery_fra.toml -j 12 --out build/signoff/creamery_fra --record
 
-ends ``SIGNOFF OPEN creamery_fra``: 28 checks pass (DRC in 20 minutes, LVS, the bench, coverage,
-mutants, 24 gate-level runs, IR drop 0.21%, power 168.0 mW among them), and slack and levels are
-open on their pending rows. Clocks, antennas and electrical now pass; setup misses by 0.221 ns on 10
-endpoints (``u_port0/req_prefetch_line[10]`` to ``u_arbiter/ack[4]``), and hold by 22 ps at fast
-in func and mbist (``ahb3_htrans[0]`` into ``u_port3``, 1 endpoint) and by 64 ps in shift (7
-endpoints), where the round's hold repair stopped at -0.188 ns against the flow's 0.2 ns margin
-on AHB inputs.
+ends ``SIGNOFF OPEN creamery_fra``: 28 checks pass (DRC in 20 minutes, LVS, clocks, antennas,
+electrical, the bench, coverage, mutants, 24 gate-level runs, IR drop, power 168.1 mW), and slack
+and levels are open on their pending rows. Setup misses by 0.221 ns on 10 endpoints (``u_port0/req_prefetch_line[10]`` to
+``u_arbiter/ack[4]``), unchanged by the hold rounds, and hold is met in every mode at every corner.
 
-The own checks on both runs (``make flat-timing sram-slack partition-utilization
-partition-channels top-outline levels-ir-drop``): SRAM paths 0.588 ns at slow (pass, against
-0.365), utilization 55.7%, channels 20.16 um and outline 1.978:1 pass, IR drop of both levels
-0.37% (pass); flat timing misses setup by 0.675 ns (``ahb1_hburst[2]`` into ``u_port1``'s
-next-beat register, the partition's own miss with the top's input wire ahead of it) and hold by
-8 ps at fast in func (a line-buffer word into ``u_port2``'s way 2 ``A_DIN``, which the partition
-alone meets with 26 ps) and 5 ps in shift. The netlist checks pass on this top and run 34's
+The own checks on the final databases of both runs (``make flat-timing sram-slack
+partition-utilization partition-channels top-outline levels-ir-drop``): SRAM paths 0.588 ns at
+slow (pass, against 0.365), utilization 55.7%, channels 20.16 um and outline 1.978:1 pass, IR
+drop of both levels 0.37% (pass, on ``eco``); flat timing misses setup by 0.744 ns (TNS -151 ns,
+AHB inputs into ``u_port3``'s next-beat register, the partition's own miss behind the top's input
+wire and its new hold delay cell; 0.675 ns on ``eco``) and hold by 8 ps at fast in func
+(line-buffer words into ``u_port2``'s way 2 and 3 ``A_DIN``, which the partition alone meets with
+26 ps) and 5 ps in shift (``flash_rd``). The netlist checks pass on the final top and run 34's
 partition (scan shift of 28 chains, four-state reset, MBIST in 5,132 cycles with all 20 pass
 bits).

@@ -24,4 +24,12 @@ run was stopped there, and the design stays at run 34's RTL and partition. Utili
 before the ECO (cells 394,485 um2, core 1,478,188 um2).
 
 Keeping the increment apart needs a boundary that synthesis does not optimize across, such as a
-kept module of its own; that was not tried.
+kept module of its own.
+
+A kept module was then tried at placement only, in a separate checkout of the final RTL: the
+block increment of the accepted beat as a module of its own
+(``fra_port_block_increment``, listed in ``SYNTH_KEEP_MODULES``), with the wrap carry selecting
+its output. With the same placement estimates (``port_rc.tcl``, ideal clocks), the worst path
+into ``data_successor`` read +0.14 ns against -0.27 ns on run 34's placed partition, and the
+partition's worst placed slack -0.21 ns against -0.27 ns. The trial was not routed and is not
+in the repository's RTL.

@@ -6,19 +6,19 @@ creamery_fra,bench_hit_latency_cycles,4
 creamery_fra,bench_mbist_cycles,5132
 creamery_fra,bench_miss_latency_cycles,13
 creamery_fra,bench_stream_beats_per_cycle,0.801
-creamery_fra,cell_area_um2,184691
+creamery_fra,cell_area_um2,185649
 creamery_fra,core_area_um2,7.17551e+06
 creamery_fra,die_area_um2,7.30477e+06
 creamery_fra,excepted_endpoints,306
 creamery_fra,exceptions,6
-creamery_fra,hold_slack_ns,-0.064176
+creamery_fra,hold_slack_ns,0.029623
 creamery_fra,max_delays_ns,7.3
 creamery_fra,period_ns,7.3
-creamery_fra,power_mw,168.034
-creamery_fra,setup_slack_ns,-0.220834
+creamery_fra,power_mw,168.057
+creamery_fra,setup_slack_ns,-0.22087
 creamery_fra,synth_cells,6031
 creamery_fra,timed_endpoints,9446
-creamery_fra,wire_length_um,2.0613e+06
+creamery_fra,wire_length_um,2.06231e+06
 fra_port,bench_contended_miss_latency_cycles,32
 fra_port,bench_cycles,5051
 fra_port,bench_hit_beats_per_cycle,1

@@ -372,14 +372,14 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0 (router and sign-off)
      - 824,696 um2, 55.7%
    * - 35
-     - creamery_fra, on run 34's views (band of 260 um, ECO round)
+     - creamery_fra, on run 34's views (band of 260 um, three ECO rounds)
      - GDS, sign-off (extracted, slow func)
-     - -0.630 routed, -0.221 after the ECO round
+     - -0.630 routed, -0.221 after the ECO rounds
      - -4.93, -0.73
-     - -0.102 routed, -0.022 after the ECO round (fast, func)
+     - -0.102 routed (fast, func), 0.030 after the ECO rounds (met)
      - 0
      - 0 (router and sign-off)
-     - 184,690 um2 of top cells
+     - 185,650 um2 of top cells
    * - 36
      - fra_port, twelfth (next block counted apart), not adopted
      - first ECO round (stopped)

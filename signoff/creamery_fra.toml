@@ -3,11 +3,11 @@ include = "signoff/creamery_fra.limits.toml"
 design = "design.json"
 
 # The partition's hand-off views that the top was built on, and the finished top: the flow
-# variant eco, after the ECO round on the routed variant base (flow/flow.mk). -D variant=base
-# judges the routed top, whose parasitics the round reads.
+# variant eco3, after the ECO rounds on the routed variant base (flow/flow.mk). -D variant=base,
+# eco or eco2 judges an earlier round, whose parasitics the next round reads.
 [vars]
 views = "build/flow/results/ihp-sg13g2/fra_port/eco3"
-variant = "eco"
+variant = "eco3"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/creamery_fra/$variant/1_2_yosys.v"

@@ -9,7 +9,7 @@ TEST_WORK ?= build/testscripts
 # The finished levels are the variants after their last ECO rounds (flow/flow.mk).
 PORT_VARIANT ?= eco3
 PORT_DESIGN ?= $(TEST_RESULTS)/fra_port/$(PORT_VARIANT)/$(TEST_STAGE).odb
-TOP_VARIANT ?= eco
+TOP_VARIANT ?= eco3
 TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TOP_VARIANT)/$(TEST_STAGE).odb
 
 .PHONY: scan-shift scan-shift-port scan-shift-top xcheck xcheck-port xcheck-top \

@@ -88,6 +88,46 @@ if {"hold" in $::env(ECO_REPAIRS)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
+# Hold repair stopped on AHB inputs into u_port3 (RSZ-0064, run 35), and insert_buffer crashed on
+# the second such pin. Each endpoint still short of hold gets a delay cell in front of it, while
+# its setup slack stays above 0.3 ns.
+if {"holdpins" in $::env(ECO_REPAIRS)} {
+  set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set delays 0
+  set delay_index 0
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max 0] {
+    lappend endpoints [get_full_name [$path pin]]
+  }
+  foreach name $endpoints {
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup < 0.3} {
+      puts "hold at $name left: setup slack [format %.3f $setup] ns"
+      continue
+    }
+    set load [$block findITerm $name]
+    if {$load eq "NULL"} {
+      puts "hold at $name left: not an instance pin"
+      continue
+    }
+    set net [$load getNet]
+    while {[$block findInst "hold_delay_[incr delay_index]"] ne "NULL"} {}
+    set delay [odb::dbInst_create $block $delay_cell "hold_delay_$delay_index"]
+    set delay_net [odb::dbNet_create $block "hold_delay_net_$delay_index"]
+    incr delays
+    [$delay findITerm A] connect $net
+    $load disconnect
+    $load connect $delay_net
+    [$delay findITerm X] connect $delay_net
+    lassign [$load getAvgXY] found x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    puts "hold at $name: delay cell hold_delay_$delay_index, setup slack [format %.3f $setup] ns"
+  }
+  puts "Placed $delays delay cells in front of hold endpoints"
+}
+
 # The tree builder gave the root buffer of the HRDATA register's gated tree 16 loads (run 32),
 # over IHP's fanout limit of 8. A tree buffer with more than 8 loads gets copies beside it on the
 # same input net, and each copy takes up to 8 of the loads, nearest first in x.

@@ -21,9 +21,10 @@ source sdc/creamery_fra/link.sdc
 source sdc/creamery_fra/test.sdc
 
 # In shift, sign-off found scan_in[27] 7 ps short of hold at fast into the flash port's input
-# register (run 31), which the flow had met at the functional clock. The scan inputs are repaired
-# with 0.1 ns in hand.
+# register (run 31), and link_data[5] 4 ps short into the link register (run 35), which the flow
+# had met at the functional clock. These inputs are repaired with 0.1 ns in hand.
 set_input_delay {*}$outside -min -0.1 [get_ports scan_in*]
+set_input_delay {*}$outside -min -0.1 $link_inputs
 source sdc/creamery_fra/reset.sdc
 
 # scan_en and test_mode change only while the clocks are stopped, before shift, capture or MBIST

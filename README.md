@@ -16,8 +16,8 @@ MBIST and full scan.
 streamed to GDS and run through the whole sign-off with `--record`. The
 partition (run 34) passes every check but setup, which misses by 0.443 ns on
 the slave's next-beat address from the AHB inputs. The top (run 35, on that
-partition) misses setup by 0.221 ns on one request channel and hold by 22 ps
-on one AHB input; its DRC, LVS, clocks, antennas and electrical checks pass.
+partition) misses setup by 0.221 ns on one request channel and meets hold in
+every mode; its DRC, LVS, clocks, antennas and electrical checks pass.
 The table gives each target with the figure measured and the run that made
 it. Open items are listed in `signoff/pending` and under Open items below.
 
@@ -40,8 +40,8 @@ and the netlist checks from the final databases of both runs.
 | MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of runs 34 and 35) | bench, test=mbist; 34, 35 |
 | clk 7.30 ns, partition, slow corner | setup slack at least 0 | -0.443 ns (func, mbist) on 29 endpoints, `ahb_htrans[0]` into the next-beat register | 34 |
 | clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -0.221 ns on 10 endpoints, `u_port0`'s request channel to the arbiter | 35 |
-| hold, both levels, fast corner | hold slack at least 0 | partition met at every corner (0.026 ns); top -0.022 ns in func and mbist (1 endpoint), -0.064 ns in shift (7), on AHB inputs into `u_port3` | 34, 35 |
-| flat timing across both levels | setup and hold met | setup -0.675 ns (the partition's miss behind the top's AHB input), hold -0.008 ns (func) and -0.005 ns (shift) at fast | 34, 35 (`make flat-timing`) |
+| hold, both levels, fast corner | hold slack at least 0 | partition met at every corner (0.026 ns); top met in every mode at every corner (0.030 ns) | 34, 35 |
+| flat timing across both levels | setup and hold met | setup -0.744 ns (the partition's miss behind the top's AHB inputs), hold -0.008 ns (func, an SRAM input) and -0.005 ns (shift, `flash_rd`) at fast | 34, 35 (`make flat-timing`) |
 | functional SRAM paths, func mode | at least 365 ps setup slack | 0.588 ns at slow, 4.436 ns at fast (flat, `make sram-slack`) | 34, 35 |
 | partition utilization | 56% | 55.7% routed (own script, within a point) | 34 |
 | channels between partitions | at most 25 um | 20.16 um | 35 |
@@ -86,7 +86,7 @@ counts as signed off. `rumur` (Debian package) is needed for `make model`.
 | `make ci` | the CI checks: generated files, lint, documents, the bench with coverage and mutants on the assembled block and the bench at the partition, the partition through global placement with its checks, and early sign-off of both levels (about 17 minutes on four cores) |
 | `make port-place`, `make port-route`, ... | partition flow stages (see `flow/flow.mk`) |
 | `make top-place`, `make top-route`, ... | top flow stages on the partition's abstract |
-| `make port-eco`, `make top-eco` | one ECO round on a finished level against sign-off's extraction of it (`flow/scripts/eco.tcl`, `FLOW_VARIANT` into `ECO_VARIANT`, repairs named in `ECO_REPAIRS`); `make handoff` runs the partition's rounds `base` to `eco2` to `eco3` and the top's `base` to `eco`, which sign-off reads |
+| `make port-eco`, `make top-eco` | one ECO round on a finished level against sign-off's extraction of it (`flow/scripts/eco.tcl`, `FLOW_VARIANT` into `ECO_VARIANT`, repairs named in `ECO_REPAIRS`); `make handoff` runs the partition's rounds `base` to `eco2` to `eco3` and the top's `base` to `eco` to `eco2` to `eco3`, which sign-off reads |
 | `make scan-shift`, `make xcheck`, `make mbist-netlist` | own netlist checks |
 | `make -f tests/tests.mk stream-two-buffers` | test=stream at `LINE_BUFFERS` = 2, on a copy of the RTL |
 | `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, utilization, channels, outline, IR drop of both levels |
@@ -107,16 +107,16 @@ The design is not signed off. Every failing sign-off item stands in
   own the same increment ran from `data_beat` into the line buffers and the
   demand line (-0.233 ns, run 32). Counting the block above the wrap bits apart
   in the RTL did not survive synthesis, which made it an increment with the
-  selected carry at its head again (run 36, not adopted). A kept module for the
-  increment was not tried.
+  selected carry at its head again (run 36, not adopted). The increment as a
+  kept module of its own gave +0.14 ns on those paths at placement (run 34:
+  -0.27 ns with the same estimates); it was not routed.
 - **Top.** Setup misses by 0.221 ns on the request channel from the west
-  partition to the arbiter in the middle of the band, and hold by 22 ps (func)
-  and 64 ps (shift) on AHB inputs straight into `u_port3`, where the ECO round's
-  hold repair stopped (run 35). The top is 1,921.50 um high (1.978:1), since at
-  2:1 its band under the taller partitions was too small for global placement
-  to converge.
-- **Flat timing** misses setup by 0.675 ns behind the partition's miss and hold
-  by 8 ps at an SRAM input of `u_port2`, which the partition alone meets.
+  partition to the arbiter in the middle of the band (run 35). The top is
+  1,921.50 um high (1.978:1), since at 2:1 its band under the taller partitions
+  was too small for global placement to converge.
+- **Flat timing** misses setup by 0.744 ns behind the partition's miss, hold by
+  8 ps at SRAM inputs of `u_port2`, which the partition alone meets, and by 5 ps
+  on `flash_rd` in shift.
 - **Not run:** a whole `make signoff` from a clean checkout. The levels were
   built stage by stage with the same targets (records in `runs/`).
 
