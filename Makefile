@@ -68,7 +68,8 @@ TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/eco3
 # gets three rounds against its own extraction (flow/flow.mk).
 EXTRACT = $(SIGNOFF) run signoff/fra_port.toml --only parasitics -j $(JOBS)
 
-handoff:
+# Partition: finished base, then the two ECO rounds and the views for the top.
+port-handoff:
 	$(MAKE) port-finish
 	$(EXTRACT) -D variant=base --out build/signoff/fra_port_base
 	$(MAKE) port-eco FLOW_VARIANT=base ECO_VARIANT=eco2 ECO_REPAIRS="unchain setup hold" \
@@ -77,6 +78,9 @@ handoff:
 	$(MAKE) port-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="fanout antennas" \
 	  ECO_PARASITICS=build/signoff/fra_port_eco2/parasitics
 	$(MAKE) port-abstract FLOW_VARIANT=eco3
+
+# Top on the partition's views (port-handoff writes them): finished base, then three ECO rounds.
+top-handoff:
 	$(MAKE) top-finish
 	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=base \
 	  --out build/signoff/creamery_fra_base
@@ -90,6 +94,13 @@ handoff:
 	  --out build/signoff/creamery_fra_eco2
 	$(MAKE) top-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="hold holdpins" \
 	  ECO_PARASITICS=build/signoff/creamery_fra_eco2/parasitics
+
+handoff:
+	$(MAKE) port-handoff
+	$(MAKE) top-handoff
+	$(MAKE) handoff-views
+
+handoff-views:
 	mkdir -p $(HANDOFF)/fra_port $(HANDOFF)/creamery_fra
 	cp $(PORT_FINAL)/6_final.gds $(HANDOFF)/fra_port/fra_port.gds
 	cp $(PORT_FINAL)/6_final.v $(HANDOFF)/fra_port/fra_port.v
@@ -102,12 +113,26 @@ handoff:
 	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/creamery_fra/creamery_fra.spef
 	cp sdc/creamery_fra/*.sdc $(HANDOFF)/creamery_fra/
 
-# Every level from a clean checkout to GDS, then the sign-off command and the own checks.
-# Each step runs even when one before it fails, and the target fails if any did.
-signoff: handoff
+# Every level from a clean checkout to GDS, then the sign-off command and the own checks. The
+# partition's sign-off runs while the top is built, with PORT_SIGNOFF_JOBS cores. Each check runs
+# even when one before it fails, and the target fails if any did. SIGNOFF_FLAGS=--record writes
+# the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+PORT_SIGNOFF_JOBS ?= 6
+
+.PHONY: port-handoff top-handoff handoff-views
+
+signoff:
+	$(MAKE) port-handoff
+	mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/fra_port.toml -j $(JOBS) --out build/signoff/fra_port || status=1; \
-	$(SIGNOFF) run signoff/creamery_fra.toml -j $(JOBS) --out build/signoff/creamery_fra || status=1; \
+	$(SIGNOFF) run signoff/fra_port.toml -j $(PORT_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fra_port \
+	  >build/signoff/fra_port.log 2>&1 & port_signoff=$$!; \
+	$(MAKE) top-handoff || status=1; \
+	$(MAKE) handoff-views || status=1; \
+	wait $$port_signoff || status=1; \
+	tail -n 45 build/signoff/fra_port.log; \
+	$(SIGNOFF) run signoff/creamery_fra.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/creamery_fra || status=1; \
 	for check in scan-shift xcheck mbist-netlist top-checks; do \
 	  $(MAKE) $$check || status=1; \
 	done; \

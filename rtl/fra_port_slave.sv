@@ -81,6 +81,24 @@ module fra_port_slave #(
 
   // Next beat of a burst. Within a wrapping burst the low address bits wrap, and after its last beat
   // the sequence goes on from the beat after the highest address of the wrap block.
+  function automatic beat_t successor_with(input beat_t beat, input logic [21:7] next_block);
+    beat_t      result;
+    logic [3:0] low;
+    logic [4:0] past_wrap;
+    low       = beat.address[6:3] + 4'd1;
+    past_wrap = {1'b0, beat.address[6:3] | beat.wrap_mask} + 5'd1;
+    if (beat.remaining != 4'd0) begin
+      result.address   = {beat.address[21:7], (beat.address[6:3] & ~beat.wrap_mask) | (low & beat.wrap_mask)};
+      result.wrap_mask = beat.wrap_mask;
+      result.remaining = beat.remaining - 4'd1;
+    end else begin
+      result.address   = {past_wrap[4] ? next_block : beat.address[21:7], past_wrap[3:0]};
+      result.wrap_mask = 4'd0;
+      result.remaining = 4'd0;
+    end
+    return result;
+  endfunction
+
   function automatic beat_t successor(input beat_t beat);
     beat_t      result;
     logic [3:0] low;
@@ -588,6 +606,13 @@ module fra_port_slave #(
     end
   end
 
+  logic [21:7] accepted_next_block;
+
+  fra_port_block_increment u_next_block (
+    .block      (ahb_haddr[21:7]),
+    .next_block (accepted_next_block)
+  );
+
   // The beat after the one in its data phase is counted up when that beat is accepted. Counted from
   // data_beat, the 19-bit increment led the predictor's paths into the line buffers and the demand
   // request, which missed setup by 0.23 ns (run 32).
@@ -595,7 +620,7 @@ module fra_port_slave #(
     if (!rst_n) begin
       data_successor <= successor(beat_t'(0));
     end else if (accept) begin
-      data_successor <= successor(accepted_beat);
+      data_successor <= successor_with(accepted_beat, accepted_next_block);
     end
   end
 

@@ -34,7 +34,7 @@ export SYNTH_HIERARCHICAL     = 1
 # placed beside the read registers they read. The front end names a module once for each instance.
 KEEP_PAIRS    = $(foreach index,0 1,fra_port_way_pair$$fra_port.u_pair$(index))
 KEEP_COMPARES = $(foreach index,0 1 2 3 4,fra_port_bist_compare$$fra_port.u_compare$(index))
-export SYNTH_KEEP_MODULES = $(KEEP_PAIRS) $(KEEP_COMPARES)
+export SYNTH_KEEP_MODULES = $(KEEP_PAIRS) $(KEEP_COMPARES) fra_port_block_increment$$fra_port.u_slave.u_next_block
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7300
 
