@@ -48,6 +48,11 @@ export PDN_TCL              = flow/scripts/top_pdn.tcl
 # Placement
 export PRE_IO_PLACEMENT_TCL  = flow/scripts/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/top_place.tcl
+# The arbiter's acknowledge registers stand at its centre during global placement
+# (flow/scripts/top_registers.tcl).
+export PRE_GLOBAL_PLACE_TCL  = flow/scripts/top_registers.tcl
+export TOP_CENTRE_MODULE    ?= u_arbiter
+export TOP_CENTRE_REGISTERS ?= u_arbiter/ack*
 # The arbiter and flash port stay where global placement puts them unless TOP_ARBITER_SPREAD is
 # set. Drawn to 0.4 of their spread around their centres, placed setup on the request paths went
 # from -0.34 to +0.10 ns, but global routing overflowed in the middle of the band; at 0.6

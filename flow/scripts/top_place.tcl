@@ -51,4 +51,15 @@ if {$spread ne ""} {
   }
 }
 
+# The registers that top_registers.tcl fixed for global placement are legalized with the rest.
+if {[info exists ::env(TOP_CENTRE_REGISTERS)] && $::env(TOP_CENTRE_REGISTERS) ne ""} {
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(TOP_CENTRE_REGISTERS) {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+}
+
 source flow/scripts/scan_stitch.tcl
