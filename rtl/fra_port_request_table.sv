@@ -75,12 +75,15 @@ module fra_port_request_table #(
     end
   end
 
-  // The demand line loads through an enable at the register. On a clock gate, which stands early
-  // in the tree, the late raise from the address phase missed setup by 0.32 ns.
+  // The demand line follows the beat's line while no demand is open and holds from the raise until
+  // the demand ends. Every reader qualifies it by req_demand_valid or demand_active, so its value
+  // while the slot is free is never used. Loaded on the raise itself, the late raise from the
+  // address phase led 17 enables and missed setup by 0.30 ns at global routing (run 37); on a
+  // clock gate, which stands early in the tree, it missed by 0.32 ns (run 29).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_demand_line <= 17'd0;
-    end else if (demand_free && demand_raise) begin
+    end else if (demand_free) begin
       req_demand_line <= beat_line;
     end
   end

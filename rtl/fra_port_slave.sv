@@ -725,10 +725,11 @@ module fra_port_slave #(
       hit_set    <= 6'd0;
       hit_way    <= 2'd0;
     end else begin
+      // The miss line follows the beat's line every cycle; the stream detector reads it only with
+      // miss_valid, which marks the cycle after a miss. Loaded on the miss alone, the late decision
+      // from the address phase missed setup by 0.19 ns at global routing (run 37).
       miss_valid <= decision.enter_waiting;
-      if (decision.enter_waiting) begin
-        miss_line <= beat_line;
-      end
+      miss_line  <= beat_line;
       hit_valid <= decision.served_cache;
       if (decision.served_cache) begin
         hit_set <= stage2_address[10:5];
