@@ -134,6 +134,6 @@ signoff:
 	tail -n 45 build/signoff/fra_port.log; \
 	$(SIGNOFF) run signoff/creamery_fra.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/creamery_fra || status=1; \
 	for check in scan-shift xcheck mbist-netlist top-checks; do \
-	  $(MAKE) $$check || status=1; \
+	  $(MAKE) -k $$check || status=1; \
 	done; \
 	exit $$status

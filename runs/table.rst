@@ -389,3 +389,21 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0
      - 0 (router)
      - 817,696 um2, 55.3% before the ECO
+   * - 37
+     - both levels, ``make signoff`` from a clean checkout (5c498b0 and fb2cd38)
+     - GDS, whole sign-off of both levels (extracted, slow func)
+     - partition -0.163, top -0.258
+     - partition -3.60
+     - partition 0.033, top 0.087 (met)
+     - 0
+     - 0 (sign-off)
+     - 402,760 um2 of partition cells
+   * - 38
+     - both levels, ``make signoff`` from a clean checkout (c50996f, RTL freeze)
+     - GDS, whole sign-off of both levels (extracted, slow func)
+     - partition -0.091, top -0.086, flat -0.544
+     - partition -0.489, top -0.369
+     - partition -0.004, top 0.118, flat -0.026
+     - 0
+     - 0 (sign-off)
+     - 821,660 um2, 55.6%

@@ -12,23 +12,24 @@ MBIST and full scan.
 
 ![creamery_fra layout](doc/images/creamery_fra.png)
 
-**Status: not signed off.** Both levels are built at full size, routed,
-streamed to GDS and run through the whole sign-off with `--record`. The
-partition (run 34) passes every check but setup, which misses by 0.443 ns on
-the slave's next-beat address from the AHB inputs. The top (run 35, on that
-partition) misses setup by 0.221 ns on one request channel and meets hold in
-every mode; its DRC, LVS, clocks, antennas and electrical checks pass.
-The table gives each target with the figure measured and the run that made
-it. Open items are listed in `signoff/pending` and under Open items below.
+**Status: not signed off. RTL frozen at commit c50996f.** `make signoff`
+rebuilt both levels from a clean checkout to GDS and ran the whole sign-off of
+both with `--record` (run 38, commit c50996f). The partition fails on setup by
+0.091 ns (14 endpoints) and on hold by 4 ps (one SRAM input) and passes every
+other check; the top fails on setup by 0.086 ns at one partition input, on the
+clock slew of three arbiter pins and on mutants (25 of 30); its DRC, LVS,
+antennas and electrical checks pass. The table gives each target with the
+figure measured and the run that made it. Open items are listed in
+`signoff/pending` and under Open items below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`).
-The partition's sign-off is run 34 (`signoff run signoff/fra_port.toml`,
-SIGNOFF OPEN, 27 checks pass) and the top's is run 35 on its views
-(`signoff run signoff/creamery_fra.toml`, SIGNOFF OPEN), both whole runs with
-`--record`. The bench figures come from the bench runs of these sign-off runs,
-and the netlist checks from the final databases of both runs.
+Figures come from run 38 (`make signoff SIGNOFF_FLAGS=--record` in a clean
+clone of commit c50996f; record in `runs/38-make-signoff-clean-checkout.rst`):
+the partition's whole `signoff run signoff/fra_port.toml` (SIGNOFF FAIL, 27
+checks pass) and the top's on its views (SIGNOFF FAIL), then the own checks on
+the same build. The bench figures come from the bench runs of these sign-off
+runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,21 +38,21 @@ and the netlist checks from the final databases of both runs.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of runs 34 and 35) | bench, test=mbist; 34, 35 |
-| clk 7.30 ns, partition, slow corner | setup slack at least 0 | -0.443 ns (func, mbist) on 29 endpoints, `ahb_htrans[0]` into the next-beat register | 34 |
-| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -0.221 ns on 10 endpoints, `u_port0`'s request channel to the arbiter | 35 |
-| hold, both levels, fast corner | hold slack at least 0 | partition met at every corner (0.026 ns); top met in every mode at every corner (0.030 ns) | 34, 35 |
-| flat timing across both levels | setup and hold met | setup -0.744 ns (the partition's miss behind the top's AHB inputs), hold -0.008 ns (func, an SRAM input) and -0.005 ns (shift, `flash_rd`) at fast | 34, 35 (`make flat-timing`) |
-| functional SRAM paths, func mode | at least 365 ps setup slack | 0.588 ns at slow, 4.436 ns at fast (flat, `make sram-slack`) | 34, 35 |
-| partition utilization | 56% | 55.7% routed (own script, within a point) | 34 |
-| channels between partitions | at most 25 um | 20.16 um | 35 |
-| outline | about 2:1 | 3,801.60 x 1,921.50 um (1.978:1), partitions 930.24 x 1,610.28 um, band 260.82 um | 35 |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.37% of both levels together (partition 0.16%, top 0.21%, `make levels-ir-drop`) | 34, 35 |
-| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 34, 35 |
-| partition routing, DRC, LVS, antennas, electrical | clean | 0 router violations, DRC, LVS, antennas, slew, capacitance and fanout clean | 34 |
-| top routing, DRC, LVS | clean | 0 router violations, DRC clean, LVS clean, antennas, clocks and electrical clean | 35 |
-| coverage and mutants | sign-off bars | coverage 98.4% lines, 98.5% branches; mutants pass at the partition (27 of 30 and 16 of 20) and at the top | 34, 35 |
-| cells | about 16,000 a partition, 12,000 at the top | 19,973 a partition and 6,031 at the top in the synthesized netlists (sign-off's count) | 34, 35 |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of run 38) | bench, test=mbist; 38 |
+| clk 7.30 ns, partition, slow corner | setup slack at least 0 | -0.091 ns (func, mbist) on 14 endpoints, `ahb_haddr[11]` into `u_request_table/req_demand_valid` | 38 |
+| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -0.086 ns on 11 endpoints, `ahb2_hburst[2]` into `u_port2` | 38 |
+| hold, both levels, fast corner | hold slack at least 0 | partition -0.004 ns on one endpoint (`write_way[1]` into the tag SRAM's `A_BM[48]`); top 0.118 ns | 38 |
+| flat timing across both levels | setup and hold met | setup -0.544 ns (`ahb2_hburst[2]` into `u_port2`'s next-beat register), hold -0.026 ns at fast (the tag SRAMs' `A_BM[48]`, the partition's own miss); shift met | 38 (`make flat-timing`) |
+| functional SRAM paths, func mode | at least 365 ps setup slack | 0.740 ns at slow, 4.502 ns at fast (flat, `make sram-slack`) | 38 |
+| partition utilization | 56% | 55.6% routed (own script, within a point) | 38 |
+| channels between partitions | at most 25 um | 20.16 um | 38 |
+| outline | about 2:1 | 3,801.60 x 1,917.72 um (1.982:1), partitions 930.24 x 1,610.28 um | 38 |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.38% of both levels together (partition 0.26%, top 0.13%, `make levels-ir-drop`) | 38 |
+| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 38 |
+| partition routing, DRC, LVS, antennas, electrical | clean | router, DRC, LVS, antennas, slew, capacitance and fanout clean | 38 |
+| top routing, DRC, LVS | clean | DRC, LVS, antennas and electrical clean; clock slew 161.87 ps on 3 arbiter clock pins at typ (limit 150 ps) | 38 |
+| coverage and mutants | sign-off bars | coverage passes at both levels; mutants pass at the partition (26 of 30, 16 of 20) and miss at the top (25 of 30, bar 85%; control 15 of 20 passes) | 38 |
+| cells | about 16,000 a partition, 12,000 at the top | 19,734 a partition and 6,031 at the top in the synthesized netlists (sign-off's count) | 38 |
 
 `LINE_BUFFERS` is 4. The first synthesis gave 11,919 cells and 2,432 flops at
 four buffers and 2,724 flops at five, over the 2,700 that six chains of 450
@@ -92,35 +93,32 @@ counts as signed off. `rumur` (Debian package) is needed for `make model`.
 | `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, utilization, channels, outline, IR drop of both levels |
 | `make port-picture`, `make top-picture` | the layout pictures in `doc/images` |
 | `make model` | the Murphi models |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own scripts |
+| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 38, 1 h 26 min) |
 
 The test command is `make ci`; CI runs it through `.ci/run`.
 
 ## Open items
 
 The design is not signed off. Every failing sign-off item stands in
-`signoff/pending` with its figure. The main ones:
+`signoff/pending` with its figure (run 38). The main ones:
 
-- **Partition setup.** -0.443 ns on 29 endpoints (run 34), from `ahb_htrans[0]`
-  into the slave's next-beat register, where the burst decode leads the carry
-  chain of the next beat's address. Before the next beat had a register of its
-  own the same increment ran from `data_beat` into the line buffers and the
-  demand line (-0.233 ns, run 32). Counting the block above the wrap bits apart
-  in the RTL did not survive synthesis, which made it an increment with the
-  selected carry at its head again (run 36, not adopted). The increment as a
-  kept module of its own gave +0.14 ns on those paths at placement (run 34:
-  -0.27 ns with the same estimates); it was not routed.
-- **Top.** Setup misses by 0.221 ns on the request channel from the west
-  partition to the arbiter in the middle of the band (run 35). The top is
-  1,921.50 um high (1.978:1), since at 2:1 its band under the taller partitions
-  was too small for global placement to converge.
-- **Flat timing** misses setup by 0.744 ns behind the partition's miss, hold by
-  8 ps at SRAM inputs of `u_port2`, which the partition alone meets, and by 5 ps
-  on `flash_rd` in shift.
-- **Not run:** a whole `make signoff` from a clean checkout. The levels were
-  built stage by stage with the same targets (records in `runs/`).
+- **Partition setup** -0.091 ns on 14 endpoints, AHB address inputs into the
+  request table's demand flag. The ECO rounds saw +0.01 ns on the same kind of
+  database; they read sign-off's parasitics with the gated clock trees' nets
+  not found (names with a `/`), and whether that explains the difference was
+  not checked. Earlier attempts on this logic: run 34 (-0.443 ns), run 37
+  (-0.163 ns, next block as a kept module), run 38 (demand and miss lines
+  loaded while unused).
+- **Partition hold** -4 ps on one tag SRAM input at fast; the hold round runs
+  before the clock fanout round and is not repeated after it.
+- **Top**: setup -0.086 ns at `u_port2`'s burst input (the partition's input
+  requirement behind the AHB input wire), clock slew 161.87 ps on three arbiter
+  clock pins, mutants 25 of 30 (u_port0's next-block increment and four more
+  survivors), and levels while the partition fails.
+- **Flat timing** misses setup by 0.544 ns and hold by 26 ps at the tag SRAMs'
+  `A_BM[48]`, the partition's own misses seen through the top.
 
 The command's `help` was read for every check used; no item is a tool fault so
-far. RTL is not frozen: the partition's remaining setup miss is in the slave's
-next-beat increment, where the next change is one of the logic, not of the
-layout.
+far. RTL is frozen at commit c50996f (run 38): from here an RTL change needs a
+reason from a report, a review finding or a failing test, written in its
+commit.
