@@ -63,20 +63,25 @@ PORT_FINAL := build/flow/results/ihp-sg13g2/fra_port/eco3
 TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/eco3
 
 # Each ECO round of the partition reads sign-off's extraction of the database it starts from:
-# rebuffer chains, setup and hold on the routed variant base into eco2, then clock fanout and
-# antennas into eco3, whose views the top reads. (Run 29's hold-only round wrote eco.) The top then
-# gets three rounds against its own extraction (flow/flow.mk).
+# rebuffer chains and clock buffers over the fanout limit on the routed variant base into eco2,
+# then setup, hold and antennas on that final tree into eco3, whose views the top reads. (Up to
+# run 38 setup and hold came first, and the fanout round then moved the tree under them.) The top
+# then gets three rounds against its own extraction (flow/flow.mk).
 EXTRACT = $(SIGNOFF) run signoff/fra_port.toml --only parasitics -j $(JOBS)
+
+# The rounds' setup slack read 0.10 ns better than sign-off's in run 38, with the gated trees'
+# nets unannotated; the last round keeps a little margin.
+PORT_ECO_SETUP_MARGIN ?= 0.03
 
 # Partition: finished base, then the two ECO rounds and the views for the top.
 port-handoff:
 	$(MAKE) port-finish
 	$(EXTRACT) -D variant=base --out build/signoff/fra_port_base
-	$(MAKE) port-eco FLOW_VARIANT=base ECO_VARIANT=eco2 ECO_REPAIRS="unchain setup hold" \
+	$(MAKE) port-eco FLOW_VARIANT=base ECO_VARIANT=eco2 ECO_REPAIRS="unchain fanout" \
 	  ECO_PARASITICS=build/signoff/fra_port_base/parasitics
 	$(EXTRACT) -D variant=eco2 --out build/signoff/fra_port_eco2
-	$(MAKE) port-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="fanout antennas" \
-	  ECO_PARASITICS=build/signoff/fra_port_eco2/parasitics
+	$(MAKE) port-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="setup hold antennas" \
+	  ECO_PARASITICS=build/signoff/fra_port_eco2/parasitics ECO_SETUP_MARGIN=$(PORT_ECO_SETUP_MARGIN)
 	$(MAKE) port-abstract FLOW_VARIANT=eco3
 
 # Top on the partition's views (port-handoff writes them): finished base, then three ECO rounds.

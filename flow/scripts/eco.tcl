@@ -9,13 +9,26 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 log_cmd source $::env(FLOW_SDC)
 
-# Sign-off's extraction writes '|' between hierarchy levels.
-sta::set_path_divider |
+# Sign-off's extraction writes '|' between hierarchy levels, and with that divider the timer
+# matched none of the clock tree's nets and buffers whose names hold an escaped '/' (1,000 and
+# more STA-1650, 427 drivers unannotated on run 39's base), so the gated trees had no wire load
+# up to run 38. A copy that names '/' as the divider matches every net (the design is flat).
 foreach corner {slow fast} {
   set spef [glob $::env(ECO_PARASITICS)/${corner}_*.spef]
-  log_cmd read_spef -corner $corner $spef
+  set copy $::env(OBJECTS_DIR)/eco_$corner.spef
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  if {![regsub -line {^\*DIVIDER \|$} $text {*DIVIDER /} text]} {
+    error "eco: $spef has no '*DIVIDER |' line"
+  }
+  set out [open $copy w]
+  puts -nonewline $out $text
+  close $out
+  unset text
+  log_cmd read_spef -corner $corner $copy
 }
-sta::set_path_divider /
+report_parasitic_annotation
 puts "Before the ECO, on sign-off's parasitics:"
 report_worst_slack -max
 report_worst_slack -min
@@ -82,7 +95,7 @@ if {"unchain" in $::env(ECO_REPAIRS)} {
 # Setup is repaired by sizing and pin swaps alone: rebuffering reads the incremental global
 # routes, which stopped it on a net with a route to one pin of two (RSZ-0074).
 if {"setup" in $::env(ECO_REPAIRS)} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,swap" -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "sizeup,swap" -verbose
 }
 if {"hold" in $::env(ECO_REPAIRS)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
