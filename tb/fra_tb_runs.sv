@@ -515,6 +515,157 @@ package fra_tb_runs_pkg;
     return address;
   endfunction
 
+  // Ten INCR beats from word 12 of a 128-byte block into the next block, with
+  // BUSY before beat resume. Tags: 60 before the pause, 61 the resumed beat, 62 after it.
+  function automatic void push_block_resume(int port, int block, int resume, int pause);
+    logic [21:0] address;
+    address = {block[14:0], 7'd96};
+    for (int i = 0; i < 10; i++) begin
+      if (i == resume) begin
+        for (int b = 0; b < pause; b++) begin
+          push_transfer(port, BUSY, address, INCR, 0, 1, 0);
+        end
+      end
+      push_transfer(port, (i == 0) ? NONSEQ : SEQ, address, INCR, 0, 1, (i < resume) ? 60 : (i == resume) ? 61 : 62);
+      address += 22'd8;
+    end
+  endfunction
+
+  // Reads that cross a 128-byte block after a pause or after an unpredicted beat. Blocks 0
+  // to 7 of a port take INCR bursts paused by BUSY next to the block's end, and their lines
+  // with HADDR[11] inverted are cached too, so a wrong next block hits another line's data.
+  // Blocks 8 to 15 take an unpredicted read of the block's last word followed at once by
+  // the next block's words, and carry into HADDR[10], HADDR[11], HADDR[12] and the sector.
+  task automatic block_crossing();
+    int sectors [8] = '{2, 45, 90, 127, 128, 165, 250, 255};
+    int lows [$];
+    int blocks [PORTS][16];
+    int line;
+    int resume;
+    logic [21:0] position;
+    int paused;
+    int unpredicted;
+    int counted [2];
+    int late;
+    int latency;
+    string kind;
+
+    // lines of the two blocks around each boundary, each block in its own sets
+    for (int p = 0; p < PORTS; p++) begin
+      lows.delete();
+      for (int low = 0; low < 16; low++) begin
+        if (low % 8 != 7) begin
+          lows.push_back(low);
+        end
+      end
+      lows.shuffle();
+      for (int i = 0; i < 8; i++) begin
+        blocks[p][i] = 128 * (sectors[i] ^ p) + 32 * $urandom_range(0, 3) + 16 * (i % 2) + lows[i];
+      end
+      blocks[p][8] = 128 * (sectors[(p + 1) % 8] ^ p) + 15;
+      blocks[p][9] = 128 * (sectors[(p + 5) % 8] ^ p) + 31;
+      blocks[p][10] = 128 * (127 ^ p) + 127;
+      blocks[p][11] = 128 * (sectors[(p + 2) % 8] ^ p) + 16 * $urandom_range(0, 7) + 7;
+      for (int i = 12; i < 16; i++) begin
+        blocks[p][i] = 128 * (sectors[(p + i) % 8] ^ p) + 32 * $urandom_range(0, 3) + 16 * $urandom_range(0, 1)
+                       + lows[i - 4];
+      end
+      for (int i = 0; i < 16; i++) begin
+        for (int k = 3; k < 6; k++) begin
+          line = 4 * blocks[p][i] + k;
+          void'(push_burst(p, line_address(line), INCR4));
+          if (i < 8) begin
+            void'(push_burst(p, line_address(line ^ 64), INCR4));
+          end
+        end
+      end
+    end
+    wait_ports();
+    step(30);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 16; i++) begin
+        for (int k = 3; k < 6; k++) begin
+          if (!expect_hit(p, 4 * blocks[p][i] + k, cycle)) begin
+            fail($sformatf("bench: port %0d does not hold line %05h after the warm-up", p, 4 * blocks[p][i] + k));
+          end
+        end
+      end
+    end
+
+    // Three passes over each block. A pause ends before word 15 or word 0 of the next
+    // block in the first two and elsewhere near the boundary in the third. After an
+    // unpredicted last word come INCR4 bursts, one INCR burst, or SINGLE reads.
+    beats.delete();
+    paused = 0;
+    unpredicted = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 16; i++) begin
+        for (int j = 0; j < 3; j++) begin
+          if (i < 8) begin
+            resume = (j == 0) ? 4 : (j == 1) ? 3 : $urandom_range(1, 5);
+            push_block_resume(p, blocks[p][i], resume, $urandom_range(1, 4));
+            paused++;
+          end else begin
+            position = line_address(4 * blocks[p][i] + 3, 3);
+            if (j == 1 && blocks[p][i] % 8 != 7) begin
+              for (int k = 0; k < 9; k++) begin
+                push_transfer(p, (k == 0) ? NONSEQ : SEQ, position, INCR, 0, 1, (k == 0) ? 63 : 64);
+                position += 22'd8;
+              end
+            end else begin
+              position = push_burst(p, position, SINGLE, 1, 0, 0, 63);
+              for (int k = 0; k < ((j == 0) ? 2 : 8); k++) begin
+                position = push_burst(p, position, (j == 0) ? INCR4 : SINGLE, 1, 0, 0, 64);
+              end
+            end
+            unpredicted++;
+          end
+          push_idle(p, $urandom_range(0, 2), 1'($urandom_range(0, 1)));
+        end
+      end
+    end
+    wait_ports();
+
+    // A paused beat's prediction is not used, so a resumed beat takes the four-cycle path of
+    // a hit, as does an unpredicted beat. The beats after either are predicted from it and
+    // complete at A+1.
+    counted = '{0, 0};
+    late = 0;
+    foreach (beats[i]) begin
+      latency = int'(beats[i].completed - beats[i].accepted);
+      if (beats[i].tag == 61 || beats[i].tag == 63) begin
+        if (beats[i].tag == 61) begin
+          counted[0]++;
+        end else begin
+          counted[1]++;
+        end
+        if (latency > HIT_LIMIT) begin
+          kind = "unpredicted";
+          if (beats[i].tag == 61) begin
+            kind = "resumed";
+          end
+          fail($sformatf("port %0d %s beat at %06h accepted at %0d completed at A+%0d, expected A+%0d at the latest",
+                         beats[i].port, kind, beats[i].address, beats[i].accepted, latency, HIT_LIMIT));
+        end
+      end
+      if ((beats[i].tag == 62 || beats[i].tag == 64) && latency != 1) begin
+        late++;
+        kind = "an unpredicted";
+        if (beats[i].tag == 62) begin
+          kind = "a resumed";
+        end
+        fail($sformatf("port %0d beat at %06h after %s beat, accepted at %0d, completed at A+%0d, expected A+1",
+                       beats[i].port, beats[i].address, kind, beats[i].accepted, latency));
+      end
+    end
+    if (counted[0] != paused || counted[1] != unpredicted) begin
+      fail($sformatf("bench: %0d of %0d paused bursts resumed and %0d of %0d unpredicted reads completed", counted[0],
+                     paused, counted[1], unpredicted));
+    end
+    $display("block crossing: %0d resumed bursts, %0d unpredicted last words, %0d beats after them later than A+1",
+             counted[0], counted[1], late);
+  endtask
+
   function automatic logic [21:0] push_random_segment(int port, int region, logic [21:0] position);
     int choice;
     int length;
@@ -581,6 +732,7 @@ package fra_tb_runs_pkg;
       end
     end
     wait_ports();
+    block_crossing();
 
     // random traffic
     stop = cycle + 3000;
