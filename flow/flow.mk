@@ -46,10 +46,10 @@ port-abstract: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
 	done
 
 # ECO on the finished partition
-# The partition is finished in two rounds of ECO: on the routed variant base, chains of rebuffer
-# cells, setup by sizing and hold into eco2, then clock fanout and antennas into eco3, the variant
-# that sign-off, the netlist checks and the top read (PORT_FINAL_VARIANT). make handoff runs the
-# rounds in order. A second setup round moved the worst slack by 5 ps (run 29).
+# The partition is finished in three rounds of ECO: on the routed variant base, chains of rebuffer
+# cells and clock buffers over the fanout limit into eco1, setup by sizing and hold into eco2, then
+# antennas into eco3, the variant that sign-off, the netlist checks and the top read
+# (PORT_FINAL_VARIANT). make handoff runs the rounds in order.
 PORT_FINAL_VARIANT ?= eco3
 
 # The top is finished in three rounds on the routed variant base: long clock wires to registers,

@@ -7,7 +7,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-log_cmd source $::env(FLOW_SDC)
 
 # Sign-off's extraction writes '|' between hierarchy levels, and with that divider the timer
 # matched none of the clock tree's nets and buffers whose names hold an escaped '/' (1,000 and
@@ -29,6 +28,12 @@ foreach corner {slow fast} {
   log_cmd read_spef -corner $corner $copy
 }
 report_parasitic_annotation
+
+# The input and output delays count from the mean clock arrival at the registers, which the SDC
+# finds when it is read, so it is read after the parasitics, as sign-off does. Read before them
+# (up to run 39's first rounds), the reference came 47 ps early and the rounds saw setup 0.05 ns
+# better than sign-off.
+log_cmd source $::env(FLOW_SDC)
 puts "Before the ECO, on sign-off's parasitics:"
 report_worst_slack -max
 report_worst_slack -min
