@@ -64,29 +64,29 @@ TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/eco3
 
 # Each ECO round of the partition reads sign-off's extraction of the database it starts from:
 # rebuffer chains and clock buffers over the fanout limit on the routed variant base into eco1,
-# setup and hold on that final tree into eco2, then antennas into eco3, whose views the top reads.
-# Up to run 38 setup and hold came first and the fanout round then moved the tree under them.
-# Antenna repair in the hold round's session stopped detailed routing on congested guides
-# (DRT-0352, run 39), so it has a round of its own. The top then gets three rounds against its own
-# extraction (flow/flow.mk).
+# later clocks for input-path registers, setup and hold on that final tree into eco2, then the
+# same setup steps for what is left and antennas into eco3, whose views the top reads. Up to run
+# 38 setup and hold came first and the fanout round then moved the tree under them. Antenna repair
+# in the hold round's session stopped detailed routing on congested guides (DRT-0352, run 39), so
+# it follows in the next round, where few nets change. The top then gets three rounds against its
+# own extraction (flow/flow.mk).
 EXTRACT = $(SIGNOFF) run signoff/fra_port.toml --only parasitics -j $(JOBS)
 
-# The rounds' setup slack read 0.10 ns better than sign-off's in run 38, with the gated trees'
-# nets unannotated; the last round keeps a little margin.
+# Setup is repaired with a little margin, since rerouting the resized cells' nets costs some.
 PORT_ECO_SETUP_MARGIN ?= 0.03
 
-# Partition: finished base, then the two ECO rounds and the views for the top.
+# Partition: finished base, then the three ECO rounds and the views for the top.
 port-handoff:
 	$(MAKE) port-finish
 	$(EXTRACT) -D variant=base --out build/signoff/fra_port_base
 	$(MAKE) port-eco FLOW_VARIANT=base ECO_VARIANT=eco1 ECO_REPAIRS="unchain fanout" \
 	  ECO_PARASITICS=build/signoff/fra_port_base/parasitics
 	$(EXTRACT) -D variant=eco1 --out build/signoff/fra_port_eco1
-	$(MAKE) port-eco FLOW_VARIANT=eco1 ECO_VARIANT=eco2 ECO_REPAIRS="setup hold" \
+	$(MAKE) port-eco FLOW_VARIANT=eco1 ECO_VARIANT=eco2 ECO_REPAIRS="skew setup hold" \
 	  ECO_PARASITICS=build/signoff/fra_port_eco1/parasitics ECO_SETUP_MARGIN=$(PORT_ECO_SETUP_MARGIN)
 	$(EXTRACT) -D variant=eco2 --out build/signoff/fra_port_eco2
-	$(MAKE) port-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="antennas" \
-	  ECO_PARASITICS=build/signoff/fra_port_eco2/parasitics
+	$(MAKE) port-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="skew setup antennas" \
+	  ECO_PARASITICS=build/signoff/fra_port_eco2/parasitics ECO_SETUP_MARGIN=$(PORT_ECO_SETUP_MARGIN)
 	$(MAKE) port-abstract FLOW_VARIANT=eco3
 
 # Top on the partition's views (port-handoff writes them): finished base, then three ECO rounds.

@@ -47,8 +47,8 @@ port-abstract: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
 
 # ECO on the finished partition
 # The partition is finished in three rounds of ECO: on the routed variant base, chains of rebuffer
-# cells and clock buffers over the fanout limit into eco1, setup by sizing and hold into eco2, then
-# antennas into eco3, the variant that sign-off, the netlist checks and the top read
+# cells and clock buffers over the fanout limit into eco1, later clocks for input-path registers,
+# setup by sizing and hold into eco2, then the same setup steps and antennas into eco3, the variant that sign-off, the netlist checks and the top read
 # (PORT_FINAL_VARIANT). make handoff runs the rounds in order.
 PORT_FINAL_VARIANT ?= eco3
 

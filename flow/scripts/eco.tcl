@@ -97,6 +97,64 @@ if {"unchain" in $::env(ECO_REPAIRS)} {
   puts "Removed $removed buffers from chains of rebuffer cells"
 }
 
+# The partition's last setup misses run from AHB and fill inputs, which count from the mean clock
+# arrival (1.53 ns at slow), into registers of the request table and line buffers clocked 0.2 ns
+# before it. Sizing reached -0.013 ns in the round and rerouting lost the rest (run 39). Such a
+# register whose own output paths keep 0.4 ns gets its clock through one more buffer of the tree's
+# cell, shared by the registers of one leaf net, so it takes the clock about 0.1 ns later. Hold on
+# its input is repaired after it.
+if {"skew" in $::env(ECO_REPAIRS)} {
+  set skewed {}
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max 0] {
+    if {[[get_property $path startpoint] is_top_level_port]} { lappend ends [$path pin] }
+  }
+  foreach end $ends {
+    if {[get_property $end direction] ne "input" || [get_property $end lib_pin_name] ne "D"} continue
+    set cell [$end instance]
+    set inst [sta::sta_to_db_inst $cell]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set output_slack [expr {min(1e9, [join [lmap pin $outputs { get_property $pin slack_max }] ,])}]
+    if {$output_slack < 0.4} {
+      puts "skew: [$inst getName] left, output slack [format %.3f $output_slack] ns"
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      puts "skew: [$inst getName] left, no clock pin"
+      continue
+    }
+    dict lappend skewed [[$clock_pin getNet] getName] $clock_pin
+  }
+  set skew_buffers 0
+  dict for {leaf pins} $skewed {
+    set net [$block findNet $leaf]
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    # an earlier round's names are taken
+    while {[$block findInst "clkbuf_skew_[incr skew_buffers]"] ne "NULL" ||
+           [$block findNet "clknet_skew_$skew_buffers"] ne "NULL"} {}
+    set skew_buffer [odb::dbInst_create $block $master "clkbuf_skew_$skew_buffers"]
+    set skew_net [odb::dbNet_create $block "clknet_skew_$skew_buffers"]
+    $skew_net setSigType CLOCK
+    [$skew_buffer findITerm A] connect $net
+    [$skew_buffer findITerm X] connect $skew_net
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $skew_net
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $skew_buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $skew_buffer setPlacementStatus PLACED
+    puts "skew: clkbuf_skew_$skew_buffers on $leaf clocks [llength $pins] registers"
+  }
+  report_worst_slack -max
+}
+
 # Setup is repaired by sizing and pin swaps alone: rebuffering reads the incremental global
 # routes, which stopped it on a net with a route to one pin of two (RSZ-0074).
 if {"setup" in $::env(ECO_REPAIRS)} {
