@@ -407,3 +407,12 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0
      - 0 (sign-off)
      - 821,660 um2, 55.6%
+   * - 39
+     - both levels, ECO rounds on matched parasitics with later clocks for input-path registers (7f2d4eb)
+     - GDS, whole sign-off of both levels (extracted, slow func)
+     - partition -0.049, top -0.134, flat -0.382
+     - partition -0.308, top -0.186
+     - partition 0.032, top 0.104, flat -0.010
+     - 0
+     - 0 (sign-off)
+     - 820,869 um2, 55.5%

@@ -12,24 +12,25 @@ MBIST and full scan.
 
 ![creamery_fra layout](doc/images/creamery_fra.png)
 
-**Status: not signed off. RTL frozen at commit c50996f.** `make signoff`
-rebuilt both levels from a clean checkout to GDS and ran the whole sign-off of
-both with `--record` (run 38, commit c50996f). The partition fails on setup by
-0.091 ns (14 endpoints) and on hold by 4 ps (one SRAM input) and passes every
-other check; the top fails on setup by 0.086 ns at one partition input, on the
-clock slew of three arbiter pins and on mutants (25 of 30); its DRC, LVS,
-antennas and electrical checks pass. The table gives each target with the
+**Status: not signed off. RTL frozen at commit c50996f.** Run 39 rebuilt both
+levels with the corrected ECO rounds and ran the whole sign-off of both with
+`--record`. The partition fails only on setup, by 0.049 ns on 11 endpoints,
+and passes every other check, hold included; the top fails on setup by 0.134
+ns on two arbiter inputs, while its clock slew now passes and its pending
+row is removed, and its DRC, LVS, antennas, electrical checks and mutants (26
+of 30) pass. The table gives each target with the
 figure measured and the run that made it. Open items are listed in
 `signoff/pending` and under Open items below.
 
 ## Targets and results
 
-Figures come from run 38 (`make signoff SIGNOFF_FLAGS=--record` in a clean
-clone of commit c50996f; record in `runs/38-make-signoff-clean-checkout.rst`):
-the partition's whole `signoff run signoff/fra_port.toml` (SIGNOFF FAIL, 27
-checks pass) and the top's on its views (SIGNOFF FAIL), then the own checks on
-the same build. The bench figures come from the bench runs of these sign-off
-runs.
+Figures come from run 39 (record in `runs/39-eco-parasitics-and-skew.rst`):
+both levels built with the targets of `make signoff` in the working checkout
+at commit 7f2d4eb, the partition's whole `signoff run signoff/fra_port.toml`
+(SIGNOFF FAIL, 27 checks pass) and the top's on its views, then the own checks
+on the same build. The last whole `make signoff` from a clean checkout is run
+38 (commit c50996f). The bench figures come from the bench runs of these
+sign-off runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,21 +39,21 @@ runs.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of run 38) | bench, test=mbist; 38 |
-| clk 7.30 ns, partition, slow corner | setup slack at least 0 | -0.091 ns (func, mbist) on 14 endpoints, `ahb_haddr[11]` into `u_request_table/req_demand_valid` | 38 |
-| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -0.086 ns on 11 endpoints, `ahb2_hburst[2]` into `u_port2` | 38 |
-| hold, both levels, fast corner | hold slack at least 0 | partition -0.004 ns on one endpoint (`write_way[1]` into the tag SRAM's `A_BM[48]`); top 0.118 ns | 38 |
-| flat timing across both levels | setup and hold met | setup -0.544 ns (`ahb2_hburst[2]` into `u_port2`'s next-beat register), hold -0.026 ns at fast (the tag SRAMs' `A_BM[48]`, the partition's own miss); shift met | 38 (`make flat-timing`) |
-| functional SRAM paths, func mode | at least 365 ps setup slack | 0.740 ns at slow, 4.502 ns at fast (flat, `make sram-slack`) | 38 |
-| partition utilization | 56% | 55.6% routed (own script, within a point) | 38 |
-| channels between partitions | at most 25 um | 20.16 um | 38 |
-| outline | about 2:1 | 3,801.60 x 1,917.72 um (1.982:1), partitions 930.24 x 1,610.28 um | 38 |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.38% of both levels together (partition 0.26%, top 0.13%, `make levels-ir-drop`) | 38 |
-| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 38 |
-| partition routing, DRC, LVS, antennas, electrical | clean | router, DRC, LVS, antennas, slew, capacitance and fanout clean | 38 |
-| top routing, DRC, LVS | clean | DRC, LVS, antennas and electrical clean; clock slew 161.87 ps on 3 arbiter clock pins at typ (limit 150 ps) | 38 |
-| coverage and mutants | sign-off bars | coverage passes at both levels; mutants pass at the partition (26 of 30, 16 of 20) and miss at the top (25 of 30, bar 85%; control 15 of 20 passes) | 38 |
-| cells | about 16,000 a partition, 12,000 at the top | 19,734 a partition and 6,031 at the top in the synthesized netlists (sign-off's count) | 38 |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of run 39) | bench, test=mbist; 39 |
+| clk 7.30 ns, partition, slow corner | setup slack at least 0 | -0.049 ns (func, mbist) on 11 endpoints, `fill_line[10]` into `u_request_table/req_prefetch_line[12]` | 39 |
+| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | -0.134 ns on 2 endpoints, `u_port0/req_prefetch_line[3]` into `u_arbiter/ack[6]` | 39 |
+| hold, both levels, fast corner | hold slack at least 0 | partition 0.032 ns; top 0.104 ns | 39 |
+| flat timing across both levels | setup and hold met | setup -0.382 ns (`ahb1_htrans[0]` into `u_port1`'s next-beat register `data_successor[16]`), hold -0.010 ns at fast (`u_port1`'s line buffer into `u_way0` `A_DIN[53]`); shift met | 39 (`make flat-timing`) |
+| functional SRAM paths, func mode | at least 365 ps setup slack | 1.041 ns at slow, 4.724 ns at fast (flat, `make sram-slack`) | 39 |
+| partition utilization | 56% | 55.5% routed (own script, within a point) | 39 |
+| channels between partitions | at most 25 um | 20.16 um | 39 |
+| outline | about 2:1 | 3,801.60 x 1,917.72 um (1.982:1), partitions 930.24 x 1,610.28 um | 39 |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.42% of both levels together (partition 0.26%, top 0.16%, `make levels-ir-drop`) | 39 |
+| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 39 |
+| partition routing, DRC, LVS, antennas, electrical | clean | router, DRC, LVS, antennas, slew, capacitance and fanout clean | 39 |
+| top routing, DRC, LVS | clean | DRC, LVS, antennas, electrical and clock slew clean | 39 |
+| coverage and mutants | sign-off bars | coverage passes at both levels; mutants pass at the partition (26 of 30, 15 of 20) and at the top (26 of 30, 15 of 20) | 39 |
+| cells | about 16,000 a partition, 12,000 at the top | 19,734 a partition (run 39) and 6,031 at the top (run 38) in the synthesized netlists (sign-off's count) | 38, 39 |
 
 `LINE_BUFFERS` is 4. The first synthesis gave 11,919 cells and 2,432 flops at
 four buffers and 2,724 flops at five, over the 2,700 that six chains of 450
@@ -100,23 +101,23 @@ The test command is `make ci`; CI runs it through `.ci/run`.
 ## Open items
 
 The design is not signed off. Every failing sign-off item stands in
-`signoff/pending` with its figure (run 38). The main ones:
+`signoff/pending` with its figure (run 39). The main ones:
 
-- **Partition setup** -0.091 ns on 14 endpoints, AHB address inputs into the
-  request table's demand flag. The ECO rounds saw +0.01 ns on the same kind of
-  database; they read sign-off's parasitics with the gated clock trees' nets
-  not found (names with a `/`), and whether that explains the difference was
-  not checked. Earlier attempts on this logic: run 34 (-0.443 ns), run 37
-  (-0.163 ns, next block as a kept module), run 38 (demand and miss lines
-  loaded while unused).
-- **Partition hold** -4 ps on one tag SRAM input at fast; the hold round runs
-  before the clock fanout round and is not repeated after it.
-- **Top**: setup -0.086 ns at `u_port2`'s burst input (the partition's input
-  requirement behind the AHB input wire), clock slew 161.87 ps on three arbiter
-  clock pins, mutants 25 of 30 (u_port0's next-block increment and four more
-  survivors), and levels while the partition fails.
-- **Flat timing** misses setup by 0.544 ns and hold by 26 ps at the tag SRAMs'
-  `A_BM[48]`, the partition's own misses seen through the top.
+- **Partition setup** -0.049 ns on 11 endpoints, fill and AHB inputs into
+  request-table registers clocked 0.2 ns before the mean clock arrival that the
+  input delays count from. The ECO rounds now read sign-off's parasitics and
+  reference as sign-off does, and clock such registers later (`skew`), but
+  only those that fail at a round's start; rerouting the resized cells' nets
+  costs about 0.05 ns after the last round. Earlier attempts: run 34 (-0.443
+  ns), run 37 (-0.163 ns, next block as a kept module), run 38 (-0.091 ns,
+  demand and miss lines loaded while unused).
+- **Top setup** -0.134 ns on two paths from `u_port0`'s `req_prefetch_line`
+  into the arbiter's ack registers; that register is one the partition's skew
+  repair clocks later, which its timing view carries to the top.
+- **Flat timing** misses setup by 0.382 ns (AHB inputs into `u_port1`'s
+  next-beat register) and hold by 10 ps at fast (a line-buffer word into
+  `u_port1`'s way 0 `A_DIN[53]`).
+- **Levels** stay open while the partition's own run fails.
 
 The command's `help` was read for every check used; no item is a tool fault so
 far. RTL is frozen at commit c50996f (run 38): from here an RTL change needs a
