@@ -1,5 +1,5 @@
 ECO rounds on matched parasitics, later clocks for input-path registers (run 39)
-===============================================================================
+================================================================================
 
 Run 38 left the partition 0.09 ns short of setup and 4 ps short of hold, while its ECO rounds had
 read +0.01 ns on sign-off's extraction of the same database. Two faults in the ECO script explain
