@@ -73,7 +73,10 @@ TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/eco3
 EXTRACT = $(SIGNOFF) run signoff/fra_port.toml --only parasitics -j $(JOBS)
 
 # Setup is repaired with a little margin, since rerouting the resized cells' nets costs some.
-PORT_ECO_SETUP_MARGIN ?= 0.03
+# Buffers behind single-load buffers and later clocks for input-path registers are taken on
+# paths within PORT_ECO_SKEW_MARGIN of failing (flow/scripts/eco.tcl).
+PORT_ECO_SETUP_MARGIN ?= 0.05
+PORT_ECO_SKEW_MARGIN ?= 0.08
 
 # Partition: finished base, then the three ECO rounds and the views for the top.
 port-handoff:
@@ -82,28 +85,35 @@ port-handoff:
 	$(MAKE) port-eco FLOW_VARIANT=base ECO_VARIANT=eco1 ECO_REPAIRS="unchain fanout" \
 	  ECO_PARASITICS=build/signoff/fra_port_base/parasitics
 	$(EXTRACT) -D variant=eco1 --out build/signoff/fra_port_eco1
-	$(MAKE) port-eco FLOW_VARIANT=eco1 ECO_VARIANT=eco2 ECO_REPAIRS="skew setup hold" \
-	  ECO_PARASITICS=build/signoff/fra_port_eco1/parasitics ECO_SETUP_MARGIN=$(PORT_ECO_SETUP_MARGIN)
+	$(MAKE) port-eco FLOW_VARIANT=eco1 ECO_VARIANT=eco2 ECO_REPAIRS="debuffer skew setup hold" \
+	  ECO_PARASITICS=build/signoff/fra_port_eco1/parasitics ECO_SETUP_MARGIN=$(PORT_ECO_SETUP_MARGIN) \
+	  ECO_SKEW_MARGIN=$(PORT_ECO_SKEW_MARGIN)
 	$(EXTRACT) -D variant=eco2 --out build/signoff/fra_port_eco2
 	$(MAKE) port-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="skew setup antennas" \
-	  ECO_PARASITICS=build/signoff/fra_port_eco2/parasitics ECO_SETUP_MARGIN=$(PORT_ECO_SETUP_MARGIN)
+	  ECO_PARASITICS=build/signoff/fra_port_eco2/parasitics ECO_SETUP_MARGIN=$(PORT_ECO_SETUP_MARGIN) \
+	  ECO_SKEW_MARGIN=$(PORT_ECO_SETUP_MARGIN)
 	$(MAKE) port-abstract FLOW_VARIANT=eco3
 
 # Top on the partition's views (port-handoff writes them): finished base, then three ECO rounds.
+# In run 39 setup was repaired in the first round alone and to no margin: sizing reached 0.02 ns
+# there, rerouting the resized cells' nets gave -0.13 ns, and no later round repaired it. Each
+# round now repairs setup with TOP_ECO_SETUP_MARGIN before hold.
+TOP_ECO_SETUP_MARGIN ?= 0.10
+
 top-handoff:
 	$(MAKE) top-finish
 	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=base \
 	  --out build/signoff/creamery_fra_base
 	$(MAKE) top-eco FLOW_VARIANT=base ECO_VARIANT=eco ECO_REPAIRS="clockwire hold setup antennas" \
-	  ECO_PARASITICS=build/signoff/creamery_fra_base/parasitics
+	  ECO_PARASITICS=build/signoff/creamery_fra_base/parasitics ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=eco \
 	  --out build/signoff/creamery_fra_eco
-	$(MAKE) top-eco FLOW_VARIANT=eco ECO_VARIANT=eco2 ECO_REPAIRS="hold holdpins" \
-	  ECO_PARASITICS=build/signoff/creamery_fra_eco/parasitics
+	$(MAKE) top-eco FLOW_VARIANT=eco ECO_VARIANT=eco2 ECO_REPAIRS="setup hold holdpins" \
+	  ECO_PARASITICS=build/signoff/creamery_fra_eco/parasitics ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=eco2 \
 	  --out build/signoff/creamery_fra_eco2
-	$(MAKE) top-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="hold holdpins" \
-	  ECO_PARASITICS=build/signoff/creamery_fra_eco2/parasitics
+	$(MAKE) top-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="setup hold holdpins" \
+	  ECO_PARASITICS=build/signoff/creamery_fra_eco2/parasitics ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 
 handoff:
 	$(MAKE) port-handoff

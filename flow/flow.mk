@@ -47,9 +47,10 @@ port-abstract: $(PORT_RESULTS)/$(PORT_ABSTRACT_SOURCE).odb
 
 # ECO on the finished partition
 # The partition is finished in three rounds of ECO: on the routed variant base, chains of rebuffer
-# cells and clock buffers over the fanout limit into eco1, later clocks for input-path registers,
-# setup by sizing and hold into eco2, then the same setup steps and antennas into eco3, the variant that sign-off, the netlist checks and the top read
-# (PORT_FINAL_VARIANT). make handoff runs the rounds in order.
+# cells and clock buffers over the fanout limit into eco1, buffers behind single-load buffers
+# taken out, later clocks for input-path registers, setup by sizing and hold into eco2, then the
+# same setup steps and antennas into eco3, the variant that sign-off, the netlist checks and the
+# top read (PORT_FINAL_VARIANT). make handoff runs the rounds in order.
 PORT_FINAL_VARIANT ?= eco3
 
 # The top is finished in three rounds on the routed variant base: long clock wires to registers,
@@ -65,6 +66,7 @@ ECO_VARIANT ?= eco
 ECO_PARASITICS ?= build/signoff/fra_port/parasitics
 ECO_REPAIRS ?= hold
 ECO_SETUP_MARGIN ?= 0
+ECO_SKEW_MARGIN ?= 0
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
            NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(ECO_VARIANT) DESIGN_CONFIG=flow/$(1)/config.mk \
            PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS))
@@ -79,7 +81,7 @@ define eco_round
 	cp -rp $(FLOW_WORK)/objects/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/. $(FLOW_WORK)/objects/ihp-sg13g2/$(1)/$(ECO_VARIANT)/
 	$(call ECO_ORFS,$(1)) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_REPAIRS="$(ECO_REPAIRS)" \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN)
 	for step in do-6_report do-gds; do $(call ECO_ORFS,$(1)) $$step || exit 1; done
 endef
 

@@ -97,17 +97,74 @@ if {"unchain" in $::env(ECO_REPAIRS)} {
   puts "Removed $removed buffers from chains of rebuffer cells"
 }
 
+# A buffer that is the only load of another buffer, with both close together, adds its own delay
+# and nothing else: on run 39's fill path into the prefetch line two such single-drive buffers
+# took 0.30 ns. On paths within ECO_SKEW_MARGIN of failing, the second buffer of such a pair is
+# taken out when the pair and the loads of the second lie within 60 um, and its loads move to the
+# first buffer's output. Sizing later in the round judges the first buffer's new load.
+if {"debuffer" in $::env(ECO_REPAIRS)} {
+  set reach [expr {60 * [$block getDbUnitsPerMicron]}]
+  set path_pins {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max $::env(ECO_SKEW_MARGIN)] {
+    lappend path_pins {*}[lmap point [get_property $path points] { get_full_name [get_property $point pin] }]
+  }
+  set candidates {}
+  foreach name [lsort -unique $path_pins] {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal]} { lappend candidates [[$iterm getInst] getName] }
+  }
+  set removed 0
+  foreach name [lsort -unique $candidates] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+    if {[$input getSigType] ne "SIGNAL" || [$output getSigType] ne "SIGNAL"} continue
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set loads [lmap pin [$input getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+    if {[llength $loads] != 1 || [llength [$input getBTerms]]} continue
+    lassign [$driver getAvgXY] found x0 y0
+    set xs [list $x0]
+    set ys [list $y0]
+    foreach pin [$output getITerms] {
+      lassign [$pin getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $reach} continue
+    foreach pin [$output getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin disconnect
+        $pin connect $input
+      }
+    }
+    puts "debuffer: $name taken out behind [[$driver getInst] getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "Removed $removed buffers behind single-load buffers"
+  report_worst_slack -max
+}
+
 # The partition's last setup misses run from AHB and fill inputs, which count from the mean clock
 # arrival (1.53 ns at slow), into registers of the request table and line buffers clocked 0.2 ns
 # before it. Sizing reached -0.013 ns in the round and rerouting lost the rest (run 39). Such a
 # register whose own output paths keep 0.4 ns gets its clock through one more buffer of the tree's
 # cell, shared by the registers of one leaf net, so it takes the clock about 0.1 ns later. Hold on
-# its input is repaired after it.
+# its input is repaired after it. In run 39 only registers failing at the round's start were
+# taken, and seven that met by 0.03 to 0.05 ns failed at sign-off after the round; registers
+# within ECO_SKEW_MARGIN of failing are taken now.
 if {"skew" in $::env(ECO_REPAIRS)} {
   set skewed {}
   set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-      -unique_paths_to_endpoint -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max $::env(ECO_SKEW_MARGIN)] {
     if {[[get_property $path startpoint] is_top_level_port]} { lappend ends [$path pin] }
   }
   foreach end $ends {
@@ -155,10 +212,12 @@ if {"skew" in $::env(ECO_REPAIRS)} {
   report_worst_slack -max
 }
 
-# Setup is repaired by sizing and pin swaps alone: rebuffering reads the incremental global
-# routes, which stopped it on a net with a route to one pin of two (RSZ-0074).
+# Setup is repaired by sizing alone: rebuffering reads the incremental global routes, which
+# stopped it on a net with a route to one pin of two (RSZ-0074). Pin swaps are left out: a swapped
+# pin no longer matches the parasitics read for its net, so the round judged them on wrong loads,
+# and in run 39 the last round's swaps slowed a fill path's NOR4 by 0.05 ns once routed.
 if {"setup" in $::env(ECO_REPAIRS)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "sizeup,swap" -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "sizeup" -verbose
 }
 if {"hold" in $::env(ECO_REPAIRS)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
