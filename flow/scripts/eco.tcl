@@ -307,47 +307,165 @@ if {"fanout" in $::env(ECO_REPAIRS)} {
 # that clocks them, and their clock pins read 290 ps of slew (run 35). A net of the tree that
 # clocks only registers, with loads more than 800 um from its driver, gets a buffer of the
 # driver's cell halfway to them.
+# In run 40 the tree builder hung four leaves of registers that stand east of the band's middle
+# (flash port, arbiter, link) on its west half, 1.2 mm away: behind the halfway buffer the flash
+# port's flash_addr[1] and flash_rd came 0.52 ns after the mean clock arrival, over sign-off's
+# port skew of 0.5 ns, and flash_addr[8] read 164 ps of slew at typ. Loads over 800 um from the
+# driver are therefore first grouped by place (100 um), and a group whose centroid has a compact
+# leaf of the tree within 300 um (a net that clocks only registers, at most six, all within 300 um
+# of its driver) is clocked from that leaf through a buffer of its own at the centroid, as the
+# flow's local buffers are (top_clock.tcl). What is left gets the halfway buffer as before.
 if {"clockwire" in $::env(ECO_REPAIRS)} {
-  set reach [expr {800 * [$block getDbUnitsPerMicron]}]
-  set repeaters 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {800 * $dbu}]
+  set near [expr {300 * $dbu}]
+  set group_size [expr {100 * $dbu}]
+  proc clock_leaf {net} {
+    # the loads of a net of the tree that drives only registers, or {} if it drives anything else
+    if {[$net getSigType] ne "CLOCK"} { return {} }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver_inst [$driver getInst]
-    if {![string match sg13g2_buf* [[$driver_inst getMaster] getName]]} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} { return {} }
     set loads {}
-    set far 0
-    set sum_x 0
-    set sum_y 0
-    set leaf 1
     foreach pin [$net getITerms] {
       if {![$pin isInputSignal]} continue
       set master [[$pin getInst] getMaster]
-      if {[$master isBlock] || [string match sg13g2_buf* [$master getName]]} { set leaf 0 }
-      lassign [$pin getAvgXY] found x y
+      if {[$master isBlock] || [string match sg13g2_buf* [$master getName]]} { return {} }
       lappend loads $pin
+    }
+    return $loads
+  }
+  # compact leaves that may take one more load, before any change
+  set compact {}
+  foreach net [$block getNets] {
+    set loads [clock_leaf $net]
+    if {![llength $loads] || [llength $loads] > 6} continue
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set spread 0
+    foreach pin $loads {
+      lassign [$pin getAvgXY] found x y
+      set spread [expr {max($spread, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$spread <= $near} { dict set compact [$net getName] [list $driver_x $driver_y [llength $loads]] }
+  }
+  set repeaters 0
+  set local 0
+  foreach net [$block getNets] {
+    set loads [clock_leaf $net]
+    if {![llength $loads]} continue
+    set driver_inst [[$net getFirstOutput] getInst]
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set far {}
+    set kept {}
+    foreach pin $loads {
+      lassign [$pin getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far [list $x $y $pin]
+      } else {
+        lappend kept $pin
+      }
+    }
+    if {![llength $far]} continue
+    set far [lsort -integer -index 0 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] first_x first_y
+      set members {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink x y pin
+        if {abs($x - $first_x) <= $group_size && abs($y - $first_y) <= $group_size} {
+          lappend members $pin
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach pin $members {
+        lassign [$pin getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set center_x [expr {$sum_x / [llength $members]}]
+      set center_y [expr {$sum_y / [llength $members]}]
+      set best ""
+      set best_distance $near
+      dict for {leaf entry} $compact {
+        lassign $entry x y count
+        if {$leaf eq [$net getName] || $count >= 7} continue
+        set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+        if {$distance <= $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        lappend kept {*}$members
+        continue
+      }
+      dict set compact $best [lreplace [dict get $compact $best] 2 2 [expr {[lindex [dict get $compact $best] 2] + 1}]]
+      while {[$block findInst "clock_rehang_[incr local]"] ne "NULL" ||
+             [$block findNet "clock_rehang_net_$local"] ne "NULL"} {}
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clock_rehang_$local"]
+      set buffer_net [odb::dbNet_create $block "clock_rehang_net_$local"]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect [$block findNet $best]
+      [$buffer findITerm X] connect $buffer_net
+      foreach pin $members {
+        $pin disconnect
+        $pin connect $buffer_net
+      }
+      $buffer setLocation $center_x $center_y
+      $buffer setPlacementStatus PLACED
+      puts [format "%s: %d loads %.0f um away hung on %s through clock_rehang_%d, %.0f um from its driver" \
+        [$net getName] [llength $members] \
+        [expr {double(abs($center_x - $driver_x) + abs($center_y - $driver_y)) / $dbu}] $best $local \
+        [expr {double($best_distance) / $dbu}]]
+    }
+    if {![llength $kept]} {
+      # the driver and the buffers above it that clocked nothing else go
+      set dead $driver_inst
+      while {1} {
+        set input [[$dead findITerm A] getNet]
+        puts "[$dead getName]: clocks nothing now, taken out"
+        set output [[$dead findITerm X] getNet]
+        odb::dbInst_destroy $dead
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        if {$input eq "NULL" || [llength [$input getBTerms]]} break
+        set left 0
+        foreach pin [$input getITerms] { if {[$pin isInputSignal]} { incr left } }
+        set up [$input getFirstOutput]
+        if {$left || $up eq "NULL" || ![string match sg13g2_buf* [[[$up getInst] getMaster] getName]]} break
+        set dead [$up getInst]
+      }
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set far 0
+    foreach pin $kept {
+      lassign [$pin getAvgXY] found x y
       incr sum_x $x
       incr sum_y $y
       set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
     }
-    if {!$leaf || $far <= $reach || ![llength $loads]} continue
-    set repeater [odb::dbInst_create $block [$driver_inst getMaster] "clock_repeater_[incr repeaters]"]
+    while {[$block findInst "clock_repeater_[incr repeaters]"] ne "NULL" ||
+           [$block findNet "clock_repeater_net_$repeaters"] ne "NULL"} {}
+    set repeater [odb::dbInst_create $block [$driver_inst getMaster] "clock_repeater_$repeaters"]
     set repeater_net [odb::dbNet_create $block "clock_repeater_net_$repeaters"]
     $repeater_net setSigType CLOCK
     [$repeater findITerm A] connect $net
     [$repeater findITerm X] connect $repeater_net
-    foreach pin $loads {
+    foreach pin $kept {
       $pin disconnect
       $pin connect $repeater_net
     }
-    set center_x [expr {$sum_x / [llength $loads]}]
-    set center_y [expr {$sum_y / [llength $loads]}]
+    set center_x [expr {$sum_x / [llength $kept]}]
+    set center_y [expr {$sum_y / [llength $kept]}]
     $repeater setLocation [expr {($driver_x + $center_x) / 2}] [expr {($driver_y + $center_y) / 2}]
     $repeater setPlacementStatus PLACED
-    puts [format "%s: loads up to %.0f um away, repeater clock_repeater_%d halfway" \
-      [$net getName] [expr {double($far) / [$block getDbUnitsPerMicron]}] $repeaters]
+    puts [format "%s: %d loads up to %.0f um away, repeater clock_repeater_%d halfway" \
+      [$net getName] [llength $kept] [expr {double($far) / $dbu}] $repeaters]
   }
 }
 
