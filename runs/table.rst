@@ -416,3 +416,12 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0
      - 0 (sign-off)
      - 820,869 um2, 55.5%
+   * - 40
+     - both levels, ``make signoff`` from a clean checkout (bc2cc82)
+     - GDS, whole sign-off of both levels (extracted, slow func): SIGNOFF PASS at both
+     - partition +0.047, top +0.104, flat -0.320
+     - 0 at both levels, flat -16.0
+     - partition 0.032, top 0.120, flat -0.011
+     - 0
+     - 0 (sign-off)
+     - 821,267 um2, 55.6%
