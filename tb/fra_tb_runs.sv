@@ -964,6 +964,91 @@ package fra_tb_runs_pkg;
     demand_during_drain(sector);
     write_cut_during_check();
     walk_every_way();
+    invalidate_timing();
+  endtask
+
+  // INVALIDATE offered W - 2 to W + 2 cycles after the launch of one line
+  task automatic timed_invalidate(int port, int line, int sector, int offset, output longint launch,
+                                  output longint offered, output longint moved);
+    wait_ports();
+    wait_link();
+    wait_flash_quiet(20);
+    void'(push_burst(port, line_address(line), SINGLE));
+    wait_launch_of(line, 30, launch);
+    if (launch < 0) begin
+      fail($sformatf("bench: no flash read of line %05h", line));
+      return;
+    end
+    step(wait_states - 3 + offset);
+    post(invalidate_word(sector));
+    step();
+    offered = invalidate_blocked_from[sector] - 2;
+    wait_link();
+    moved = invalidate_accepted_at[sector];
+  endtask
+
+  // The word's delay from its offer is measured once on an idle flash, and no word may move sooner.
+  // A read of the sector must hold ctl_invalidate until the cycle after its fill, which delays the
+  // word by as much. A longer wait is not bounded here. The cache is disabled so that no cache
+  // write takes a tag cycle from the walks.
+  task automatic invalidate_timing();
+    int sector;
+    int line;
+    int same;
+    longint launch;
+    longint offered;
+    longint moved;
+    longint idle_delay;
+    longint expected;
+
+    sector = 170;
+    send(config_word(wait_states, 0));
+    wait_ports();
+    wait_flash_quiet(20);
+    post(invalidate_word(sector));
+    step();
+    offered = invalidate_blocked_from[sector] - 2;
+    wait_link();
+    idle_delay = invalidate_accepted_at[sector] - offered;
+    $display("INVALIDATE on an idle block moved %0d cycles after its offer", idle_delay);
+
+    for (int trial = 0; trial < 20; trial++) begin
+      same = trial % 2;
+      line = same ? fresh_line(sector, 1) : fresh_line(172, 4);
+      timed_invalidate(trial / 2 % PORTS, line, sector, trial / 2 % 5, launch, offered, moved);
+      if (launch < 0) begin
+        continue;
+      end
+
+      // ctl_invalidate rises at the earliest two edges after the offer, and with a read of the
+      // sector at the edge after its fill, which is on the bus in cycle launch + W + 2
+      expected = idle_delay;
+      if (same && launch + wait_states + 3 - offered > 2) begin
+        expected = idle_delay + launch + wait_states + 1 - offered;
+      end
+      if (moved - offered < expected) begin
+        fail($sformatf("INVALIDATE of sector %0d offered %0d cycles after the launch of %05h moved after %0d cycles, at least %0d",
+                       sector, offered - launch, line, moved - offered, expected));
+      end
+    end
+
+    // A word still offered over a reset is first sampled at the end of the first cycle after
+    // release, as if offered in that cycle, so the walks it starts must take their full time.
+    post(invalidate_word(sector));
+    step(30);
+    reset_request = 1;
+    step(4);
+    reset_request = 0;
+    step();
+    while (in_reset) begin
+      step();
+    end
+    wait_link();
+    if (invalidate_accepted_at[sector] - release_cycle < idle_delay) begin
+      fail($sformatf("INVALIDATE held over a reset moved %0d cycles after release, at least %0d",
+                     invalidate_accepted_at[sector] - release_cycle, idle_delay));
+    end
+    send(config_word(wait_states));
   endtask
 
   // Line of a set in sector 142 or 143, by the parity of the set number
@@ -1512,11 +1597,28 @@ package fra_tb_runs_pkg;
         end
       end
       wait_ports();
+
+      // port 0 leaves for a new stream while the old one's last requests still wait
+      base = sector_line(196, 64 * together + 256);
+      mark_used(base, 12);
+      warm(0, base, 8);
+      wait_ports();
+      wait_flash_quiet(20);
+
       for (int p = 0; p < PORTS; p++) begin
         base = sector_line(196 + p, 64 * together);
         for (int line = base; line < base + 40; line++) begin
           if (reads_of(line, from, cycle) != 1) begin
             fail($sformatf("port %0d streamed line %05h was read %0d times", p, line, reads_of(line, from, cycle)));
+          end
+        end
+
+        // Reading line base+39 keeps the next three requested, and requests stay when the stream
+        // ends, so each of them is fetched once although no beat reads it.
+        for (int line = base + 40; line < base + 43; line++) begin
+          if (reads_of(line, from, cycle) != 1) begin
+            fail($sformatf("port %0d line %05h ahead of its stream was read %0d times", p, line,
+                           reads_of(line, from, cycle)));
           end
         end
       end
