@@ -55,7 +55,7 @@ Results
      - 0.032 ns, ``u_cache_control/write_word[1]`` into ``u_way3`` ``A_ADDR[1]``
    * - partition mutants, coverage
      - 26 of 30, 15 of 20
-     - 27 of 30, 16 of 20; lines 98.4%, branches 98.5%
+     - 27 of 30, 16 of 20; with the bench of 45893c9, 28 of 30, 16 of 20; lines 98.4%, branches 98.5%
    * - partition power, cell area, utilization
      - 38.77 mW, 400,881 um2, 55.5%
      - 38.93 mW, 401,280 um2, 55.6% (own script: cells 398,056 um2 without fill, SRAMs 423,211 um2, core 1,478,188 um2)
@@ -73,7 +73,7 @@ Results
      - pass (first build of fcecb96: port skew 0.516 ns, slew 164.26 ps)
    * - top mutants, coverage, power
      - 26 of 30, 15 of 20
-     - 26 of 30, 15 of 20; lines 98.6%, branches 98.7%; 169.61 mW
+     - 26 of 30, 15 of 20; with the bench of 45893c9, 27 of 30, 15 of 20; lines 98.6%, branches 98.7%; 169.61 mW
    * - flat timing (own script)
      - setup -0.382 ns, hold -0.010 ns
      - setup -0.320 ns (TNS -16.0 ns), ``ahb0_htrans[0]`` into ``u_port0``'s ``data_successor[12]``; hold -0.011 ns at fast, ``u_port0``'s line buffer into ``u_way0`` ``A_DIN[53]``; shift met (hold 0.042 ns)
@@ -113,11 +113,29 @@ partition, 43 ps worse than the partition alone reads it (0.032 ns). Closing fla
 partition with about 0.4 ns more on its AHB input paths, or views that carry the derates; neither
 was tried in this run.
 
+Bench cases after the run
+-------------------------
+
+Two mutants that this run's mutant draws left alive got bench cases (commit 45893c9):
+``u_link.sector_in_flight`` inverted (top survivor 6) and a stuck bit of the request table's
+compare against the stream detector's candidate (partition survivor 30). The invalidate run now
+checks that no INVALIDATE moves sooner than on an idle flash, that a read of its own sector holds
+``ctl_invalidate`` until the cycle after its fill, and that a word held over a reset takes its full
+walk. The buffers run checks that the three lines requested ahead of a stream are still read once
+after its port has left for another stream. Each mutant, applied by hand to a copy of the RTL,
+ends its run with ``BENCH FAIL``, and all twelve runs pass on the RTL (Verilator built at -O0).
+
+The whole ``signoff run --record`` of both levels was then run again on this run's build with
+the new bench, from a checkout of 45893c9 (``-j 14``, the partition first in 11 min, then the top in 18 min):
+``SIGNOFF PASS`` at both levels with the same layout figures, the partition's mutants at 28 of
+30 and 16 of 20, the top's at 27 of 30 and 15 of 20. ``runs/signoff.csv`` comes from these
+runs.
+
 Not done
 --------
 
-- The survivors of the mutant runs (partition 3 and 4, top 4 and 5, all above the bars) got no
-  new bench case in this run.
+- The other survivors (partition 2 and 4, top 3 and 5, all above the bars) got no new bench
+  case. ``tb/README.rst`` gives, for those that were looked at, why the pins do not show them.
 - ``make signoff`` was not run again after the records of this run were written; the records,
   the pictures in ``doc/images`` and ``doc/test_chains.rst`` (``make test-doc``) come from this
   run's build.

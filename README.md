@@ -26,7 +26,9 @@ Figures come from run 40 (record in `runs/40-signoff-both-levels.rst`):
 `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit bc2cc82,
 which built both levels from RTL, ran the whole `signoff run` of the partition
 (SIGNOFF PASS) and of the top (SIGNOFF PASS), then the own checks on the same
-build. The bench figures come from the bench runs of these sign-off runs.
+build. The sign-off of both levels was run again on that build with the bench
+of commit 45893c9, which catches two more mutants (SIGNOFF PASS at both). The
+bench figures come from the bench runs of these sign-off runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,7 +50,7 @@ build. The bench figures come from the bench runs of these sign-off runs.
 | scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 40 |
 | partition routing, DRC, LVS, antennas, electrical | clean | router, DRC, LVS, antennas, slew, capacitance and fanout clean | 40 |
 | top routing, DRC, LVS | clean | DRC, LVS, antennas, electrical, clock slew and port skew clean | 40 |
-| coverage and mutants | sign-off bars | lines 98.4% and branches 98.5% at the partition, 98.6% and 98.7% at the top; mutants 27 of 30 and 16 of 20 at the partition, 26 of 30 and 15 of 20 at the top | 40 |
+| coverage and mutants | sign-off bars | lines 98.4% and branches 98.5% at the partition, 98.6% and 98.7% at the top; mutants 28 of 30 and 16 of 20 at the partition, 27 of 30 and 15 of 20 at the top (bench of 45893c9) | 40 |
 | cells | about 16,000 a partition, 12,000 at the top | 19,734 a partition and 6,031 at the top in the synthesized netlists (sign-off's count) | 40 |
 
 `LINE_BUFFERS` is 4. The first synthesis gave 11,919 cells and 2,432 flops at
@@ -112,8 +114,9 @@ Both levels are signed off (run 40). What is open, with its figure in
   2.83 ns in the partitions, 2.71 ns at the top). Earlier attempts: run 38
   (-0.544 ns), run 39 (-0.382 ns). Closing it needs about 0.4 ns more on the
   partition's AHB input paths, or views that carry the derates.
-- Mutant survivors above the bars (partition 3 and 4, top 4 and 5) have no
-  new bench case yet.
+- Mutant survivors above the bars (partition 2 and 4, top 3 and 5) have no
+  bench case. `tb/README.rst` explains why those that were examined are not
+  visible at the pins under the specification.
 
 The command's `help` was read for every check used; no item is a tool fault.
 RTL is frozen at commit c50996f (run 38): from here an RTL change needs a
