@@ -19,7 +19,8 @@ FLAT_MODES = func mbist shift
 FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 FLAT_OUTPUT ?= $(TOP_CHECKS)/flat
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_PORT_NETLIST=$(PORT_SIGNOFF)/layout/final.v \
-              FLAT_TOP_PARASITICS=$(TOP_SIGNOFF)/parasitics FLAT_PORT_PARASITICS=$(PORT_SIGNOFF)/parasitics
+              FLAT_TOP_PARASITICS=$(TOP_SIGNOFF)/parasitics FLAT_PORT_PARASITICS=$(PORT_SIGNOFF)/parasitics \
+              FLAT_CELL_LIBRARIES=$(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLAT_SUMMARIES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUTPUT)/$(mode).$(corner).summary))
 
 # Each summary is made again on every call, since its inputs are the latest sign-off runs.

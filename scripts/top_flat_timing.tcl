@@ -6,14 +6,20 @@ set corner $env(FLAT_CORNER)
 set output $env(FLAT_OUTPUT)/$mode.$corner
 set partitions {u_port0 u_port1 u_port2 u_port3}
 
-foreach name {FLAT_TOP_NETLIST FLAT_PORT_NETLIST FLAT_TOP_PARASITICS FLAT_PORT_PARASITICS} {
+foreach name {FLAT_TOP_NETLIST FLAT_PORT_NETLIST FLAT_TOP_PARASITICS FLAT_PORT_PARASITICS FLAT_CELL_LIBRARIES} {
   if {![file exists $env($name)]} { error "$name: $env($name) does not exist" }
 }
 
-# Libraries of the corner
+# Libraries of the corner, the same that both levels' sign-off reads
+# The standard cells come from the flow's platform (revision 0.1.3), which the flow, the ECO rounds
+# and sign-off all read. The kit's libs.ref holds revision 0.1.4, whose pin capacitances are
+# ranges: read here up to run 40, it made internal paths about 5% slower than both levels'
+# sign-off read them (flat setup -0.320 against -0.116 ns on run 40's build, hold -0.011 against
+# +0.031 ns), so flat timing no longer compared like with like. The SRAM views are the kit's,
+# which are the ones sign-off reads.
 # The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C one.
 set sram_corner [string map {m40C m55C} $corner]
-read_liberty $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $env(FLAT_CELL_LIBRARIES)/sg13g2_stdcell_$corner.lib
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   read_liberty $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }

@@ -12,10 +12,12 @@ set_max_transition 0.80 [current_design]
 source sdc/creamery_fra/environment.sdc
 source sdc/creamery_fra/ahb.sdc
 
-# The flow repairs hold with both corners loaded, where the registers' mean arrival that the AHB
-# inputs count from reads late at the fast corner. Sign-off found AHB inputs into the partitions
-# 0.111 ns short of hold at fast (run 24), so the flow takes 0.2 ns off their earliest arrival.
-set_input_delay {*}$outside -min -0.2 $ahb_inputs
+# Up to run 40 the flow took 0.2 ns off the AHB inputs' earliest arrival here, for a hold miss of
+# 0.111 ns that sign-off found at fast in run 24, before the top's registers were balanced to the
+# partitions' mean. In run 40 the ECO put delay cells in front of seven AHB pins for it, which cost
+# flat setup 0.26 ns each on those inputs (ahb0_htrans[0] into u_port0's data_successor[12]),
+# while sign-off read hold at u_port0/ahb_htrans[0] 0.234 ns with its delay cell (0.085 ns of it).
+# The inputs are now repaired to HOLD_SLACK_MARGIN alone.
 source sdc/creamery_fra/flash.sdc
 source sdc/creamery_fra/link.sdc
 source sdc/creamery_fra/test.sdc
