@@ -68,7 +68,7 @@ top-checks-bad:
 	mkdir -p $(TOP_BAD)/top/parasitics $(TOP_BAD)/top/layout
 	cp $(TOP_SIGNOFF)/layout/final.v $(TOP_BAD)/top/layout/
 	cp $(TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(TOP_BAD)/top/parasitics/
-	sed 's/"ir_drop_pct": [0-9.]*/"ir_drop_pct": 2.9/' $(TOP_SIGNOFF)/report.json >$(TOP_BAD)/top/report.json
+	sed -E 's/"ir_drop_pct": [0-9][0-9.eE+-]*/"ir_drop_pct": 2.9/' $(TOP_SIGNOFF)/report.json >$(TOP_BAD)/top/report.json
 	@echo "flat timing without the top's slow parasitics"
 	@$(call EXPECT_FAIL,flat-timing TOP_SIGNOFF=$(TOP_BAD)/top FLAT_OUTPUT=$(TOP_BAD)/flat,flat_timing)
 	@echo "SRAM slack with the slow corner's SRAM path at 0.300 ns"
