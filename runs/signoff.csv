@@ -6,19 +6,19 @@ creamery_fra,bench_hit_latency_cycles,4
 creamery_fra,bench_mbist_cycles,5132
 creamery_fra,bench_miss_latency_cycles,13
 creamery_fra,bench_stream_beats_per_cycle,0.801
-creamery_fra,cell_area_um2,187132
+creamery_fra,cell_area_um2,187036
 creamery_fra,core_area_um2,7.16122e+06
 creamery_fra,die_area_um2,7.2904e+06
 creamery_fra,excepted_endpoints,298
 creamery_fra,exceptions,6
-creamery_fra,hold_slack_ns,0.119661
+creamery_fra,hold_slack_ns,0.044829
 creamery_fra,max_delays_ns,7.3
 creamery_fra,period_ns,7.3
-creamery_fra,power_mw,169.607
-creamery_fra,setup_slack_ns,0.10377
+creamery_fra,power_mw,169.605
+creamery_fra,setup_slack_ns,0.103775
 creamery_fra,synth_cells,6031
 creamery_fra,timed_endpoints,9442
-creamery_fra,wire_length_um,2.01617e+06
+creamery_fra,wire_length_um,2.01616e+06
 fra_port,bench_contended_miss_latency_cycles,32
 fra_port,bench_cycles,5051
 fra_port,bench_hit_beats_per_cycle,1

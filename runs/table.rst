@@ -425,3 +425,12 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0
      - 0 (sign-off)
      - 821,267 um2, 55.6%
+   * - 41
+     - both levels, ``make signoff`` from a clean checkout (4e6f434): flat timing on sign-off's cell library, no AHB hold delay cells at the top
+     - GDS, whole sign-off of both levels (extracted, slow func): SIGNOFF PASS at both, every own check passes
+     - partition +0.047, top +0.104, flat +0.043
+     - 0 at both levels and flat
+     - partition 0.032, top 0.045, flat 0.031
+     - 0
+     - 0 (sign-off)
+     - 821,267 um2, 55.6%
