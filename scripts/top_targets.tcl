@@ -14,12 +14,13 @@ set core [$block getCoreArea]
 
 switch $::env(TARGET) {
   utilization {
-    # Cells and macros over the core, as the plan counts it, without fill
+    # Cells, antenna cells and macros over the core, as sign-off counts them, without fill. The
+    # core must read at least 56% and be no more than one row short of what 56% needs.
     set cell_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match sg13g2_fill_* [$master getName]]} continue
+      if {[$master getType] eq "CORE_SPACER" || [string match sg13g2_fill_* [$master getName]]} continue
       set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
       if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -29,9 +30,12 @@ switch $::env(TARGET) {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set figure [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    set ok [expr {abs($figure - 56.0) <= 1.0}]
-    set message [format "partition utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target 56%%" \
-      $figure $cell_area $macro_area $core_area]
+    set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set rows_built [expr {[um [$core dy]] / $row_height}]
+    set rows_needed [expr {($cell_area + $macro_area) / 0.56 / [um [$core dx]] / $row_height}]
+    set ok [expr {$figure >= 56.0 && $rows_built > $rows_needed - 1.0}]
+    set message [format "partition utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, %.2f rows built for %.2f needed), target at least 56%% and within a row" \
+      $figure $cell_area $macro_area $core_area $rows_built $rows_needed]
   }
   channels {
     set boxes {}

@@ -101,3 +101,10 @@ min = 0.8
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 40000
+
+# Outline at the specification's partition utilization of 56%: the routed partition's cells and
+# SRAMs (824,489 um2) need 421 rows of the 924.48 um wide core, which with the channels and the
+# band gives a die of 3,801.60 x 1,910.16 um (7.262 mm2).
+[[goal]]
+figure = "die_area_um2"
+max = 7270000

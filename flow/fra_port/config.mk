@@ -46,10 +46,10 @@ export FASTROUTE_TCL         = flow/scripts/port_fastroute.tcl
 export REMOVE_ABC_BUFFERS    = 1
 export PARTITION_WIDTH       = 930.24
 export PARTITION_UTILIZATION = 0.56
-# Routed over synthesized cell area: 395,904 over 255,906 um2 (1.547) after the ECO rounds of run
-# 32, where 1.62 left 54.6%. Run 29's 1.54 had left 57.0% before global routing used Metal5 over
-# the columns.
-export PORT_CELL_GROWTH      = 1.56
+# Routed over synthesized cell area, counted as sign-off counts it (cells and antenna cells, without
+# fill): 401,278 over 258,594 um2 (1.552) in run 41. With the floor of port_core.tcl that gives
+# 421 rows, 56.04% of the routed partition. Run 32 had 1.547 (395,904 over 255,906 um2, own count).
+export PORT_CELL_GROWTH      = 1.552
 
 export MACRO_PLACEMENT_TCL   = flow/scripts/port_macros.tcl
 export MACRO_PLACE_HALO      = 2 2

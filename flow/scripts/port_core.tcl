@@ -26,13 +26,15 @@ foreach inst [$block getInsts] {
 # Core
 # The width is the plan's, so that four partitions fit the die side by side. The height sizes the
 # routed partition for the utilization target: scan flops, the clock tree, hold buffers and
-# repair grow the synthesized cells by PORT_CELL_GROWTH on the way.
+# repair grow the synthesized cells by PORT_CELL_GROWTH on the way. The core takes the most whole
+# rows that keep the expected routed utilization at or above the target, so that it is never more
+# than one row short of what the target needs.
 set margin_x [expr {6 * $site_width}]
 set margin_y $row_height
 set core_width [expr {floor(($::env(PARTITION_WIDTH) - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
 set routed_area [expr {$cell_area * $::env(PORT_CELL_GROWTH) + $macro_area}]
 set core_area [expr {$routed_area / $::env(PARTITION_UTILIZATION)}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+set rows [expr {int(floor($core_area / $core_width / $row_height + 1e-9))}]
 set core_height [expr {$rows * $row_height}]
 
 set die_width [expr {$core_width + 2 * $margin_x}]
