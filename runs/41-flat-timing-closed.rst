@@ -17,7 +17,7 @@ What was found on run 40's build
   loads on every net (0.047 against 0.044 pF behind ``reshape``): the partition's paths read about
   5% slower flat. With the platform's library and nothing else changed, run 40's build reads flat
   setup -0.116 ns (was -0.320, TNS -0.80 ns) and flat hold +0.031 ns at fast (was -0.011; the
-  partition alone reads +0.032). The 1.165 ns at slow, 4.799 ns at fast (pass) views that the flat check reads are the kit's, the same
+  partition alone reads +0.032). The SRAM views that the flat check reads are the kit's, the same
   files that sign-off reads.
 - Every path still failing then went through one of seven delay cells that the top's second ECO
   round had put in front of AHB pins (``hold_delay_1`` to ``hold_delay_7``, on ``htrans[0]``,
@@ -32,7 +32,7 @@ Changes
 -------
 
 - ``scripts/top_flat_timing.tcl`` reads the standard cells from the flow's platform
-  (``setup +0.043 ns (TNS 0), ``ahb1_haddr[14]`` into ``u_port1``'s read-data clock gate; hold 0.031 ns at fast, a line-buffer word into way 0's ``A_DIN[53]``; shift hold 0.033 ns (pass)_CELL_LIBRARIES``, set by ``flow/top_checks.mk`` to ``$(FLOW_HOME)/platforms/ihp-sg13g2/lib``),
+  (``FLAT_CELL_LIBRARIES``, set by ``flow/top_checks.mk`` to ``$(FLOW_HOME)/platforms/ihp-sg13g2/lib``),
   as the flow and sign-off do; a missing folder stops it.
 - ``sdc/creamery_fra/flow.sdc`` no longer takes 0.2 ns off the AHB inputs' earliest arrival; the
   inputs are repaired to ``HOLD_SLACK_MARGIN`` (0.10 ns) alone. The second ECO round now reads
@@ -84,7 +84,7 @@ Results
    * - flat timing (own script)
      - setup -0.320 ns (TNS -16.0 ns), hold -0.011 ns at fast
      - setup +0.043 ns (TNS 0), ``ahb1_haddr[14]`` into ``u_port1``'s read-data clock gate; hold 0.031 ns at fast, a line-buffer word into way 0's ``A_DIN[53]``; shift hold 0.033 ns (pass)
-   * - 1.165 ns at slow, 4.799 ns at fast (pass) paths, func (own script)
+   * - SRAM paths, func (own script)
      - 1.041 ns at slow, 4.724 ns at fast
      - 1.165 ns at slow, 4.799 ns at fast (pass)
    * - utilization, channels, outline, IR of both levels (own scripts)
