@@ -8,7 +8,7 @@ TOP_FINAL_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/creamery_fra/$(TOP_FINAL_VARIAN
 PORT_FINAL_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/fra_port/$(PORT_FINAL_VARIANT)/6_final.odb
 
 .PHONY: top-checks flat-timing sram-slack partition-utilization partition-channels top-outline \
-        levels-ir-drop top-checks-bad
+        levels-ir-drop top-checks-bad flat-timing-kit-library
 
 top-checks: flat-timing sram-slack partition-utilization partition-channels top-outline levels-ir-drop
 
@@ -20,7 +20,8 @@ FLAT_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 FLAT_OUTPUT ?= $(TOP_CHECKS)/flat
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_PORT_NETLIST=$(PORT_SIGNOFF)/layout/final.v \
               FLAT_TOP_PARASITICS=$(TOP_SIGNOFF)/parasitics FLAT_PORT_PARASITICS=$(PORT_SIGNOFF)/parasitics \
-              FLAT_CELL_LIBRARIES=$(FLOW_HOME)/platforms/ihp-sg13g2/lib
+              FLAT_CELL_LIBRARIES=$(FLAT_CELL_LIBRARIES)
+FLAT_CELL_LIBRARIES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLAT_SUMMARIES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUTPUT)/$(mode).$(corner).summary))
 
 # Each summary is made again on every call, since its inputs are the latest sign-off runs.
@@ -35,6 +36,21 @@ FORCE:
 
 flat-timing: $(FLAT_SUMMARIES)
 	tclsh scripts/top_flat_slack.tcl 0 setup,hold $(FLAT_SUMMARIES)
+
+# Flat timing with the kit's standard-cell Liberty (revision 0.1.4) in place of the flow platform's
+# (0.1.3), which the flow and sign-off read. An analysis outside sign-off: it fails only when a
+# mode or corner cannot be timed, and prints the figures and each worst path's ends.
+KIT_CELL_LIBRARIES ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+KIT_FLAT_OUTPUT ?= $(TOP_CHECKS)/flat_kit_library
+
+flat-timing-kit-library:
+	$(MAKE) --no-print-directory FLAT_OUTPUT=$(KIT_FLAT_OUTPUT) FLAT_CELL_LIBRARIES=$(KIT_CELL_LIBRARIES) \
+	  $(subst $(FLAT_OUTPUT),$(KIT_FLAT_OUTPUT),$(FLAT_SUMMARIES))
+	cat $(subst $(FLAT_OUTPUT),$(KIT_FLAT_OUTPUT),$(FLAT_SUMMARIES))
+	for file in $(KIT_FLAT_OUTPUT)/*.paths.txt; do \
+	  awk -v file=$$file '/^Startpoint:/ {start = $$2} /^Endpoint:/ {end = $$2} \
+	    /slack \(VIOLATED\)/ {print file ": " start " to " end ", slack " $$1}' $$file; \
+	done
 
 # Functional SRAM paths, from the flat timing in func mode
 SRAM_SUMMARIES ?= $(filter $(FLAT_OUTPUT)/func.%,$(FLAT_SUMMARIES))
