@@ -131,6 +131,9 @@ handoff-views:
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/creamery_fra/creamery_fra.gds
 	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/creamery_fra/creamery_fra.v
 	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/creamery_fra/creamery_fra.spef
+	$(MAKE) top-abstract FLOW_VARIANT=$(TOP_FINAL_VARIANT)
+	cp $(TOP_FINAL)/creamery_fra.lef $(TOP_FINAL)/creamery_fra_slow.lib $(TOP_FINAL)/creamery_fra_typ.lib \
+	  $(TOP_FINAL)/creamery_fra_fast.lib $(HANDOFF)/creamery_fra/
 	cp sdc/creamery_fra/*.sdc $(HANDOFF)/creamery_fra/
 
 # Every level from a clean checkout to GDS, then the sign-off command and the own checks. The
@@ -153,7 +156,7 @@ signoff:
 	wait $$port_signoff || status=1; \
 	tail -n 45 build/signoff/fra_port.log; \
 	$(SIGNOFF) run signoff/creamery_fra.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/creamery_fra || status=1; \
-	for check in scan-shift xcheck mbist-netlist top-checks; do \
+	for check in scan-shift xcheck mbist-netlist top-checks handoff-checks; do \
 	  $(MAKE) -k $$check || status=1; \
 	done; \
 	exit $$status

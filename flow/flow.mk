@@ -18,7 +18,7 @@ TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/creamery_fra/$(FLOW_VARIANT)
 FLOW_STAGES = synth floorplan place cts route finish
 
 .PHONY: $(addprefix port-,$(FLOW_STAGES)) $(addprefix top-,$(FLOW_STAGES)) port-abstract port-eco top-eco \
-        check-floorplan flow-ci
+        top-abstract check-floorplan flow-ci
 
 # Partition stages
 $(addprefix port-,$(FLOW_STAGES)): port-%:
@@ -111,7 +111,19 @@ $(TOP_RESULTS)/%.odb: | $(TOP_VIEWS)
 top-eco: $(TOP_RESULTS)/6_final.odb | $(TOP_VIEWS)
 	$(call eco_round,creamery_fra)
 
+# Top abstract for the chip
+# As for the partition, one corner's Liberty a session, from the final database with the flow's
+# extraction. The timing model is written in functional mode, where the test pins are held.
+TOP_ABSTRACT_SDC ?= sdc/creamery_fra/func.sdc
+
+top-abstract: $(TOP_RESULTS)/6_final.odb | $(TOP_VIEWS)
+	for corner in $(PORT_ABSTRACT_CORNERS); do \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner CORNERS=$$corner ABSTRACT_SDC=$(TOP_ABSTRACT_SDC) || exit 1; \
+	done
+
 include flow/top_checks.mk
+include flow/view_checks.mk
 
 # Floorplan and scan targets, on the placed database of each level
 CHECK_STAGE ?= 3_place

@@ -7,10 +7,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk scan_clk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 set_load 0.040 [get_ports link_ready]
+
+# The block's timing views leave the clock pins undriven, since write_timing_model would count
+# their driving cell into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk scan_clk}]
+}
 
 # Budgets count from the registers' mean clock arrival once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

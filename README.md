@@ -94,6 +94,28 @@ counts as signed off. `rumur` (Debian package) is needed for `make model`.
 
 The test command is `make ci`; CI runs it through `.ci/run`.
 
+## Hand-off views
+
+`make handoff-views` collects the views of both levels in `build/handoff`,
+from the final databases (variant `eco3`). Each level's Liberty views at
+slow, typ and fast are written in one OpenROAD session a corner, with the LEF
+in the slow one (`make port-abstract`, `make top-abstract`). The partition is
+timed with its flow constraints and the top with `func.sdc`, both with the
+clock pin undriven. The top's LEF has its VDD and VSS TopMetal2 straps as pins
+and obstructions on Metal1 to TopMetal1. `make handoff-checks` reads the top's
+views back against the RTL's ports, the planned pin sides and the final
+database.
+
+Each level's SPEF is the flow's own OpenRCX extraction of its final database
+(`6_final.spef`), made with the kit's nominal rule file and no scaling, so it
+is one nominal corner. On run 41's build it carries the same values as
+sign-off's `typ_1p20V_25C` extraction. Sign-off's slow and fast parasitics
+scale that extraction's capacitance by 1.12 and 0.88 and are not handed over.
+The Liberty views read the nominal SPEF at every corner, and they carry no
+derates, because `write_timing_model` leaves out the 5% OCV derates of the
+constraints (the top's slow view is the same file with and without them, run
+41's build).
+
 ## Open items
 
 Both levels are signed off and every own check passes (run 41);
