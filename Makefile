@@ -40,7 +40,7 @@ include model/model.mk
 # documents build without warnings
 docs:
 	mkdir -p build/docs
-	for page in doc/plan.rst doc/interface.rst doc/design_review.rst doc/test.rst doc/model_checking.rst; do \
+	for page in doc/plan.rst doc/interface.rst doc/integration.rst doc/design_review.rst doc/test.rst doc/model_checking.rst; do \
 	  $(PYTHON) -m docutils --halt=warning $$page build/docs/$$(basename $$page .rst).html || exit 1; \
 	done
 

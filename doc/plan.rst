@@ -179,53 +179,98 @@ Partition area
 --------------
 
 The utilization of 56% counts cells and macros over the core of the routed
-partition. Scan flops, the clock tree, hold buffers and timing repair grow the
-synthesized cells on the way to the routed database. Once global routing used
-Metal5 over the SRAM columns, run 32 measured that growth as 1.547 (255,906 um²
-synthesized without ABC's buffers, 395,904 um² after the ECO rounds). The core
-is sized for 1.56 from the synthesized netlist, here that of run 34:
+partition, as sign-off counts them (antenna cells included, fill left out).
+Scan flops, the clock tree, hold buffers and timing repair grow the
+synthesized cells on the way to the routed database. Run 41 measured that
+growth as 1.552 (258,594 um² synthesized without ABC's buffers, 401,278 um²
+routed), and the floorplan step (``flow/scripts/port_core.tcl``) sizes the
+core with ``PORT_CELL_GROWTH`` = 1.552 from the synthesized netlist:
 
 =================================================================  ===========
 item                                                               um²
 =================================================================  ===========
 4 way SRAMs, 784.48 x 118.78 um each                               372,722
 tag SRAM, 784.48 x 64.36 um                                        50,489
-synthesized cells without ABC's buffers (``LINE_BUFFERS`` = 4)     259,490
-routed cells, x 1.56 (est.)                                        404,804
-cells and macros, routed (est.)                                    828,015
-core at 56%                                                        1,478,598
+synthesized cells without ABC's buffers, run 41                    258,594
+routed cells, x 1.552                                              401,338
+cells and macros, routed                                           824,549
+core at 56%                                                        1,472,409
 =================================================================  ===========
 
 The partition is 930.24 um wide, so that four of them fit the die, which
-leaves a core of 924.48 um between margins of six sites. The core is
-1,478,598 / 924.48 = 1,599 um high, rounded up to 424 rows of 3.78 um,
-1,602.72 um, and the partition is 930.24 x 1,610.28 um. The floorplan step
-recomputes these figures from the synthesized netlist. The routed partition of
-run 34 fills 55.7% of its core (401,485 um² of cells).
+leaves a core of 924.48 um between margins of six sites (2.88 um). The core
+needs 1,472,409 / 924.48 = 1,592.69 um, or 421.35 rows of 3.78 um. The step
+takes the most whole rows that keep 56%, 421 rows (1,591.38 um), so the core
+is never more than one row short of the target and the routed partition fills
+56.05% of it. With one row of margin at the top and at the bottom, the
+partition is 930.24 x 1,598.94 um. The floorplan step recomputes these
+figures from each new synthesized netlist.
+
+Run 41 was built with a growth of 1.56 and rows rounded up, which gave 423
+rows (1,598.94 um) and a partition of 930.24 x 1,606.50 um. Its routed cells
+and SRAMs (824,489 um²) fill 55.78% of that core, and would fill 56.04% of 421
+rows.
 
 Floorplan
 ---------
 
-The block is a rectangle of 3,801.60 x 1,921.50 um (1.978:1). The four
-partitions stand side by side along the north edge in R0, ``u_port0`` in the
-west, 10.08 um from the west and east die edges and 20.16 um apart, which is
-inside the specification's 25 um channel limit: 10.08 + 4 x 930.24 + 3 x 20.16
-+ 10.08 = 3,801.60 um. Eight rows (30.24 um) between the partitions and the
-core's north edge carry the AHB pins' wires, and the band below the partitions
-holds the top logic. At exactly 2:1 (498 rows) the band would be 223 um under
-partitions of 1,629 um, where the top's global placement did not converge (run
-35), so the core keeps a band of at least 260 um: 503 rows, 1,901.34 um, a band
-of 260.82 um. The top's cells fill about a sixth of the band. The spare room is
-used by the fill bus and the buffers on its long runs.
+The block is a rectangle of 3,801.60 x 1,910.16 um (7.26 mm², 1.990:1). The
+four partitions stand side by side along the north edge in R0, ``u_port0`` in
+the west, 10.08 um (``TOP_MARGIN``) from the west and east die edges and
+20.16 um apart, which is inside the specification's 25 um channel limit:
+10.08 + 4 x 930.24 + 3 x 20.16 + 10.08 = 3,801.60 um. Eight rows
+(``TOP_PIN_ROWS``, 30.24 um) between the partitions and the core's north edge
+carry the AHB pins' wires and buffers, and the band below the partitions holds
+the top logic.
+
+The height follows from the partitions and the band.
+``flow/scripts/top_core.tcl`` takes the larger of the rows that a 2:1 outline
+allows, round((3,801.60 / 2 - 2 x 10.08) / 3.78) = 498, and the rows that the
+partitions, the band of at least ``TOP_MIN_BAND`` = 260 um and the pin rows
+need:
+
+  ceil((1,598.94 + 260) / 3.78) + 8 = 492 + 8 = 500 rows (1,890.00 um)
+
+With a margin of 10.08 um at the top and the bottom, the die is 1,890.00 +
+20.16 = 1,910.16 um high. The floorplan puts rows on the site grid counted
+from the die's origin, so the core's lower edge moves up from 10.08 to
+11.34 um and the core holds 499 whole rows, from 11.34 to 1,897.56 um. The
+partitions then stand at y = 1,897.56 - 30.24 - 1,598.94 = 268.38 um, and the
+band under them is 257.04 um (68 rows), 5 um of which is the keep-out along the
+partitions' south edges. That is one row less than the 260.82 um that
+``top_core.tcl`` reports, because of the lower edge. Run 41, at 423 partition rows, had the same band in a
+die of 3,801.60 x 1,917.72 um (7.29 mm², 1.982:1) with 501 core rows.
+
+The band is sized by its wires and by placement, not by its cell area. In run
+41 the top's cells (187,036 um² with antenna cells) stood 180,148 um² in the
+band and 6,887 um² in the strip above the partitions, where the AHB pin
+buffers are. That fills 18.5% of the band's 3,781.44 x 257.04 um, and at 56%
+those cells would need only 85 um of height. Of the top's cells the flash
+port (flash input register, the four ECC decoders and the fill register) took
+71,890 um², the arbiter 35,364 um², the link decoder 4,674 um² and the MBIST
+scheduler 4,418 um². Repair buffers took 47,221 um² and antenna cells
+11,268 um². The height is set by what crosses the band:
+
+- the fill bus, 278 wires from the fill register in the middle to all four
+  partitions, which needs 139 tracks of 0.42 um on each of Metal3 and Metal5,
+  about 58 um of the band across its whole width.
+- the 306 flash pins in a 600 um window in the middle of the south edge, which
+  fan into the flash input register.
+- the eight request channels (19 wires each with the acknowledge) that
+  converge on the arbiter, and the ``ctl_*`` and test wires that run from the
+  east and west ends.
+- room for the placer to spread the flash port and the arbiter around those
+  wires. At a band of 223 um (2:1 exactly) the top's global placement did not
+  converge (run 35), and at 260 um it does.
 
 In the band, the flash input register, the ECC decoders, the fill register and
-the arbiter sit in the middle, just above the flash pins. The fill bus (278
-wires) runs east and west on Metal3 and Metal5, which needs 139 tracks of
-0.42 um on each, about 58 um of the band, and rises into each partition's south
+the arbiter sit in the middle, just above the flash pins. The fill bus runs
+east and west on Metal3 and Metal5 and rises into each partition's south
 edge. The link decoder is at the east end. The test logic and the MBIST
 scheduler are at the west end, but the clock mux and the reset synchronizer
-sit at the ``clk`` and ``rst_n`` pins in the middle of the south edge, where
-the clock tree starts.
+sit in the middle of the band, within about 0.5 mm of the ``clk`` and
+``rst_n`` pins in the middle of the south edge (run 41), and the clock tree
+starts at the mux.
 
 Inside a partition the SRAMs stand upright in one row of columns across the
 middle of the core, with band N above them and band S below. SRAM signal pins
@@ -308,12 +353,14 @@ their pin edges and 70 um side channels as the only way north and south. On
 the first full pass over 470 nets had to cross each strip in 604 tracks, and
 global routing overflowed (runs 14 and 15).
 
-Pins face their neighbors. Each AHB port has 93 pins on the north edge over
-its partition (10 um pitch), and the partition's ``ahb_*`` pins lie on its north
-edge below them. The other 351 partition pins are on its south edge, facing the
-band. At the top the 306 flash pins and ``clk`` and ``rst_n`` are in the middle
-of the south edge, the 34 link pins on the east edge, and the 81 test and MBIST
-pins (``scan_*``, ``test_mode``, ``mbist_*``, ``scan_clk``) on the west edge.
+Pins face their neighbors. Each AHB port has 93 pins on the north edge over its
+partition, each straight above the partition's own ``ahb_*`` pin on the
+partition's north edge. The partition's 330 fill, request, control, clock and
+reset pins are on its south edge, facing the band, and its 21 test and MBIST
+pins on its west edge (run 41). At the top the 306 flash pins and ``clk`` and
+``rst_n`` are in the middle of the south edge, the 34 link pins on the east
+edge, and the 81 test and MBIST pins (``scan_*``, ``test_mode``, ``mbist_*``,
+``scan_clk``) on the west edge.
 
 Power
 -----
@@ -363,9 +410,9 @@ stood about 1.2 ns early, and its enable from the fill bus missed setup (run 29)
 so the gates are split by word. The demand line register loads through an
 enable at its input for the same reason.
 
-A partition's insertion delay is held near 1.2 ns at the slow corner (est.). The
-top's tree reaches the partition pins and delays its own port registers to
-match that mean arrival.
+A partition's insertion delay is held near 1.2 ns at the slow corner (est.,
+1.468 ns in run 41). The top's tree reaches the partition pins and delays its
+own port registers to match that mean arrival.
 
 =====  ====================  =============  ===========  ============
 mode   clock                 ``test_mode``  ``scan_en``  ``mbist_en``
@@ -386,33 +433,110 @@ Timing budgets
 --------------
 
 Every mode uses 220 ps of setup and 50 ps of hold uncertainty and 5% OCV, which
-leaves 7.08 ns for a setup path. The top's port delays are the
-specification's, counted from the mean clock arrival with minimum delays of 0:
-AHB-Lite 3.3 ns, flash port 2.9 ns, command link 4.0 ns and test pins 3.6 ns.
-Flash data, link words and ``mbist_en`` are registered at the pin.
+leaves 7.08 ns for a setup path. Port budgets count from the mean clock
+arrival at the registers of the level, with minimum delays of 0, and are the
+same in every mode.
 
-One partition netlist and one SDC serve all four placements, and each budget is
-set for the farthest one. "Inside" is what the budget leaves the partition
-(7.08 ns less the budget), and "outside" is the estimated top side.
+The top's pins take the specification's budgets unchanged. The constraints by
+interface and sign-off's limits agree with them:
 
-================  ======  ======  =======  ===================================
-partition port    budget  inside  outside  path outside (est.)
-================  ======  ======  =======  ===================================
-ahb_* in and out  3.6     3.48    3.4      3.3 at the pin, a buffer and 20 um
-fill_* in         3.3     3.78    2.0      fill register, 1.9 mm of bus
-req_* out         4.0     3.08    3.6      1.9 mm, arbiter and launch register
-req ack in        3.3     3.78    2.0      ack register, 1.9 mm
-ctl_* in          3.3     3.78    2.5      link decoder, 3.4 mm from the east
-ctl_done out      3.3     3.78    2.3      3.4 mm, AND of four, link register
-mbist_*, scan     3.6     3.48    2.5      3.4 mm from the west end
-================  ======  ======  =======  ===================================
+==============  =============  ==============================  ==========================
+interface       specification  top SDC, max. in and out        sign-off limits
+==============  =============  ==============================  ==========================
+AHB-Lite        3.3 ns         3.3 ns                          ``ahb*``, 3.3 ns
+flash port      2.9 ns         2.9 ns                          ``flash_*``, 2.9 ns
+command link    4.0 ns         4.0 ns, 40 fF on                ``link_*``, 4.0 ns, 40 fF
+                               ``link_ready``
+test pins       3.6 ns         3.6 ns                          ``scan_*``, ``test_mode``,
+                                                               ``mbist_*``, 3.6 ns
+``rst_n``       none           7.30 ns to the synchronizer,    no budget
+                               no hold
+==============  =============  ==============================  ==========================
 
-Every partition output comes from a flop (about 0.6 ns to the pin), and the
-inside figures leave room everywhere. The request channels get 4.0 ns because
-the arbiter launches in the cycle it sees them, and 0.6 + 3.6 = 4.2 ns is the
-longest flat path across the boundary (est.). The next longest are the fill
-bus into a buffer's clock gate enable and the ctl_* path from the east end,
-both about 3.5 ns (est.).
+The pins, and what the chip must meet at them, are listed in the Creamery-FRA
+integration notes.
+
+One partition netlist and one SDC serve all four placements, so each budget is
+set for the placement farthest from the top logic at the other end of the
+wire. The fill register and the arbiter sit in the middle of the band, so the
+fill bus, the request channels and their acknowledges are longest at the end
+partitions, ``u_port0`` and ``u_port3``, about 1.9 mm of wire. The link
+decoder is at the east end, so ``ctl_*`` is longest at ``u_port0`` (3.4 mm),
+and the test pins are on the west edge, so they are longest at ``u_port3``.
+An input's budget is the time that the top may take from its mean register
+arrival to the partition pin, and an output's budget the time that the top may
+take from the pin to its register. "Inside" is what that leaves the partition
+(7.08 ns less the budget):
+
+================  ========  ======  ======  ====================================
+partition port    SDC       budget  inside  path outside
+================  ========  ======  ======  ====================================
+``ahb_*`` in      ahb       3.6     3.48    3.3 at the top's pin, a buffer and
+and out                                     the wire straight down
+``fill_*`` in     fill      3.3     3.78    fill register, 1.9 mm of bus
+``req_*`` valid   request   4.0     3.08    1.9 mm, arbiter, merge compare and
+and line out                                launch register
+``req_*_ack`` in  request   3.3     3.78    ack register, 1.9 mm
+``ctl_*`` in      control   3.3     3.78    link decoder, 3.4 mm from the east
+``rst_n`` in      control   3.3     3.78    reset synchronizer in the band
+``ctl_done`` out  control   3.3     3.78    3.4 mm, AND of four, link register
+``mbist_*``,      test      3.6     3.48    the top's 3.6 at the west pins and
+``scan_*``                                  up to 3.4 mm
+================  ========  ======  ======  ====================================
+
+The request outputs get 4.0 ns because the arbiter launches a read in the
+cycle in which it sees a request. Every partition output comes from a flop,
+so the output budgets cost the partition little.
+
+Run 41 shows how these budgets are used (flat timing of both netlists with
+sign-off's parasitics, func mode, slow corner). Times count from the mean
+arrival of all registers (2.735 ns). For an input, "used" is the arrival at
+the first cell inside the partition. For an output, it is the time that the
+top's side needs from the partition's last cell to its capturing register,
+expressed as an output delay. Each figure is for the placement where it is
+worst (port p is ``u_portp``):
+
+================  ======  =====================  ================  =================
+partition port    budget  used, run 41           setup slack,      hold slack, fast,
+                                                 run 41            run 41
+================  ======  =====================  ================  =================
+``ahb_*`` in      3.6     3.57 (every port)      0.043 (port 1)    0.075 (port 3)
+``ahb_*`` out     3.6     3.38 (every port)      2.753 (port 3)    0.108 (port 1)
+``fill_*`` in     3.3     3.17 (port 0)          0.140 (port 0)    0.299 (port 1)
+``req_*`` out     4.0     6.19 (port 0)          0.092 (port 3)    0.315 (port 2)
+``req_*_ack`` in  3.3     2.22 (port 0)          1.956 (port 0)    0.770 (port 2)
+``ctl_*`` in      3.3     3.43 (port 0)          2.305 (port 0)    0.301 (port 2)
+``ctl_done`` out  3.3     5.41 (port 0)          0.726 (port 0)    0.870 (port 1)
+test inputs       3.6     5.22 (port 3)          0.895 (port 3)    0.337 (port 1)
+test outputs      3.6     5.74 (port 3)          0.084 (port 3)    0.285 (port 0)
+================  ======  =====================  ================  =================
+
+The AHB pins, the fill bus and the acknowledges stay inside their budgets in
+every placement, and the fill bus is tightest at the end partitions as
+planned (3.17 ns at ``u_port0``, 3.08 ns at ``u_port3``, 2.44 and 2.15 ns at
+``u_port1`` and ``u_port2``). The outputs are different. The top's side of the
+request path takes up to 6.19 ns, far more than the 4.0 ns budget, and
+``ctl_done`` and the scan outputs also take more than theirs. They close
+because the partition's outputs leave their flops 0.79 to 1.25 ns after the
+mean, well inside the 3.08 ns that the budget allows, and the top is signed
+off on the partition's views, which carry those real delays. The output
+budgets therefore bound the partition, but the top's closure rests on the
+partition as built. A rebuilt partition whose request outputs came more than
+about 0.1 ns later would fail the top's setup on ``flash_addr``. The ``ctl_*``
+inputs reach ``u_port0`` 0.13 ns after their budget, and the scan inputs
+arrive up to 1.6 ns after theirs, which the short paths behind those pins
+absorb.
+
+The partition's SDC and its sign-off configuration agree on every budget, with
+two differences in form. The sign-off entry for the request outputs also
+gives an input budget, which matches no input. The entry for ``fill_*``,
+``req_*``, ``ctl_*`` and ``rst_n`` also matches the request outputs, but the
+earlier, looser entry binds them, because the first matching entry binds. The
+flow's SDCs of both levels differ from the sign-off SDCs on purpose. They leave
+the test pins free, so shift and MBIST paths are repaired at ``clk``, the top's
+flow SDC repairs ``scan_in`` and the link inputs for hold with 0.1 ns in hand,
+and the partition's repairs the SRAM paths with 0.365 ns more setup
+uncertainty for the specification's SRAM target.
 
 The SRAM paths are fixed by the macro. At the slow corner A_CLK to A_DOUT is
 5.2 ns, 5.46 ns with the 5% derate, and the read register's scan mux, setup and

@@ -43,7 +43,7 @@ build. The bench figures come from the bench runs of these sign-off runs.
 | functional SRAM paths, func mode | at least 365 ps setup slack | 1.165 ns at slow, 4.799 ns at fast (flat, `make sram-slack`) | 41 |
 | partition utilization | 56% | 55.6% routed (own script, within a point) | 41 |
 | channels between partitions | at most 25 um | 20.16 um | 41 |
-| outline | about 2:1 | 3,801.60 x 1,917.72 um (1.982:1), partitions 930.24 x 1,610.28 um | 41 |
+| outline | about 2:1 | 3,801.60 x 1,917.72 um (1.982:1), partitions 930.24 x 1,606.50 um | 41 |
 | static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.41% of both levels together (partition 0.26%, top 0.15%, `make levels-ir-drop`) | 41 |
 | scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 41 |
 | partition routing, DRC, LVS, antennas, electrical | clean | router, DRC, LVS, antennas, slew, capacitance and fanout clean | 41 |
@@ -67,7 +67,7 @@ allow, so four is the largest setting the chains permit and the one nearest
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks of both levels |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `scripts/`, `tests/` | own checks (floorplan and scan targets, scan shift, reset X check, MBIST on a netlist) |
-| `doc/` | specification (`plan.rst`), interface, design review, test description |
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review, test description |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
