@@ -47,9 +47,9 @@ export REMOVE_ABC_BUFFERS    = 1
 export PARTITION_WIDTH       = 930.24
 export PARTITION_UTILIZATION = 0.56
 # Routed over synthesized cell area, counted as sign-off counts it (cells and antenna cells, without
-# fill): 401,278 over 258,594 um2 (1.552) in run 41. With the floor of port_core.tcl that gives
-# 421 rows, 56.04% of the routed partition. Run 32 had 1.547 (395,904 over 255,906 um2, own count).
-export PORT_CELL_GROWTH      = 1.552
+# fill): 399,823 over 258,594 um2 (1.546) in run 42, whose core of 421 rows it filled to 55.94%.
+# With the floor of port_core.tcl that gives 420 rows and 56.08%. Run 41 had 1.552 at 423 rows.
+export PORT_CELL_GROWTH      = 1.546
 
 export MACRO_PLACEMENT_TCL   = flow/scripts/port_macros.tcl
 export MACRO_PLACE_HALO      = 2 2
