@@ -47,6 +47,7 @@
       "tb/fra_tb_model.sv",
       "tb/fra_tb_steps.sv",
       "tb/fra_tb_runs.sv",
+      "tb/fra_tb_sram_fault.sv",
       "tb/fra_tb_flash.sv",
       "tb/fra_tb_master.sv",
       "tb/fra_tb_sequencer.sv",

@@ -144,7 +144,11 @@ target             check
                    the third reset cycle to twelve cycles after release
 ``mbist-netlist``  resets the block, sends CONFIG, raises ``mbist_en`` and
                    requires ``mbist_done`` within 40,000 cycles with all 20
-                   pass bits set, then both low again after ``mbist_en`` falls
+                   pass bits set, then both low again after ``mbist_en`` falls.
+                   It then repeats the run five times with bit 0 or 63 of one
+                   macro's ``A_DOUT`` held at 0 or 1 (the testbench's SRAM
+                   fault cases) and requires only that macro's pass bit clear,
+                   with ``mbist_done`` in the clean run's cycle
 =================  ============================================================
 
 ``ahbN_hrdata`` and ``scan_out`` are left out of ``xcheck`` because the read data

@@ -43,6 +43,70 @@ module mbist_tb;
   int cycles;
   int waited;
 
+  // Fault case: +partition=P +sram=S +bit=0 or 63 +stuck=V holds bit B of the macro's A_DOUT at V
+  // during the run, and only pass bit 5P+S may clear. +clean_cycles=N is the clean run's figure.
+  bit          fault;
+  int          fault_partition;
+  int          fault_sram;
+  int          fault_bit;
+  int          fault_value;
+  int          clean_cycles;
+  logic [19:0] expected_pass;
+  string       fault_name;
+
+  initial begin
+    fault = $value$plusargs("partition=%d", fault_partition);
+    if (!$value$plusargs("sram=%d", fault_sram)) fault_sram = 0;
+    if (!$value$plusargs("bit=%d", fault_bit)) fault_bit = 0;
+    if (!$value$plusargs("stuck=%d", fault_value)) fault_value = 0;
+    if (!$value$plusargs("clean_cycles=%d", clean_cycles)) clean_cycles = 0;
+    expected_pass = '1;
+    if (fault) begin
+      expected_pass[5 * fault_partition + fault_sram] = 1'b0;
+      if (fault_sram == 4) begin
+        fault_name = $sformatf("partition %0d tag SRAM bit %0d stuck at %0d", fault_partition, fault_bit,
+                               fault_value);
+      end else begin
+        fault_name = $sformatf("partition %0d way %0d bit %0d stuck at %0d", fault_partition, fault_sram,
+                               fault_bit, fault_value);
+      end
+    end
+  end
+
+  // macro instances as the flow names them, u_wayW/g_way.u_macro and u_tag/g_tag.u_macro
+  task automatic hold_read_bit(bit hold);
+    bit found;
+    found = 0;
+    if (TOP) begin
+`define MBIST_FAULT_SITE(PARTITION, INDEX, MACRO) \
+      if (fault_partition == PARTITION && fault_sram == INDEX) begin \
+        found = 1; \
+        if (hold && fault_bit == 0 && fault_value == 0) force harness.g_top.dut.u_port``PARTITION.MACRO .A_DOUT[0] = 1'b0; \
+        if (hold && fault_bit == 0 && fault_value != 0) force harness.g_top.dut.u_port``PARTITION.MACRO .A_DOUT[0] = 1'b1; \
+        if (hold && fault_bit == 63 && fault_value == 0) force harness.g_top.dut.u_port``PARTITION.MACRO .A_DOUT[63] = 1'b0; \
+        if (hold && fault_bit == 63 && fault_value != 0) force harness.g_top.dut.u_port``PARTITION.MACRO .A_DOUT[63] = 1'b1; \
+        if (!hold) release harness.g_top.dut.u_port``PARTITION.MACRO .A_DOUT[0]; \
+        if (!hold) release harness.g_top.dut.u_port``PARTITION.MACRO .A_DOUT[63]; \
+      end
+`define MBIST_FAULT_PARTITION(PARTITION) \
+      `MBIST_FAULT_SITE(PARTITION, 0, \u_way0/g_way.u_macro ) \
+      `MBIST_FAULT_SITE(PARTITION, 1, \u_way1/g_way.u_macro ) \
+      `MBIST_FAULT_SITE(PARTITION, 2, \u_way2/g_way.u_macro ) \
+      `MBIST_FAULT_SITE(PARTITION, 3, \u_way3/g_way.u_macro ) \
+      `MBIST_FAULT_SITE(PARTITION, 4, \u_tag/g_tag.u_macro )
+      `MBIST_FAULT_PARTITION(0)
+      `MBIST_FAULT_PARTITION(1)
+      `MBIST_FAULT_PARTITION(2)
+      `MBIST_FAULT_PARTITION(3)
+`undef MBIST_FAULT_PARTITION
+`undef MBIST_FAULT_SITE
+    end
+    if (!found || (fault_bit != 0 && fault_bit != 63)) begin
+      $display("MBIST FAIL: no fault site for %s on this level", fault_name);
+      $finish;
+    end
+  endtask
+
   task automatic next_cycle;
     @(posedge clk);
     #(CLOCK_PERIOD / 10);
@@ -75,6 +139,10 @@ module mbist_tb;
     repeat (4) next_cycle();
 
     // run
+    if (fault) begin
+      hold_read_bit(1);
+      $display("%s held from here to the end of the run", fault_name);
+    end
     mbist_en = 1'b1;
     cycles = 0;
     forever begin
@@ -95,15 +163,24 @@ module mbist_tb;
     $display("mbist_done after %0d cycles, mbist_pass %b", cycles, mbist_pass[PASS_BITS-1:0]);
     $display("FIGURE mbist_cycles %0d", cycles);
 
-    if (mbist_pass[PASS_BITS-1:0] !== {PASS_BITS{1'b1}}) begin
+    if (mbist_pass[PASS_BITS-1:0] !== expected_pass[PASS_BITS-1:0]) begin
       for (int i = 0; i < PASS_BITS; i++) begin
-        if (mbist_pass[i] !== 1'b1 && i % 5 == 4) begin
+        if (mbist_pass[i] !== expected_pass[i] && i % 5 == 4) begin
           $display("mbist_pass[%0d] is %b: tag SRAM of partition %0d", i, mbist_pass[i], i / 5);
-        end else if (mbist_pass[i] !== 1'b1) begin
+        end else if (mbist_pass[i] !== expected_pass[i]) begin
           $display("mbist_pass[%0d] is %b: way %0d of partition %0d", i, mbist_pass[i], i % 5, i / 5);
         end
       end
-      $display("MBIST FAIL: not every pass bit set");
+      if (fault) begin
+        $display("MBIST FAIL: %s, expected mbist_pass %b", fault_name, expected_pass[PASS_BITS-1:0]);
+      end else begin
+        $display("MBIST FAIL: not every pass bit set");
+      end
+      $finish;
+    end
+    if (fault && cycles != clean_cycles) begin
+      $display("MBIST FAIL: %s, mbist_done after %0d cycles, the clean run took %0d", fault_name, cycles,
+               clean_cycles);
       $finish;
     end
 
@@ -115,7 +192,13 @@ module mbist_tb;
                mbist_done, mbist_pass[PASS_BITS-1:0]);
       $finish;
     end
-    $display("MBIST PASS: %0d cycles, all %0d pass bits set", cycles, PASS_BITS);
+    if (fault) begin
+      hold_read_bit(0);
+      $display("MBIST PASS: %s, %0d cycles, only mbist_pass[%0d] clear", fault_name, cycles,
+               5 * fault_partition + fault_sram);
+    end else begin
+      $display("MBIST PASS: %0d cycles, all %0d pass bits set", cycles, PASS_BITS);
+    end
     $finish;
   end
 

@@ -76,10 +76,9 @@ cell_models() {
   grep -q '#(0.01)' "$WORK/sg13g2_stdcell_delayed.v" || fail "no flop found in $CELL_MODEL"
 }
 
-# Compile and run a testbench, which must print the check's PASS line
-simulate() {
+# Compile a testbench
+compile_bench() {
   local bench=$1
-  shift
   local status
   cell_models
   set +e
@@ -91,14 +90,28 @@ simulate() {
   set -e
   cat "$WORK/compile.log"
   [[ $status -eq 0 ]] || fail "$bench did not compile"
+}
 
+# Run the compiled testbench into a log, which must hold the check's PASS line
+run_bench() {
+  local log=$1
+  shift
+  local status
   set +e
-  timeout "$SIM_TIMEOUT" vvp -n "$WORK/sim.vvp" "$@" >"$WORK/sim.log" 2>&1
+  timeout "$SIM_TIMEOUT" vvp -n "$WORK/sim.vvp" "$@" >"$log" 2>&1
   status=$?
   set -e
-  grep -v '\$finish called' "$WORK/sim.log" || true
-  [[ $status -ne 124 ]] || fail "$bench stopped after $SIM_TIMEOUT s"
-  [[ $status -eq 0 ]] || fail "$bench ended with status $status"
-  grep -q "^$CHECK FAIL" "$WORK/sim.log" && return 1
-  grep -q "^$CHECK PASS" "$WORK/sim.log" || fail "$bench printed no verdict"
+  grep -v '\$finish called' "$log" || true
+  [[ $status -ne 124 ]] || fail "the simulation stopped after $SIM_TIMEOUT s"
+  [[ $status -eq 0 ]] || fail "the simulation ended with status $status"
+  grep -q "^$CHECK FAIL" "$log" && return 1
+  grep -q "^$CHECK PASS" "$log" || fail "the simulation printed no verdict"
+}
+
+# Compile and run a testbench, which must print the check's PASS line
+simulate() {
+  local bench=$1
+  shift
+  compile_bench "$bench"
+  run_bench "$WORK/sim.log" "$@"
 }

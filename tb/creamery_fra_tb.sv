@@ -7,6 +7,7 @@ module creamery_fra_tb;
   import fra_tb_model_pkg::*;
   import fra_tb_steps_pkg::*;
   import fra_tb_runs_pkg::*;
+  import fra_tb_sram_fault_pkg::*;
 
   localparam longint WATCHDOG_CYCLES = 200000;
 
@@ -269,6 +270,7 @@ module creamery_fra_tb;
       "reset": run_reset();
       "config": run_config();
       "workload": run_workload();
+      "sram_fault": run_sram_fault();
       default: fail($sformatf("unknown test %s", test));
     endcase
     step(10);

@@ -698,6 +698,67 @@ package fra_tb_runs_pkg;
     return position;
   endfunction
 
+  // A WRAP8 burst cut short after the ERROR of an uncorrectable word, then an INCR burst
+  // from the address that the wrap would have read next. Where the WRAP8 would have left
+  // its block, the INCR's next beat is still the following word. The IDLE stands in the
+  // address phase from the first ERROR cycle, in which HREADY is low, so the slave sees
+  // what a master that cancels the burst shows. Prefetch is off so that the three lines
+  // stay in their buffers and every INCR beat up to the cut point completes at A+1.
+  task automatic error_cut_wrap();
+    int block [PORTS];
+    logic [21:0] position;
+    int cut;
+    int resumed;
+
+    send(config_word(4, 1, 4'h0));
+    for (int p = 0; p < PORTS; p++) begin
+      block[p] = sector_line(180 + p, 40);
+      initial_flips[block[p] + 1] = flip(flip('0, 3, 11), 3, 47);
+      void'(push_burst(p, line_address(block[p]), INCR4));
+      for (int w = 0; w < 3; w++) begin
+        void'(push_burst(p, line_address(block[p] + 1, w), SINGLE));
+      end
+      void'(push_burst(p, line_address(block[p] + 2), INCR4));
+    end
+    wait_ports();
+    step(30);
+
+    beats.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 5; w < 8; w++) begin
+        push_transfer(p, (w == 5) ? NONSEQ : SEQ, line_address(block[p] + w / 4, w % 4), WRAP8, 0, 1,
+                      (w == 7) ? 90 : 0);
+      end
+      push_idle(p, 1, 1);
+      position = line_address(block[p]);
+      for (int k = 0; k < 7; k++) begin
+        push_transfer(p, (k == 0) ? NONSEQ : SEQ, position, INCR, 0, 1, (k < 5) ? 91 : 92);
+        position += 22'd8;
+      end
+      push_idle(p, 4, 1);
+    end
+    wait_ports();
+    send(config_word(4));
+
+    // The case needs a predicted ERROR, which completes at A+2, and the INCR's first five
+    // beats at A+1, so that no wait state lets the expected beat be reloaded.
+    cut = 0;
+    resumed = 0;
+    foreach (beats[i]) begin
+      if (beats[i].tag == 90 && beats[i].error && beats[i].completed - beats[i].accepted == 2) begin
+        cut++;
+      end
+      if (beats[i].tag == 91 && beats[i].completed - beats[i].accepted == 1) begin
+        resumed++;
+      end
+    end
+    if (cut != PORTS || resumed != 5 * PORTS) begin
+      fail($sformatf("bench: %0d of %0d wrap bursts cut by a predicted ERROR, %0d of %0d INCR beats at A+1 after them",
+                     cut, PORTS, resumed, 5 * PORTS));
+    end
+    $display("error-cut wrap: %0d bursts cut by ERROR at A+2, %0d INCR beats at A+1 after them", cut, resumed);
+  endtask
+
   // Pauses of every kind in hit bursts, then random traffic of every kind
   task automatic run_random();
     int region [PORTS];
@@ -745,6 +806,7 @@ package fra_tb_runs_pkg;
       step();
     end
     wait_ports();
+    error_cut_wrap();
   endtask
 
   // Program and erase with and without SUSPEND, against hits, misses, streams and held predictions

@@ -328,7 +328,7 @@ package fra_tb_steps_pkg;
   endfunction
 
   // MBIST, from mbist_en rising to mbist_done, with the pass bits checked
-  task automatic mbist_run(output int cycles, input int hold = 20);
+  task automatic mbist_run(output int cycles, input int hold = 20, input logic [19:0] expected = 20'hfffff);
     int guard;
     mbist_request = 1;
     step(2);
@@ -340,15 +340,15 @@ package fra_tb_steps_pkg;
     cycles = int'(cycle - mbist_rise);
     if (mbist_done_pin !== 1'b1) begin
       fail("mbist_done never rose");
-    end else if (mbist_pass_pin !== 20'hfffff) begin
-      fail($sformatf("mbist_pass %05h at mbist_done, expected every bit set", mbist_pass_pin));
+    end else if (mbist_pass_pin !== expected) begin
+      fail($sformatf("mbist_pass %05h at mbist_done, expected %05h", mbist_pass_pin, expected));
     end
     if (mbist_done_pin === 1'b1 && cycles != MBIST_CYCLES) begin
       fail($sformatf("mbist_done rose %0d cycles after mbist_en, expected %0d", cycles, MBIST_CYCLES));
     end
     for (int i = 0; i < hold; i++) begin
       step();
-      if (mbist_done_pin !== 1'b1 || mbist_pass_pin !== 20'hfffff) begin
+      if (mbist_done_pin !== 1'b1 || mbist_pass_pin !== expected) begin
         fail($sformatf("mbist_done %b mbist_pass %05h fell while mbist_en stayed high", mbist_done_pin,
                        mbist_pass_pin));
         break;

@@ -33,7 +33,7 @@ xcheck-port:
 xcheck-top:
 	scripts/xcheck_reset.sh creamery_fra $(TEST_WORK)/xcheck_creamery_fra $(TOP_DESIGN) $(PORT_DESIGN)
 
-# MBIST on the assembled block
+# MBIST on the assembled block, clean and with one stuck read data bit at a time
 mbist-netlist: mbist-netlist-top
 
 mbist-netlist-port:
@@ -68,6 +68,7 @@ bad-inputs:
 	CASE_ODB=$(BAD_PORT) $(call BAD_ODB,scan_long)
 	CASE_ODB=$(BAD_PORT) $(call BAD_ODB,scan_enable)
 	CASE_ODB=$(BAD_PORT) $(call BAD_ODB,mbist_sram_fault)
+	CASE_ODB=$(BAD_PORT) $(call BAD_ODB,mbist_way_swap)
 	CASE_ODB=$(BAD_TOP) $(call BAD_ODB,scan_sync_last)
 	CASE_ODB=$(BAD_TOP) $(call BAD_ODB,xcheck_lost_reset)
 	$(call BAD_RUN,scan-shift-port PORT_DESIGN=$(BAD_WORK)/scan_cut.odb,scan_cut)
@@ -76,6 +77,7 @@ bad-inputs:
 	$(call BAD_RUN,scan-shift-top TOP_DESIGN=$(BAD_WORK)/scan_sync_last.odb PORT_DESIGN=$(BAD_PORT),scan_sync_last)
 	$(call BAD_RUN,xcheck TOP_DESIGN=$(BAD_WORK)/xcheck_lost_reset.odb PORT_DESIGN=$(BAD_PORT),xcheck_lost_reset)
 	$(call BAD_RUN,mbist-netlist TOP_DESIGN=$(BAD_TOP) PORT_DESIGN=$(BAD_WORK)/mbist_sram_fault.odb,mbist_sram_fault)
+	$(call BAD_RUN,mbist-netlist TOP_DESIGN=$(BAD_TOP) PORT_DESIGN=$(BAD_WORK)/mbist_way_swap.odb,mbist_way_swap)
 	$(call BAD_RUN,scan-shift-port PORT_DESIGN=$(BAD_WORK)/missing.odb,missing_database)
 	$(call BAD_RUN,mbist-netlist TOP_DESIGN=$(BAD_TOP) PORT_DESIGN=$(BAD_PORT) SIM_TIMEOUT=20,time_out)
 	@echo "bad-inputs: every check failed on its bad input"

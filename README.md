@@ -134,9 +134,10 @@ Both levels are signed off and every own check passes (run 41);
   run 40), and from the flow's own extraction. The top's sign-off on the views
   is therefore optimistic for inputs that pass straight into the partitions;
   flat timing, with sign-off's parasitics and the derates, covers them.
-- Mutant survivors above the bars (partition 2 and 4, top 3 and 5) have no
-  bench case. `tb/README.rst` explains why those that were examined are not
-  visible at the pins under the specification.
+- Mutant survivors of run 41's draw (partition 2 and 4, top 3 and 5) are
+  listed in `tb/README.rst` with their lines. The random run now kills
+  partition mutant 106. For each of the others the table gives the reason
+  that the pins cannot show it under the specification.
 
 The command's `help` was read for every check used; no item is a tool fault.
 RTL is frozen at commit c50996f (run 38): from here an RTL change needs a
