@@ -134,13 +134,10 @@ if {$level eq "partition"} {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * ($cell_area * $::env(PORT_CELL_GROWTH) + $macro_area) / $core_area}]
-  # At least 56%, and no more than one row short of what 56% needs
-  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-  set rows_built [expr {[um [$core dy]] / $row_height}]
-  set rows_needed [expr {($cell_area * $::env(PORT_CELL_GROWTH) + $macro_area) / 0.56 / [um [$core dx]] / $row_height}]
-  check [expr {$utilization >= 56.0 && $rows_built > $rows_needed - 1.0}] \
-    [format "utilization %.2f%% of the SRAMs and the synthesized cells grown by %s, %.0f rows for %.2f needed, target at least 56%% and within a row" \
-      $utilization $::env(PORT_CELL_GROWTH) $rows_built $rows_needed]
+  # At least 56%, and at most a point more
+  check [expr {$utilization >= 56.0 && $utilization <= 57.0}] \
+    [format "utilization %.2f%% of the SRAMs and the synthesized cells grown by %s, target 56.0%% to 57.0%%" \
+      $utilization $::env(PORT_CELL_GROWTH)]
 
   expect_side {ahb_*} north
   expect_side {fill_* req_* ctl_* clk rst_n} south

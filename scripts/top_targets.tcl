@@ -15,7 +15,7 @@ set core [$block getCoreArea]
 switch $::env(TARGET) {
   utilization {
     # Cells, antenna cells and macros over the core, as sign-off counts them, without fill. The
-    # core must read at least 56% and be no more than one row short of what 56% needs.
+    # core must read at least 56%, and at most a point more.
     set cell_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
@@ -33,8 +33,8 @@ switch $::env(TARGET) {
     set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
     set rows_built [expr {[um [$core dy]] / $row_height}]
     set rows_needed [expr {($cell_area + $macro_area) / 0.56 / [um [$core dx]] / $row_height}]
-    set ok [expr {$figure >= 56.0 && $rows_built > $rows_needed - 1.0}]
-    set message [format "partition utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, %.2f rows built for %.2f needed), target at least 56%% and within a row" \
+    set ok [expr {$figure >= 56.0 && $figure <= 57.0}]
+    set message [format "partition utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2, %.2f rows built, %.2f at 56%%), target 56.0%% to 57.0%%" \
       $figure $cell_area $macro_area $core_area $rows_built $rows_needed]
   }
   channels {

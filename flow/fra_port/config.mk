@@ -47,9 +47,10 @@ export REMOVE_ABC_BUFFERS    = 1
 export PARTITION_WIDTH       = 930.24
 export PARTITION_UTILIZATION = 0.56
 # Routed over synthesized cell area, counted as sign-off counts it (cells and antenna cells, without
-# fill): 399,823 over 258,594 um2 (1.546) in run 42, whose core of 421 rows it filled to 55.94%.
-# With the floor of port_core.tcl that gives 420 rows and 56.08%. Run 41 had 1.552 at 423 rows.
-export PORT_CELL_GROWTH      = 1.546
+# fill): 401,278 over 258,594 um2 (1.552) in run 41, which with the floor of port_core.tcl gives
+# 421 rows. The routed partition of run 42 filled them to 55.94% (399,823 um2, growth 1.546). At
+# 420 rows (growth 1.546, run 43) it grew to 402,075 um2 (56.23%) but missed setup by 0.116 ns.
+export PORT_CELL_GROWTH      = 1.552
 
 export MACRO_PLACEMENT_TCL   = flow/scripts/port_macros.tcl
 export MACRO_PLACE_HALO      = 2 2
