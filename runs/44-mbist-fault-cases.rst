@@ -14,9 +14,19 @@ netlists::
    fail bench/runs: 13 runs (at most 12)
    fail bench/inside: 80 places where the bench reaches inside the design: tb/fra_tb_sram_fault_tb.sv:28 dut.u_port0, ...
 
-The runs therefore have their own top, ``fra_tb_sram_fault_tb``, around ``creamery_fra_tb``, and
-stand in both sign-off configurations as an extra bench for coverage and mutants. With the runs
-added that way, the design check of both levels passes (14 of 14 items).
+The runs therefore have their own top, ``fra_tb_sram_fault_tb``, around ``creamery_fra_tb``. They
+were first listed in both sign-off configurations as an extra bench for coverage and mutants,
+where the design check of both levels passed (14 of 14 items). The mutant check then failed at
+both levels, because each mutant is simulated as a netlist without the partition instances and
+the fault top's hold on ``bench.dut.u_port0`` did not build::
+
+   error run: the bench does not build: %Error: tb/fra_tb_sram_fault_tb.sv:28:51: Can't find
+   definition of 'u_port0' in dotted scope/variable: 'bench.dut.u_port0'
+
+The runs are now an own check, ``make sram-faults`` (``scripts/sram_faults.sh``, Verilator at
+``-O0``, 1 min 17 s with the build), called by ``make ci`` and ``make signoff``. ``make
+sram-faults-bad`` builds a copy of the RTL whose ways 0 and 1 swap instance names, and there the
+way 0 and way 1 cases fail (``mbist_pass ffffd at mbist_done, expected ffffe``).
 
 Results
 -------
@@ -81,7 +91,8 @@ failed and the way 2 case, which that change does not touch, passed::
 Not run
 -------
 
-Coverage and mutants were not run with the extra bench, so its effect on the mutant score is not
-known yet. The fault cases run on the top only, and only bits 0 and 63 can be held.
+The fault runs do not take part in sign-off's coverage and mutant checks, so the MBIST compare's
+survivor in the draw (bit 23 of way 3's compare in partition 3) stays. The fault cases run on the
+top only, and only bits 0 and 63 can be held.
 ``make -f tests/tests.mk bad-inputs`` was not run as a whole; the new case ran alone with the same
 commands, on run 41's ``base`` placed databases.

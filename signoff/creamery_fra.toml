@@ -59,17 +59,3 @@ reason = "rst_n passes the two-stage synchronizer for assertion and release"
 what = "unread_input"
 names = ["link_data[12]", "link_data[13]", "link_data[14]", "link_data[15]", "link_data[16]", "link_data[17]", "link_data[18]", "link_data[19]", "link_data[20]", "link_data[21]", "link_data[22]", "link_data[23]", "link_data[24]", "link_data[25]", "link_data[26]", "link_data[27]"]
 reason = "no link packet uses bits 27 to 12, which the decoder ignores as the interface document states"
-
-# The SRAM fault runs hold one read data bit of one macro inside the block, which the design's own
-# bench may not do, so they stand beside it for coverage and mutants.
-[[extra_bench]]
-top = "fra_tb_sram_fault_tb"
-files = ["tb/fra_tb_model.sv", "tb/fra_tb_steps.sv", "tb/fra_tb_runs.sv", "tb/fra_tb_sram_fault.sv", "tb/fra_tb_flash.sv",
-         "tb/fra_tb_master.sv", "tb/fra_tb_sequencer.sv", "tb/creamery_fra_tb.sv", "tb/fra_tb_sram_fault_tb.sv"]
-plusargs = [
-  "+test=sram_fault +partition=0 +sram=0 +bit=0 +stuck=0",
-  "+test=sram_fault +partition=1 +sram=2 +bit=63 +stuck=1",
-  "+test=sram_fault +partition=2 +sram=4 +bit=0 +stuck=1",
-  "+test=sram_fault +partition=3 +sram=4 +bit=63 +stuck=0",
-  "+test=sram_fault +partition=3 +sram=1 +bit=63 +stuck=0",
-]

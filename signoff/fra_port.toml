@@ -74,21 +74,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
-
-# The SRAM fault runs hold one read data bit of one macro inside the block, which the design's own
-# bench may not do, so they stand beside it for coverage and mutants.
-[[extra_bench]]
-top = "fra_tb_sram_fault_tb"
-files = ["rtl/fra_secded_pkg.sv", "rtl/creamery_fra.sv", "rtl/fra_arbiter.sv", "rtl/fra_clock_mux.sv",
-         "rtl/fra_flash_port.sv", "rtl/fra_link.sv", "rtl/fra_mbist_scheduler.sv",
-         "rtl/fra_reset_sync.sv", "rtl/fra_secded_decoder.sv", "tb/fra_tb_model.sv",
-         "tb/fra_tb_steps.sv", "tb/fra_tb_runs.sv", "tb/fra_tb_sram_fault.sv", "tb/fra_tb_flash.sv",
-         "tb/fra_tb_master.sv", "tb/fra_tb_sequencer.sv", "tb/creamery_fra_tb.sv",
-         "tb/fra_tb_sram_fault_tb.sv"]
-plusargs = [
-  "+test=sram_fault +partition=0 +sram=0 +bit=0 +stuck=0",
-  "+test=sram_fault +partition=1 +sram=2 +bit=63 +stuck=1",
-  "+test=sram_fault +partition=2 +sram=4 +bit=0 +stuck=1",
-  "+test=sram_fault +partition=3 +sram=4 +bit=63 +stuck=0",
-  "+test=sram_fault +partition=3 +sram=1 +bit=63 +stuck=0",
-]

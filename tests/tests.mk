@@ -13,7 +13,8 @@ TOP_VARIANT ?= eco3
 TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TOP_VARIANT)/$(TEST_STAGE).odb
 
 .PHONY: scan-shift scan-shift-port scan-shift-top xcheck xcheck-port xcheck-top \
-        mbist-netlist mbist-netlist-port mbist-netlist-top test-doc stream-two-buffers
+        mbist-netlist mbist-netlist-port mbist-netlist-top test-doc stream-two-buffers \
+        sram-faults sram-faults-bad
 
 # Scan shift on both levels
 scan-shift: scan-shift-port scan-shift-top
@@ -45,6 +46,16 @@ mbist-netlist-top:
 # Stream run at the smallest LINE_BUFFERS that the specification allows, on a copy of the RTL
 stream-two-buffers:
 	scripts/stream_buffers.sh 2 $(TEST_WORK)/stream_two_buffers
+
+# SRAM fault runs on the RTL, and on a copy whose ways 0 and 1 swap names, where they must fail
+sram-faults:
+	scripts/sram_faults.sh $(TEST_WORK)/sram_faults
+
+sram-faults-bad:
+	mkdir -p $(TEST_WORK)
+	if SRAM_FAULT_SWAP=1 scripts/sram_faults.sh $(TEST_WORK)/sram_faults_bad >$(TEST_WORK)/sram_faults_bad.log 2>&1; then \
+	  echo "sram-faults passed on swapped ways"; exit 1; fi
+	grep -E 'FAIL' $(TEST_WORK)/sram_faults_bad.log
 
 # Chain tables of the test description
 test-doc:
