@@ -434,3 +434,39 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0
      - 0 (sign-off)
      - 821,267 um2, 55.6%
+   * - 42
+     - both levels, ``make signoff`` from a clean checkout (e1014d2): partition core of 421 rows
+     - GDS, whole sign-off of both levels: partition SIGNOFF PASS, top SIGNOFF FAIL (antenna, port skew)
+     - partition +0.063, top +0.263, flat +0.024
+     - 0 at both levels and flat
+     - partition 0.032, top 0.003, flat 0.031
+     - 0
+     - 0 (sign-off)
+     - 823,034 um2, 55.94%
+   * - 43
+     - both levels, ``make signoff`` from a clean checkout (84a100b): partition core of 420 rows
+     - GDS, whole sign-off of both levels: SIGNOFF FAIL at both (partition setup; top antenna, levels)
+     - partition -0.116, top +0.062, flat -0.109
+     - partition -0.116, flat -0.936
+     - partition 0.024, top 0.052, flat 0.022
+     - 0
+     - 0 (sign-off)
+     - 825,286 um2, 56.23%
+   * - 44
+     - RTL bench and run 41's netlists: SRAM fault runs
+     - five cases, each only its own pass bit clear (``runs/44-mbist-fault-cases.rst``)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - 45
+     - top on run 42's partition, rebuilt from global routing (18811b3): diodes beside repair buffers on partition outputs
+     - GDS, sign-off of antenna, clocks and slack: antenna clean, port skew 0.534 ns, shift hold -0.0005 ns
+     - top +0.243
+     - 0
+     - top -0.0005
+     - 0
+     - 0
+     - run 42's partition
