@@ -9,11 +9,13 @@ and the top logic in a band below them. It runs on one clock, ``clk`` at
 ``VSS``. These notes give what the chip needs to place, connect, time, power
 and test it.
 
-Every measured figure below comes from run 41, the last closing run (record
-in ``runs/``). The block is being rebuilt at the smaller outline that the
-Creamery-FRA specification derives (partition core of 421 rows), so the
-outline, the pin heights on the north and west edges and every figure marked
-run 41 will change with the closing run of that outline.
+Every measured figure below comes from run 41, the last run in which both
+levels passed sign-off (record in ``runs/``). The committed configuration
+builds the smaller outline that the Creamery-FRA specification derives
+(partition cores of 421 rows). Runs 42 and 46 built it from clean checkouts,
+and its top does not pass sign-off yet (port skew of the MBIST pass
+registers), so the outline, the pin heights on the north and west edges and
+every figure marked run 41 will change with the run that closes it.
 
 Placement
 ---------
@@ -22,7 +24,7 @@ Placement
 item                   value
 =====================  ========================================================
 outline, run 41        3,801.60 x 1,917.72 um (7.29 mm²), 423-row partitions
-outline, closing       3,801.60 x 1,910.16 um (7.26 mm²), 421-row partitions,
+outline, runs 42, 46   3,801.60 x 1,910.16 um (7.26 mm²), 421-row partitions,
                        derived in the specification's section Floorplan
 origin                 lower left corner of the outline at (0, 0), as in the
                        GDS and the DEF
@@ -59,8 +61,8 @@ y = 268.38 um, and ``u_port0`` to ``u_port3`` start at x = 10.08, 960.48,
 Pins
 ----
 
-The pins sit on the outline at the positions of run 41 below. In the closing
-run the north edge pins move down with the edge by 7.56 um and keep their x
+The pins sit on the outline at the positions of run 41 below. At the
+421-row outline the north edge pins move down with the edge by 7.56 um and keep their x
 positions, and the west pins above the partitions move down by the same
 amount. Positions are pin centers.
 
@@ -90,8 +92,8 @@ Creamery-FRA interface document, section Top-level ports.
 The block's own port placement (``flow/scripts/top_pins.tcl``) puts the
 flash pins, ``clk`` and ``rst_n`` within 300 um of the middle of the south
 edge and the link pins anywhere on the east edge, so their exact positions
-can move between runs. A chip floorplan should read them from the closing
-run's DEF.
+can move between runs. A chip floorplan should read them from the DEF of
+the run that closes the outline.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
