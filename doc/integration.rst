@@ -264,11 +264,15 @@ extraction, one SPEF per corner, is in each level's sign-off run under
 Flat timing with revision 0.1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Read with the kit's 0.1.4 cells, run 41's final netlists give flat setup of
--0.133 ns at slow (TNS -3.82 ns), on ``reshape`` into ``issue[26]`` inside each
-partition, a path that the partition's sign-off reads at +0.156 ns with 0.1.3.
-Flat hold at fast is -0.011 ns (a line-buffer word into way 0's
-``A_DIN[53]``). Only func mode was run this way.
+Read with the kit's 0.1.4 cells in every mode at both corners (run 47, on run
+42's final netlists and sign-off's parasitics), flat setup at slow is
+-0.148 ns in func and mbist (TNS -10.7 ns), on the stream detector's next-line
+increment into the request table inside ``u_port0``, where 0.1.3 gives
++0.024 ns. Hold at fast is -0.007 ns in func and mbist (a line-buffer word
+into a way SRAM's data input) and -0.011 ns in shift (``ahb3_htrans[0]`` into
+``u_port3``). Shift setup and every hold at slow keep more than 0.15 ns. The
+functional SRAM paths read 0.423 ns at slow. Run 41's build, read the same way
+in func only, gave -0.133 ns and -0.011 ns.
 
 Test
 ----

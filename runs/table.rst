@@ -470,3 +470,12 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0
      - 0
      - run 42's partition
+   * - 47
+     - run 42's final netlists, flat timing with the kit's cell library 0.1.4 (outside sign-off)
+     - every mode at slow and fast (``runs/47-kit-library-flat-timing.rst``)
+     - flat -0.148 (func, slow)
+     - flat -10.69
+     - flat -0.011 (shift, fast)
+     - none
+     - none
+     - none
