@@ -297,9 +297,9 @@ east channel    781.96 to 927.36       tag read registers and the tag write
                                        data, wires between bands N and S
 ==============  =====================  ========================================
 
-The columns stand from y = 457.38 to 1,241.86 um. Band N (300.38 um) holds
-the AHB slave, the predictor, the request register, the valid and pseudo-LRU
-bits, the tag compare, the output mux and HRDATA. Band S (453.60 um) holds the
+The columns stand from y = 487.62 to 1,272.10 um in the core of 421 rows
+(run 42). Band N (323.06 um) holds the AHB slave, the predictor, the request register, the valid and pseudo-LRU
+bits, the tag compare, the output mux and HRDATA. Band S (483.84 um) holds the
 line buffers, the request table, the stream detector, the write path, the walk
 and the MBIST engine. Columns that stand back to back (ways 1 and 2, way 3 and
 the tag) are 10 um apart, and that gap has no rows, so no cell or fill cell
