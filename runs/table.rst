@@ -479,3 +479,12 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - none
      - none
      - none
+   * - 46
+     - both levels, ``make signoff`` from a clean checkout (18811b3): 421 rows, diodes beside repair buffers, bench with the SRAM fault runs
+     - GDS, whole sign-off of both levels: partition SIGNOFF PASS, top SIGNOFF FAIL (port skew 0.534 ns, shift hold -0.0005 ns); own checks pass but utilization (55.94%)
+     - partition +0.063, top +0.275, flat +0.025
+     - 0 at both levels and flat
+     - partition 0.032, top -0.0005, flat 0.031
+     - 0
+     - 0 (sign-off)
+     - 823,034 um2, 55.94%

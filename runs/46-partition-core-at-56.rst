@@ -1,5 +1,5 @@
-Partition core at 56% utilization (runs 42, 43 and 45)
-======================================================
+Partition core at 56% utilization (runs 42, 43, 45 and 46)
+==========================================================
 
 Run 41 signed off both levels with a partition core of 423 rows, which its routed cells and
 SRAMs (824,489 um2 by sign-off's count) filled to 55.78%, and a die of 7.290 mm2. The
@@ -136,6 +136,30 @@ Two top checks and their causes
   ``clock_repeater_2``, 475 um from them. A repair that moves such a leaf up the tree was tried on
   run 45's last round and did not select these registers (the ECO's two corners gave other
   arrivals than sign-off's), so it was not committed.
+
+Run 46: the committed configuration from a clean checkout
+---------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 18811b3 with an empty build folder
+(421 rows, the diode step of run 45, the bench with the SRAM fault runs and the random run's cut
+WRAP8), 75 min 18 s, exit 2. The partition's final netlist has the same checksum as run 42's.
+
+- fra_port: SIGNOFF PASS, 28 checks. Setup +0.063 ns (``fill_line[11]`` into a line-buffer
+  clock gate), hold 0.032 ns (``write_tag[3]`` into the tag SRAM's ``A_DIN[3]``), 38.65 mW,
+  mutants 28 of 30 and 17 of 20, lines 98.4% and branches 98.5%.
+- creamery_fra: SIGNOFF FAIL, 28 checks pass, slack and clocks fail. Setup +0.275 ns
+  (``u_port0/req_prefetch_line[4]`` into ``u_flash_port/flash_addr[7]``), hold 0.051 ns in
+  func, -0.0005 ns in shift (``ahb3_htrans[0]`` into ``u_port3``), port skew 0.534 ns at slow
+  (``mbist_pass[10,12,13,14]``), antennas clean, die 3,801.60 x 1,910.16 um (7.2617 mm2, under
+  the goal of 7.27 mm2), 168.38 mW, mutants 27 of 30 and 15 of 20, lines 98.6% and branches
+  98.7%, levels passing.
+- Own checks: SRAM fault runs on the RTL (5 cases), scan shift of 6 and 28 chains, reset X check,
+  MBIST on the netlists (5,132 cycles, and the five stuck read data cases each clear only their
+  own pass bit), flat timing (setup +0.025 ns, hold 0.031 ns at fast, shift hold 0.043 ns), SRAM
+  paths 0.548 ns, channels 20.16 um, outline 1.990:1, IR drop of both levels 0.32% and the
+  hand-off view read-back pass. Partition utilization fails at 55.94%.
+
+The misses stand in ``signoff/pending``.
 
 Not done
 --------

@@ -12,21 +12,26 @@ MBIST and full scan.
 
 ![creamery_fra layout](doc/images/creamery_fra.png)
 
-**Status: both levels signed off (SIGNOFF PASS) in run 41, commit 4e6f434,
-with `make signoff` from a clean checkout, and every own check passes, flat
-timing across both levels among them. RTL frozen at commit c50996f.**
-The partition passes 28 checks (setup +0.047 ns, hold 0.032 ns) and the top
-passes 31, levels among them (setup +0.104 ns, hold 0.045 ns). Flat timing
-reads setup +0.043 ns and hold 0.031 ns. `signoff/pending` is empty. The
-table gives each target with the figure measured and the run that made it.
+**Status: not signed off at the specification's outline.** The committed
+configuration builds 421-row partitions in a die of 3,801.60 x 1,910.16 um
+(7.262 mm2, under the goal of 7.27 mm2). In run 46, `make signoff` from a
+clean checkout of commit 18811b3, the partition passes sign-off (SIGNOFF PASS,
+28 checks) and the top fails two items: port skew of four MBIST pass
+registers (0.534 ns against 0.5 ns) and hold in shift by 0.5 ps. The
+partition's utilization reads 55.94% against 56%. These stand in
+`signoff/pending`. Release 1.0 has not been made, since a release run allows
+nothing open. The last run in which both levels passed is run 41 (commit
+4e6f434), at 423-row partitions and a die of 7.290 mm2. RTL frozen at commit
+c50996f.
 
 ## Targets and results
 
-Figures come from run 41 (record in `runs/41-flat-timing-closed.rst`):
-`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 4e6f434,
+Figures come from run 46 (record in `runs/46-partition-core-at-56.rst`):
+`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 18811b3,
 which built both levels from RTL, ran the whole `signoff run` of the partition
-(SIGNOFF PASS) and of the top (SIGNOFF PASS), then the own checks on the same
-build. The bench figures come from the bench runs of these sign-off runs.
+(SIGNOFF PASS) and of the top (SIGNOFF FAIL), then the own checks on the same
+build (75 min). The bench figures come from the bench runs of these sign-off
+runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,21 +40,21 @@ build. The bench figures come from the bench runs of these sign-off runs.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL, and the final netlists of run 41) | bench, test=mbist; 41 |
-| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.047 ns, `fill_line[13]` into a line-buffer clock gate | 41 |
-| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.104 ns, `u_port0/req_demand_line[7]` into `u_flash_port/flash_addr[15]` | 41 |
-| hold, both levels, fast corner | hold slack at least 0 | partition 0.032 ns; top 0.045 ns (`ahb3_htrans[0]` into `u_port3` in shift) | 41 |
-| flat timing across both levels | setup and hold met | setup +0.043 ns at slow (`ahb1_haddr[14]` into `u_port1`'s read-data clock gate), hold 0.031 ns at fast (a line-buffer word into way 0's `A_DIN[53]`, in `u_port0` and `u_port3`), shift hold 0.033 ns; with the flow's cell library, which sign-off reads | 41 (`make flat-timing`) |
-| functional SRAM paths, func mode | at least 365 ps setup slack | 1.165 ns at slow, 4.799 ns at fast (flat, `make sram-slack`) | 41 |
-| partition utilization | 56% | 55.6% routed (own script, within a point) | 41 |
-| channels between partitions | at most 25 um | 20.16 um | 41 |
-| outline | about 2:1 | 3,801.60 x 1,917.72 um (1.982:1), partitions 930.24 x 1,606.50 um | 41 |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.41% of both levels together (partition 0.26%, top 0.15%, `make levels-ir-drop`) | 41 |
-| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 41 |
-| partition routing, DRC, LVS, antennas, electrical | clean | router, DRC, LVS, antennas, slew, capacitance and fanout clean | 41 |
-| top routing, DRC, LVS | clean | DRC, LVS, antennas, electrical, clock slew and port skew clean | 41 |
-| coverage and mutants | sign-off bars | lines 98.4% and branches 98.5% at the partition, 98.6% and 98.7% at the top; mutants 28 of 30 and 16 of 20 at the partition, 27 of 30 and 15 of 20 at the top | 41 |
-| cells | about 16,000 a partition, 12,000 at the top | 19,734 a partition and 6,031 at the top in the synthesized netlists (sign-off's count) | 41 |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 46 |
+| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.063 ns, `fill_line[11]` into a line-buffer clock gate | 46 |
+| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.275 ns, `u_port0/req_prefetch_line[4]` into `u_flash_port/flash_addr[7]` | 46 |
+| hold, both levels, fast corner | hold slack at least 0 | partition 0.032 ns; top 0.051 ns in func, **-0.0005 ns in shift** (`ahb3_htrans[0]` into `u_port3`) | 46 |
+| flat timing across both levels | setup and hold met | setup +0.025 ns at slow, hold 0.031 ns at fast, shift hold 0.043 ns; with the flow's cell library, which sign-off reads (0.1.4: run 47) | 46 (`make flat-timing`) |
+| functional SRAM paths, func mode | at least 365 ps setup slack | 0.548 ns at slow, 4.455 ns at fast (flat, `make sram-slack`) | 46 |
+| partition utilization | 56% | **55.94%** by sign-off's count (421 rows); 56.23% at 420 rows, where setup missed | 46, 43 |
+| channels between partitions | at most 25 um | 20.16 um | 46 |
+| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,910.16 um (1.990:1, 7.262 mm2), partitions 930.24 x 1,598.94 um | 46 |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.32% of both levels together (partition 0.18%, top 0.13%, `make levels-ir-drop`) | 46 |
+| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains, all shifted on the final netlists | 46 |
+| partition routing, DRC, LVS, antennas, electrical | clean | router, DRC, LVS, antennas, slew, capacitance and fanout clean | 46 |
+| top routing, DRC, LVS | clean | DRC, LVS, antennas, electrical and clock slew clean; **port skew 0.534 ns** against 0.5 ns at slow | 46 |
+| coverage and mutants | sign-off bars | lines 98.4% and branches 98.5% at the partition, 98.6% and 98.7% at the top; mutants 28 of 30 and 17 of 20 at the partition, 27 of 30 and 15 of 20 at the top | 46 |
+| cells | about 16,000 a partition, 12,000 at the top | 19,734 a partition and 6,031 at the top in the synthesized netlists (sign-off's count) | 46 |
 
 `LINE_BUFFERS` is 4. The first synthesis gave 11,919 cells and 2,432 flops at
 four buffers and 2,724 flops at five, over the 2,700 that six chains of 450
@@ -81,16 +86,19 @@ counts as signed off. `rumur` (Debian package) is needed for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: generated files, lint, documents, the bench with coverage and mutants on the assembled block and the bench at the partition, the partition through global placement with its checks, and early sign-off of both levels (about 17 minutes on four cores) |
+| `make ci` | the CI checks: generated files, lint, documents, the SRAM fault runs, the bench with coverage and mutants on the assembled block and the bench at the partition, the partition through global placement with its checks, and early sign-off of both levels (about 17 minutes on four cores) |
 | `make port-place`, `make port-route`, ... | partition flow stages (see `flow/flow.mk`) |
 | `make top-place`, `make top-route`, ... | top flow stages on the partition's abstract |
 | `make port-eco`, `make top-eco` | one ECO round on a finished level against sign-off's extraction of it (`flow/scripts/eco.tcl`, `FLOW_VARIANT` into `ECO_VARIANT`, repairs named in `ECO_REPAIRS`); `make handoff` runs the partition's rounds `base` to `eco1` to `eco2` to `eco3` and the top's `base` to `eco` to `eco2` to `eco3`, which sign-off reads |
-| `make scan-shift`, `make xcheck`, `make mbist-netlist` | own netlist checks |
+| `make scan-shift`, `make xcheck`, `make mbist-netlist` | own netlist checks; `mbist-netlist` also runs the five stuck read data cases |
+| `make sram-faults` | the SRAM fault runs on the RTL (`make sram-faults-bad` shows them failing on swapped ways) |
+| `make handoff-checks` | the top's LEF and Liberty read back against the RTL's ports, the pin sides and the final database |
+| `make flat-timing-kit-library` | flat timing with the kit's cell library 0.1.4, an analysis outside sign-off |
 | `make -f tests/tests.mk stream-two-buffers` | test=stream at `LINE_BUFFERS` = 2, on a copy of the RTL |
 | `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, utilization, channels, outline, IR drop of both levels |
 | `make port-picture`, `make top-picture` | the layout pictures in `doc/images` |
 | `make model` | the Murphi models |
-| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 41, 1 h 32 min) |
+| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 46, 75 min) |
 
 The test command is `make ci`; CI runs it through `.ci/run`.
 
@@ -118,26 +126,42 @@ constraints (the top's slow view is the same file with and without them, run
 
 ## Open items
 
-Both levels are signed off and every own check passes (run 41);
-`signoff/pending` has no row. What is left open or was seen:
+`signoff/pending` lists what misses in run 46:
+
+- **Port skew at the top.** `mbist_pass[10,12,13,14]` of the MBIST scheduler
+  stand by their west pins and get their clock 0.53 ns after the mean of the
+  347 port registers at slow, behind a repair buffer on the clock net and the
+  first ECO round's halfway buffer 475 um away. Runs 41 and 43 met it. A repair
+  that moves such a leaf up the tree was tried on run 45 and did not select
+  them, so it is not in the flow.
+- **Hold in shift at the top**, -0.0005 ns on `ahb3_htrans[0]` into
+  `u_port3`, which the ECO rounds read as met.
+- **Partition utilization** 55.94% at 421 rows. At 420 rows (run 43) the
+  partition grew to 56.23% and missed setup by 0.116 ns on the read-data clock
+  gate, which is clocked 0.99 ns before the registers' mean.
+- **Release 1.0** waits for these: `signoff run --release` allows nothing open.
+
+What was seen and left:
 
 - **Cell library revision.** The flow, the ECO rounds and sign-off read the
-  standard-cell Liberty of the flow's IHP SG13G2 platform (revision 0.1.3);
-  flat timing reads the same since run 41. The kit's `libs.ref` holds
-  revision 0.1.4, whose pin capacitances are ranges. Read with 0.1.4, run 41's
-  build misses flat setup by 0.133 ns (TNS -3.8 ns, `reshape` into
-  `issue[26]` inside each partition) and flat hold by 11 ps at fast (a
-  line-buffer word into `u_way0` `A_DIN[53]`). Closing against 0.1.4 would
-  need the flow and sign-off to read it; neither does.
-- **Views without derates.** `write_timing_model` writes the partition's
-  views without the SDC's 5% derates (the same arcs with and without them,
-  run 40), and from the flow's own extraction. The top's sign-off on the views
-  is therefore optimistic for inputs that pass straight into the partitions;
-  flat timing, with sign-off's parasitics and the derates, covers them.
-- Mutant survivors of run 41's draw (partition 2 and 4, top 3 and 5) are
-  listed in `tb/README.rst` with their lines. The random run now kills
-  partition mutant 106. For each of the others the table gives the reason
-  that the pins cannot show it under the specification.
+  standard-cell Liberty of the flow's IHP SG13G2 platform (revision 0.1.3).
+  The kit's `libs.ref` holds revision 0.1.4, whose pin capacitances are
+  ranges. Read with 0.1.4 in every mode at both corners, run 42's netlists
+  miss flat setup by 0.148 ns (inside `u_port0`) and hold by 11 ps in shift
+  at fast (run 47, `make flat-timing-kit-library`). Closing against 0.1.4
+  would need the flow and sign-off to read it.
+- **Views without derates.** `write_timing_model` writes both levels' views
+  without the SDC's 5% derates, from the flow's own nominal extraction. The
+  top's sign-off on the partition's views is therefore optimistic for inputs
+  that pass straight into the partitions, which flat timing covers.
+- **Port budgets.** The partition's output budgets do not hold the top's
+  side of the paths alone (doc/plan.rst, Timing budgets): the top closes
+  because the partition's outputs leave their flops early.
+- Mutant survivors above the bars are listed in `tb/README.rst` with their
+  lines and why the pins cannot show them. The MBIST compare's survivor (bit
+  23 of way 3's compare in partition 3) is not among the bits that the SRAM
+  fault runs hold, and those runs are an own check outside sign-off's mutant
+  draw.
 
 The command's `help` was read for every check used; no item is a tool fault.
 RTL is frozen at commit c50996f (run 38): from here an RTL change needs a
