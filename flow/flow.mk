@@ -67,6 +67,7 @@ ECO_PARASITICS ?= build/signoff/fra_port/parasitics
 ECO_REPAIRS ?= hold
 ECO_SETUP_MARGIN ?= 0
 ECO_SKEW_MARGIN ?= 0
+ECO_PORT_SKEW ?= 0.42
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
            NUM_CORES=$(FLOW_CORES) FLOW_VARIANT=$(ECO_VARIANT) DESIGN_CONFIG=flow/$(1)/config.mk \
            PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS))
@@ -81,7 +82,7 @@ define eco_round
 	cp -rp $(FLOW_WORK)/objects/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/. $(FLOW_WORK)/objects/ihp-sg13g2/$(1)/$(ECO_VARIANT)/
 	$(call ECO_ORFS,$(1)) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_REPAIRS="$(ECO_REPAIRS)" \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN)
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) ECO_PORT_SKEW=$(ECO_PORT_SKEW)
 	for step in do-6_report do-gds; do $(call ECO_ORFS,$(1)) $$step || exit 1; done
 endef
 

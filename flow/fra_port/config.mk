@@ -47,10 +47,12 @@ export REMOVE_ABC_BUFFERS    = 1
 export PARTITION_WIDTH       = 930.24
 export PARTITION_UTILIZATION = 0.56
 # Routed over synthesized cell area, counted as sign-off counts it (cells and antenna cells, without
-# fill): 401,278 over 258,594 um2 (1.552) in run 41, which with the floor of port_core.tcl gives
-# 421 rows. The routed partition of run 42 filled them to 55.94% (399,823 um2, growth 1.546). At
-# 420 rows (growth 1.546, run 43) it grew to 402,075 um2 (56.23%) but missed setup by 0.116 ns.
-export PORT_CELL_GROWTH      = 1.552
+# fill): 401,278 over 258,594 um2 (1.552) in run 41, which with the floor of port_core.tcl gave
+# 421 rows. The routed partition of runs 42 and 46 filled them to 55.94% (399,823 um2, growth
+# 1.546), under the 56% that the partition must reach. With that growth the core takes 420 rows,
+# where run 43 grew to 402,075 um2 (56.23%) but missed setup by 0.116 ns on the read-data clock
+# gate's enable, which the ECO's skew repair now takes (flow/scripts/eco.tcl).
+export PORT_CELL_GROWTH      = 1.546
 
 export MACRO_PLACEMENT_TCL   = flow/scripts/port_macros.tcl
 export MACRO_PLACE_HALO      = 2 2

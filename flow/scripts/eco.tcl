@@ -160,6 +160,29 @@ if {"debuffer" in $::env(ECO_REPAIRS)} {
 # its input is repaired after it. In run 39 only registers failing at the round's start were
 # taken, and seven that met by 0.03 to 0.05 ns failed at sign-off after the round; registers
 # within ECO_SKEW_MARGIN of failing are taken now.
+# At 420 rows (run 43) the one miss was ahb_haddr[3] into the enable of the slave's read-data
+# clock gate, whose clock pin hangs 0.99 ns before the registers' mean arrival, since the gate
+# heads a three-level tree of its own (-0.141 ns at eco2's start, -0.095 ns after sizing, -0.116
+# ns at sign-off). A clock gate whose enable path fails this way is taken like a register: its
+# gated registers must keep 0.4 ns on their output paths, and 0.1 ns of hold on their inputs,
+# since the last round repairs no hold.
+proc gated_registers {cell} {
+  # registers behind a clock gate's output, through the buffers of its tree
+  set found {}
+  set pins [get_pins -of_objects $cell -filter "direction == output"]
+  while {[llength $pins]} {
+    set pins [lassign $pins pin]
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      set next [$load instance]
+      if {[string match sg13g2_buf_* [get_property $next ref_name]]} {
+        lappend pins {*}[get_pins -of_objects $next -filter "direction == output"]
+      } else {
+        lappend found $next
+      }
+    }
+  }
+  return $found
+}
 if {"skew" in $::env(ECO_REPAIRS)} {
   set skewed {}
   set ends {}
@@ -168,13 +191,33 @@ if {"skew" in $::env(ECO_REPAIRS)} {
     if {[[get_property $path startpoint] is_top_level_port]} { lappend ends [$path pin] }
   }
   foreach end $ends {
-    if {[get_property $end direction] ne "input" || [get_property $end lib_pin_name] ne "D"} continue
+    if {[get_property $end direction] ne "input"} continue
     set cell [$end instance]
     set inst [sta::sta_to_db_inst $cell]
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    set output_slack [expr {min(1e9, [join [lmap pin $outputs { get_property $pin slack_max }] ,])}]
-    if {$output_slack < 0.4} {
-      puts "skew: [$inst getName] left, output slack [format %.3f $output_slack] ns"
+    set hold_slack 1e9
+    if {[get_property $end lib_pin_name] eq "D"} {
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    } elseif {[get_property $end lib_pin_name] eq "GATE" && [$inst findITerm GCLK] ne "NULL"} {
+      set outputs {}
+      foreach register [gated_registers $cell] {
+        set pins [get_pins -of_objects $register]
+        lappend outputs {*}[lmap pin $pins { expr {[get_property $pin direction] eq "output" ? $pin : [continue]} }]
+        foreach pin $pins {
+          if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni {CLK SCE}} {
+            set hold_slack [expr {min($hold_slack, [get_property $pin slack_min])}]
+          }
+        }
+      }
+      if {![llength $outputs]} {
+        puts "skew: [$inst getName] left, no gated registers"
+        continue
+      }
+    } else {
+      continue
+    }
+    set output_slack [tcl::mathfunc::min 1e9 {*}[lmap pin $outputs { get_property $pin slack_max }]]
+    if {$output_slack < 0.4 || $hold_slack < 0.1} {
+      puts "skew: [$inst getName] left, output slack [format %.3f $output_slack] ns, hold [format %.3f $hold_slack] ns"
       continue
     }
     set clock_pin [$inst findITerm CLK]
@@ -210,6 +253,144 @@ if {"skew" in $::env(ECO_REPAIRS)} {
     puts "skew: clkbuf_skew_$skew_buffers on $leaf clocks [llength $pins] registers"
   }
   report_worst_slack -max
+}
+
+# In shift, scan_clk reaches the clock mux from its west pin over 1.8 mm through the input buffer
+# and three repeaters of the placement's slew repair (sg13g2_buf_2 and _4, 0.63 ns at fast in run
+# 46). Sign-off times an input from a register's clock pin and the partition's clock pin behind it
+# with the early and the late derate on that common path, which took 0.067 ns from hold at
+# ahb3_htrans[0] into u_port3 in shift (-0.0005 ns) against func, where clk enters beside the mux.
+# The flow's SDC has no scan_clk, so the flow never sized that path as a clock. Each buffer from
+# the pin to the mux takes the tree's cell, which shortens the path and so its derated spread.
+if {"scanclock" in $::env(ECO_REPAIRS)} {
+  set tree_cell [[ord::get_db] findMaster sg13g2_buf_16]
+  set net [[$block findBTerm scan_clk] getNet]
+  set sized 0
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+        puts "scanclock: [$inst getName] [[$inst getMaster] getName] to sg13g2_buf_16"
+        $inst swapMaster $tree_cell
+        incr sized
+      }
+      set next [[$inst findITerm X] getNet]
+    }
+    set net $next
+  }
+  puts "scanclock: $sized buffers on scan_clk's path sized to the tree's cell"
+}
+
+# Sign-off allows a port register 0.5 ns around the mean clock arrival at slow, midway between
+# the early and late arrival. In run 46 four MBIST pass registers by the west pins stood 0.534 ns
+# after the mean (3.178 ns against 2.644 ns): the tree builder hung them on a leaf of its east
+# half, and a 1 mm wire runs from there to the first buffer of their chain (a slew repair buffer,
+# then the first round's halfway buffer). A port register more than ECO_PORT_SKEW ns after the
+# mean has the buffer at the head of that wire taken up the tree: its input moves to the net
+# that feeds the tree buffer driving it, when that net's driver stands as close to it (within
+# 50 um more) and drives fewer than 8 loads, so the wire stays as long and the path loses one
+# buffer. Arrivals are sign-off's, from the same midway measure at slow. Every register behind
+# the moved buffer must keep 0.3 ns of setup on its inputs beyond the estimated gain, since it is
+# clocked earlier; hold on its outputs' paths is repaired after it in the same round.
+if {"portskew" in $::env(ECO_REPAIRS)} {
+  proc slow_arrival {pin} {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    return [expr {[dict get $times clk slow] * 1e9}]
+  }
+  set mean [mean_clock_arrival clk slow]
+  set dbu [$block getDbUnitsPerMicron]
+  # registers on a port's net, or behind buffers on it
+  set ports {}
+  foreach port [$block getBTerms] {
+    if {[$port getNet] eq "NULL" || [[$port getNet] getSigType] ne "SIGNAL"} continue
+    set nets [get_nets -quiet [[$port getNet] getName]]
+    set direction [expr {[$port getIoType] eq "INPUT" ? "input" : "output"}]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+        set cell [$pin instance]
+        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+          set other [expr {$direction eq "input" ? "output" : "input"}]
+          lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == $other"]]
+        } elseif {[get_pins -quiet [get_full_name $cell]/CLK] ne ""} {
+          dict set ports [get_full_name $cell] $cell
+        }
+      }
+    }
+  }
+  set ports [dict values $ports]
+  set moved {}
+  foreach cell $ports {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin eq ""} continue
+    set arrival [slow_arrival $clock_pin]
+    if {$arrival <= $mean + $::env(ECO_PORT_SKEW)} continue
+    set name [get_full_name $cell]
+    # up the chain from the register to the first buffer whose driver's input net lies as close
+    set inst [sta::sta_to_db_inst $cell]
+    set buffer [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    set done 0
+    while {!$done && [string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+      set input [$buffer findITerm A]
+      set upper [[[$input getNet] getFirstOutput] getInst]
+      if {$upper eq "NULL" || ![string match sg13g2_buf* [[$upper getMaster] getName]]} break
+      set feed [[$upper findITerm A] getNet]
+      set feeder [$feed getFirstOutput]
+      if {$feeder eq "NULL" || [dict exists $moved [$buffer getName]]} break
+      lassign [$buffer getLocation] bx by
+      lassign [$upper getLocation] ux uy
+      lassign [[$feeder getInst] getLocation] fx fy
+      set loads 0
+      foreach pin [$feed getITerms] { if {[$pin isInputSignal]} { incr loads } }
+      set now [expr {abs($bx - $ux) + abs($by - $uy)}]
+      set then [expr {abs($bx - $fx) + abs($by - $fy)}]
+      if {$now > 300 * $dbu && $then <= $now + 50 * $dbu && $loads < 8} {
+        set gain [expr {[slow_arrival [get_full_name [get_pins -of_objects [get_cells [$upper getName]] -filter "direction == output"]]] - \
+                        [slow_arrival [get_full_name [get_pins -of_objects [get_cells [[$feeder getInst] getName]] -filter "direction == output"]]]}]
+        # setup of every register behind the buffer
+        set setup 1e9
+        set hold 1e9
+        set nets [list [[$buffer findITerm X] getNet]]
+        while {[llength $nets]} {
+          set nets [lassign $nets net]
+          foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set load [$pin getInst]
+            if {[string match sg13g2_buf* [[$load getMaster] getName]]} {
+              lappend nets [[$load findITerm X] getNet]
+              continue
+            }
+            set load_cell [get_cells [string map {\\ {}} [$load getName]]]
+            foreach load_pin [get_pins -of_objects $load_cell] {
+              if {[get_property $load_pin direction] eq "output"} {
+                set hold [expr {min($hold, [get_property $load_pin slack_min])}]
+              } elseif {[get_property $load_pin lib_pin_name] ne "CLK"} {
+                set setup [expr {min($setup, [get_property $load_pin slack_max])}]
+              }
+            }
+          }
+        }
+        if {$setup < 0.3 + $gain} {
+          puts [format "portskew: %s at %.3f ns (mean %.3f) left, setup behind %s %.3f ns" $name $arrival $mean [$buffer getName] $setup]
+          break
+        }
+        $input disconnect
+        $input connect $feed
+        dict set moved [$buffer getName] 1
+        puts [format "portskew: %s at %.3f ns (mean %.3f): %s moved from %s to %s, %.0f um, about %.3f ns earlier; setup %.3f, hold %.3f ns behind it" \
+          $name $arrival $mean [$buffer getName] [$upper getName] [$feed getName] [expr {double($then) / $dbu}] $gain $setup $hold]
+        set done 1
+      } else {
+        set buffer $upper
+      }
+    }
+    if {!$done && ![dict exists $moved [$buffer getName]]} {
+      puts [format "portskew: %s at %.3f ns (mean %.3f) left, no buffer to take up" $name $arrival $mean]
+    }
+  }
 }
 
 # Setup is repaired by sizing alone: rebuffering reads the incremental global routes, which
