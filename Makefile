@@ -75,7 +75,11 @@ EXTRACT = $(SIGNOFF) run signoff/fra_port.toml --only parasitics -j $(JOBS)
 
 # Setup is repaired with a little margin, since rerouting the resized cells' nets costs some.
 # Buffers behind single-load buffers and later clocks for input-path registers are taken on
-# paths within PORT_ECO_SKEW_MARGIN of failing (flow/scripts/eco.tcl).
+# paths within PORT_ECO_SKEW_MARGIN of failing (flow/scripts/eco.tcl), in the last round too. At
+# 0.05 ns there, the AHB inputs into the line buffers' state closed at +0.002 ns in the trial on
+# run 43's base, and flat timing, which adds the top's input buffer (0.13 ns), missed by 0.01 ns.
+# At 0.08 ns the round took one more leaf of three registers and those paths stayed at +0.001 ns;
+# flat timing was closed at the top instead (the feeds repair).
 PORT_ECO_SETUP_MARGIN ?= 0.05
 PORT_ECO_SKEW_MARGIN ?= 0.08
 
@@ -92,7 +96,7 @@ port-handoff:
 	$(EXTRACT) -D variant=eco2 --out build/signoff/fra_port_eco2
 	$(MAKE) port-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="skew setup antennas" \
 	  ECO_PARASITICS=build/signoff/fra_port_eco2/parasitics ECO_SETUP_MARGIN=$(PORT_ECO_SETUP_MARGIN) \
-	  ECO_SKEW_MARGIN=$(PORT_ECO_SETUP_MARGIN)
+	  ECO_SKEW_MARGIN=$(PORT_ECO_SKEW_MARGIN)
 	$(MAKE) port-abstract FLOW_VARIANT=eco3
 
 # Top on the partition's views (port-handoff writes them): finished base, then three ECO rounds.
@@ -105,7 +109,7 @@ top-handoff:
 	$(MAKE) top-finish
 	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=base \
 	  --out build/signoff/creamery_fra_base
-	$(MAKE) top-eco FLOW_VARIANT=base ECO_VARIANT=eco ECO_REPAIRS="clockwire scanclock hold setup antennas" \
+	$(MAKE) top-eco FLOW_VARIANT=base ECO_VARIANT=eco ECO_REPAIRS="clockwire scanclock feeds hold setup antennas" \
 	  ECO_PARASITICS=build/signoff/creamery_fra_base/parasitics ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=eco \
 	  --out build/signoff/creamery_fra_eco

@@ -192,29 +192,33 @@ item                                                               um²
 4 way SRAMs, 784.48 x 118.78 um each                               372,722
 tag SRAM, 784.48 x 64.36 um                                        50,489
 synthesized cells without ABC's buffers, run 41                    258,594
-routed cells, x 1.552                                              401,338
-cells and macros, routed                                           824,549
-core at 56%                                                        1,472,409
+routed cells, x 1.546                                              399,786
+cells and macros, routed                                           822,997
+core at 56%                                                        1,469,638
 =================================================================  ===========
 
 The partition is 930.24 um wide, so that four of them fit the die, which
 leaves a core of 924.48 um between margins of six sites (2.88 um). The core
-needs 1,472,409 / 924.48 = 1,592.69 um, or 421.35 rows of 3.78 um. The step
-takes the most whole rows that keep 56%, 421 rows (1,591.38 um), so the core
-is never more than one row short of the target and the routed partition fills
-56.05% of it. With one row of margin at the top and at the bottom, the
-partition is 930.24 x 1,598.94 um. The floorplan step recomputes these
-figures from each new synthesized netlist.
+needs 1,469,638 / 924.48 = 1,589.69 um, or 420.55 rows of 3.78 um. The step
+takes the most whole rows that keep 56%, 420 rows (1,587.60 um), so the core
+is never more than one row short of the target and the routed partition is
+expected to fill 56.1% of it. With one row of margin at the top and at the
+bottom, the partition is 930.24 x 1,595.16 um. The floorplan step recomputes
+these figures from each new synthesized netlist.
 
-Run 41 was built with a growth of 1.56 and rows rounded up, which gave 423
-rows (1,598.94 um) and a partition of 930.24 x 1,606.50 um. Its routed cells
-and SRAMs (824,489 um²) fill 55.78% of that core, and would fill 56.04% of 421
-rows.
+The growth of 1.546 is what runs 42 and 46 measured: their routed cells
+(399,823 um² by sign-off's count, antenna cells included) over the synthesized
+258,594 um². Those runs used run 41's growth of 1.552, which gave 421 rows, and
+their routed partitions filled 55.94% of them, under the target. Run 41 itself
+was built with a growth of 1.56 and rows rounded up, which gave 423 rows and a
+partition of 930.24 x 1,606.50 um, filled to 55.78%. At 420 rows the routed
+partition of run 48 fills 56.26% (402,488 um² of cells and 423,211 um² of
+SRAMs).
 
 Floorplan
 ---------
 
-The block is a rectangle of 3,801.60 x 1,910.16 um (7.26 mm², 1.990:1). The
+The block is a rectangle of 3,801.60 x 1,906.38 um (7.25 mm², 1.994:1). The
 four partitions stand side by side along the north edge in R0, ``u_port0`` in
 the west, 10.08 um (``TOP_MARGIN``) from the west and east die edges and
 20.16 um apart, which is inside the specification's 25 um channel limit:
@@ -229,17 +233,18 @@ allows, round((3,801.60 / 2 - 2 x 10.08) / 3.78) = 498, and the rows that the
 partitions, the band of at least ``TOP_MIN_BAND`` = 260 um and the pin rows
 need:
 
-  ceil((1,598.94 + 260) / 3.78) + 8 = 492 + 8 = 500 rows (1,890.00 um)
+  ceil((1,595.16 + 260) / 3.78) + 8 = 491 + 8 = 499 rows (1,886.22 um)
 
-With a margin of 10.08 um at the top and the bottom, the die is 1,890.00 +
-20.16 = 1,910.16 um high. The floorplan puts rows on the site grid counted
+With a margin of 10.08 um at the top and the bottom, the die is 1,886.22 +
+20.16 = 1,906.38 um high. The floorplan puts rows on the site grid counted
 from the die's origin, so the core's lower edge moves up from 10.08 to
-11.34 um and the core holds 499 whole rows, from 11.34 to 1,897.56 um. The
-partitions then stand at y = 1,897.56 - 30.24 - 1,598.94 = 268.38 um, and the
+11.34 um and the core holds 498 whole rows, from 11.34 to 1,893.78 um. The
+partitions then stand at y = 1,893.78 - 30.24 - 1,595.16 = 268.38 um, and the
 band under them is 257.04 um (68 rows), 5 um of which is the keep-out along the
 partitions' south edges. That is one row less than the 260.82 um that
 ``top_core.tcl`` reports, because of the lower edge. Run 41, at 423 partition rows, had the same band in a
-die of 3,801.60 x 1,917.72 um (7.29 mm², 1.982:1) with 501 core rows.
+die of 3,801.60 x 1,917.72 um (7.29 mm², 1.982:1) with 501 core rows, and runs 42 and 46, at 421
+rows, in a die of 3,801.60 x 1,910.16 um (7.26 mm²).
 
 The band is sized by its wires and by placement, not by its cell area. In run
 41 the top's cells (187,036 um² with antenna cells) stood 180,148 um² in the
@@ -297,9 +302,9 @@ east channel    781.96 to 927.36       tag read registers and the tag write
                                        data, wires between bands N and S
 ==============  =====================  ========================================
 
-The columns stand from y = 487.62 to 1,272.10 um in the core of 421 rows
-(run 42). Band N (323.06 um) holds the AHB slave, the predictor, the request register, the valid and pseudo-LRU
-bits, the tag compare, the output mux and HRDATA. Band S (483.84 um) holds the
+The columns stand from y = 483.84 to 1,268.32 um in the core of 420 rows
+(run 48). Band N (323.06 um) holds the AHB slave, the predictor, the request register, the valid and pseudo-LRU
+bits, the tag compare, the output mux and HRDATA. Band S (480.06 um) holds the
 line buffers, the request table, the stream detector, the write path, the walk
 and the MBIST engine. Columns that stand back to back (ways 1 and 2, way 3 and
 the tag) are 10 um apart, and that gap has no rows, so no cell or fill cell

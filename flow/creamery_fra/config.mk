@@ -49,10 +49,15 @@ export PDN_TCL              = flow/scripts/top_pdn.tcl
 export PRE_IO_PLACEMENT_TCL  = flow/scripts/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/top_place.tcl
 # The arbiter's acknowledge registers stand at its centre during global placement
-# (flow/scripts/top_registers.tcl).
+# (flow/scripts/top_registers.tcl). So do the MBIST scheduler's 22 registers, which are all port
+# registers: left to the placer they stood by their west pins, 1.8 mm from the clock mux, where
+# the tree reached them through long wires 0.53 to 0.67 ns after the mean arrival (runs 42, 46 and
+# the trials on run 43's base), over sign-off's port skew of 0.5 ns, and one of them read 175 ps
+# of clock slew. Their outputs have 3.6 ns of budget to the west edge.
 export PRE_GLOBAL_PLACE_TCL  = flow/scripts/top_registers.tcl
 export TOP_CENTRE_MODULE    ?= u_arbiter
-export TOP_CENTRE_REGISTERS ?= u_arbiter/ack*
+export TOP_CENTRE_REGISTERS ?= u_arbiter/ack* u_mbist_scheduler/mbist_pass* u_mbist_scheduler/mbist_done* \
+                               u_mbist_scheduler/port_mbist_en*
 # The arbiter and flash port stay where global placement puts them unless TOP_ARBITER_SPREAD is
 # set. Drawn to 0.4 of their spread around their centres, placed setup on the request paths went
 # from -0.34 to +0.10 ns, but global routing overflowed in the middle of the band; at 0.6
@@ -60,7 +65,7 @@ export TOP_CENTRE_REGISTERS ?= u_arbiter/ack*
 # to their centres with their shape kept, global routing reported 1,697 congested gcells
 # (run 30).
 export TOP_ARBITER_SPREAD   ?=
-export PRE_DETAIL_PLACE_TCL  = flow/scripts/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL  = flow/scripts/top_place_repair.tcl
 export PLACE_DENSITY         = 0.50
 # Repair buffers on wires that cross a partition land over it and must travel to the band.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 1500}

@@ -284,6 +284,43 @@ if {"scanclock" in $::env(ECO_REPAIRS)} {
   puts "scanclock: $sized buffers on scan_clk's path sized to the tree's cell"
 }
 
+# The four partitions are the same block, but the top's tree reaches their clk pins at different
+# times: at slow 1.356 ns for u_port1 against 1.412 to 1.495 ns for the others in the trial on
+# run 43's base. Every AHB input counts from the block's mean arrival and passes straight into its
+# partition, which closes it against the same 3.3 ns, so the earliest partition loses the most.
+# Flat timing missed by 0.008 ns there, on ahb1_haddr[17] into u_port1's line buffers. A partition
+# whose pin comes more than 0.05 ns before the mean of the four gets one more buffer of the tree's
+# cell in front of its pin.
+if {"feeds" in $::env(ECO_REPAIRS)} {
+  set dbu [$block getDbUnitsPerMicron]
+  set arrivals {}
+  foreach partition [$block getInsts] {
+    if {[[$partition getMaster] getName] ne "fra_port"} continue
+    set times [::clock_arrival::at_vertex [lindex [[get_pins [$partition getName]/clk] vertices] 0] rise]
+    dict set arrivals [$partition getName] [expr {[dict get $times clk slow] * 1e9}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  dict for {name arrival} $arrivals {
+    if {$arrival >= $mean - 0.05} {
+      puts [format "feeds: %s clk at %.3f ns, mean of the partitions %.3f ns" $name $arrival $mean]
+      continue
+    }
+    set partition [$block findInst $name]
+    set pin [$partition findITerm clk]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${name}_clock_balance]
+    set net [odb::dbNet_create $block ${name}_clock_balance_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm X] connect $net
+    lassign [$pin getAvgXY] found x y
+    $buffer setLocation $x [expr {[[$partition getBBox] yMin] - 10 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    puts [format "feeds: %s clk at %.3f ns, mean of the partitions %.3f ns, one more buffer" $name $arrival $mean]
+  }
+}
+
 # Sign-off allows a port register 0.5 ns around the mean clock arrival at slow, midway between
 # the early and late arrival. In run 46 four MBIST pass registers by the west pins stood 0.534 ns
 # after the mean (3.178 ns against 2.644 ns): the tree builder hung them on a leaf of its east
