@@ -54,6 +54,27 @@ proc net_pins {} {
   return $pins
 }
 
+# Gates that break the antenna rule in the database as it comes in
+set antenna_gates {}
+if {"antennagates" in $::env(ECO_REPAIRS)} {
+  set report $::env(REPORTS_DIR)/eco_antennas_before.log
+  check_antennas -report_file $report
+  set in [open $report]
+  set net_name ""
+  set pin_name ""
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} continue
+    if {[string match *VIOLATED* $line] && $pin_name ne ""} {
+      if {[lsearch -exact $antenna_gates [list $net_name $pin_name]] < 0} {
+        lappend antenna_gates [list $net_name $pin_name]
+      }
+    }
+  }
+  close $in
+  puts "[llength $antenna_gates] gate pins break the antenna rule before the ECO"
+}
+
 remove_fillers
 set before [net_pins]
 set masters {}
@@ -685,6 +706,77 @@ if {"clockwire" in $::env(ECO_REPAIRS)} {
     puts [format "%s: %d loads up to %.0f um away, repeater clock_repeater_%d halfway" \
       [$net getName] [llength $kept] [expr {double($far) / $dbu}] $repeaters]
   }
+}
+
+# A diode helps a gate only on the same piece of the lowest metal, and the router joined the
+# diodes of port_mbist_pass[13] through Metal3 (run 49): its first gate, a repair buffer 15 um
+# under the channel that the net comes down, had no free site beside it, and the diodes stood two
+# to thirteen rows south. Each gate still breaking the rule moves into a free gap beside the
+# nearest diode of its net, and both its nets are routed again.
+if {[llength $antenna_gates]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set blockages {}
+  foreach blockage [$block getBlockages] { lappend blockages [$blockage getBBox] }
+  proc gap_is_free {x_min x_max y_min y_max skip} {
+    upvar blockages blockages
+    foreach box $blockages {
+      if {$x_min < [$box xMax] && $x_max > [$box xMin] && $y_min < [$box yMax] && $y_max > [$box yMin]} { return 0 }
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    if {$x_min < [$core xMin] || $x_max > [$core xMax]} { return 0 }
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {$inst eq $skip} continue
+      set box [$inst getBBox]
+      if {$x_min < [$box xMax] && $x_max > [$box xMin] && $y_min < [$box yMax] && $y_max > [$box yMin]} { return 0 }
+    }
+    return 1
+  }
+  set moved 0
+  foreach entry $antenna_gates {
+    lassign $entry net_name pin_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { error "eco: antenna report names net $net_name, which the database lacks" }
+    set gate ""
+    set candidates {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {"[$inst getName]/[[$iterm getMTerm] getName]" eq $pin_name} { set gate $inst }
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} { lappend candidates $inst }
+    }
+    if {$gate eq ""} { error "eco: antenna report names pin $pin_name, which net $net_name lacks" }
+    if {[[$gate getMaster] isBlock] || [$gate getPlacementStatus] in {FIRM LOCKED COVER}} {
+      puts "$pin_name: not a movable cell, left"
+      continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set candidates [lsort -command [list apply {{x y a b} {
+      lassign [$a getLocation] ax ay
+      lassign [$b getLocation] bx by
+      expr {(abs($ax - $x) + abs($ay - $y)) - (abs($bx - $x) + abs($by - $y))}
+    }} $gate_x $gate_y] $candidates]
+    set width [[$gate getMaster] getWidth]
+    set placed 0
+    foreach diode_inst $candidates {
+      set box [$diode_inst getBBox]
+      foreach x [list [expr {[$box xMin] - $width}] [$box xMax]] {
+        if {![gap_is_free $x [expr {$x + $width}] [$box yMin] [expr {[$box yMin] + $row_height}] $gate]} continue
+        $gate setOrient [$diode_inst getOrient]
+        $gate setLocation $x [$box yMin]
+        $gate setPlacementStatus PLACED
+        dict unset masters [$gate getName]
+        puts [format "%s: moved %.1f um to %.2f, %.2f beside %s" $pin_name \
+          [expr {double(abs($x - $gate_x) + abs([$box yMin] - $gate_y)) / $dbu}] \
+          [expr {double($x) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$diode_inst getName]]
+        set placed 1
+        incr moved
+        break
+      }
+      if {$placed} break
+    }
+    if {!$placed} { puts "$pin_name: no free gap beside a diode of its net, left" }
+  }
+  puts "Moved $moved gates beside a diode of their nets"
 }
 
 # A new hold buffer on an input's net is a new first gate of that input, far from the diode that
