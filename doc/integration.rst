@@ -9,13 +9,17 @@ and the top logic in a band below them. It runs on one clock, ``clk`` at
 ``VSS``. These notes give what the chip needs to place, connect, time, power
 and test it.
 
-Every measured figure below comes from run 41, the last run in which both
-levels passed sign-off (record in ``runs/``). The committed configuration
-builds the smaller outline that the Creamery-FRA specification derives
-(partition cores of 421 rows). Runs 42 and 46 built it from clean checkouts,
-and its top does not pass sign-off yet (port skew of the MBIST pass
-registers), so the outline, the pin heights on the north and west edges and
-every figure marked run 41 will change with the run that closes it.
+Every measured figure below comes from run 49, a ``make signoff`` from a
+clean checkout of commit 0071e8e, which builds partition cores of 420 rows
+(record in ``runs/``). We measured them on that build with ``make
+integration-figures`` (``scripts/integration_figures.tcl``), which writes them
+to ``build/top/checks/figures/figures.txt``, or reads another build folder
+named by ``FIGURES_BUILD``. In run 49 the partition passed
+sign-off (SIGNOFF PASS) and the top failed it (SIGNOFF FAIL) on one antenna
+violation, ``port_mbist_pass[13]`` on Metal2 at a ratio of 476.54 against at
+most 200. Every own check that ``make signoff`` runs passed. The block is
+therefore not signed off, and the run that closes the antenna may move some
+figures.
 
 Placement
 ---------
@@ -23,15 +27,15 @@ Placement
 =====================  ========================================================
 item                   value
 =====================  ========================================================
-outline, run 41        3,801.60 x 1,917.72 um (7.29 mm²), 423-row partitions
-outline, runs 42, 46   3,801.60 x 1,910.16 um (7.26 mm²), 421-row partitions,
-                       derived in the specification's section Floorplan
+outline                3,801.60 x 1,906.38 um (7.25 mm²), with partition
+                       cores of 420 rows, derived in the specification's
+                       section Floorplan
 origin                 lower left corner of the outline at (0, 0), as in the
                        GDS and the DEF
 orientation            R0, so that each interface faces its neighbor below
-core                   10.08 um inside the west and east edges, rows from
-                       11.34 um above the south edge to 12.60 um below the
-                       north edge
+core                   10.08 um inside the west and east edges, 498 rows
+                       from 11.34 um above the south edge to 12.60 um below
+                       the north edge (y = 11.34 to 1,893.78 um)
 halo                   none inside the outline, since the block's cells and
                        straps stand inside the core margins above. Spacing
                        to the chip's own cells was not checked
@@ -52,48 +56,48 @@ east   the flash sequencer (command link)
 west   the test controller (scan and MBIST)
 =====  ========================================================================
 
-The partitions stand in R0 side by side along the north edge, 20.16 um apart
-and 10.08 um from the west and east edges, with eight rows (30.24 um) between
-them and the core's north edge for the AHB pin buffers. In run 41 they stand at
-y = 268.38 um, and ``u_port0`` to ``u_port3`` start at x = 10.08, 960.48,
-1,910.88 and 2,861.28 um.
+The partitions are 930.24 x 1,595.16 um and stand in R0 side by side along
+the north edge, 20.16 um apart and 10.08 um from the west and east edges, with
+eight rows (30.24 um) between them and the core's north edge for the AHB pin
+buffers. They stand at y = 268.38 um, and ``u_port0`` to ``u_port3`` start at
+x = 10.08, 960.48, 1,910.88 and 2,861.28 um. The band below them, from the
+core's south edge to the partitions, is 257.04 um high and holds the top logic.
 
 Pins
 ----
 
-The pins sit on the outline at the positions of run 41 below. At the
-421-row outline the north edge pins move down with the edge by 7.56 um and keep their x
-positions, and the west pins above the partitions move down by the same
-amount. Positions are pin centers.
+The pins sit on the outline at the positions below, as placed in run 49's
+final top. Positions are pin centers.
 
-=====  =============================  =====  ======  ===========  ========================  =======
-edge   interface                      pins   layer   size (um)    center (um)               pitch
-=====  =============================  =====  ======  ===========  ========================  =======
-north  AHB-Lite port 0, ``ahb0_*``    93     Metal2  0.20 x 0.80  x 246.72 to 600.00        0.96 um
-north  AHB-Lite port 1, ``ahb1_*``    93     Metal2  0.20 x 0.80  x 1,197.12 to 1,550.40    0.96 um
-north  AHB-Lite port 2, ``ahb2_*``    93     Metal2  0.20 x 0.80  x 2,147.52 to 2,500.80    0.96 um
-north  AHB-Lite port 3, ``ahb3_*``    93     Metal2  0.20 x 0.80  x 3,097.92 to 3,451.20    0.96 um
-south  flash read port, ``flash_*``   306    Metal2  0.20 x 0.72  x 1,600.80 to 2,199.84    0.96 um
-south  ``clk``, ``rst_n``             2      Metal2  0.20 x 0.72  x 2,197.92, 2,198.88      0.96 um
-east   command link, ``link_*``       34     Metal3  0.72 x 0.20  y 2.10 to 233.10          0.84 um
-west   partition scan inputs,         24     Metal3  0.72 x 0.20  y 1,875.30 to 1,894.62    0.84 um
+=====  =============================  =====  ======  ===========  ========================  =======  ==========
+edge   interface                      pins   layer   size (um)    center (um)               pitch    gaps at
+                                                                                                     the pitch
+=====  =============================  =====  ======  ===========  ========================  =======  ==========
+north  AHB-Lite port 0, ``ahb0_*``    93     Metal2  0.20 x 0.80  x 246.72 to 595.20        0.96 um  61 of 92
+north  AHB-Lite port 1, ``ahb1_*``    93     Metal2  0.20 x 0.80  x 1,197.12 to 1,545.60    0.96 um  61 of 92
+north  AHB-Lite port 2, ``ahb2_*``    93     Metal2  0.20 x 0.80  x 2,147.52 to 2,496.00    0.96 um  61 of 92
+north  AHB-Lite port 3, ``ahb3_*``    93     Metal2  0.20 x 0.80  x 3,097.92 to 3,446.40    0.96 um  61 of 92
+south  flash read port, ``flash_*``   306    Metal2  0.20 x 0.72  x 1,600.80 to 2,199.84    0.96 um  256 of 305
+south  ``clk``, ``rst_n``             2      Metal2  0.20 x 0.72  x 2,181.60, 2,182.56      0.96 um  1 of 1
+east   command link, ``link_*``       34     Metal3  0.72 x 0.20  y 2.10 to 248.22          0.84 um  16 of 33
+west   partition scan inputs,         24     Metal3  0.72 x 0.20  y 1,864.38 to 1,883.70    0.84 um  23 of 23
        ``scan_in[23:0]``
-west   other test and MBIST pins      57     Metal3  0.72 x 0.20  y 189.42 to 258.30        0.84 um
-=====  =============================  =====  ======  ===========  ========================  =======
+west   other test and MBIST pins      57     Metal3  0.72 x 0.20  y 65.10 to 258.30         0.84 um  46 of 56
+=====  =============================  =====  ======  ===========  ========================  =======  ==========
 
 The pitch is the smallest distance between neighboring pins, two routing tracks
-of the layer. Each AHB pin stands straight above its partition's own pin, so
-the pitch within a port varies (0.96 um at the closest, 51 of the 92 gaps in
-each port). The other 57 west pins are ``scan_in[27:24]``, ``scan_out[27:0]``,
-``scan_en``, ``test_mode``, ``scan_clk``, ``mbist_en``, ``mbist_done`` and
-``mbist_pass[19:0]``. The signals behind every pin are listed in the
+of the layer, and the last column counts the gaps between neighbors that are
+that small. Each AHB pin stands straight above its partition's own pin, so the
+pitch within a port varies. The other 57 west pins are ``scan_in[27:24]``,
+``scan_out[27:0]``, ``scan_en``, ``test_mode``, ``scan_clk``, ``mbist_en``,
+``mbist_done`` and ``mbist_pass[19:0]``. The signals behind every pin are listed in the
 Creamery-FRA interface document, section Top-level ports.
 
 The block's own port placement (``flow/scripts/top_pins.tcl``) puts the
 flash pins, ``clk`` and ``rst_n`` within 300 um of the middle of the south
 edge and the link pins anywhere on the east edge, so their exact positions
 can move between runs. A chip floorplan should read them from the DEF of
-the run that closes the outline.
+the build that it integrates.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
@@ -125,52 +129,60 @@ specification's section Timing budgets.
 Clocks and reset
 ----------------
 
-``clk`` enters on the south edge and runs about 0.5 mm into the band to the
-clock mux (``u_clock_mux``, at x = 1,863, y = 151 um in run 41). ``scan_clk``
+``clk`` enters on the south edge and runs about 0.4 mm into the band to the
+clock mux (``u_clock_mux``, at x = 1,961, y = 146 um in run 49). ``scan_clk``
 enters on the west edge and runs about 2 mm to the same mux, which selects it
 while ``test_mode`` is high. One tree from the mux feeds the top's registers
 and the four partitions' ``clk`` pins, and each partition has its own tree
-below its pin. The top's tree is balanced so that its registers match the mean
-of the partitions' registers.
+below its pin. The top's tree is balanced toward the mean of the partitions'
+registers, and its registers' mean lies 0.089 ns earlier at slow.
 
-We measured the tree flat on run 41's final netlists with sign-off's
-parasitics (OpenSTA, with the 5% derates). Each arrival is taken midway between
-its early and late value, as sign-off takes it.
+We measured the tree flat on run 49's final netlists with sign-off's
+parasitics, linked as flat timing links them (OpenSTA, with the 5% derates), in
+mode ``func`` for ``clk`` and ``shift`` for ``scan_clk``. Each arrival is taken
+midway between its early and late value with sign-off's own procedure, and the
+SRAMs' clock pins are counted apart from the registers, as sign-off counts them.
 
 =========================================  ==============  ==============
-clock arrival after the pin, run 41        slow            fast
+clock arrival after the pin, run 49        slow            fast
 =========================================  ==============  ==============
-``clk`` at the mux                         0.313 ns        0.130 ns
-top registers (686), mean                  2.705 ns        1.176 ns
-top registers, range                       2.628 to 3.166  1.143 to 1.436
-partition registers (4 x 2,528), mean      2.738 ns        1.215 ns
-partition registers, range                 2.477 to 2.986  1.075 to 1.352
-SRAM clocks (20), range                    2.494 to 2.830  1.094 to 1.281
-all registers, mean                        2.735 ns        1.213 ns
-all registers, spread                      0.689 ns        0.361 ns
-``scan_clk`` at the mux                    1.415 ns        0.551 ns
-all registers on ``scan_clk``, mean        3.838 ns        1.634 ns
+``clk`` at the mux output                  0.358 ns        0.144 ns
+top registers (686), mean                  2.752 ns        1.189 ns
+top registers, range                       2.581 to 2.961  1.119 to 1.297
+partition registers (4 x 2,528), mean      2.841 ns        1.250 ns
+partition registers, range                 2.586 to 3.069  1.146 to 1.370
+SRAM clocks (20), range                    2.646 to 2.900  1.159 to 1.301
+all registers, mean                        2.835 ns        1.246 ns
+all registers, spread                      0.488 ns        0.251 ns
+``scan_clk`` at the mux output             0.955 ns        0.426 ns
+all registers on ``scan_clk``, mean        3.432 ns        1.528 ns
 =========================================  ==============  ==============
 
-Inside each partition the spread is 0.353 ns at slow and 0.169 ns at fast
-(run 41). The partitions' means differ by up to 0.156 ns at slow, with
-``u_port3`` latest (2.827 ns) and ``u_port1`` earliest (2.671 ns).
+Inside each partition the spread is 0.401 ns at slow and 0.156 ns at fast.
+The partitions' means differ by up to 0.082 ns at slow, with ``u_port3``
+latest (2.891 ns) and ``u_port0`` earliest (2.809 ns).
 
 The chip's tree must treat the block's ``clk`` pin as a sink with an insertion
-delay of 2.735 ns at slow and 1.213 ns at fast (run 41), so that the registers
+delay of 2.835 ns at slow and 1.246 ns at fast (run 49), so that the registers
 of the masters, the flash array interface, the sequencer and the test
 controller are balanced to the block's mean register arrival. Every pin budget
 counts from that mean, and any skew between it and a neighbor's registers
 comes out of the specification's budget for that interface. ``scan_clk``
-needs the same treatment at 3.838 ns and 1.634 ns (run 41) for hold at the
+needs the same treatment at 3.432 ns and 1.528 ns (run 49) for hold at the
 test pins. Its setup is loose at 40 ns.
+
+Note that the top's sign-off sees the partitions as macros, so it takes that
+mean over the top's own 686 registers alone. In run 49 it read 2.753 ns at slow
+and 1.192 ns at fast, 0.08 ns and 0.05 ns before the mean of all registers.
+Flat timing, in OpenSTA, takes it over every register and SRAM clock pin of
+both levels.
 
 Reset
 ~~~~~
 
 ``rst_n`` enters on the south edge beside ``clk`` and passes the two-stage
-synchronizer ``u_reset_sync`` (at x = 1,977, y = 166 um in run 41) for both
-assertion and release. The synchronized reset drives the asynchronous reset of
+synchronizer ``u_reset_sync`` (first stage at x = 2,162, y = 93 um in run 49)
+for both assertion and release. The synchronized reset drives the asynchronous reset of
 every control flop at both levels. The chip therefore needs no timing between
 ``rst_n`` and ``clk``, but ``clk`` must run during reset, and ``rst_n`` must be
 low for at least two ``clk`` cycles. The block is in reset from the second
@@ -178,25 +190,26 @@ edge after ``rst_n`` falls to the second edge after it rises.
 
 Inside the block the path from the pin to the first synchronizer stage is
 bounded by one period (7.30 ns) with no hold check, and the synchronized reset
-is timed for recovery and removal in every mode. In run 41 that path took
-0.31 ns at slow, and sign-off read recovery at 2.465 ns (slow) and removal at
-0.526 ns (fast).
+is timed for recovery and removal in every mode. In run 49 that path took
+0.17 ns at slow (flat, in ``func``), and the top's sign-off read recovery at
+2.44 ns at slow and removal at 0.384 ns at fast.
 
 In test mode ``rst_n`` bypasses the synchronizer and reaches every reset pin
-directly. In run 41 the farthest took 4.57 ns at slow against the same 7.30 ns
-bound, so a tester must change ``rst_n`` at least 7.30 ns before the next
-``scan_clk`` edge.
+directly. In run 49 the farthest (in ``u_port0``) took 4.54 ns at slow, flat
+in ``shift``, against the same 7.30 ns bound, so a tester must change ``rst_n``
+at least 7.30 ns before the next ``scan_clk`` edge.
 
 Power
 -----
 
 The block's supply pins are horizontal TopMetal2 straps that run the whole
-width of the core (3,781.44 um from x = 10.08 um). In run 41 there are 25
+width of the core (3,781.44 um from x = 10.08 um). In run 49 there are 25
 ``VDD`` and 26 ``VSS`` straps, 4.00 um wide, in pairs 2.00 um apart with a
-pitch of 75.60 um per net, from y = 59.48 um up, and one more ``VSS`` strap
-lies at y = 1,892.00 to 1,896.00 um. The chip connects its grid to these straps
-on TopMetal2, either where they end at the west and east core edges or by
-overlapping them with its own straps. Below TopMetal2 the top has TopMetal1
+pitch of 75.60 um per net. The lowest pair has ``VSS`` at y = 48.14 to
+52.14 um and ``VDD`` at 54.14 to 58.14 um, and one more ``VSS`` strap lies at
+y = 1,884.00 to 1,888.00 um, 21.46 um above the last pair's. The chip connects
+its grid to these straps on TopMetal2, either where they end at the west and
+east core edges or by overlapping them with its own straps. Below TopMetal2 the top has TopMetal1
 straps and Metal1 rails in the band, and each partition's TopMetal1 supply pins
 are joined to the TopMetal2 straps by vias. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` are both on ``VDD``.
@@ -207,11 +220,11 @@ Sign-off measures static IR drop with ideal supplies on each level's own pins
 specification's 3% per rail is split between them:
 
 ===========  ======  ============================  ============================
-level        share   VDD, run 41                   VSS, run 41
+level        share   VDD, run 49                   VSS, run 49
 ===========  ======  ============================  ============================
-partition    2.0%    0.255% (3.06 mV)              0.112% (1.34 mV)
-top          1.0%    0.150% (1.80 mV)              0.126% (1.51 mV)
-together     3.0%    0.41%                         0.24%
+partition    2.0%    0.171% (2.05 mV)              0.083% (0.991 mV)
+top          1.0%    0.113% (1.36 mV)              0.079% (0.952 mV)
+together     3.0%    0.28% (3.41 mV)               0.16% (1.94 mV)
 ===========  ======  ============================  ============================
 
 The drop in the chip's own grid up to the TopMetal2 straps is outside this
@@ -223,15 +236,15 @@ every access, followed by an invalidation and a program) gives the power at the
 typical corner, 1.20 V and 25 C, in func mode:
 
 =================================================  ===============
-figure, run 41                                     power
+figure, run 49                                     power
 =================================================  ===============
-whole block                                        169.60 mW
-four partitions, each from its own run             4 x 38.93 mW
+whole block                                        167.44 mW
+four partitions, each from its own run             4 x 39.07 mW
   of which in a partition's five SRAMs             17.82 mW
-top logic                                          13.89 mW
-  of which clock tree, top                         6.46 mW
+top logic, the whole block less the partitions     11.18 mW
+  of which clock tree, top                         3.54 mW
 leakage, top logic                                 0.003 mW
-energy of the workload run                         6,306 nJ
+energy of the workload run                         6,226 nJ
 =================================================  ===============
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -254,12 +267,28 @@ extraction, without the 5% derates of the SDC, and the top's sign-off times the
 partitions through them. That is optimistic for inputs that pass straight into
 the partitions, such as the AHB pins. For those paths the reference is flat
 timing of both netlists with sign-off's parasitics and the derates (``make
-flat-timing``), which in run 41 read setup +0.043 ns at slow
-(``ahb1_haddr[14]`` into ``u_port1``'s read-data clock gate), hold 0.031 ns at
-fast (a line-buffer word into way 0's ``A_DIN[53]``) and hold 0.033 ns in
-shift. The SPEF in the hand-off folder is the flow's extraction. Sign-off's
-extraction, one SPEF per corner, is in each level's sign-off run under
-``parasitics``.
+flat-timing``). Its worst figures in run 49 were these:
+
+==========================  ==========  ================================================
+figure, run 49              slack       worst path
+==========================  ==========  ================================================
+setup, slow (func, mbist)   +0.025 ns   ``ahb0_haddr[20]`` into ``u_port0``'s line-buffer
+                                        register ``unread[3]``, TNS 0
+hold, fast (func, mbist)    0.024 ns    a line-buffer word into way 2's ``A_DIN[13]``
+                                        in ``u_port0``
+hold, fast (shift)          0.051 ns    ``ahb3_htrans[0]`` into ``u_port3``'s
+                                        ``reshape`` register
+SRAM paths, slow (func)     0.846 ns    the specification asks for 0.365 ns
+==========================  ==========  ================================================
+
+The block's own views in the hand-off folder (``creamery_fra.lef`` and
+``creamery_fra_slow.lib``, ``_typ`` and ``_fast``) are written the same way
+from the final top (``make handoff-views``), in func mode with the test pins
+held, so their arcs through the partitions come from the partitions' views.
+``make handoff-checks`` reads them back against the RTL's ports, the pin sides
+and the final database, and passed in run 49. The SPEF in the hand-off folder is the flow's extraction.
+Sign-off's extraction, one SPEF per corner, is in each level's sign-off run
+under ``parasitics``.
 
 Flat timing with revision 0.1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +301,8 @@ increment into the request table inside ``u_port0``, where 0.1.3 gives
 into a way SRAM's data input) and -0.011 ns in shift (``ahb3_htrans[0]`` into
 ``u_port3``). Shift setup and every hold at slow keep more than 0.15 ns. The
 functional SRAM paths read 0.423 ns at slow. Run 41's build, read the same way
-in func only, gave -0.133 ns and -0.011 ns.
+in func only, gave -0.133 ns and -0.011 ns. This analysis will be rerun on the
+release build.
 
 Test
 ----
@@ -291,19 +321,20 @@ MBIST    0              0            1             ``clk``, 7.30 ns         high
 =======  =============  ===========  ============  =======================  ====================
 
 For shift, ``test_mode`` and ``scan_en`` are raised with the clocks stopped
-and ``scan_clk`` is pulsed. The longest chain has 422 flops in run 41, so a
-load takes 422 edges (16.9 us at 25 MHz). For capture, ``scan_en`` falls with
-``test_mode`` still high and one ``scan_clk`` pulse is given. The SRAMs stay
+and ``scan_clk`` is pulsed. In run 49 the 28 chains hold 171 to 422 flops
+(10,798 in all), so a load takes 422 edges (16.9 us at 25 MHz). For capture,
+``scan_en`` falls with ``test_mode`` still high and one ``scan_clk`` pulse is
+given. The SRAMs stay
 disabled in test mode, so the 320 read-register flops of each partition
 capture unset data and must be masked. After a scan test the block is reset
 with ``clk`` running before it is used.
 
 For MBIST, the block is reset with ``test_mode`` low, ``mbist_en`` is raised
 and held, and ``mbist_done`` rises when all four partitions have finished,
-5,132 cycles later in the netlist simulation of run 41. ``mbist_pass`` is
+5,132 cycles later in the netlist simulation of run 49. ``mbist_pass`` is
 valid while ``mbist_done`` is high and holds until ``mbist_en`` falls. Bit
 5p + w is 1 when way w of partition p had no mismatch, and bit 5p + 4 is 1 when
-the tag SRAM of partition p had none. All 20 bits were set in run 41.
+the tag SRAM of partition p had none. All 20 bits were set in run 49.
 
 What was not run or modelled
 ----------------------------
@@ -316,12 +347,11 @@ What was not run or modelled
 - The top's antenna check did not cover the partitions' inputs, because the
   partition's LEF has no gate areas. The partition's own check covers its
   nets inside.
-- The hand-off folder has no LEF or Liberty view of the assembled block, only
-  its GDS (with the partitions and SRAMs), netlist, flow SPEF and SDC files.
 - IR drop is static only, with ideal supplies at the straps. No dynamic drop
   or electromigration analysis was run.
 - Timing has no signal-integrity (crosstalk) analysis. Variation is the flat
   5% derate on cells and nets.
 - Power comes from one workload run at the typical corner, without glitches.
-- Flat timing with the kit's cell library revision 0.1.4 was run in func mode
-  only.
+- Flat timing with the kit's cell library revision 0.1.4 was run in every mode
+  at both corners in run 47, on run 42's final netlists, and not on run 49's
+  build.

@@ -212,7 +212,7 @@ The growth of 1.546 is what runs 42 and 46 measured: their routed cells
 their routed partitions filled 55.94% of them, under the target. Run 41 itself
 was built with a growth of 1.56 and rows rounded up, which gave 423 rows and a
 partition of 930.24 x 1,606.50 um, filled to 55.78%. At 420 rows the routed
-partition of run 48 fills 56.26% (402,488 um² of cells and 423,211 um² of
+partition of run 49 fills 56.26% (402,534 um² of cells and 423,211 um² of
 SRAMs).
 
 Floorplan

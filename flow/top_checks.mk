@@ -74,6 +74,47 @@ top-outline:
 levels-ir-drop:
 	$(PYTHON) scripts/top_ir_drop.py $(PORT_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
 
+# Figures of the integration notes, from one build after make signoff
+# FIGURES_BUILD names the build folder, and FIGURES_OUTPUT/figures.txt gets the figures. A part
+# that fails leaves no figures.txt behind.
+FIGURES_BUILD ?= build
+FIGURES_OUTPUT ?= $(TOP_CHECKS)/figures
+FIGURES_THREADS ?= 1
+FIGURES_TOP_SIGNOFF = $(FIGURES_BUILD)/signoff/creamery_fra
+FIGURES_PORT_SIGNOFF = $(FIGURES_BUILD)/signoff/fra_port
+FIGURES_INPUTS = FIGURES_TOP_ODB=$(FIGURES_BUILD)/flow/results/ihp-sg13g2/creamery_fra/$(TOP_FINAL_VARIANT)/6_final.odb \
+                 FIGURES_TOP_SIGNOFF=$(FIGURES_TOP_SIGNOFF) FIGURES_PORT_SIGNOFF=$(FIGURES_PORT_SIGNOFF) \
+                 FIGURES_FLAT=$(FIGURES_BUILD)/top/checks/flat FIGURES_TESTS=$(FIGURES_BUILD)/testscripts \
+                 FLAT_TOP_NETLIST=$(FIGURES_TOP_SIGNOFF)/layout/final.v FLAT_PORT_NETLIST=$(FIGURES_PORT_SIGNOFF)/layout/final.v \
+                 FLAT_TOP_PARASITICS=$(FIGURES_TOP_SIGNOFF)/parasitics FLAT_PORT_PARASITICS=$(FIGURES_PORT_SIGNOFF)/parasitics \
+                 FLAT_CELL_LIBRARIES=$(FLAT_CELL_LIBRARIES)
+FIGURES_CLOCKS = $(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),$(FIGURES_OUTPUT)/clocks.$(mode).$(corner).txt))
+FIGURES_PARTS = $(FIGURES_OUTPUT)/layout.txt $(FIGURES_CLOCKS) $(FIGURES_OUTPUT)/reports.txt
+FIGURES_RUN = $(FIGURES_INPUTS) FIGURES_FILE=$@.part $(1) >$(basename $@).log 2>&1 \
+              || { tail -5 $(basename $@).log; rm -f $@.part; exit 1; }; mv $@.part $@
+
+.PHONY: integration-figures
+
+$(FIGURES_OUTPUT)/layout.txt: FORCE
+	mkdir -p $(FIGURES_OUTPUT)
+	rm -f $@ $(FIGURES_OUTPUT)/figures.txt
+	$(call FIGURES_RUN,FIGURES_STEP=layout openroad -exit -no_init -threads $(FIGURES_THREADS) scripts/integration_figures.tcl)
+
+$(FIGURES_OUTPUT)/clocks.%.txt: FORCE
+	mkdir -p $(FIGURES_OUTPUT)
+	rm -f $@ $(FIGURES_OUTPUT)/figures.txt
+	$(call FIGURES_RUN,FIGURES_STEP=clocks FIGURES_MODE=$(word 1,$(subst ., ,$*)) FIGURES_CORNER=$(word 2,$(subst ., ,$*)) \
+	  sta -no_init -exit scripts/integration_figures.tcl)
+
+$(FIGURES_OUTPUT)/reports.txt: FORCE
+	mkdir -p $(FIGURES_OUTPUT)
+	rm -f $@ $(FIGURES_OUTPUT)/figures.txt
+	$(call FIGURES_RUN,FIGURES_STEP=reports tclsh scripts/integration_figures.tcl)
+
+integration-figures: $(FIGURES_PARTS)
+	cat $^ >$(FIGURES_OUTPUT)/figures.txt
+	cat $(FIGURES_OUTPUT)/figures.txt
+
 # Each check on a bad input, where it must fail
 TOP_BAD = $(TOP_CHECKS)/bad
 EXPECT_FAIL = if $(MAKE) --no-print-directory $(1) >$(TOP_BAD)/$(2).log 2>&1; then \
