@@ -9,17 +9,14 @@ and the top logic in a band below them. It runs on one clock, ``clk`` at
 ``VSS``. These notes give what the chip needs to place, connect, time, power
 and test it.
 
-Every measured figure below comes from run 49, a ``make signoff`` from a
-clean checkout of commit 0071e8e, which builds partition cores of 420 rows
-(record in ``runs/``). We measured them on that build with ``make
+Every measured figure below comes from run 50, a ``make signoff`` from a
+clean checkout of commit 3fa8c42 with an empty build folder, which builds
+partition cores of 420 rows and in which both levels passed sign-off (SIGNOFF
+PASS) and every own check passed (record in ``runs/``). The release run of
+1.0 read the same build. We measured the figures on that build with ``make
 integration-figures`` (``scripts/integration_figures.tcl``), which writes them
 to ``build/top/checks/figures/figures.txt``, or reads another build folder
-named by ``FIGURES_BUILD``. In run 49 the partition passed
-sign-off (SIGNOFF PASS) and the top failed it (SIGNOFF FAIL) on one antenna
-violation, ``port_mbist_pass[13]`` on Metal2 at a ratio of 476.54 against at
-most 200. Every own check that ``make signoff`` runs passed. The block is
-therefore not signed off, and the run that closes the antenna may move some
-figures.
+named by ``FIGURES_BUILD``.
 
 Placement
 ---------
@@ -66,7 +63,7 @@ core's south edge to the partitions, is 257.04 um high and holds the top logic.
 Pins
 ----
 
-The pins sit on the outline at the positions below, as placed in run 49's
+The pins sit on the outline at the positions below, as placed in run 50's
 final top. Positions are pin centers.
 
 =====  =============================  =====  ======  ===========  ========================  =======  ==========
@@ -130,32 +127,32 @@ Clocks and reset
 ----------------
 
 ``clk`` enters on the south edge and runs about 0.4 mm into the band to the
-clock mux (``u_clock_mux``, at x = 1,961, y = 146 um in run 49). ``scan_clk``
+clock mux (``u_clock_mux``, at x = 1,961, y = 146 um in run 50). ``scan_clk``
 enters on the west edge and runs about 2 mm to the same mux, which selects it
 while ``test_mode`` is high. One tree from the mux feeds the top's registers
 and the four partitions' ``clk`` pins, and each partition has its own tree
 below its pin. The top's tree is balanced toward the mean of the partitions'
 registers, and its registers' mean lies 0.089 ns earlier at slow.
 
-We measured the tree flat on run 49's final netlists with sign-off's
+We measured the tree flat on run 50's final netlists with sign-off's
 parasitics, linked as flat timing links them (OpenSTA, with the 5% derates), in
 mode ``func`` for ``clk`` and ``shift`` for ``scan_clk``. Each arrival is taken
 midway between its early and late value with sign-off's own procedure, and the
 SRAMs' clock pins are counted apart from the registers, as sign-off counts them.
 
 =========================================  ==============  ==============
-clock arrival after the pin, run 49        slow            fast
+clock arrival after the pin, run 50        slow            fast
 =========================================  ==============  ==============
 ``clk`` at the mux output                  0.358 ns        0.144 ns
 top registers (686), mean                  2.752 ns        1.189 ns
-top registers, range                       2.581 to 2.961  1.119 to 1.297
+top registers, range                       2.581 to 2.960  1.119 to 1.297
 partition registers (4 x 2,528), mean      2.841 ns        1.250 ns
 partition registers, range                 2.586 to 3.069  1.146 to 1.370
 SRAM clocks (20), range                    2.646 to 2.900  1.159 to 1.301
 all registers, mean                        2.835 ns        1.246 ns
 all registers, spread                      0.488 ns        0.251 ns
-``scan_clk`` at the mux output             0.955 ns        0.426 ns
-all registers on ``scan_clk``, mean        3.432 ns        1.528 ns
+``scan_clk`` at the mux output             0.950 ns        0.424 ns
+all registers on ``scan_clk``, mean        3.426 ns        1.527 ns
 =========================================  ==============  ==============
 
 Inside each partition the spread is 0.401 ns at slow and 0.156 ns at fast.
@@ -163,16 +160,16 @@ The partitions' means differ by up to 0.082 ns at slow, with ``u_port3``
 latest (2.891 ns) and ``u_port0`` earliest (2.809 ns).
 
 The chip's tree must treat the block's ``clk`` pin as a sink with an insertion
-delay of 2.835 ns at slow and 1.246 ns at fast (run 49), so that the registers
+delay of 2.835 ns at slow and 1.246 ns at fast (run 50), so that the registers
 of the masters, the flash array interface, the sequencer and the test
 controller are balanced to the block's mean register arrival. Every pin budget
 counts from that mean, and any skew between it and a neighbor's registers
 comes out of the specification's budget for that interface. ``scan_clk``
-needs the same treatment at 3.432 ns and 1.528 ns (run 49) for hold at the
+needs the same treatment at 3.426 ns and 1.527 ns (run 50) for hold at the
 test pins. Its setup is loose at 40 ns.
 
 Note that the top's sign-off sees the partitions as macros, so it takes that
-mean over the top's own 686 registers alone. In run 49 it read 2.753 ns at slow
+mean over the top's own 686 registers alone. In run 50 it read 2.753 ns at slow
 and 1.192 ns at fast, 0.08 ns and 0.05 ns before the mean of all registers.
 Flat timing, in OpenSTA, takes it over every register and SRAM clock pin of
 both levels.
@@ -181,7 +178,7 @@ Reset
 ~~~~~
 
 ``rst_n`` enters on the south edge beside ``clk`` and passes the two-stage
-synchronizer ``u_reset_sync`` (first stage at x = 2,162, y = 93 um in run 49)
+synchronizer ``u_reset_sync`` (first stage at x = 2,162, y = 93 um in run 50)
 for both assertion and release. The synchronized reset drives the asynchronous reset of
 every control flop at both levels. The chip therefore needs no timing between
 ``rst_n`` and ``clk``, but ``clk`` must run during reset, and ``rst_n`` must be
@@ -190,12 +187,12 @@ edge after ``rst_n`` falls to the second edge after it rises.
 
 Inside the block the path from the pin to the first synchronizer stage is
 bounded by one period (7.30 ns) with no hold check, and the synchronized reset
-is timed for recovery and removal in every mode. In run 49 that path took
+is timed for recovery and removal in every mode. In run 50 that path took
 0.17 ns at slow (flat, in ``func``), and the top's sign-off read recovery at
 2.44 ns at slow and removal at 0.384 ns at fast.
 
 In test mode ``rst_n`` bypasses the synchronizer and reaches every reset pin
-directly. In run 49 the farthest (in ``u_port0``) took 4.54 ns at slow, flat
+directly. In run 50 the farthest (in ``u_port0``) took 4.54 ns at slow, flat
 in ``shift``, against the same 7.30 ns bound, so a tester must change ``rst_n``
 at least 7.30 ns before the next ``scan_clk`` edge.
 
@@ -203,7 +200,7 @@ Power
 -----
 
 The block's supply pins are horizontal TopMetal2 straps that run the whole
-width of the core (3,781.44 um from x = 10.08 um). In run 49 there are 25
+width of the core (3,781.44 um from x = 10.08 um). In run 50 there are 25
 ``VDD`` and 26 ``VSS`` straps, 4.00 um wide, in pairs 2.00 um apart with a
 pitch of 75.60 um per net. The lowest pair has ``VSS`` at y = 48.14 to
 52.14 um and ``VDD`` at 54.14 to 58.14 um, and one more ``VSS`` strap lies at
@@ -220,7 +217,7 @@ Sign-off measures static IR drop with ideal supplies on each level's own pins
 specification's 3% per rail is split between them:
 
 ===========  ======  ============================  ============================
-level        share   VDD, run 49                   VSS, run 49
+level        share   VDD, run 50                   VSS, run 50
 ===========  ======  ============================  ============================
 partition    2.0%    0.171% (2.05 mV)              0.083% (0.991 mV)
 top          1.0%    0.113% (1.36 mV)              0.079% (0.952 mV)
@@ -236,7 +233,7 @@ every access, followed by an invalidation and a program) gives the power at the
 typical corner, 1.20 V and 25 C, in func mode:
 
 =================================================  ===============
-figure, run 49                                     power
+figure, run 50                                     power
 =================================================  ===============
 whole block                                        167.44 mW
 four partitions, each from its own run             4 x 39.07 mW
@@ -267,10 +264,10 @@ extraction, without the 5% derates of the SDC, and the top's sign-off times the
 partitions through them. That is optimistic for inputs that pass straight into
 the partitions, such as the AHB pins. For those paths the reference is flat
 timing of both netlists with sign-off's parasitics and the derates (``make
-flat-timing``). Its worst figures in run 49 were these:
+flat-timing``). Its worst figures in run 50 were these:
 
 ==========================  ==========  ================================================
-figure, run 49              slack       worst path
+figure, run 50              slack       worst path
 ==========================  ==========  ================================================
 setup, slow (func, mbist)   +0.025 ns   ``ahb0_haddr[20]`` into ``u_port0``'s line-buffer
                                         register ``unread[3]``, TNS 0
@@ -286,7 +283,7 @@ The block's own views in the hand-off folder (``creamery_fra.lef`` and
 from the final top (``make handoff-views``), in func mode with the test pins
 held, so their arcs through the partitions come from the partitions' views.
 ``make handoff-checks`` reads them back against the RTL's ports, the pin sides
-and the final database, and passed in run 49. The SPEF in the hand-off folder is the flow's extraction.
+and the final database, and passed in run 50. The SPEF in the hand-off folder is the flow's extraction.
 Sign-off's extraction, one SPEF per corner, is in each level's sign-off run
 under ``parasitics``.
 
@@ -321,7 +318,7 @@ MBIST    0              0            1             ``clk``, 7.30 ns         high
 =======  =============  ===========  ============  =======================  ====================
 
 For shift, ``test_mode`` and ``scan_en`` are raised with the clocks stopped
-and ``scan_clk`` is pulsed. In run 49 the 28 chains hold 171 to 422 flops
+and ``scan_clk`` is pulsed. In run 50 the 28 chains hold 171 to 422 flops
 (10,798 in all), so a load takes 422 edges (16.9 us at 25 MHz). For capture,
 ``scan_en`` falls with ``test_mode`` still high and one ``scan_clk`` pulse is
 given. The SRAMs stay
@@ -331,10 +328,10 @@ with ``clk`` running before it is used.
 
 For MBIST, the block is reset with ``test_mode`` low, ``mbist_en`` is raised
 and held, and ``mbist_done`` rises when all four partitions have finished,
-5,132 cycles later in the netlist simulation of run 49. ``mbist_pass`` is
+5,132 cycles later in the netlist simulation of run 50. ``mbist_pass`` is
 valid while ``mbist_done`` is high and holds until ``mbist_en`` falls. Bit
 5p + w is 1 when way w of partition p had no mismatch, and bit 5p + 4 is 1 when
-the tag SRAM of partition p had none. All 20 bits were set in run 49.
+the tag SRAM of partition p had none. All 20 bits were set in run 50.
 
 What was not run or modelled
 ----------------------------
@@ -353,5 +350,5 @@ What was not run or modelled
   5% derate on cells and nets.
 - Power comes from one workload run at the typical corner, without glitches.
 - Flat timing with the kit's cell library revision 0.1.4 was run in every mode
-  at both corners in run 47, on run 42's final netlists, and not on run 49's
-  build.
+  at both corners in run 47, on run 42's final netlists, and on run 50's
+  build, the release build (``runs/``).

@@ -488,3 +488,30 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0
      - 0 (sign-off)
      - 823,034 um2, 55.94%
+   * - 48
+     - both levels, ``make signoff`` from a clean checkout (0071e8e): 420 rows, fill bus repeaters of sg13g2_buf_8, MBIST registers at the band's centre, scanclock, portskew and feeds repairs
+     - stopped in the partition's ECO rounds, when the machine was shut down; no result
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - 49
+     - both levels, ``make signoff`` from a clean checkout (0071e8e), run 48 again
+     - GDS, whole sign-off of both levels: partition SIGNOFF PASS, top SIGNOFF FAIL (antenna, ``port_mbist_pass[13]``); every own check passes
+     - partition +0.001, top +0.116, flat +0.025
+     - 0 at both levels and flat
+     - partition 0.025, top 0.038, flat 0.024
+     - 0
+     - 0 (sign-off)
+     - 825,745 um2, 56.26%
+   * - 50
+     - both levels, ``make signoff`` from a clean checkout (3fa8c42): top ECO moves a gate that breaks the antenna rule beside a diode of its net
+     - GDS, whole sign-off of both levels: SIGNOFF PASS at both, every own check passes (``runs/50-closing-at-420-rows.rst``)
+     - partition +0.001, top +0.116, flat +0.025
+     - 0 at both levels and flat
+     - partition 0.025, top 0.039, flat 0.024
+     - 0
+     - 0 (sign-off)
+     - 825,745 um2, 56.26%

@@ -12,26 +12,21 @@ MBIST and full scan.
 
 ![creamery_fra layout](doc/images/creamery_fra.png)
 
-**Status: not signed off at the specification's outline.** The committed
-configuration builds 421-row partitions in a die of 3,801.60 x 1,910.16 um
-(7.262 mm2, under the goal of 7.27 mm2). In run 46, `make signoff` from a
-clean checkout of commit 18811b3, the partition passes sign-off (SIGNOFF PASS,
-28 checks) and the top fails two items: port skew of four MBIST pass
-registers (0.534 ns against 0.5 ns) and hold in shift by 0.5 ps. The
-partition's utilization reads 55.94% against 56%. These stand in
-`signoff/pending`. Release 1.0 has not been made, since a release run allows
-nothing open. The last run in which both levels passed is run 41 (commit
-4e6f434), at 423-row partitions and a die of 7.290 mm2. RTL frozen at commit
+**Signed off at the specification's outline (run 50).** Both levels end
+SIGNOFF PASS. The committed configuration builds 420-row
+partitions (930.24 x 1,595.16 um, 56.26% utilization by sign-off's count) in a
+die of 3,801.60 x 1,906.38 um (7.247 mm2, 1.994:1, under the goal of 7.27
+mm2). The release run of 1.0 follows on this commit. `signoff/pending` is empty. RTL frozen at commit
 c50996f.
 
 ## Targets and results
 
-Figures come from run 46 (record in `runs/46-partition-core-at-56.rst`):
-`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 18811b3,
-which built both levels from RTL, ran the whole `signoff run` of the partition
-(SIGNOFF PASS) and of the top (SIGNOFF FAIL), then the own checks on the same
-build (75 min). The bench figures come from the bench runs of these sign-off
-runs.
+Figures come from run 50 (record in `runs/50-closing-at-420-rows.rst`):
+`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
+3fa8c42 with an empty build folder, which built both levels from RTL, ran
+the whole `signoff run` of the partition and of the top (SIGNOFF PASS at both)
+and then the own checks on the same build (107 min). The bench
+figures come from the bench runs of these sign-off runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,21 +35,21 @@ runs.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 46 |
-| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.063 ns, `fill_line[11]` into a line-buffer clock gate | 46 |
-| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.275 ns, `u_port0/req_prefetch_line[4]` into `u_flash_port/flash_addr[7]` | 46 |
-| hold, both levels, fast corner | hold slack at least 0 | partition 0.032 ns; top 0.051 ns in func, **-0.0005 ns in shift** (`ahb3_htrans[0]` into `u_port3`) | 46 |
-| flat timing across both levels | setup and hold met | setup +0.025 ns at slow, hold 0.031 ns at fast, shift hold 0.043 ns; with the flow's cell library, which sign-off reads (0.1.4: run 47) | 46 (`make flat-timing`) |
-| functional SRAM paths, func mode | at least 365 ps setup slack | 0.548 ns at slow, 4.455 ns at fast (flat, `make sram-slack`) | 46 |
-| partition utilization | 56% | **55.94%** by sign-off's count (421 rows); 56.23% at 420 rows, where setup missed | 46, 43 |
-| channels between partitions | at most 25 um | 20.16 um | 46 |
-| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,910.16 um (1.990:1, 7.262 mm2), partitions 930.24 x 1,598.94 um | 46 |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.32% of both levels together (partition 0.18%, top 0.13%, `make levels-ir-drop`) | 46 |
-| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains, all shifted on the final netlists | 46 |
-| partition routing, DRC, LVS, antennas, electrical | clean | router, DRC, LVS, antennas, slew, capacitance and fanout clean | 46 |
-| top routing, DRC, LVS | clean | DRC, LVS, antennas, electrical and clock slew clean; **port skew 0.534 ns** against 0.5 ns at slow | 46 |
-| coverage and mutants | sign-off bars | lines 98.4% and branches 98.5% at the partition, 98.6% and 98.7% at the top; mutants 28 of 30 and 17 of 20 at the partition, 27 of 30 and 15 of 20 at the top | 46 |
-| cells | about 16,000 a partition, 12,000 at the top | 19,734 a partition and 6,031 at the top in the synthesized netlists (sign-off's count) | 46 |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 50 |
+| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.001 ns, `ahb_haddr[7]` into the line buffers' `unread[3]` | 50 |
+| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.116 ns, `u_port0`'s request outputs into `u_flash_port/flash_addr[5]` | 50 |
+| hold, both levels, fast corner | hold slack at least 0 | partition 0.025 ns (a line-buffer word into way 2's `A_DIN[13]`); top 0.067 ns in func, 0.039 ns in shift (`ahb3_htrans[0]` into `u_port3`) | 50 |
+| flat timing across both levels | setup and hold met | setup +0.025 ns at slow, hold 0.024 ns at fast, shift hold 0.051 ns; with the flow's cell library, which sign-off reads (0.1.4: run 47) | 50 (`make flat-timing`) |
+| functional SRAM paths, func mode | at least 365 ps setup slack | 0.846 ns at slow, 4.656 ns at fast (flat, `make sram-slack`) | 50 |
+| partition utilization | 56% | 56.26% by sign-off's count (cells and SRAMs over the core of 420 rows), `make partition-utilization` | 50 |
+| channels between partitions | at most 25 um | 20.16 um | 50 |
+| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,906.38 um (1.994:1, 7.247 mm2), partitions 930.24 x 1,595.16 um | 50 |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.28% of both levels together (partition 0.17%, top 0.11%, `make levels-ir-drop`) | 50 |
+| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 50 |
+| partition routing, DRC, LVS, antennas, electrical | clean | router, DRC, LVS, antennas, slew, capacitance and fanout clean | 50 |
+| top routing, DRC, LVS | clean | DRC, LVS, antennas, electrical and clock slew (61 ps) clean; port skew 0.207 ns against 0.5 ns at slow | 50 |
+| coverage and mutants | sign-off bars | lines 98.4% and branches 98.5% at the partition, 98.6% and 98.7% at the top; mutants 28 of 30 and 17 of 20 at the partition, 27 of 30 and 15 of 20 at the top | 50 |
+| cells | about 16,000 a partition, 12,000 at the top | 19,734 a partition and 6,031 at the top in the synthesized netlists (sign-off's count), 76,344 over all levels | 50 |
 
 `LINE_BUFFERS` is 4. The first synthesis gave 11,919 cells and 2,432 flops at
 four buffers and 2,724 flops at five, over the 2,700 that six chains of 450
@@ -96,9 +91,10 @@ counts as signed off. `rumur` (Debian package) is needed for `make model`.
 | `make flat-timing-kit-library` | flat timing with the kit's cell library 0.1.4, an analysis outside sign-off |
 | `make -f tests/tests.mk stream-two-buffers` | test=stream at `LINE_BUFFERS` = 2, on a copy of the RTL |
 | `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, utilization, channels, outline, IR drop of both levels |
+| `make integration-figures` | the figures of the integration notes (`doc/integration.rst`) from a build after `make signoff`, or from `FIGURES_BUILD` |
 | `make port-picture`, `make top-picture` | the layout pictures in `doc/images` |
 | `make model` | the Murphi models |
-| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 46, 75 min) |
+| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 50, 107 min) |
 
 The test command is `make ci`; CI runs it through `.ci/run`.
 
@@ -126,37 +122,37 @@ constraints (the top's slow view is the same file with and without them, run
 
 ## Open items
 
-`signoff/pending` lists what misses in run 46:
-
-- **Port skew at the top.** `mbist_pass[10,12,13,14]` of the MBIST scheduler
-  stand by their west pins and get their clock 0.53 ns after the mean of the
-  347 port registers at slow, behind a repair buffer on the clock net and the
-  first ECO round's halfway buffer 475 um away. Runs 41 and 43 met it. A repair
-  that moves such a leaf up the tree was tried on run 45 and did not select
-  them, so it is not in the flow.
-- **Hold in shift at the top**, -0.0005 ns on `ahb3_htrans[0]` into
-  `u_port3`, which the ECO rounds read as met.
-- **Partition utilization** 55.94% at 421 rows. At 420 rows (run 43) the
-  partition grew to 56.23% and missed setup by 0.116 ns on the read-data clock
-  gate, which is clocked 0.99 ns before the registers' mean.
-- **Release 1.0** waits for these: `signoff run --release` allows nothing open.
-
+`signoff/pending` is empty: no target of the specification misses in run 50.
 What was seen and left:
 
+- **Thin margins at the partition.** Setup is +0.001 ns on `ahb_haddr[7]`
+  into the line buffers' state and hold 0.025 ns on a line-buffer word into
+  a way SRAM, under run 41's +0.047 and 0.032 ns at 423 rows. The skew repair
+  takes neither, since those registers' own outputs are critical.
+- **Flat setup rests on one clock buffer.** The AHB inputs have the same
+  3.3 ns budget at both levels, so the top's input buffer is covered by
+  neither level's own timing. Flat timing reads +0.025 ns because the top's
+  ECO puts one more tree buffer in front of `u_port1`'s clk pin (`feeds`).
 - **Cell library revision.** The flow, the ECO rounds and sign-off read the
   standard-cell Liberty of the flow's IHP SG13G2 platform (revision 0.1.3).
   The kit's `libs.ref` holds revision 0.1.4, whose pin capacitances are
   ranges. Read with 0.1.4 in every mode at both corners, run 42's netlists
   miss flat setup by 0.148 ns (inside `u_port0`) and hold by 11 ps in shift
-  at fast (run 47, `make flat-timing-kit-library`). Closing against 0.1.4
-  would need the flow and sign-off to read it.
+  at fast (run 47, `make flat-timing-kit-library`). Closing against 0.1.4 would need the flow and
+  sign-off to read it.
 - **Views without derates.** `write_timing_model` writes both levels' views
-  without the SDC's 5% derates, from the flow's own nominal extraction. The
-  top's sign-off on the partition's views is therefore optimistic for inputs
-  that pass straight into the partitions, which flat timing covers.
+  without the SDC's 5% derates, from the flow's own nominal extraction, and
+  without an input-slew axis. The top's sign-off on the partition's views is
+  therefore optimistic for inputs that pass straight into the partitions,
+  which flat timing covers.
 - **Port budgets.** The partition's output budgets do not hold the top's
   side of the paths alone (doc/plan.rst, Timing budgets): the top closes
-  because the partition's outputs leave their flops early.
+  because the partition's outputs leave their flops early. The table of how
+  the budgets are used there comes from run 41 and was not measured again.
+- **Antenna diodes at the channels.** The first gate of a partition output
+  that comes down a channel can end a long Metal2 run. The top's ECO rounds
+  move such a gate beside a diode of its net (`antennagates`); in run 50 that
+  took one gate, `wire10337` on `port_mbist_pass[13]`.
 - Mutant survivors above the bars are listed in `tb/README.rst` with their
   lines and why the pins cannot show them. The MBIST compare's survivor (bit
   23 of way 3's compare in partition 3) is not among the bits that the SRAM
