@@ -290,16 +290,16 @@ under ``parasitics``.
 Flat timing with revision 0.1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Read with the kit's 0.1.4 cells in every mode at both corners (run 47, on run
-42's final netlists and sign-off's parasitics), flat setup at slow is
--0.148 ns in func and mbist (TNS -10.7 ns), on the stream detector's next-line
-increment into the request table inside ``u_port0``, where 0.1.3 gives
-+0.024 ns. Hold at fast is -0.007 ns in func and mbist (a line-buffer word
-into a way SRAM's data input) and -0.011 ns in shift (``ahb3_htrans[0]`` into
-``u_port3``). Shift setup and every hold at slow keep more than 0.15 ns. The
-functional SRAM paths read 0.423 ns at slow. Run 41's build, read the same way
-in func only, gave -0.133 ns and -0.011 ns. This analysis will be rerun on the
-release build.
+Read with the kit's 0.1.4 cells in every mode at both corners (run 52, on
+run 50's final netlists and sign-off's parasitics, the build of release 1.0),
+flat setup at slow is -0.134 ns in func and mbist (TNS -5.57 ns), on
+``ahb0_haddr[20]`` into ``u_port0``'s line-buffer register ``unread[3]``,
+where 0.1.3 gives +0.025 ns. Hold at fast is -0.013 ns in every mode (a
+line-buffer word into way 2's ``A_DIN[13]`` in ``u_port0``, and
+``ahb3_htrans[0]`` into ``u_port3`` in shift). Shift setup and every hold at
+slow keep more than 0.2 ns. The functional SRAM paths read 0.734 ns at slow.
+A chip that times the block with 0.1.4 will therefore see these misses, which
+sign-off with 0.1.3 does not.
 
 Test
 ----
@@ -350,5 +350,5 @@ What was not run or modelled
   5% derate on cells and nets.
 - Power comes from one workload run at the typical corner, without glitches.
 - Flat timing with the kit's cell library revision 0.1.4 was run in every mode
-  at both corners in run 47, on run 42's final netlists, and on run 50's
-  build, the release build (``runs/``).
+  at both corners on the release build (run 52). Neither level's sign-off
+  reads 0.1.4.

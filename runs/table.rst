@@ -515,3 +515,21 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0
      - 0 (sign-off)
      - 825,745 um2, 56.26%
+   * - 51
+     - both levels, release 1.0 (78741f9): ``signoff run --release`` on run 50's build
+     - SIGNOFF PASS at both levels under ``--release`` (``runs/51-release-1.0.rst``)
+     - partition +0.001, top +0.116
+     - 0 at both levels
+     - partition 0.025, top 0.039
+     - 0
+     - 0 (sign-off)
+     - run 50's build
+   * - 52
+     - release 1.0's netlists (run 50's build), flat timing with the kit's cell library 0.1.4 (outside sign-off)
+     - every mode at slow and fast (``runs/52-kit-library-release-build.rst``)
+     - flat -0.134 (func, slow)
+     - flat -5.57
+     - flat -0.013 (fast, every mode)
+     - none
+     - none
+     - none

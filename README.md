@@ -12,12 +12,14 @@ MBIST and full scan.
 
 ![creamery_fra layout](doc/images/creamery_fra.png)
 
-**Signed off at the specification's outline (run 50).** Both levels end
-SIGNOFF PASS. The committed configuration builds 420-row
-partitions (930.24 x 1,595.16 um, 56.26% utilization by sign-off's count) in a
-die of 3,801.60 x 1,906.38 um (7.247 mm2, 1.994:1, under the goal of 7.27
-mm2). The release run of 1.0 follows on this commit. `signoff/pending` is empty. RTL frozen at commit
-c50996f.
+**Release 1.0 is commit 78741f9.** Both levels end SIGNOFF PASS under
+`signoff run --release` (run 51, `runs/51-release-1.0.rst`), on the build of
+run 50, a `make signoff` from a clean checkout of the same design files
+(3fa8c42). The design is signed off at the specification's outline: 420-row
+partitions (930.24 x 1,595.16 um, 56.26% utilization by sign-off's count) in
+a die of 3,801.60 x 1,906.38 um (7.247 mm2, 1.994:1, under the goal of 7.27
+mm2). `signoff/pending` is empty, and what was seen and left open is listed
+under Open items. RTL frozen at commit c50996f.
 
 ## Targets and results
 
@@ -26,7 +28,8 @@ Figures come from run 50 (record in `runs/50-closing-at-420-rows.rst`):
 3fa8c42 with an empty build folder, which built both levels from RTL, ran
 the whole `signoff run` of the partition and of the top (SIGNOFF PASS at both)
 and then the own checks on the same build (107 min). The bench
-figures come from the bench runs of these sign-off runs.
+figures come from the bench runs of these sign-off runs. The release run read
+the same build and compared its figures with these (`runs/signoff.csv`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,7 +42,7 @@ figures come from the bench runs of these sign-off runs.
 | clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.001 ns, `ahb_haddr[7]` into the line buffers' `unread[3]` | 50 |
 | clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.116 ns, `u_port0`'s request outputs into `u_flash_port/flash_addr[5]` | 50 |
 | hold, both levels, fast corner | hold slack at least 0 | partition 0.025 ns (a line-buffer word into way 2's `A_DIN[13]`); top 0.067 ns in func, 0.039 ns in shift (`ahb3_htrans[0]` into `u_port3`) | 50 |
-| flat timing across both levels | setup and hold met | setup +0.025 ns at slow, hold 0.024 ns at fast, shift hold 0.051 ns; with the flow's cell library, which sign-off reads (0.1.4: run 47) | 50 (`make flat-timing`) |
+| flat timing across both levels | setup and hold met | setup +0.025 ns at slow, hold 0.024 ns at fast, shift hold 0.051 ns; with the flow's cell library, which sign-off reads (0.1.4: run 52) | 50 (`make flat-timing`) |
 | functional SRAM paths, func mode | at least 365 ps setup slack | 0.846 ns at slow, 4.656 ns at fast (flat, `make sram-slack`) | 50 |
 | partition utilization | 56% | 56.26% by sign-off's count (cells and SRAMs over the core of 420 rows), `make partition-utilization` | 50 |
 | channels between partitions | at most 25 um | 20.16 um | 50 |
@@ -136,9 +139,10 @@ What was seen and left:
 - **Cell library revision.** The flow, the ECO rounds and sign-off read the
   standard-cell Liberty of the flow's IHP SG13G2 platform (revision 0.1.3).
   The kit's `libs.ref` holds revision 0.1.4, whose pin capacitances are
-  ranges. Read with 0.1.4 in every mode at both corners, run 42's netlists
-  miss flat setup by 0.148 ns (inside `u_port0`) and hold by 11 ps in shift
-  at fast (run 47, `make flat-timing-kit-library`). Closing against 0.1.4 would need the flow and
+  ranges. Read with 0.1.4 in every mode at both corners, release 1.0's netlists
+  miss flat setup by 0.134 ns (`ahb0_haddr[20]` into `u_port0`'s line
+  buffers) and hold by 13 ps at fast (run 52, `make flat-timing-kit-library`,
+  an analysis outside sign-off). Closing against 0.1.4 would need the flow and
   sign-off to read it.
 - **Views without derates.** `write_timing_model` writes both levels' views
   without the SDC's 5% derates, from the flow's own nominal extraction, and
