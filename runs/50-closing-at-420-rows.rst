@@ -212,5 +212,5 @@ Not done
   critical.
 - Flat setup rests on one feed buffer and reads +0.025 ns. The AHB inputs have the same 3.3 ns
   budget at both levels, so the top's input buffer is not covered by either level's own timing.
-- The views still carry no derates and no input-slew dependence; the fill bus sizing covers the
+- The views still carry no derates and no input-slew dependence. The fill bus sizing covers the
   one place where that hid a miss.
