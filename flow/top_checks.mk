@@ -8,9 +8,9 @@ TOP_FINAL_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/creamery_fra/$(TOP_FINAL_VARIAN
 PORT_FINAL_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/fra_port/$(PORT_FINAL_VARIANT)/6_final.odb
 
 .PHONY: top-checks flat-timing sram-slack partition-utilization partition-channels top-outline \
-        levels-ir-drop top-checks-bad flat-timing-kit-library
+        levels-ir-drop budget-check budget-compare top-checks-bad
 
-top-checks: flat-timing sram-slack partition-utilization partition-channels top-outline levels-ir-drop
+top-checks: flat-timing sram-slack budget-check partition-utilization partition-channels top-outline levels-ir-drop
 
 # Flat timing across both levels
 # One sta session a mode and corner, on the netlists and parasitics that sign-off wrote for each
@@ -21,7 +21,7 @@ FLAT_OUTPUT ?= $(TOP_CHECKS)/flat
 FLAT_INPUTS = FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_PORT_NETLIST=$(PORT_SIGNOFF)/layout/final.v \
               FLAT_TOP_PARASITICS=$(TOP_SIGNOFF)/parasitics FLAT_PORT_PARASITICS=$(PORT_SIGNOFF)/parasitics \
               FLAT_CELL_LIBRARIES=$(FLAT_CELL_LIBRARIES)
-FLAT_CELL_LIBRARIES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLAT_CELL_LIBRARIES ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 FLAT_SUMMARIES = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUTPUT)/$(mode).$(corner).summary))
 
 # Each summary is made again on every call, since its inputs are the latest sign-off runs.
@@ -37,26 +37,20 @@ FORCE:
 flat-timing: $(FLAT_SUMMARIES)
 	tclsh scripts/top_flat_slack.tcl 0 setup,hold $(FLAT_SUMMARIES)
 
-# Flat timing with the kit's standard-cell Liberty (revision 0.1.4) in place of the flow platform's
-# (0.1.3), which the flow and sign-off read. An analysis outside sign-off: it fails only when a
-# mode or corner cannot be timed, and prints the figures and each worst path's ends.
-KIT_CELL_LIBRARIES ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-KIT_FLAT_OUTPUT ?= $(TOP_CHECKS)/flat_kit_library
-
-flat-timing-kit-library:
-	$(MAKE) --no-print-directory FLAT_OUTPUT=$(KIT_FLAT_OUTPUT) FLAT_CELL_LIBRARIES=$(KIT_CELL_LIBRARIES) \
-	  $(subst $(FLAT_OUTPUT),$(KIT_FLAT_OUTPUT),$(FLAT_SUMMARIES))
-	cat $(subst $(FLAT_OUTPUT),$(KIT_FLAT_OUTPUT),$(FLAT_SUMMARIES))
-	for file in $(KIT_FLAT_OUTPUT)/*.paths.txt; do \
-	  awk -v file=$$file '/^Startpoint:/ {start = $$2} /^Endpoint:/ {end = $$2} \
-	    /slack \(VIOLATED\)/ {print file ": " start " to " end ", slack " $$1}' $$file; \
-	done
-
 # Functional SRAM paths, from the flat timing in func mode
 SRAM_SUMMARIES ?= $(filter $(FLAT_OUTPUT)/func.%,$(FLAT_SUMMARIES))
 
 sram-slack: $(SRAM_SUMMARIES)
 	tclsh scripts/top_flat_slack.tcl 0.365 sram_setup $^
+
+# Top's side of the partition ports against the partition's budgets, from the flat sessions
+BUDGET_FILE ?= sdc/fra_port/budgets.sdc
+
+budget-check: $(FLAT_SUMMARIES)
+	$(MAKE) --no-print-directory budget-compare
+
+budget-compare:
+	tclsh scripts/budget_check.tcl $(BUDGET_FILE) $(FLAT_SUMMARIES:.summary=.budgets)
 
 # Floorplan targets on the routed databases
 TARGET = openroad -exit -no_init -threads 4 scripts/top_targets.tcl
@@ -131,6 +125,9 @@ top-checks-bad:
 	@echo "SRAM slack with the slow corner's SRAM path at 0.300 ns"
 	sed 's/sram_setup .*/sram_setup 0.300/' $(FLAT_OUTPUT)/func.slow_1p08V_125C.summary >$(TOP_BAD)/func.slow_1p08V_125C.summary
 	@$(call EXPECT_FAIL,sram-slack SRAM_SUMMARIES=$(TOP_BAD)/func.slow_1p08V_125C.summary,sram_slack)
+	@echo "budgets with the request outputs narrowed to 4.0 ns"
+	sed -E 's/request_out +\{[^}]*\}/request_out {0.0 4.0}/' $(BUDGET_FILE) >$(TOP_BAD)/budgets.sdc
+	@$(call EXPECT_FAIL,budget-compare BUDGET_FILE=$(TOP_BAD)/budgets.sdc,budgets)
 	@echo "utilization of the top, which is not 56%"
 	@$(call EXPECT_FAIL,partition-utilization PORT_FINAL_ODB=$(TOP_FINAL_ODB),utilization)
 	@echo "channels of the partition, which has no partitions"

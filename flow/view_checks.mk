@@ -16,7 +16,7 @@ handoff-checks: top-lef-check top-liberty-check
 $(VIEW_PORTS): FORCE
 	mkdir -p $(VIEW_CHECKS)
 	rm -f $@
-	yosys -q -p "read_liberty -lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	yosys -q -p "read_liberty -lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  $(VIEW_PARTITION)/fra_port_typ.lib; read_slang --top creamery_fra $(VIEW_RTL); \
 	  tee -q -o $@ portlist creamery_fra" >$(VIEW_CHECKS)/ports.log 2>&1 || { tail -5 $(VIEW_CHECKS)/ports.log; exit 1; }
 

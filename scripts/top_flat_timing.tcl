@@ -79,3 +79,102 @@ report_checks -path_delay max -fields {fanout cap slew} >> $output.paths.txt
 report_checks -path_delay min -fields {fanout cap slew} >> $output.paths.txt
 report_checks -path_delay max -from $srams >> $output.paths.txt
 report_checks -path_delay max -to $srams >> $output.paths.txt
+
+# Port budgets
+# The top's side of each partition port, counted from that partition's own register mean as its
+# SDC counts. An input's figure is its arrival at the first cells inside the partition. An
+# output's figure is the output delay that the top's side amounts to: the period, less setup
+# uncertainty and the required time at the partition's output driver, from the partition's mean.
+# For hold the same with the earliest arrival, or the hold required time plus hold uncertainty.
+source sdc/fra_port/budgets.sdc
+set environment [read [open sdc/fra_port/environment.sdc]]
+if {![regexp -- {-setup ([0-9.]+)} $environment -> setup_margin] ||
+    ![regexp -- {-hold ([0-9.]+)} $environment -> hold_margin]} {
+  error "no clock uncertainty found in the partition's environment.sdc"
+}
+set period [get_property [get_clocks $clock_name] period]
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set latencies [::clock_arrival::latencies $srams]
+if {![dict exists $latencies $clock_name]} { error "no register latency found for $clock_name" }
+foreach group [concat top $partitions] { set sum($group) 0.0; set count($group) 0 }
+dict for {pin corners} [dict get $latencies $clock_name] {
+  set group [expr {[regexp {^(u_port\d)/} [get_full_name $pin] -> name] ? $name : "top"}]
+  set sum($group) [expr {$sum($group) + [lindex [dict values $corners] 0] * 1e9}]
+  incr count($group)
+}
+set budgets [open $output.budgets w]
+foreach group [concat top $partitions] {
+  if {$count($group) == 0} { error "no register of $group on $clock_name" }
+  set mean($group) [expr {$sum($group) / $count($group)}]
+  puts $budgets [format "mean %s %s %.4f %d" $group $clock_name $mean($group) $count($group)]
+}
+
+proc arrival_range {pins} {
+  set late -1e30
+  set early 1e30
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set max [get_property $pin arrival_max_$edge]
+      set min [get_property $pin arrival_min_$edge]
+      if {[string is double -strict $max] && abs($max) < 1e20} { set late [expr {max($late, $max)}] }
+      if {[string is double -strict $min] && abs($min) < 1e20} { set early [expr {min($early, $min)}] }
+    }
+  }
+  return [list $early $late]
+}
+
+proc required_range {pin} {
+  set late 1e30
+  set early -1e30
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    set slack [get_property $pin slack_max_$edge]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} { set late [expr {min($late, $arrival + $slack)}] }
+    set arrival [get_property $pin arrival_min_$edge]
+    set slack [get_property $pin slack_min_$edge]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} { set early [expr {max($early, $arrival - $slack)}] }
+  }
+  return [list $early $late]
+}
+
+foreach partition $partitions {
+  set early 1e30
+  set late -1e30
+  foreach pin [get_pins -quiet -of_objects [get_nets $partition/clk] -filter "is_hierarchical == 0 && direction == input"] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+      dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+        if {[lindex $key 0] ne $clock_name} continue
+        set early [expr {min($early, $time * 1e9)}]
+        set late [expr {max($late, $time * 1e9)}]
+      }
+    }
+  }
+  if {$late < -1e20} { error "no clock arrival at $partition/clk" }
+  puts $budgets [format "clock_pin %s %.4f %.4f" $partition $early $late]
+  foreach pin [get_pins $partition/*] {
+    set port [get_property $pin name]
+    set class ""
+    foreach name [array names port_class] {
+      foreach pattern $port_class($name) {
+        if {[string match $pattern $port]} { set class $name }
+      }
+    }
+    if {$class eq "" || $port eq "clk"} continue
+    set inner [get_pins -quiet -of_objects [get_nets $partition/$port] -filter "is_hierarchical == 0"]
+    if {[llength $inner] == 0} { error "$partition/$port: no cell pin found inside" }
+    if {[string match *_in $class]} {
+      lassign [arrival_range [get_pins -quiet $inner -filter "direction == input"]] early late
+      set latest [expr {$late < -1e20 ? "untimed" : [format %.4f [expr {$late - $mean($partition)}]]}]
+      set earliest [expr {$early > 1e20 ? "untimed" : [format %.4f [expr {$early - $mean($partition)}]]}]
+    } else {
+      set driver [get_pins -quiet $inner -filter "direction == output"]
+      if {[llength $driver] != 1} { error "$partition/$port: [llength $driver] drivers inside" }
+      lassign [required_range $driver] early late
+      set latest [expr {$late > 1e20 ? "untimed" : [format %.4f [expr {$period - $setup_margin + $mean($partition) - $late}]]}]
+      set earliest [expr {$early < -1e20 ? "untimed" : [format %.4f [expr {$mean($partition) + $hold_margin - $early}]]}]
+    }
+    puts $budgets "port $partition $class $port $latest $earliest"
+  }
+}
+close $budgets

@@ -31,32 +31,45 @@ sdc = ["sdc/fra_port/mbist.sdc"]
 name = "shift"
 sdc = ["sdc/fra_port/shift.sdc"]
 
-# Port budgets of the partition, set for the placement farthest from the top's registers
+# Port budgets of the partition, as sdc/fra_port/budgets.sdc sets them for the placement where
+# the top's side is longest or shortest
 [[timing.port]]
 name = "ahb_*"
-input_ns = [0.0, 3.6]
+input_ns = [-0.15, 3.7]
 output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = ["req_demand_valid", "req_demand_line*", "req_prefetch_valid", "req_prefetch_line*"]
+name = ["req_demand_valid", "req_demand_line*", "req_prefetch_valid", "req_prefetch_line*", "req_demand_ack", "req_prefetch_ack"]
 input_ns = [0.0, 3.3]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 6.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = ["fill_*", "req_*", "ctl_*", "rst_n"]
-input_ns = [0.0, 3.3]
+name = "fill_*"
+input_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 3.8]
 output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
 name = ["mbist_*", "scan_in*", "scan_out*", "scan_en", "test_mode"]
-input_ns = [0.0, 3.6]
-output_ns = [0.0, 3.6]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 6.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -74,3 +87,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# The kit's standard-cell Liberty (revision 0.1.4) at each of the specification's corners, read
+# from where the kit is installed. The SRAMs keep their own views ([[macro]]).
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"

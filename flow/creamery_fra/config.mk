@@ -17,11 +17,12 @@ export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/fra_port.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/fra_port_slow.lib
 export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/6_final.gds
 
-# Corners
+# Corners, with the kit's standard-cell Liberty (revision 0.1.4)
+CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION_VIEWS)/fra_port_slow.lib
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/fra_port_fast.lib
-export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PARTITION_VIEWS)/fra_port_typ.lib
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(PARTITION_VIEWS)/fra_port_slow.lib
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(PARTITION_VIEWS)/fra_port_fast.lib
+export TYP_LIB_FILES  = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(PARTITION_VIEWS)/fra_port_typ.lib
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # Synthesis

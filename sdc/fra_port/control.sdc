@@ -1,7 +1,10 @@
 # Invalidation, configuration and the synchronized reset from the top's registers
-set control_inputs [get_ports {ctl_invalidate ctl_sector* ctl_cache_enable ctl_prefetch_enable rst_n}]
-set control_outputs [get_ports ctl_done]
-set_input_delay {*}$outside -max 3.3 $control_inputs
-set_input_delay {*}$outside -min 0.0 $control_inputs
-set_output_delay {*}$outside -max 3.3 $control_outputs
-set_output_delay {*}$outside -min 0.0 $control_outputs
+set control_inputs [get_ports $port_class(control_in)]
+set reset_input [get_ports $port_class(reset_in)]
+set control_outputs [get_ports $port_class(done_out)]
+set_input_delay {*}$outside -max [lindex $port_budget(control_in) 1] $control_inputs
+set_input_delay {*}$outside -min [lindex $port_budget(control_in) 0] $control_inputs
+set_input_delay {*}$outside -max [lindex $port_budget(reset_in) 1] $reset_input
+set_input_delay {*}$outside -min [lindex $port_budget(reset_in) 0] $reset_input
+set_output_delay {*}$outside -max [lindex $port_budget(done_out) 1] $control_outputs
+set_output_delay {*}$outside -min [lindex $port_budget(done_out) 0] $control_outputs

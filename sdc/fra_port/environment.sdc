@@ -22,3 +22,4 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock_name]
+source sdc/fra_port/budgets.sdc

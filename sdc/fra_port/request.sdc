@@ -1,8 +1,8 @@
 # Demand and prefetch request channels to the top's arbiter
-set request_inputs [get_ports {req_demand_ack req_prefetch_ack}]
-set request_outputs [get_ports {req_demand_valid req_demand_line* req_prefetch_valid req_prefetch_line*}]
-set_input_delay {*}$outside -max 3.3 $request_inputs
-set_input_delay {*}$outside -min 0.0 $request_inputs
-# The arbiter launches in the cycle it sees a request, so the outputs leave the top 4.0 ns.
-set_output_delay {*}$outside -max 4.0 $request_outputs
-set_output_delay {*}$outside -min 0.0 $request_outputs
+set request_inputs [get_ports $port_class(ack_in)]
+set request_outputs [get_ports $port_class(request_out)]
+set_input_delay {*}$outside -max [lindex $port_budget(ack_in) 1] $request_inputs
+set_input_delay {*}$outside -min [lindex $port_budget(ack_in) 0] $request_inputs
+# The arbiter launches in the cycle it sees a request, so the top's side of the outputs is long.
+set_output_delay {*}$outside -max [lindex $port_budget(request_out) 1] $request_outputs
+set_output_delay {*}$outside -min [lindex $port_budget(request_out) 0] $request_outputs
