@@ -8,9 +8,9 @@ VIEW_PORTS = $(VIEW_CHECKS)/ports.txt
 VIEW_PARTITION ?= $(HANDOFF)/fra_port
 VIEW_RTL = $(filter-out $(wildcard rtl/fra_port*.sv) rtl/fra_mbist.sv rtl/fra_sram.sv,$(RTL))
 
-.PHONY: handoff-checks top-lef-check top-liberty-check handoff-checks-bad
+.PHONY: handoff-checks top-lef-check top-liberty-check top-lef-antennas port-lef-antennas handoff-checks-bad
 
-handoff-checks: top-lef-check top-liberty-check
+handoff-checks: top-lef-check top-liberty-check top-lef-antennas port-lef-antennas
 
 # The top's ports as the RTL declares them, with the partitions and cells as black boxes
 $(VIEW_PORTS): FORCE
@@ -33,9 +33,25 @@ top-liberty-check: $(VIEW_PORTS)
 	done; \
 	exit $$status
 
+# Antenna areas on the pins of both LEFs
+# No link packet uses bits 27 to 12 of link_data, which nothing inside the top reads, so those
+# pins state no gate area.
+VIEW_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+VIEW_PORT_LEF ?= $(VIEW_PARTITION)/fra_port.lef
+VIEW_UNREAD = $(foreach bit,$(shell seq 12 27),link_data[$(bit)])
+
+top-lef-antennas:
+	TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEF=$(VIEW_LEF) VIEW_MACRO=creamery_fra VIEW_UNREAD="$(VIEW_UNREAD)" \
+	  openroad -python -no_splash -exit scripts/check_lef_antennas.py
+
+port-lef-antennas:
+	TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEF=$(VIEW_PORT_LEF) VIEW_MACRO=fra_port \
+	  openroad -python -no_splash -exit scripts/check_lef_antennas.py
+
 # Each read-back on a bad input, where it must fail
 VIEW_BAD = $(VIEW_CHECKS)/bad
 VIEW_RAW_LEF = $(FLOW_WORK)/objects/ihp-sg13g2/creamery_fra/$(TOP_FINAL_VARIANT)/creamery_fra_abstract.lef
+VIEW_RAW_PORT_LEF = $(FLOW_WORK)/objects/ihp-sg13g2/fra_port/$(PORT_FINAL_VARIANT)/fra_port_abstract.lef
 VIEW_EXPECT_FAIL = if $(MAKE) --no-print-directory $(1) >$(VIEW_BAD)/$(2).log 2>&1; then \
                      echo "$(2): passed on a bad input"; exit 1; fi; grep -h 'FAIL' $(VIEW_BAD)/$(2).log | head -3
 
@@ -57,4 +73,11 @@ handoff-checks-bad:
 	  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } { print }' \
 	  $(VIEW_FOLDER)/creamery_fra_slow.lib >$(VIEW_BAD)/short/creamery_fra_slow.lib
 	@$(call VIEW_EXPECT_FAIL,top-liberty-check VIEW_FOLDER=$(VIEW_BAD)/short VIEW_CORNERS=slow,liberty_pin)
+	@echo "LEF without the gate area of link_valid"
+	awk '/^  PIN link_valid$$/ { pin = 1 } pin && /ANTENNAGATEAREA/ { next } /^  END link_valid$$/ { pin = 0 } { print }' \
+	  $(VIEW_LEF) >$(VIEW_BAD)/no_link_valid_gate.lef
+	@$(call VIEW_EXPECT_FAIL,top-lef-antennas VIEW_LEF=$(VIEW_BAD)/no_link_valid_gate.lef,lef_gate_area)
+	@echo "partition LEF as write_abstract_lef writes it, without antenna areas"
+	test -f $(VIEW_RAW_PORT_LEF)
+	@$(call VIEW_EXPECT_FAIL,port-lef-antennas VIEW_PORT_LEF=$(VIEW_RAW_PORT_LEF),port_lef_antennas)
 	@echo "handoff-checks-bad: every read-back failed on its bad input"

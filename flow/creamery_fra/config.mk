@@ -48,6 +48,10 @@ export PDN_TCL              = flow/scripts/top_pdn.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL  = flow/scripts/top_pins.tcl
+# Port buffers are sg13g2_buf_4. The default single-drive buffer at an AHB pin took 0.15 ns to
+# drive the wire down to the partition, most of the top's side of the AHB input budget beyond
+# the pin's own 3.3 ns (release 1.0's build with the cell library 0.1.4, run 53).
+export BUFFER_PORTS_ARGS     = -buffer_cell sg13g2_buf_4
 export POST_GLOBAL_PLACE_TCL = flow/scripts/top_place.tcl
 # The arbiter's acknowledge registers stand at its centre during global placement
 # (flow/scripts/top_registers.tcl). So do the MBIST scheduler's 22 registers, which are all port

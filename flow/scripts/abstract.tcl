@@ -19,6 +19,16 @@ set ::timing_view 1
 read_sdc $::env(FLOW_SDC)
 
 write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
-if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+if {$view_corner ne "slow"} {
+  exit
 }
+
+# LEF with antenna areas
+# write_abstract_lef states no antenna areas on the pins, and the top's antenna check then skips
+# every net that ends on a partition input. They are added from the nets inside the partition.
+source flow/scripts/lef_antennas.tcl
+set raw_lef $::env(OBJECTS_DIR)/$::env(DESIGN_NAME)_abstract.lef
+write_abstract_lef -bloat_occupied_layers $raw_lef
+set areas [read_pin_areas [list $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]]
+write_lef_antennas $raw_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef $areas

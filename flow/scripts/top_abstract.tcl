@@ -26,7 +26,8 @@ write_abstract_lef -bloat_occupied_layers $raw_lef
 set tech [[ord::get_db] getTech]
 set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set input [open $raw_lef]
-set output [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef w]
+set trimmed_lef $::env(OBJECTS_DIR)/$::env(DESIGN_NAME)_trimmed.lef
+set output [open $trimmed_lef w]
 set in_obstruction 0
 set keep 1
 while {[gets $input line] >= 0} {
@@ -44,3 +45,10 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $output
+
+# Antenna areas on the pins
+# Areas come from the LEFs that the flow reads, so a partition load takes its own from the LEF in
+# PARTITION_VIEWS, even where the database was built on an older LEF without them.
+source flow/scripts/lef_antennas.tcl
+set areas [read_pin_areas [list $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]]
+write_lef_antennas $trimmed_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef $areas
