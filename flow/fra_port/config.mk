@@ -74,6 +74,9 @@ export PDN_TCL               = flow/scripts/port_pdn.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL  = flow/scripts/port_pins.tcl
+# Port buffers are sg13g2_buf_4, so that a request output drives the channel wire at the top
+# without a single-drive buffer's 0.29 ns (release 1.0's build with the cell library 0.1.4).
+export BUFFER_PORTS_ARGS     = -buffer_cell sg13g2_buf_4
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = flow/scripts/port_place_repair.tcl
 export PLACE_DENSITY         = 0.45

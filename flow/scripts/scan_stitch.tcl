@@ -119,11 +119,15 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set slice [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
   set bottom [lindex $slice 0 2]
+  set last_row [expr {([lindex $slice end 2] - $bottom) / $row_pitch}]
   set rows {}
+  # The last row runs east to west, so that the chain ends beside the scan pins on the west edge.
+  # Ended on the east side, the scan output crossed the partition and took 1.6 ns after the
+  # mean clock arrival against the 0.88 ns that its budget leaves (run 54).
   foreach flop $slice {
     lassign $flop inst x y
     set row [expr {($y - $bottom) / $row_pitch}]
-    lappend rows [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+    lappend rows [list $inst [expr {($last_row - $row) % 2 ? $x : -$x}] $row]
   }
   set order {}
   foreach flop [lsort -integer -index 2 [lsort -integer -index 1 $rows]] { lappend order [lindex $flop 0] }
