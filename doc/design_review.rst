@@ -271,3 +271,79 @@ are estimates until placed timing replaces them.
        every sixth row of supply pins, and one strap joins VDD! and
        VDDARRAY!, which share a row.
      - the sign-off power-grid check of the partition (run 23)
+
+Release 1.1 work order
+----------------------
+
+The work order for release 1.1 (the kit's cell library 0.1.4 and partition port budgets that each
+level meets alone) was checked in one more pass against the requirements and release 1.0 as it
+landed. Each of its five faults (V1 to V5) was confirmed against the project's files, and the
+order was changed before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - serious
+     - A register on the request channels ahead of the arbiter makes a miss
+       10+W = 14 cycles with no margin. A demand loaded at A+3 for the line
+       then on the fill bus reaches the arbiter one cycle after that line
+       has left the bus, and the draining sector blocks it for the whole
+       walk (model checking finding 4).
+     - A structural change on the request path would first go into both
+       Murphi models and get a finding here. Release 1.1 needed none: the
+       request outputs were closed by placement, port buffers and the
+       budget alone, and the RTL is unchanged.
+     - ``make model``, the locked bench and its latency figures in the
+       closing run
+   * - V2
+     - serious
+     - A budget check counted from the top's mean register arrival, while
+       the partition's SDC counts from the partition's own (2.752 ns against
+       2.841 ns at slow in run 50, 2.891 ns for ``u_port3``). A ``u_port3``
+       output could pass such a check and miss flat timing by 0.139 ns.
+       Checking maximum budgets only, in func and mbist, would also miss hold
+       at fast in shift, the one boundary miss with 0.1.4.
+     - ``make budget-check`` counts each placement from its own partition's
+       register mean, checks the latest arrivals at slow against the
+       maximum budgets and the earliest at fast against the minimum ones,
+       in func, mbist and shift.
+     - ``make budget-check`` in the closing run, and its bad input in
+       ``make top-checks-bad`` (request budget narrowed to 4.0 ns)
+   * - V3
+     - serious
+     - The top's SDC already derates every cell delay by 5%, and that
+       reaches the clock-to-output arcs of the partition's views. Folding the
+       derate into those arcs too would count it twice, adding 0.11 to
+       0.14 ns to ``u_port0``'s request arc.
+     - The delay arcs stay as written. The setup and hold check arcs, which
+       lack the derate, get a margin per port class in the integration
+       notes, measured by ``make view-margins``.
+     - ``make view-margins`` and ``make view-compare`` (top on the views
+       against flat timing per interface) on the closing build
+   * - V4
+     - serious
+     - A 'tool:' row leaves a level open, and a release run allows nothing
+       open, so a fallback for a sign-off command that cannot read 0.1.4
+       could never finish. It would also have shown only after hours of
+       building.
+     - The first step was ``signoff run --only slack`` of both levels on
+       release 1.0's build with 0.1.4 corner entries. The command read
+       0.1.4, so no fallback was needed.
+     - run 53
+   * - V5
+     - minor
+     - A CI check on which Liberty the logs name would test the build
+       scripts, while the files that still named the platform's copy were
+       flow/top_checks.mk and flow/view_checks.mk.
+     - No log check. Those two files read the kit's Liberty like the rest,
+       and the README lists which Liberty, LEF and SRAM files each tool
+       reads.
+     - the README's list, flat timing and the view read-back in the closing
+       run

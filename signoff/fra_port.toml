@@ -45,7 +45,7 @@ load_ff = 20
 [[timing.port]]
 name = ["req_demand_valid", "req_demand_line*", "req_prefetch_valid", "req_prefetch_line*", "req_demand_ack", "req_prefetch_ack"]
 input_ns = [0.0, 3.3]
-output_ns = [0.0, 6.3]
+output_ns = [0.0, 5.9]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

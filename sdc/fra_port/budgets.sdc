@@ -20,7 +20,7 @@ array set port_budget {
   ahb_in      {-0.15 3.7}
   ahb_out     {0.0 3.6}
   fill_in     {0.0 3.4}
-  request_out {0.0 6.3}
+  request_out {0.0 5.9}
   ack_in      {0.0 3.3}
   control_in  {0.0 3.8}
   reset_in    {0.0 3.5}
