@@ -301,6 +301,73 @@ slow keep more than 0.2 ns. The functional SRAM paths read 0.734 ns at slow.
 A chip that times the block with 0.1.4 will therefore see these misses, which
 sign-off with 0.1.3 does not.
 
+Check arcs of the partition views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's 5% derates reach the delay arcs of the partition views (clock to
+output), because a view is a cell like any other. The setup and hold arcs on
+the views' inputs are timing checks, though, and the derates do not apply to
+checks. Each of these arcs folds the partition's data path from the pin and its
+clock path from ``clk`` into one number, and ``write_timing_model`` writes it
+without derates. It ignores ``set_timing_derate``, so views written from run
+50's final partition with the SDC's derates and with the derates at 1.0 came
+out the same. The top's timing on the views is therefore optimistic for every
+input that passes straight into a partition. We leave the views as they are
+and add the missing margin when the block is timed on them.
+
+``make view-margins`` measures that margin on the partition alone, from its
+sign-off netlist and parasitics, in every mode at both corners. For each input
+it takes the worst slack with the SDC's derates and with the derates set to
+1.0, and the difference is what the arc lacks. The input delays count from the
+clock's edge at ``clk`` for this, so that only the partition's own paths are
+derated. On release 1.0's build (run 50), with the kit's cells (revision
+0.1.4), the largest margin of each class is:
+
+==============  =====  ===================  ===================
+class           pins   setup, slow          hold, fast
+==============  =====  ===================  ===================
+``ahb_in``      27     0.203 ns             0.049 ns
+``fill_in``     278    0.228 ns             0.065 ns
+``ack_in``      2      0.181 ns             0.043 ns
+``control_in``  11     0.104 ns             0.046 ns
+``reset_in``    1      0.169 ns (recovery)  0.046 ns (removal)
+``test_in``     9      0.111 ns             0.050 ns
+==============  =====  ===================  ===================
+
+The chip, and the top when it is timed on the views, must add the class's
+margin to every check arc of that class. A setup arc must be read as that much
+longer and a hold arc likewise, so a path into ``u_port0/ahb_haddr[7]`` needs
+0.203 ns more setup slack at slow than the views report. Note that
+``scan_en`` and ``test_mode`` are held in every mode of the partition, so no
+margin was measured for them.
+
+``make view-compare`` times the top on the views and flat on the same paths,
+one per class and check. On run 50's build it reads the release views, which
+were written with the cells of revision 0.1.3, against flat timing with 0.1.4.
+In ``func``, with the pin's margin from the table above:
+
+==============  =================  =================  ===============
+class           setup, views/flat  hold, views/flat   margin, setup/hold
+==============  =================  =================  ===============
+``ahb_in``      0.238 / -0.106 ns  0.029 / 0.022 ns   0.203 / 0.037 ns
+``fill_in``     0.373 / 0.020 ns   0.266 / 0.226 ns   0.205 / 0.040 ns
+``ack_in``      2.309 / 1.996 ns   0.300 / 0.275 ns   0.181 / 0.043 ns
+``control_in``  2.227 / 1.986 ns   0.315 / 0.287 ns   0.104 / 0.035 ns
+``reset_in``    1.168 / 0.940 ns   0.900 / 0.810 ns   0.169 / 0.046 ns
+``test_in``     0.958 / 0.643 ns   0.202 / 0.222 ns   0.093 / 0.042 ns
+==============  =================  =================  ===============
+
+At setup the views read 0.23 to 0.35 ns more slack than flat timing, which is
+the margin and another 0.06 to 0.22 ns. The older cell library of the views
+accounts for part of that rest, but the two have not been separated on this
+build, and the output classes, whose delay arcs are derated, also differ from
+flat timing by up to 0.11 ns. At hold the difference is below the margin
+except on ``fill_in`` (equal) and ``reset_in`` (0.089 ns against 0.046 ns).
+In ``shift`` the path from the block's ``rst_n`` into ``u_port0`` reads
+1.45 ns more setup slack on the views than flat, which the margin does not
+explain. The comparison will be repeated on a build whose views are written
+with 0.1.4.
+
 Test
 ----
 

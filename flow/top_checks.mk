@@ -8,7 +8,7 @@ TOP_FINAL_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/creamery_fra/$(TOP_FINAL_VARIAN
 PORT_FINAL_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/fra_port/$(PORT_FINAL_VARIANT)/6_final.odb
 
 .PHONY: top-checks flat-timing sram-slack partition-utilization partition-channels top-outline \
-        levels-ir-drop budget-check budget-compare top-checks-bad
+        levels-ir-drop budget-check budget-compare top-checks-bad view-margins view-compare
 
 top-checks: flat-timing sram-slack budget-check partition-utilization partition-channels top-outline levels-ir-drop
 
@@ -36,6 +36,53 @@ FORCE:
 
 flat-timing: $(FLAT_SUMMARIES)
 	tclsh scripts/top_flat_slack.tcl 0 setup,hold $(FLAT_SUMMARIES)
+
+# Margin missing from the check arcs of the partition views
+# One sta session a mode and corner on the partition's sign-off netlist and parasitics, with the
+# partition's derates and without them.
+MARGIN_MODES = func mbist shift
+MARGIN_CORNERS = $(FLAT_CORNERS)
+MARGIN_OUTPUT ?= $(TOP_CHECKS)/view_margins
+MARGIN_INPUTS = MARGIN_NETLIST=$(PORT_SIGNOFF)/layout/final.v MARGIN_PARASITICS=$(PORT_SIGNOFF)/parasitics \
+                MARGIN_CELL_LIBRARIES=$(FLAT_CELL_LIBRARIES)
+MARGIN_FILES = $(foreach mode,$(MARGIN_MODES),$(foreach corner,$(MARGIN_CORNERS),$(MARGIN_OUTPUT)/$(mode).$(corner).margins))
+
+$(MARGIN_OUTPUT)/%.margins: FORCE
+	mkdir -p $(MARGIN_OUTPUT)
+	rm -f $@ $(MARGIN_OUTPUT)/view_margins.txt
+	$(MARGIN_INPUTS) MARGIN_STEP=measure MARGIN_OUTPUT=$(MARGIN_OUTPUT) MARGIN_MODE=$(word 1,$(subst ., ,$*)) \
+	  MARGIN_CORNER=$(word 2,$(subst ., ,$*)) sta -no_init -exit scripts/view_margins.tcl \
+	  >$(MARGIN_OUTPUT)/$*.log 2>&1 || { tail -5 $(MARGIN_OUTPUT)/$*.log; exit 1; }
+	test -f $@
+
+view-margins: $(MARGIN_FILES)
+	MARGIN_STEP=table MARGIN_OUTPUT=$(MARGIN_OUTPUT) tclsh scripts/view_margins.tcl $(MARGIN_FILES)
+
+# The top on the partition views against flat timing, path by path
+# COMPARE_VIEWS names the folder of the views that the top's sign-off read. Each mode and corner
+# takes two sta sessions, the views first, since the flat session times the paths that it found.
+COMPARE_MODES = func shift
+COMPARE_CORNERS = $(FLAT_CORNERS)
+COMPARE_VIEWS ?= $(FLOW_WORK)/results/ihp-sg13g2/fra_port/$(PORT_FINAL_VARIANT)
+COMPARE_OUTPUT ?= $(TOP_CHECKS)/view_compare
+COMPARE_INPUTS = COMPARE_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v COMPARE_TOP_PARASITICS=$(TOP_SIGNOFF)/parasitics \
+                 COMPARE_PORT_NETLIST=$(PORT_SIGNOFF)/layout/final.v COMPARE_PORT_PARASITICS=$(PORT_SIGNOFF)/parasitics \
+                 COMPARE_VIEWS=$(COMPARE_VIEWS) COMPARE_CELL_LIBRARIES=$(FLAT_CELL_LIBRARIES) COMPARE_OUTPUT=$(COMPARE_OUTPUT)
+COMPARE_FILES = $(foreach mode,$(COMPARE_MODES),$(foreach corner,$(COMPARE_CORNERS),$(COMPARE_OUTPUT)/$(mode).$(corner).flat))
+
+$(COMPARE_OUTPUT)/%.flat: FORCE
+	mkdir -p $(COMPARE_OUTPUT)
+	rm -f $@ $(COMPARE_OUTPUT)/$*.views $(COMPARE_OUTPUT)/view_compare.txt
+	for step in views flat; do \
+	  $(COMPARE_INPUTS) COMPARE_STEP=$$step COMPARE_MODE=$(word 1,$(subst ., ,$*)) COMPARE_CORNER=$(word 2,$(subst ., ,$*)) \
+	    sta -no_init -exit scripts/view_compare.tcl >$(COMPARE_OUTPUT)/$*.$$step.log 2>&1 \
+	    || { tail -5 $(COMPARE_OUTPUT)/$*.$$step.log; exit 1; }; \
+	done
+	test -f $@
+
+view-compare: $(COMPARE_FILES)
+	COMPARE_STEP=table COMPARE_OUTPUT=$(COMPARE_OUTPUT) COMPARE_MARGINS=$(MARGIN_OUTPUT)/view_margins.txt \
+	  tclsh scripts/view_compare.tcl $(COMPARE_FILES)
 
 # Functional SRAM paths, from the flat timing in func mode
 SRAM_SUMMARIES ?= $(filter $(FLAT_OUTPUT)/func.%,$(FLAT_SUMMARIES))
@@ -136,6 +183,15 @@ top-checks-bad:
 	@$(call EXPECT_FAIL,top-outline TOP_FINAL_ODB=$(PORT_FINAL_ODB),outline)
 	@echo "IR drop with the top at 2.9%"
 	@$(call EXPECT_FAIL,levels-ir-drop TOP_SIGNOFF=$(TOP_BAD)/top,ir_drop)
+	@echo "view margins without the partition's fast parasitics"
+	mkdir -p $(TOP_BAD)/port/parasitics $(TOP_BAD)/port/layout
+	cp $(PORT_SIGNOFF)/layout/final.v $(TOP_BAD)/port/layout/
+	cp $(PORT_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TOP_BAD)/port/parasitics/
+	@$(call EXPECT_FAIL,view-margins PORT_SIGNOFF=$(TOP_BAD)/port MARGIN_OUTPUT=$(TOP_BAD)/view_margins,view_margins)
+	@echo "view comparison without the partition's slow view"
+	mkdir -p $(TOP_BAD)/views
+	cp $(COMPARE_VIEWS)/fra_port_fast.lib $(TOP_BAD)/views/
+	@$(call EXPECT_FAIL,view-compare COMPARE_VIEWS=$(TOP_BAD)/views COMPARE_OUTPUT=$(TOP_BAD)/view_compare,view_compare)
 	@echo "top-checks-bad: every check failed on its bad input"
 
 # Layout pictures of both levels for the documents
