@@ -297,11 +297,13 @@ order was changed before the work began.
        has left the bus, and the draining sector blocks it for the whole
        walk (model checking finding 4).
      - A structural change on the request path would first go into both
-       Murphi models and get a finding here. Release 1.1 needed none: the
-       request outputs were closed by placement, port buffers and the
-       budget alone, and the RTL is unchanged.
-     - ``make model``, the locked bench and its latency figures in the
-       closing run
+       Murphi models and get a finding here. None was made: the request
+       outputs were worked by port buffers and the budget, and the RTL is
+       unchanged. In the closing run (run 56) the top's side of
+       ``u_port0``'s request outputs still takes 6.113 ns of their 5.9 ns.
+     - the locked bench and its latency figures in run 56 (hit 4, miss 13,
+       contended miss 32 cycles); ``make model`` was not run, since no
+       protocol changed
    * - V2
      - serious
      - A budget check counted from the top's mean register arrival, while
@@ -314,8 +316,9 @@ order was changed before the work began.
        register mean, checks the latest arrivals at slow against the
        maximum budgets and the earliest at fast against the minimum ones,
        in func, mbist and shift.
-     - ``make budget-check`` in the closing run, and its bad input in
-       ``make top-checks-bad`` (request budget narrowed to 4.0 ns)
+     - ``make budget-check`` in run 56 (6 of 80 figures miss, listed in
+       the pending list), and its bad input (request budget narrowed to
+       4.0 ns), which fails in all four placements
    * - V3
      - serious
      - The top's SDC already derates every cell delay by 5%, and that
@@ -326,7 +329,7 @@ order was changed before the work began.
        lack the derate, get a margin per port class in the integration
        notes, measured by ``make view-margins``.
      - ``make view-margins`` and ``make view-compare`` (top on the views
-       against flat timing per interface) on the closing build
+       against flat timing per interface) on run 56's build
    * - V4
      - serious
      - A 'tool:' row leaves a level open, and a release run allows nothing
@@ -345,5 +348,4 @@ order was changed before the work began.
      - No log check. Those two files read the kit's Liberty like the rest,
        and the README lists which Liberty, LEF and SRAM files each tool
        reads.
-     - the README's list, flat timing and the view read-back in the closing
-       run
+     - the README's list, and flat timing and the view read-back in run 56

@@ -312,61 +312,101 @@ clock path from ``clk`` into one number, and ``write_timing_model`` writes it
 without derates. It ignores ``set_timing_derate``, so views written from run
 50's final partition with the SDC's derates and with the derates at 1.0 came
 out the same. The top's timing on the views is therefore optimistic for every
-input that passes straight into a partition. We leave the views as they are
-and add the missing margin when the block is timed on them.
+input that passes straight into a partition. We leave the views as they are,
+since the chip's own derate applies to their delay arcs, and add the missing
+margin on the check arcs when the block is timed on them.
 
 ``make view-margins`` measures that margin on the partition alone, from its
 sign-off netlist and parasitics, in every mode at both corners. For each input
 it takes the worst slack with the SDC's derates and with the derates set to
 1.0, and the difference is what the arc lacks. The input delays count from the
 clock's edge at ``clk`` for this, so that only the partition's own paths are
-derated. On release 1.0's build (run 50), with the kit's cells (revision
-0.1.4), the largest margin of each class is:
+derated. The largest margin of each class, from run 56's partition (the kit's
+cells, revision 0.1.4), is:
 
 ==============  =====  ===================  ===================
 class           pins   setup, slow          hold, fast
 ==============  =====  ===================  ===================
-``ahb_in``      27     0.203 ns             0.049 ns
-``fill_in``     278    0.228 ns             0.065 ns
-``ack_in``      2      0.181 ns             0.043 ns
+``ahb_in``      27     0.200 ns             0.060 ns
+``fill_in``     278    0.227 ns             0.065 ns
+``ack_in``      2      0.186 ns             0.054 ns
 ``control_in``  11     0.104 ns             0.046 ns
-``reset_in``    1      0.169 ns (recovery)  0.046 ns (removal)
-``test_in``     9      0.111 ns             0.050 ns
+``reset_in``    1      0.165 ns (recovery)  0.038 ns (removal)
+``test_in``     9      0.104 ns             0.048 ns
 ==============  =====  ===================  ===================
 
 The chip, and the top when it is timed on the views, must add the class's
 margin to every check arc of that class. A setup arc must be read as that much
-longer and a hold arc likewise, so a path into ``u_port0/ahb_haddr[7]`` needs
-0.203 ns more setup slack at slow than the views report. Note that
+longer and a hold arc likewise, so a path into ``u_port1/ahb_haddr[7]`` needs
+0.200 ns more setup slack at slow than the views report. Note that
 ``scan_en`` and ``test_mode`` are held in every mode of the partition, so no
-margin was measured for them.
+margin was measured for them. On release 1.0's build (run 50) the margins were
+within 0.011 ns of these.
 
 ``make view-compare`` times the top on the views and flat on the same paths,
-one per class and check. On run 50's build it reads the release views, which
-were written with the cells of revision 0.1.3, against flat timing with 0.1.4.
-In ``func``, with the pin's margin from the table above:
+the worst through each class, in func at slow (setup) and fast (hold). On run
+56's build, whose views and flat timing both read 0.1.4:
 
-==============  =================  =================  ===============
-class           setup, views/flat  hold, views/flat   margin, setup/hold
-==============  =================  =================  ===============
-``ahb_in``      0.238 / -0.106 ns  0.029 / 0.022 ns   0.203 / 0.037 ns
-``fill_in``     0.373 / 0.020 ns   0.266 / 0.226 ns   0.205 / 0.040 ns
-``ack_in``      2.309 / 1.996 ns   0.300 / 0.275 ns   0.181 / 0.043 ns
-``control_in``  2.227 / 1.986 ns   0.315 / 0.287 ns   0.104 / 0.035 ns
-``reset_in``    1.168 / 0.940 ns   0.900 / 0.810 ns   0.169 / 0.046 ns
-``test_in``     0.958 / 0.643 ns   0.202 / 0.222 ns   0.093 / 0.042 ns
-==============  =================  =================  ===============
+===============  ==================  ==================  ==================
+class            setup, views/flat   hold, views/flat    margin, setup/hold
+===============  ==================  ==================  ==================
+``ahb_in``       0.107 / -0.314 ns   0.118 / 0.181 ns    0.149 / 0.048 ns
+``fill_in``      0.804 / 0.526 ns    0.221 / 0.171 ns    0.224 / 0.043 ns
+``ack_in``       3.050 / 2.756 ns    0.336 / 0.305 ns    0.186 / 0.041 ns
+``control_in``   2.007 / 1.845 ns    0.391 / 0.354 ns    0.104 / 0.046 ns
+``reset_in``     1.778 / 1.500 ns    0.472 / 0.441 ns    0.165 / 0.038 ns
+``ahb_out``      2.653 / 2.850 ns    0.280 / 0.114 ns    none
+``request_out``  0.154 / 0.089 ns    0.548 / 0.510 ns    none
+===============  ==================  ==================  ==================
 
-At setup the views read 0.23 to 0.35 ns more slack than flat timing, which is
-the margin and another 0.06 to 0.22 ns. The older cell library of the views
-accounts for part of that rest, but the two have not been separated on this
-build, and the output classes, whose delay arcs are derated, also differ from
-flat timing by up to 0.11 ns. At hold the difference is below the margin
-except on ``fill_in`` (equal) and ``reset_in`` (0.089 ns against 0.046 ns).
-In ``shift`` the path from the block's ``rst_n`` into ``u_port0`` reads
-1.45 ns more setup slack on the views than flat, which the margin does not
-explain. The comparison will be repeated on a build whose views are written
-with 0.1.4.
+The margin column gives the pin of that path. At setup the views read 0.16
+to 0.42 ns more slack than flat timing on the input classes, which is the
+margin and another 0.06 to 0.27 ns. The largest rest is on the AHB inputs
+(0.272 ns), and it was not traced further. At hold the views read less slack
+than flat on ``ahb_in`` (0.063 ns) and 0.03 to 0.05 ns more on the others,
+close to each margin. The
+output classes, whose delay arcs are derated, differ from flat by -0.20 to
++0.17 ns. In ``shift`` the reset path from the block's ``rst_n`` into
+``u_port0`` reads 1.52 ns more setup slack on the views than flat, which the
+margin does not explain and which was not examined further. Flat timing, not
+the views, is therefore what signs off the paths that cross the partition
+edge (``make flat-timing``).
+
+Release 1.1 work on the kit's cell library
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 was to close both levels on the kit's cells (0.1.4) with partition
+budgets that each level meets alone. Its closing run, run 56, did not close,
+so the hand-off above stays release 1.0's. What it measured:
+
+- The partition misses setup by 0.413 ns on its AHB inputs, and flat timing by
+  0.314 ns on the same paths. The top alone passes on the views (+0.100 ns).
+- The partition's budgets, now in ``sdc/fra_port/budgets.sdc``, are given and
+  measured in the specification's section Timing budgets. Six of the 80 class
+  and placement figures miss there:
+
+  ================  ==============  ============================================
+  partition port    budget (ns)     top's side in run 56 (ns)
+  ================  ==============  ============================================
+  ``ahb_*`` in      -0.15 to 3.7    -0.092 to 3.702 (``u_port1`` over)
+  ``ahb_*`` out     0.0 to 3.6      0.105 to 3.415
+  ``fill_*`` in     0.0 to 3.4      -0.048 to 2.845 (``u_port2`` under)
+  ``req_*`` out     0.0 to 5.9      0.360 to 6.113 (``u_port0`` over)
+  ``req_*_ack`` in  0.0 to 3.3      0.038 to 2.154
+  ``ctl_*`` in      0.0 to 3.8      -0.026 to 3.804 (``u_port0`` over,
+                                    ``u_port2`` under)
+  ``rst_n`` in      0.0 to 3.5      0.259 to 2.832
+  ``ctl_done`` out  0.0 to 3.3      0.506 to 3.154
+  test inputs       0.0 to 5.4      0.079 to 5.333
+  test outputs      0.0 to 6.2      0.151 to 5.713
+  ================  ==============  ============================================
+
+- The partition's LEF and the block's LEF state the antenna gate and
+  diffusion areas of their pins, so the top's antenna check covers the 1,316
+  nets that end on a partition input. It passes in run 56. The areas carry no
+  layer, so a check outside counts the partition's input diodes on every
+  layer. Without that credit, six fill-bus nets of release 1.0's top would
+  read ratios of 202.6 to 372.5 against 200.
 
 Test
 ----
@@ -408,9 +448,9 @@ What was not run or modelled
 - DRC and LVS were run on each level alone, the top with the partitions as
   black boxes. Nothing was checked against the chip's cells or wires at the
   outline.
-- The top's antenna check did not cover the partitions' inputs, because the
-  partition's LEF has no gate areas. The partition's own check covers its
-  nets inside.
+- In release 1.0 the top's antenna check did not cover the partitions'
+  inputs, because the partition's LEF had no gate areas. The partition's own
+  check covers its nets inside. Run 56's LEFs carry the areas (above).
 - IR drop is static only, with ideal supplies at the straps. No dynamic drop
   or electromigration analysis was run.
 - Timing has no signal-integrity (crosstalk) analysis. Variation is the flat

@@ -439,8 +439,8 @@ Timing budgets
 
 Every mode uses 220 ps of setup and 50 ps of hold uncertainty and 5% OCV, which
 leaves 7.08 ns for a setup path. Port budgets count from the mean clock
-arrival at the registers of the level, with minimum delays of 0, and are the
-same in every mode.
+arrival at the registers of the level and are the same in every mode. Their
+minimum delays are 0, except the partition's AHB inputs (-0.15 ns).
 
 The top's pins take the specification's budgets unchanged. The constraints by
 interface and sign-off's limits agree with them:
@@ -462,85 +462,101 @@ The pins, and what the chip must meet at them, are listed in the Creamery-FRA
 integration notes.
 
 One partition netlist and one SDC serve all four placements, so each budget is
-set for the placement farthest from the top logic at the other end of the
-wire. The fill register and the arbiter sit in the middle of the band, so the
-fill bus, the request channels and their acknowledges are longest at the end
-partitions, ``u_port0`` and ``u_port3``, about 1.9 mm of wire. The link
-decoder is at the east end, so ``ctl_*`` is longest at ``u_port0`` (3.4 mm),
-and the test pins are on the west edge, so they are longest at ``u_port3``.
-An input's budget is the time that the top may take from its mean register
-arrival to the partition pin, and an output's budget the time that the top may
-take from the pin to its register. "Inside" is what that leaves the partition
-(7.08 ns less the budget):
+set for the placement where the top's side is longest (the maximum) or
+shortest (the minimum). The numbers stand in ``sdc/fra_port/budgets.sdc``,
+which the partition's SDCs source and ``make budget-check`` reads. The top's
+side of an input is its arrival at the partition's first cells, and that of an
+output is the time from the partition's output driver to the top's capturing
+register, written as an output delay. Both count from the mean clock arrival
+at that partition's own registers, which is what its SDC counts from. Each
+placement's figure is therefore shifted by its partition's register mean less
+the top's, at each corner. "Inside" is what a maximum budget leaves the
+partition, 7.08 ns less the budget.
 
-================  ========  ======  ======  ====================================
-partition port    SDC       budget  inside  path outside
-================  ========  ======  ======  ====================================
-``ahb_*`` in      ahb       3.6     3.48    3.3 at the top's pin, a buffer and
-and out                                     the wire straight down
-``fill_*`` in     fill      3.3     3.78    fill register, 1.9 mm of bus
-``req_*`` valid   request   4.0     3.08    1.9 mm, arbiter, merge compare and
-and line out                                launch register
-``req_*_ack`` in  request   3.3     3.78    ack register, 1.9 mm
-``ctl_*`` in      control   3.3     3.78    link decoder, 3.4 mm from the east
-``rst_n`` in      control   3.3     3.78    reset synchronizer in the band
-``ctl_done`` out  control   3.3     3.78    3.4 mm, AND of four, link register
-``mbist_*``,      test      3.6     3.48    the top's 3.6 at the west pins and
-``scan_*``                                  up to 3.4 mm
-================  ========  ======  ======  ====================================
+================  ======  ======  ======  ====================================
+partition port    min.    max.    inside  path outside
+================  ======  ======  ======  ====================================
+``ahb_*`` in      -0.15   3.7     3.38    3.3 at the top's pin, a port buffer
+                                          and the wire straight down
+``ahb_*`` out     0.0     3.6     3.48    the wire up and 3.3 at the top's pin
+``fill_*`` in     0.0     3.4     3.68    fill register, 1.9 mm of bus
+``req_*`` valid   0.0     5.9     1.18    1.9 mm, arbiter, merge compare and
+and line out                              launch register
+``req_*_ack`` in  0.0     3.3     3.78    ack register, 1.9 mm
+``ctl_*`` in      0.0     3.8     3.28    link decoder, 3.4 mm from the east
+``rst_n`` in      0.0     3.5     3.58    reset synchronizer in the band
+``ctl_done`` out  0.0     3.3     3.78    3.4 mm, AND of four, link register
+test inputs       0.0     5.4     1.68    the top's 3.6 at the west pins and
+                                          up to 3.4 mm
+test outputs      0.0     6.2     0.88    up to 3.4 mm and the top's 3.6 at
+                                          the west pins
+================  ======  ======  ======  ====================================
 
-The request outputs get 4.0 ns because the arbiter launches a read in the
-cycle in which it sees a request. Every partition output comes from a flop,
-so the output budgets cost the partition little.
+The numbers were set from the top's side of release 1.0 timed with the kit's
+cell library 0.1.4 (runs 53 to 55), with about 0.1 ns in hand. The AHB inputs
+pass straight through the top, so their budget is the pin's 3.3 ns, the port
+buffer and the wire, less the partition's later clock. The top's earliest AHB
+arrivals come before the partition's mean (``u_port3``, -0.108 ns at fast in
+shift on release 1.0), so the AHB inputs have a minimum of -0.15 ns and the
+partition repairs their hold against it. The request outputs carry the top's
+longest path, and their budget trades against the AHB inputs: both meet at the
+request table's line registers, whose input comes from the AHB address through
+the stream detector and whose output is the request. At 6.3 ns the partition
+could not give those registers a later clock (run 55), so the budget became
+5.9 ns. The test pins cross the whole block to the west edge, and their paths
+are timed in every mode, because the scan flops' check on the scan input has
+no condition on the scan enable.
 
-Run 41 shows how these budgets are used (flat timing of both netlists with
-sign-off's parasitics, func mode, slow corner). Times count from the mean
-arrival of all registers (2.735 ns). For an input, "used" is the arrival at
-the first cell inside the partition. For an output, it is the time that the
-top's side needs from the partition's last cell to its capturing register,
-expressed as an output delay. Each figure is for the placement where it is
-worst (port p is ``u_portp``):
+Run 56 shows how the budgets are used, from ``make budget-check`` on its final
+netlists with sign-off's parasitics and the kit's cells (revision 0.1.4). For
+each class it gives the worst placement's latest arrival at slow and earliest
+at fast, over func, mbist and shift:
 
-================  ======  =====================  ================  =================
-partition port    budget  used, run 41           setup slack,      hold slack, fast,
-                                                 run 41            run 41
-================  ======  =====================  ================  =================
-``ahb_*`` in      3.6     3.57 (every port)      0.043 (port 1)    0.075 (port 3)
-``ahb_*`` out     3.6     3.38 (every port)      2.753 (port 3)    0.108 (port 1)
-``fill_*`` in     3.3     3.17 (port 0)          0.140 (port 0)    0.299 (port 1)
-``req_*`` out     4.0     6.19 (port 0)          0.092 (port 3)    0.315 (port 2)
-``req_*_ack`` in  3.3     2.22 (port 0)          1.956 (port 0)    0.770 (port 2)
-``ctl_*`` in      3.3     3.43 (port 0)          2.305 (port 0)    0.301 (port 2)
-``ctl_done`` out  3.3     5.41 (port 0)          0.726 (port 0)    0.870 (port 1)
-test inputs       3.6     5.22 (port 3)          0.895 (port 3)    0.337 (port 1)
-test outputs      3.6     5.74 (port 3)          0.084 (port 3)    0.285 (port 0)
-================  ======  =====================  ================  =================
+================  ======  ==============================  ==============================
+partition port    budget  latest, slow                    earliest, fast
+================  ======  ==============================  ==============================
+``ahb_*`` in      -0.15,  3.702 (``u_port1``, over)       -0.092 (``u_port2``)
+                  3.7
+``ahb_*`` out     0, 3.6  3.415 (``u_port2``)             0.105 (``u_port1``)
+``fill_*`` in     0, 3.4  2.845 (``u_port0``)             -0.048 (``u_port2``, under)
+``req_*`` out     0, 5.9  6.113 (``u_port0``, over)       0.360 (``u_port1``)
+``req_*_ack`` in  0, 3.3  2.154 (``u_port0``)             0.038 (``u_port2``)
+``ctl_*`` in      0, 3.8  3.804 (``u_port0``, over)       -0.026 (``u_port2``, under)
+``rst_n`` in      0, 3.5  2.832 (``u_port0``)             0.259 (``u_port2``)
+``ctl_done`` out  0, 3.3  3.154 (``u_port0``)             0.506 (``u_port2``)
+test inputs       0, 5.4  5.333 (``u_port3``)             0.079 (``u_port2``)
+test outputs      0, 6.2  5.713 (``u_port3``)             0.151 (``u_port0``)
+================  ======  ==============================  ==============================
 
-The AHB pins, the fill bus and the acknowledges stay inside their budgets in
-every placement, and the fill bus is tightest at the end partitions as
-planned (3.17 ns at ``u_port0``, 3.08 ns at ``u_port3``, 2.44 and 2.15 ns at
-``u_port1`` and ``u_port2``). The outputs are different. The top's side of the
-request path takes up to 6.19 ns, far more than the 4.0 ns budget, and
-``ctl_done`` and the scan outputs also take more than theirs. They close
-because the partition's outputs leave their flops 0.79 to 1.25 ns after the
-mean, well inside the 3.08 ns that the budget allows, and the top is signed
-off on the partition's views, which carry those real delays. The output
-budgets therefore bound the partition, but the top's closure rests on the
-partition as built. A rebuilt partition whose request outputs came more than
-about 0.1 ns later would fail the top's setup on ``flash_addr``. The ``ctl_*``
-inputs reach ``u_port0`` 0.13 ns after their budget, and the scan inputs
-arrive up to 1.6 ns after theirs, which the short paths behind those pins
-absorb.
+Six figures miss, and each level's own sign-off does not see them, because
+each times its side against the other's budget. The misses come from the
+clock. In run 56 the partitions' registers are clocked 0.23 to 0.35 ns after
+the top's, where release 1.0 had 0.06 to 0.14 ns, and counted from the
+partition every output of the top's side is then later and every input
+earlier by that much:
 
-The partition's SDC and its sign-off configuration agree on every budget, with
-two differences in form. The sign-off entry for the request outputs also
-gives an input budget, which matches no input. The entry for ``fill_*``,
-``req_*``, ``ctl_*`` and ``rst_n`` also matches the request outputs, but the
-earlier, looser entry binds them, because the first matching entry binds. The
-flow's SDCs of both levels differ from the sign-off SDCs on purpose. They leave
-the test pins free, so shift and MBIST paths are repaired at ``clk``, the top's
-flow SDC repairs ``scan_in`` and the link inputs for hold with 0.1 ns in hand,
-and the partition's repairs the SRAM paths with 0.365 ns more setup
+============  ================================  ===============================
+placement     clk pin, slow / fast (ns)         register mean, slow / fast (ns)
+============  ================================  ===============================
+top           none                              2.502 / 1.081
+``u_port0``   1.314 to 1.489 / 0.570 to 0.654   2.759 / 1.213
+``u_port1``   1.280 to 1.452 / 0.540 to 0.621   2.730 / 1.186
+``u_port2``   1.364 to 1.545 / 0.587 to 0.674   2.855 / 1.249
+``u_port3``   1.353 to 1.532 / 0.593 to 0.680   2.801 / 1.238
+============  ================================  ===============================
+
+The clk pin figures are the earliest and latest arrival at the first cells
+behind each partition's clk pin, in func mode. The partition itself misses
+setup by 0.413 ns on its AHB inputs at their 3.7 ns budget (run 56). With the
+kit's 0.1.4 cells the AHB path from the top's pin through the address compare
+does not fit in a cycle, so neither level's side can be narrowed enough to
+close the other.
+
+The partition's SDC and its sign-off configuration give the same budgets.
+The flow's SDCs of both levels differ from the sign-off SDCs on purpose. They
+leave the test pins free, so shift and MBIST paths are repaired at ``clk``,
+the top's flow SDC repairs ``scan_in`` and the link inputs for hold with 0.1 ns
+in hand, and the partition's repairs the SRAM paths with 0.365 ns more setup
 uncertainty for the specification's SRAM target.
 
 The SRAM paths are fixed by the macro. At the slow corner A_CLK to A_DOUT is

@@ -533,3 +533,39 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - none
      - none
      - none
+   * - 53
+     - release 1.0's build (run 50), both levels' ``signoff run --only slack`` with the kit's cell library 0.1.4 as corner entries
+     - slack only (``runs/53-kit-library-sign-off-first-look.rst``)
+     - partition -0.117, top -0.008
+     - partition -2.41
+     - partition -0.011, top -0.003
+     - none
+     - none
+     - run 50's build
+   * - 54
+     - both levels on 0.1.4 with the budgets of ``sdc/fra_port/budgets.sdc`` (f049489), development build
+     - partition detailed routing, stopped (``runs/55-kit-library-development-builds.rst``)
+     - partition -0.737 after the tree (``scan_out[0]``)
+     - not taken
+     - not taken
+     - not taken
+     - not taken
+     - not taken
+   * - 55
+     - as run 54, chains end at the scan pins, port buffers ``sg13g2_buf_4`` (277974e), development build
+     - partition ECO rounds, top carried on alone; stopped before sign-off
+     - partition -0.29 after the last round's sizing
+     - partition -5.1
+     - partition 0.08 (flow)
+     - not taken
+     - not taken
+     - not taken
+   * - 56
+     - both levels, ``make signoff`` from a clean checkout (ab39d3d) on 0.1.4, request budget 5.9 ns
+     - GDS, whole sign-off of both levels: fra_port FAIL on setup, creamery_fra FAIL on the level check only (``runs/56-kit-library-closing-run.rst``)
+     - partition -0.413, top +0.100, flat -0.314
+     - partition -7.26, flat -12.40
+     - partition 0.031, top 0.083, flat 0.025
+     - 0
+     - 0 (sign-off)
+     - 834,949 um2, 56.89%
