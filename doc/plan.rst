@@ -528,8 +528,9 @@ test inputs       0, 5.4  5.333 (``u_port3``)             0.079 (``u_port2``)
 test outputs      0, 6.2  5.713 (``u_port3``)             0.151 (``u_port0``)
 ================  ======  ==============================  ==============================
 
-Six figures miss, and each level's own sign-off does not see them, because
-each times its side against the other's budget. The misses come from the
+Six figures miss. Neither level's sign-off sees them, because the partition's
+times its own side against the budgets and the top's times the top against
+the partition's views, not against the budgets. The misses come from the
 clock. In run 56 the partitions' registers are clocked 0.23 to 0.35 ns after
 the top's, where release 1.0 had 0.06 to 0.14 ns, and counted from the
 partition every output of the top's side is then later and every input

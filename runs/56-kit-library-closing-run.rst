@@ -183,5 +183,8 @@ What else was run on this build
   partition's LEF states its pins' antenna areas, and passes. ``make handoff-checks`` reads both
   LEFs' antenna areas back and passes.
 - ``make integration-figures`` and the pictures and chain tables come from this build.
-- Not run: ``signoff run --release``, since both levels fail. ``make top-checks-bad`` as a whole
-  was not run on this build; its budget case was run alone, as above.
+- ``make top-checks-bad`` on this build, from commit 7f56d8a (the same design files): every own
+  check failed on its bad input, the budget case and the two view cases among them.
+- With ``signoff/pending`` in place, ``signoff run --only slack`` of the partition and ``--only
+  levels,slack`` of the top read OPEN, not FAIL.
+- Not run: ``signoff run --release``, since both levels fail.

@@ -17,8 +17,8 @@ levels end SIGNOFF PASS under `signoff run --release` (run 51,
 `runs/51-release-1.0.rst`), on the build of run 50, a `make signoff` from a
 clean checkout of the same design files (3fa8c42). It was built and signed
 off with the flow platform's standard-cell Liberty (revision 0.1.3). To
-rebuild it, check out 78741f9 and run `make signoff` (about 107 minutes on
-eight cores). Its figures and hand-off are described in
+rebuild it, check out 78741f9 and run `make signoff` (107 minutes on
+eight cores in run 50). Its figures and hand-off are described in
 `runs/50-closing-at-420-rows.rst` and `doc/integration.rst`.
 
 **Release 1.1 was not made.** It was to close both levels on the kit's
