@@ -13,7 +13,9 @@
     "rtl/fra_port.sv",
     "rtl/fra_port_bist_compare.sv",
     "rtl/fra_port_block_increment.sv",
+    "rtl/fra_port_bus_case.sv",
     "rtl/fra_port_cache_control.sv",
+    "rtl/fra_port_late_select.sv",
     "rtl/fra_port_line_buffers.sv",
     "rtl/fra_port_request_table.sv",
     "rtl/fra_port_slave.sv",

@@ -274,6 +274,8 @@ module fra_port #(
   logic                    take_allowed;
   logic [4:0][DECISION_BITS-1:0] decision_cases;
   logic [DECISION_BITS-1:0] decision_chosen;
+  logic [4:0][1:0]         late_cases;
+  logic [1:0]              late_chosen;
   logic                    miss_valid;
   logic [16:0]             miss_line;
   logic                    hit_valid;
@@ -299,6 +301,8 @@ module fra_port #(
     .take_allowed        (take_allowed),
     .decision_cases      (decision_cases),
     .decision_chosen     (decision_chosen),
+    .late_cases          (late_cases),
+    .late_chosen         (late_chosen),
     .lookup_valid        (lookup_valid),
     .lookup_accepted     (lookup_accepted),
     .lookup_address      (lookup_address),
@@ -483,22 +487,39 @@ module fra_port #(
   // trees and each result crosses the partition once.
 
   // bus case of the coming edge, in the slave's order: take, new, write, ready, wait
-  logic       accept;
-  logic       expected_taken;
+  // Two instances of the same compare: one selects the slave's whole next state, the other only its two
+  // latest bits, the read-data clock gate's enable and the line-buffer read (fra_port_bus_case).
   logic [4:0] bus_case;
+  logic [4:0] late_bus_case;
 
-  assign accept         = ahb_hready & ahb_hsel & ahb_htrans[1];
-  assign expected_taken = accept & ~ahb_hwrite & take_allowed & (ahb_haddr == take_address);
-  assign bus_case[0]    = expected_taken;
-  assign bus_case[1]    = accept & ~ahb_hwrite & ~expected_taken;
-  assign bus_case[2]    = accept & ahb_hwrite;
-  assign bus_case[3]    = ~accept & ahb_hready;
-  assign bus_case[4]    = ~accept & ~ahb_hready;
+  fra_port_bus_case u_bus_case (
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans_nonidle (ahb_htrans[1]),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hready         (ahb_hready),
+    .take_allowed       (take_allowed),
+    .take_address       (take_address),
+    .bus_case           (bus_case)
+  );
+
+  fra_port_bus_case u_late_bus_case (
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans_nonidle (ahb_htrans[1]),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hready         (ahb_hready),
+    .take_allowed       (take_allowed),
+    .take_address       (take_address),
+    .bus_case           (late_bus_case)
+  );
 
   always_comb begin
     decision_chosen = '0;
+    late_chosen     = '0;
     for (int c = 0; c < 5; c++) begin
       decision_chosen = decision_chosen | ({DECISION_BITS{bus_case[c]}} & decision_cases[c]);
+      late_chosen     = late_chosen | ({2{late_bus_case[c]}} & late_cases[c]);
     end
   end
 

@@ -159,9 +159,71 @@ module fra_port_line_buffers #(
   assign capture = allocation & {LINE_BUFFERS{fill_capture}};
 
   // buffer state
-  logic [LINE_BUFFERS-1:0] touch;
+  // The read state of the buffers (unread, pending and the least recently used order) is formed for
+  // both values of beat_read, which comes late from the AHB address compare, and beat_read only
+  // chooses between the two at the end. Formed after it, the read led through six gates into these
+  // registers and missed setup by 0.41 ns on the kit's cell library 0.1.4 (run 56).
+  typedef struct packed {
+    logic [LINE_BUFFERS-1:0]                   unread;
+    logic [LINE_BUFFERS-1:0]                   pending;
+    logic [LINE_BUFFERS-1:0][LINE_BUFFERS-1:0] older;
+  } read_state_t;
 
-  assign touch = capture | (beat_match & {LINE_BUFFERS{beat_read}});
+  function automatic read_state_t after_edge(input logic read);
+    read_state_t             next;
+    logic [LINE_BUFFERS-1:0] touch;
+    touch = capture | (beat_match & {LINE_BUFFERS{read}});
+    for (int n = 0; n < LINE_BUFFERS; n++) begin
+      next.unread[n]  = unread[n];
+      next.pending[n] = pending[n];
+      if (clear) begin
+        next.unread[n]  = 1'b0;
+        next.pending[n] = 1'b0;
+      end else if (capture[n]) begin
+        next.unread[n]  = ~fill_demand;
+        next.pending[n] = fill_demand & cache_enable & ~(|fill_error);
+      end else if (drop_sector && valid[n] && line[n][16:9] == sector) begin
+        next.unread[n]  = 1'b0;
+        next.pending[n] = 1'b0;
+      end else if (!cache_enable) begin
+        next.pending[n] = 1'b0;
+        if (read && beat_match[n]) begin
+          next.unread[n] = 1'b0;
+        end
+      end else if (read && beat_match[n] && unread[n]) begin
+        next.unread[n]  = 1'b0;
+        next.pending[n] = ~(|error[n]);
+      end else if (write_finish[n]) begin
+        next.pending[n] = 1'b0;
+      end
+    end
+
+    // least recently used order
+    for (int m = 0; m < LINE_BUFFERS; m++) begin
+      for (int k = 0; k < LINE_BUFFERS; k++) begin
+        next.older[m][k] = older[m][k];
+        if (m != k) begin
+          if (touch[m] && !touch[k]) begin
+            next.older[m][k] = 1'b0;
+          end else if (touch[k] && !touch[m]) begin
+            next.older[m][k] = 1'b1;
+          end
+        end
+      end
+    end
+    return next;
+  endfunction
+
+  read_state_t read_state_next;
+
+  fra_port_late_select #(
+    .WIDTH       ($bits(read_state_t)),
+    .SELECT_BITS (1)
+  ) u_read_select (
+    .choices ({after_edge(1'b1), after_edge(1'b0)}),
+    .select  (beat_read),
+    .chosen  (read_state_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,42 +236,16 @@ module fra_port_line_buffers #(
         end
       end
     end else begin
+      unread  <= read_state_next.unread;
+      pending <= read_state_next.pending;
       for (int b = 0; b < LINE_BUFFERS; b++) begin
+        older[b] <= read_state_next.older[b];
         if (clear) begin
-          valid[b]   <= 1'b0;
-          unread[b]  <= 1'b0;
-          pending[b] <= 1'b0;
+          valid[b] <= 1'b0;
         end else if (capture[b]) begin
-          valid[b]   <= 1'b1;
-          unread[b]  <= ~fill_demand;
-          pending[b] <= fill_demand & cache_enable & ~(|fill_error);
+          valid[b] <= 1'b1;
         end else if (drop_sector && valid[b] && line[b][16:9] == sector) begin
-          valid[b]   <= 1'b0;
-          unread[b]  <= 1'b0;
-          pending[b] <= 1'b0;
-        end else if (!cache_enable) begin
-          pending[b] <= 1'b0;
-          if (beat_read && beat_match[b]) begin
-            unread[b] <= 1'b0;
-          end
-        end else if (beat_read && beat_match[b] && unread[b]) begin
-          unread[b]  <= 1'b0;
-          pending[b] <= ~(|error[b]);
-        end else if (write_finish[b]) begin
-          pending[b] <= 1'b0;
-        end
-      end
-
-      // least recently used order
-      for (int i = 0; i < LINE_BUFFERS; i++) begin
-        for (int j = 0; j < LINE_BUFFERS; j++) begin
-          if (i != j) begin
-            if (touch[i] && !touch[j]) begin
-              older[i][j] <= 1'b0;
-            end else if (touch[j] && !touch[i]) begin
-              older[i][j] <= 1'b1;
-            end
-          end
+          valid[b] <= 1'b0;
         end
       end
     end

@@ -98,7 +98,6 @@ module fra_port_request_table #(
   logic [PREFETCHES-1:0] entry_query_match;
   logic [PREFETCHES-1:0] queued;
   logic [PREFETCHES-1:0] moved;
-  logic [PREFETCHES-1:0] presentable;
   logic [PREFETCHES-1:0] present_pick;
   logic [PREFETCHES-1:0] insert_pick;
   logic                  channel_free;
@@ -117,28 +116,50 @@ module fra_port_request_table #(
       moved[i] = queued[i] & demand_active & (entry_line[i] == req_demand_line);
     end
   end
-  assign presentable  = queued & ~fill_entry_match & ~moved;
   assign channel_free = ~req_prefetch_valid | req_prefetch_ack;
 
   // oldest entry that can go on the channel
-  always_comb begin
-    present_pick = '0;
-    for (int i = 0; i < PREFETCHES; i++) begin
+  // The pick is formed ahead for each pattern of fill compares, and the compares, which come late from
+  // the fill bus, only choose among the eight results. Formed after the compares, the pick led them
+  // through ten gates into the prefetch request line and missed setup by 0.10 ns on the kit's cell
+  // library 0.1.4 (run 56).
+  function automatic logic [PREFETCHES-1:0] oldest_of(input logic [PREFETCHES-1:0] candidates);
+    logic [PREFETCHES-1:0] pick;
+    pick = '0;
+    for (int e = 0; e < PREFETCHES; e++) begin
       logic oldest;
-      oldest = presentable[i];
-      for (int j = 0; j < PREFETCHES; j++) begin
-        if (j != i) begin
-          oldest = oldest & (~presentable[j] | entry_older[i][j]);
+      oldest = candidates[e];
+      for (int o = 0; o < PREFETCHES; o++) begin
+        if (o != e) begin
+          oldest = oldest & (~candidates[o] | entry_older[e][o]);
         end
       end
-      if (oldest && present_pick == '0) begin
-        present_pick[i] = 1'b1;
+      if (oldest && pick == '0) begin
+        pick[e] = 1'b1;
       end
     end
-    if (!channel_free) begin
-      present_pick = '0;
+    return pick;
+  endfunction
+
+  logic [(1 << PREFETCHES)-1:0][PREFETCHES-1:0] pick_for_fill;
+  logic [PREFETCHES-1:0]                        fill_pick;
+
+  always_comb begin
+    for (int v = 0; v < (1 << PREFETCHES); v++) begin
+      pick_for_fill[v] = oldest_of(queued & ~moved & ~PREFETCHES'(v));
     end
   end
+
+  fra_port_late_select #(
+    .WIDTH       (PREFETCHES),
+    .SELECT_BITS (PREFETCHES)
+  ) u_pick_select (
+    .choices (pick_for_fill),
+    .select  (fill_entry_match),
+    .chosen  (fill_pick)
+  );
+
+  assign present_pick = channel_free ? fill_pick : '0;
 
   always_comb begin
     insert_pick = '0;

@@ -26,6 +26,10 @@ module fra_port_slave #(
   output logic                    take_allowed,
   output logic [4:0][DECISION_BITS-1:0] decision_cases,
   input  logic [DECISION_BITS-1:0] decision_chosen,
+  // the read-data clock gate's enable and the line-buffer read of each bus case, {load, served_buffer},
+  // chosen outside from a compare of their own
+  output logic [4:0][1:0]         late_cases,
+  input  logic [1:0]              late_chosen,
 
   // request register
   output logic                    lookup_valid,
@@ -581,6 +585,11 @@ module fra_port_slave #(
   assign decision_cases[3] = decision_ready;
   assign decision_cases[4] = decision_wait;
   assign decision          = decision_chosen;
+  assign late_cases[0]     = {decision_take.load, decision_take.served_buffer};
+  assign late_cases[1]     = {decision_new.load, decision_new.served_buffer};
+  assign late_cases[2]     = {decision_write.load, decision_write.served_buffer};
+  assign late_cases[3]     = {decision_ready.load, decision_ready.served_buffer};
+  assign late_cases[4]     = {decision_wait.load, decision_wait.served_buffer};
 
   // data phase flag and response registers
   // The flag has no reset, so that a data phase open when the reset came ends with ERROR afterwards.
@@ -629,7 +638,7 @@ module fra_port_slave #(
 
   fra_clock_gate u_read_data_gate (
     .clk         (clk),
-    .enable      (decision.load),
+    .enable      (late_chosen[1]),
     .scan_enable (scan_en),
     .gated_clk   (read_data_clock)
   );
@@ -714,7 +723,7 @@ module fra_port_slave #(
   assign stage1_set      = stage1_address[10:5];
 
   // buffer reads and misses
-  assign beat_buffer_read = decision.served_buffer;
+  assign beat_buffer_read = late_chosen[0];
   assign miss_enter       = decision.enter_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin

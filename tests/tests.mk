@@ -14,7 +14,7 @@ TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TOP_VARIANT)/$(TEST_STAGE).odb
 
 .PHONY: scan-shift scan-shift-port scan-shift-top xcheck xcheck-port xcheck-top \
         mbist-netlist mbist-netlist-port mbist-netlist-top test-doc stream-two-buffers \
-        sram-faults sram-faults-bad
+        sram-faults sram-faults-bad port-equiv port-equiv-bad
 
 # Scan shift on both levels
 scan-shift: scan-shift-port scan-shift-top
@@ -56,6 +56,24 @@ sram-faults-bad:
 	if SRAM_FAULT_SWAP=1 scripts/sram_faults.sh $(TEST_WORK)/sram_faults_bad >$(TEST_WORK)/sram_faults_bad.log 2>&1; then \
 	  echo "sram-faults passed on swapped ways"; exit 1; fi
 	grep -E 'FAIL' $(TEST_WORK)/sram_faults_bad.log
+
+# The partition's RTL against release 1.0's (rtl/fra_port_bus_case.sv and the request table's late pick
+# restructure it without a change of function), and a copy whose read-data clock gate takes the
+# line-buffer read as its enable, where it must fail
+EQUIV_REVISION ?= 78741f9
+
+port-equiv:
+	scripts/rtl_equiv.sh $(EQUIV_REVISION) $(TEST_WORK)/port_equiv
+
+port-equiv-bad:
+	rm -rf $(TEST_WORK)/port_equiv_bad_rtl
+	mkdir -p $(TEST_WORK)/port_equiv_bad_rtl
+	cp rtl/*.sv $(TEST_WORK)/port_equiv_bad_rtl/
+	sed -i 's/(late_chosen\[1\]),/(late_chosen[0]),/' $(TEST_WORK)/port_equiv_bad_rtl/fra_port_slave.sv
+	! cmp -s rtl/fra_port_slave.sv $(TEST_WORK)/port_equiv_bad_rtl/fra_port_slave.sv
+	if scripts/rtl_equiv.sh $(EQUIV_REVISION) $(TEST_WORK)/port_equiv_bad $(TEST_WORK)/port_equiv_bad_rtl \
+	  >$(TEST_WORK)/port_equiv_bad.log 2>&1; then echo "port-equiv passed on a changed clock gate enable"; exit 1; fi
+	grep -E 'RTL EQUIV FAIL' $(TEST_WORK)/port_equiv_bad.log
 
 # Chain tables of the test description
 test-doc:
