@@ -268,14 +268,15 @@ module fra_port #(
   logic                    beat_buffered;
   logic [63:0]             beat_buffer_data;
   logic                    beat_buffer_error;
-  logic                    beat_buffer_read;
   logic                    miss_enter;
   logic [21:3]             take_address;
   logic                    take_allowed;
   logic [4:0][DECISION_BITS-1:0] decision_cases;
   logic [DECISION_BITS-1:0] decision_chosen;
   logic [4:0][1:0]         late_cases;
-  logic [1:0]              late_chosen;
+  logic                    read_data_load;
+  logic [4:0]              late_bus_case;
+  logic [1:0]              read_other;
   logic                    miss_valid;
   logic [16:0]             miss_line;
   logic                    hit_valid;
@@ -302,7 +303,7 @@ module fra_port #(
     .decision_cases      (decision_cases),
     .decision_chosen     (decision_chosen),
     .late_cases          (late_cases),
-    .late_chosen         (late_chosen),
+    .read_data_load      (read_data_load),
     .lookup_valid        (lookup_valid),
     .lookup_accepted     (lookup_accepted),
     .lookup_address      (lookup_address),
@@ -318,7 +319,6 @@ module fra_port #(
     .beat_buffered       (beat_buffered),
     .beat_buffer_data    (beat_buffer_data),
     .beat_buffer_error   (beat_buffer_error),
-    .beat_buffer_read    (beat_buffer_read),
     .miss_enter          (miss_enter),
     .miss_valid          (miss_valid),
     .miss_line           (miss_line),
@@ -368,7 +368,9 @@ module fra_port #(
     .beat_buffered   (beat_buffered),
     .beat_data       (beat_buffer_data),
     .beat_error      (beat_buffer_error),
-    .beat_read       (beat_buffer_read),
+    .beat_taken      (late_bus_case[0]),
+    .beat_read_taken (late_cases[0][0]),
+    .beat_read_other (read_other[0]),
     .write_pending   (write_pending),
     .check_buffer    (check_index),
     .check_line      (check_line),
@@ -487,10 +489,14 @@ module fra_port #(
   // trees and each result crosses the partition once.
 
   // bus case of the coming edge, in the slave's order: take, new, write, ready, wait
-  // Two instances of the same compare: one selects the slave's whole next state, the other only its two
-  // latest bits, the read-data clock gate's enable and the line-buffer read (fra_port_bus_case).
+  // The compare of HADDR with the expected beat is the latest signal of the partition. One instance
+  // of it selects the slave's whole next state. A second instance only decides whether the expected
+  // beat is taken, and that decision chooses at the very end between two values formed ahead: the
+  // read-data clock gate's enable and the line buffers' read state, each for a taken beat and for any
+  // other bus case (fra_port_bus_case, fra_port_late_select).
   logic [4:0] bus_case;
-  logic [4:0] late_bus_case;
+  logic       accept;
+  logic [4:1] other_case;
 
   fra_port_bus_case u_bus_case (
     .ahb_hsel           (ahb_hsel),
@@ -516,12 +522,34 @@ module fra_port #(
 
   always_comb begin
     decision_chosen = '0;
-    late_chosen     = '0;
     for (int c = 0; c < 5; c++) begin
       decision_chosen = decision_chosen | ({DECISION_BITS{bus_case[c]}} & decision_cases[c]);
-      late_chosen     = late_chosen | ({2{late_bus_case[c]}} & late_cases[c]);
     end
   end
+
+  // {load, served_buffer} of the bus case when the expected beat is not taken: an accepted read is
+  // then a new lookup
+  assign accept        = ahb_hready & ahb_hsel & ahb_htrans[1];
+  assign other_case[1] = accept & ~ahb_hwrite;
+  assign other_case[2] = accept & ahb_hwrite;
+  assign other_case[3] = ~accept & ahb_hready;
+  assign other_case[4] = ~accept & ~ahb_hready;
+
+  always_comb begin
+    read_other = '0;
+    for (int c = 1; c < 5; c++) begin
+      read_other = read_other | ({2{other_case[c]}} & late_cases[c]);
+    end
+  end
+
+  fra_port_late_select #(
+    .WIDTH       (1),
+    .SELECT_BITS (1)
+  ) u_load_select (
+    .choices ({late_cases[0][1], read_other[1]}),
+    .select  (late_bus_case[0]),
+    .chosen  (read_data_load)
+  );
 
   assign demand_raise = (miss_enter | beat_waiting) & demand_allowed;
 
@@ -535,8 +563,8 @@ module fra_port #(
   assign fill_waiting_match = fill_beat_match & beat_waiting;
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      fill_entry_match[i] = fill_valid & entry_valid[i] & (fill_line == entry_line[i]);
+    for (int entry = 0; entry < 3; entry++) begin
+      fill_entry_match[entry] = fill_valid & entry_valid[entry] & (fill_line == entry_line[entry]);
     end
     fill_buffered = 1'b0;
     for (int b = 0; b < LINE_BUFFERS; b++) begin

@@ -31,7 +31,10 @@ module fra_port_line_buffers #(
   output logic                    beat_buffered,
   output logic [63:0]             beat_data,
   output logic                    beat_error,
-  input  logic                    beat_read,
+  // the beat's buffer read, given late as two values and whether the expected beat is taken
+  input  logic                    beat_taken,
+  input  logic                    beat_read_taken,
+  input  logic                    beat_read_other,
 
   output logic [LINE_BUFFERS-1:0] write_pending,
   input  logic [INDEX_BITS-1:0]   check_buffer,
@@ -159,10 +162,11 @@ module fra_port_line_buffers #(
   assign capture = allocation & {LINE_BUFFERS{fill_capture}};
 
   // buffer state
-  // The read state of the buffers (unread, pending and the least recently used order) is formed for
-  // both values of beat_read, which comes late from the AHB address compare, and beat_read only
-  // chooses between the two at the end. Formed after it, the read led through six gates into these
-  // registers and missed setup by 0.41 ns on the kit's cell library 0.1.4 (run 56).
+  // The read state of the buffers (unread, pending and the least recently used order) is formed ahead
+  // for the read of a taken beat and for the read of any other bus case, and beat_taken, which comes
+  // late from the AHB address compare, only chooses between the two at the end. Formed after the read,
+  // the compare led through six gates into these registers and missed setup by 0.41 ns on the kit's
+  // cell library 0.1.4 (run 56).
   typedef struct packed {
     logic [LINE_BUFFERS-1:0]                   unread;
     logic [LINE_BUFFERS-1:0]                   pending;
@@ -220,8 +224,8 @@ module fra_port_line_buffers #(
     .WIDTH       ($bits(read_state_t)),
     .SELECT_BITS (1)
   ) u_read_select (
-    .choices ({after_edge(1'b1), after_edge(1'b0)}),
-    .select  (beat_read),
+    .choices ({after_edge(beat_read_taken), after_edge(beat_read_other)}),
+    .select  (beat_taken),
     .chosen  (read_state_next)
   );
 

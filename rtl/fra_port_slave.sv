@@ -27,9 +27,9 @@ module fra_port_slave #(
   output logic [4:0][DECISION_BITS-1:0] decision_cases,
   input  logic [DECISION_BITS-1:0] decision_chosen,
   // the read-data clock gate's enable and the line-buffer read of each bus case, {load, served_buffer},
-  // chosen outside from a compare of their own
+  // chosen outside, and the enable as chosen
   output logic [4:0][1:0]         late_cases,
-  input  logic [1:0]              late_chosen,
+  input  logic                    read_data_load,
 
   // request register
   output logic                    lookup_valid,
@@ -51,7 +51,6 @@ module fra_port_slave #(
   input  logic                    beat_buffered,
   input  logic [63:0]             beat_buffer_data,
   input  logic                    beat_buffer_error,
-  output logic                    beat_buffer_read,
   output logic                    miss_enter,
 
   output logic                    miss_valid,
@@ -638,7 +637,7 @@ module fra_port_slave #(
 
   fra_clock_gate u_read_data_gate (
     .clk         (clk),
-    .enable      (late_chosen[1]),
+    .enable      (read_data_load),
     .scan_enable (scan_en),
     .gated_clk   (read_data_clock)
   );
@@ -722,8 +721,7 @@ module fra_port_slave #(
   assign lookup_address  = stage0_address;
   assign stage1_set      = stage1_address[10:5];
 
-  // buffer reads and misses
-  assign beat_buffer_read = late_chosen[0];
+  // misses
   assign miss_enter       = decision.enter_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -58,8 +58,8 @@ sram-faults-bad:
 	grep -E 'FAIL' $(TEST_WORK)/sram_faults_bad.log
 
 # The partition's RTL against release 1.0's (rtl/fra_port_bus_case.sv and the request table's late pick
-# restructure it without a change of function), and a copy whose read-data clock gate takes the
-# line-buffer read as its enable, where it must fail
+# restructure it without a change of function), and a copy whose read-data clock gate's enable
+# swaps its taken and other choices, where it must fail
 EQUIV_REVISION ?= 78741f9
 
 port-equiv:
@@ -69,10 +69,11 @@ port-equiv-bad:
 	rm -rf $(TEST_WORK)/port_equiv_bad_rtl
 	mkdir -p $(TEST_WORK)/port_equiv_bad_rtl
 	cp rtl/*.sv $(TEST_WORK)/port_equiv_bad_rtl/
-	sed -i 's/(late_chosen\[1\]),/(late_chosen[0]),/' $(TEST_WORK)/port_equiv_bad_rtl/fra_port_slave.sv
-	! cmp -s rtl/fra_port_slave.sv $(TEST_WORK)/port_equiv_bad_rtl/fra_port_slave.sv
+	sed -i 's/({late_cases\[0\]\[1\], read_other\[1\]})/({read_other[1], late_cases[0][1]})/' \
+	  $(TEST_WORK)/port_equiv_bad_rtl/fra_port.sv
+	! cmp -s rtl/fra_port.sv $(TEST_WORK)/port_equiv_bad_rtl/fra_port.sv
 	if scripts/rtl_equiv.sh $(EQUIV_REVISION) $(TEST_WORK)/port_equiv_bad $(TEST_WORK)/port_equiv_bad_rtl \
-	  >$(TEST_WORK)/port_equiv_bad.log 2>&1; then echo "port-equiv passed on a changed clock gate enable"; exit 1; fi
+	  >$(TEST_WORK)/port_equiv_bad.log 2>&1; then echo "port-equiv passed on a swapped clock gate enable"; exit 1; fi
 	grep -E 'RTL EQUIV FAIL' $(TEST_WORK)/port_equiv_bad.log
 
 # Chain tables of the test description
