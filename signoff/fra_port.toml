@@ -37,7 +37,7 @@ sdc = ["sdc/fra_port/shift.sdc"]
 # the top's side is longest or shortest
 [[timing.port]]
 name = "ahb_*"
-input_ns = [-0.15, 3.7]
+input_ns = [-0.15, 3.75]
 output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -45,19 +45,19 @@ load_ff = 20
 [[timing.port]]
 name = ["req_demand_valid", "req_demand_line*", "req_prefetch_valid", "req_prefetch_line*", "req_demand_ack", "req_prefetch_ack"]
 input_ns = [0.0, 3.3]
-output_ns = [0.0, 5.9]
+output_ns = [0.0, 6.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "fill_*"
-input_ns = [0.0, 3.4]
+input_ns = [-0.1, 3.1]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0.0, 3.8]
+input_ns = [-0.1, 3.95]
 output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -70,7 +70,7 @@ load_ff = 20
 
 [[timing.port]]
 name = ["mbist_*", "scan_in*", "scan_out*", "scan_en", "test_mode"]
-input_ns = [0.0, 5.4]
+input_ns = [0.0, 5.6]
 output_ns = [0.0, 6.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
