@@ -495,8 +495,6 @@ module fra_port #(
   // read-data clock gate's enable and the line buffers' read state, each for a taken beat and for any
   // other bus case (fra_port_bus_case, fra_port_late_select).
   logic [4:0] bus_case;
-  logic       accept;
-  logic [4:1] other_case;
 
   fra_port_bus_case u_bus_case (
     .ahb_hsel           (ahb_hsel),
@@ -527,20 +525,11 @@ module fra_port #(
     end
   end
 
-  // {load, served_buffer} of the bus case when the expected beat is not taken: an accepted read is
-  // then a new lookup
-  assign accept        = ahb_hready & ahb_hsel & ahb_htrans[1];
-  assign other_case[1] = accept & ~ahb_hwrite;
-  assign other_case[2] = accept & ahb_hwrite;
-  assign other_case[3] = ~accept & ahb_hready;
-  assign other_case[4] = ~accept & ~ahb_hready;
-
-  always_comb begin
-    read_other = '0;
-    for (int c = 1; c < 5; c++) begin
-      read_other = read_other | ({2{other_case[c]}} & late_cases[c]);
-    end
-  end
+  // {load, served_buffer} when the expected beat is not taken. The slave sets either bit in a free
+  // data phase only for a taken beat; otherwise they come from the beat's state alone and are the same
+  // in every bus case but take, so the new-lookup case stands for all four and both choices come from
+  // registers only (make port-equiv proves the partition with this choice equal to release 1.0's RTL).
+  assign read_other = late_cases[1];
 
   fra_port_late_select #(
     .WIDTH       (1),
