@@ -273,10 +273,13 @@ module fra_port #(
   logic                    take_allowed;
   logic [4:0][DECISION_BITS-1:0] decision_cases;
   logic [DECISION_BITS-1:0] decision_chosen;
-  logic [4:0][1:0]         late_cases;
+  logic [2:0]              late_take;
+  logic [2:0]              late_other;
   logic                    read_data_load;
   logic [4:0]              late_bus_case;
-  logic [1:0]              read_other;
+  logic [4:0]              address_bus_case;
+  logic                    accept;
+  logic [4:1]              other_case;
   logic                    miss_valid;
   logic [16:0]             miss_line;
   logic                    hit_valid;
@@ -302,8 +305,11 @@ module fra_port #(
     .take_allowed        (take_allowed),
     .decision_cases      (decision_cases),
     .decision_chosen     (decision_chosen),
-    .late_cases          (late_cases),
+    .late_take           (late_take),
+    .late_other          (late_other),
     .read_data_load      (read_data_load),
+    .address_taken       (address_bus_case[0]),
+    .other_case          (other_case),
     .lookup_valid        (lookup_valid),
     .lookup_accepted     (lookup_accepted),
     .lookup_address      (lookup_address),
@@ -319,7 +325,6 @@ module fra_port #(
     .beat_buffered       (beat_buffered),
     .beat_buffer_data    (beat_buffer_data),
     .beat_buffer_error   (beat_buffer_error),
-    .miss_enter          (miss_enter),
     .miss_valid          (miss_valid),
     .miss_line           (miss_line),
     .hit_valid           (hit_valid),
@@ -369,8 +374,8 @@ module fra_port #(
     .beat_data       (beat_buffer_data),
     .beat_error      (beat_buffer_error),
     .beat_taken      (late_bus_case[0]),
-    .beat_read_taken (late_cases[0][0]),
-    .beat_read_other (read_other[0]),
+    .beat_read_taken (late_take[1]),
+    .beat_read_other (late_other[1]),
     .write_pending   (write_pending),
     .check_buffer    (check_index),
     .check_line      (check_line),
@@ -489,11 +494,12 @@ module fra_port #(
   // trees and each result crosses the partition once.
 
   // bus case of the coming edge, in the slave's order: take, new, write, ready, wait
-  // The compare of HADDR with the expected beat is the latest signal of the partition. One instance
-  // of it selects the slave's whole next state. A second instance only decides whether the expected
-  // beat is taken, and that decision chooses at the very end between two values formed ahead: the
-  // read-data clock gate's enable and the line buffers' read state, each for a taken beat and for any
-  // other bus case (fra_port_bus_case, fra_port_late_select).
+  // The compare of HADDR with the expected beat is the latest signal of the partition, and it is made
+  // three times. One instance selects the slave's whole next state among the five cases. The other
+  // two only decide whether the expected beat is taken, and that decision chooses at the very end
+  // between two values formed ahead: for u_late_bus_case the read-data clock gate's enable, the miss
+  // that raises the demand and the line buffers' read state, and for u_address_bus_case the slave's
+  // beat and lookup addresses (fra_port_bus_case, fra_port_late_select).
   logic [4:0] bus_case;
 
   fra_port_bus_case u_bus_case (
@@ -518,6 +524,17 @@ module fra_port #(
     .bus_case           (late_bus_case)
   );
 
+  fra_port_bus_case u_address_bus_case (
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans_nonidle (ahb_htrans[1]),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hready         (ahb_hready),
+    .take_allowed       (take_allowed),
+    .take_address       (take_address),
+    .bus_case           (address_bus_case)
+  );
+
   always_comb begin
     decision_chosen = '0;
     for (int c = 0; c < 5; c++) begin
@@ -525,19 +542,23 @@ module fra_port #(
     end
   end
 
-  // {load, served_buffer} when the expected beat is not taken. The slave sets either bit in a free
-  // data phase only for a taken beat; otherwise they come from the beat's state alone and are the same
-  // in every bus case but take, so the new-lookup case stands for all four and both choices come from
-  // registers only (make port-equiv proves the partition with this choice equal to release 1.0's RTL).
-  assign read_other = late_cases[1];
+  // the bus cases other than take, without the compare: an accepted read not taken is a new lookup
+  assign accept        = ahb_hready & ahb_hsel & ahb_htrans[1];
+  assign other_case[1] = accept & ~ahb_hwrite;
+  assign other_case[2] = accept & ahb_hwrite;
+  assign other_case[3] = ~accept & ahb_hready;
+  assign other_case[4] = ~accept & ~ahb_hready;
 
+  // {load, enter_waiting} for a taken beat and for any other bus case (the slave forms both from
+  // registers only), chosen by the compare (make port-equiv proves the partition with this choice
+  // equal to release 1.0's RTL)
   fra_port_late_select #(
-    .WIDTH       (1),
+    .WIDTH       (2),
     .SELECT_BITS (1)
   ) u_load_select (
-    .choices ({late_cases[0][1], read_other[1]}),
+    .choices ({{late_take[2], late_take[0]}, {late_other[2], late_other[0]}}),
     .select  (late_bus_case[0]),
-    .chosen  (read_data_load)
+    .chosen  ({read_data_load, miss_enter})
   );
 
   assign demand_raise = (miss_enter | beat_waiting) & demand_allowed;

@@ -26,10 +26,15 @@ module fra_port_slave #(
   output logic                    take_allowed,
   output logic [4:0][DECISION_BITS-1:0] decision_cases,
   input  logic [DECISION_BITS-1:0] decision_chosen,
-  // the read-data clock gate's enable and the line-buffer read of each bus case, {load, served_buffer},
-  // chosen outside, and the enable as chosen
-  output logic [4:0][1:0]         late_cases,
+  // {load, served_buffer, enter_waiting} for a taken beat and for any other bus case, chosen outside,
+  // and the read-data clock gate's enable as chosen
+  output logic [2:0]              late_take,
+  output logic [2:0]              late_other,
   input  logic                    read_data_load,
+  // the beat and lookup addresses are chosen here: whether the expected beat is taken, from a compare
+  // of its own, and the other bus cases (new, write, ready, wait) without the compare
+  input  logic                    address_taken,
+  input  logic [4:1]              other_case,
 
   // request register
   output logic                    lookup_valid,
@@ -51,7 +56,6 @@ module fra_port_slave #(
   input  logic                    beat_buffered,
   input  logic [63:0]             beat_buffer_data,
   input  logic                    beat_buffer_error,
-  output logic                    miss_enter,
 
   output logic                    miss_valid,
   output logic [16:0]             miss_line,
@@ -584,11 +588,40 @@ module fra_port_slave #(
   assign decision_cases[3] = decision_ready;
   assign decision_cases[4] = decision_wait;
   assign decision          = decision_chosen;
-  assign late_cases[0]     = {decision_take.load, decision_take.served_buffer};
-  assign late_cases[1]     = {decision_new.load, decision_new.served_buffer};
-  assign late_cases[2]     = {decision_write.load, decision_write.served_buffer};
-  assign late_cases[3]     = {decision_ready.load, decision_ready.served_buffer};
-  assign late_cases[4]     = {decision_wait.load, decision_wait.served_buffer};
+
+  // The late bits and the addresses, for a taken beat and for the other bus cases
+  // In a free data phase the slave sets load, served_buffer and enter_waiting only for a taken beat;
+  // otherwise they come from the beat's state alone and are the same in every bus case but take, so
+  // the new-lookup case stands for all four. The addresses differ between the other cases, which
+  // other_case chooses without the HADDR compare, and the compare of address_taken chooses last.
+  // Chosen among all five cases after the compare, the beat address missed setup by 0.20 ns and the
+  // miss that raises the demand by 0.22 ns (run 60).
+  logic [21:3] beat_address_other;
+  logic [21:3] stage0_address_other;
+  logic [21:3] beat_address_next;
+  logic [21:3] stage0_address_next;
+
+  assign late_take  = {decision_take.load, decision_take.served_buffer, decision_take.enter_waiting};
+  assign late_other = {decision_new.load, decision_new.served_buffer, decision_new.enter_waiting};
+
+  assign beat_address_other   = ({19{other_case[1]}} & decision_new.beat_address)
+                              | ({19{other_case[2]}} & decision_write.beat_address)
+                              | ({19{other_case[3]}} & decision_ready.beat_address)
+                              | ({19{other_case[4]}} & decision_wait.beat_address);
+  assign stage0_address_other = ({19{other_case[1]}} & decision_new.stage0_address)
+                              | ({19{other_case[2]}} & decision_write.stage0_address)
+                              | ({19{other_case[3]}} & decision_ready.stage0_address)
+                              | ({19{other_case[4]}} & decision_wait.stage0_address);
+
+  fra_port_late_select #(
+    .WIDTH       (38),
+    .SELECT_BITS (1)
+  ) u_address_select (
+    .choices ({{decision_take.beat_address, decision_take.stage0_address},
+               {beat_address_other, stage0_address_other}}),
+    .select  (address_taken),
+    .chosen  ({beat_address_next, stage0_address_next})
+  );
 
   // data phase flag and response registers
   // The flag has no reset, so that a data phase open when the reset came ends with ERROR afterwards.
@@ -675,7 +708,7 @@ module fra_port_slave #(
     if (!rst_n) begin
       beat_address <= '0;
     end else begin
-      beat_address <= decision.beat_address;
+      beat_address <= beat_address_next;
     end
   end
 
@@ -711,7 +744,7 @@ module fra_port_slave #(
   end
 
   always_ff @(posedge clk) begin
-    stage0_address <= decision.stage0_address;
+    stage0_address <= stage0_address_next;
     stage1_address <= stage0_address;
     stage2_address <= stage1_address;
   end
@@ -720,9 +753,6 @@ module fra_port_slave #(
   assign lookup_accepted = stage0_bound;
   assign lookup_address  = stage0_address;
   assign stage1_set      = stage1_address[10:5];
-
-  // misses
-  assign miss_enter       = decision.enter_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

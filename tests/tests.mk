@@ -69,7 +69,7 @@ port-equiv-bad:
 	rm -rf $(TEST_WORK)/port_equiv_bad_rtl
 	mkdir -p $(TEST_WORK)/port_equiv_bad_rtl
 	cp rtl/*.sv $(TEST_WORK)/port_equiv_bad_rtl/
-	sed -i 's/({late_cases\[0\]\[1\], read_other\[1\]})/({read_other[1], late_cases[0][1]})/' \
+	sed -i 's/({{late_take\[2\], late_take\[0\]}, {late_other\[2\], late_other\[0\]}})/({{late_other[2], late_other[0]}, {late_take[2], late_take[0]}})/' \
 	  $(TEST_WORK)/port_equiv_bad_rtl/fra_port.sv
 	! cmp -s rtl/fra_port.sv $(TEST_WORK)/port_equiv_bad_rtl/fra_port.sv
 	if scripts/rtl_equiv.sh $(EQUIV_REVISION) $(TEST_WORK)/port_equiv_bad $(TEST_WORK)/port_equiv_bad_rtl \

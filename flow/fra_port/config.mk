@@ -36,11 +36,12 @@ export SYNTH_HIERARCHICAL     = 1
 # placed beside the read registers they read. The front end names a module once for each instance.
 KEEP_PAIRS    = $(foreach index,0 1,fra_port_way_pair$$fra_port.u_pair$(index))
 KEEP_COMPARES = $(foreach index,0 1 2 3 4,fra_port_bist_compare$$fra_port.u_compare$(index))
-# The two bus-case compares and the late selects of the request table and the line buffers stay at the
-# ends of their paths (rtl/fra_port_bus_case.sv, rtl/fra_port_late_select.sv).
-KEEP_LATE     = fra_port_bus_case$$fra_port.u_bus_case fra_port_bus_case$$fra_port.u_late_bus_case \
+# The three bus-case compares and the late selects of the slave, the request table and the line buffers
+# stay at the ends of their paths (rtl/fra_port_bus_case.sv, rtl/fra_port_late_select.sv).
+KEEP_LATE     = $(foreach instance,u_bus_case u_late_bus_case u_address_bus_case,fra_port_bus_case$$fra_port.$(instance)) \
                 fra_port_late_select$$fra_port.u_request_table.u_pick_select \
-                fra_port_late_select$$fra_port.u_line_buffers.u_read_select fra_port_late_select$$fra_port.u_load_select
+                fra_port_late_select$$fra_port.u_line_buffers.u_read_select fra_port_late_select$$fra_port.u_load_select \
+                fra_port_late_select$$fra_port.u_slave.u_address_select
 export SYNTH_KEEP_MODULES = $(KEEP_PAIRS) $(KEEP_COMPARES) $(KEEP_LATE) fra_port_block_increment$$fra_port.u_slave.u_next_block
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7300
