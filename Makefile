@@ -109,15 +109,15 @@ top-handoff:
 	$(MAKE) top-finish
 	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=base \
 	  --out build/signoff/creamery_fra_base
-	$(MAKE) top-eco FLOW_VARIANT=base ECO_VARIANT=eco ECO_REPAIRS="antennagates clockwire scanclock feeds hold setup antennas" \
+	$(MAKE) top-eco FLOW_VARIANT=base ECO_VARIANT=eco ECO_REPAIRS="antennagates clockwire scanclock feeds sigfanout hold setup antennas" \
 	  ECO_PARASITICS=build/signoff/creamery_fra_base/parasitics ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=eco \
 	  --out build/signoff/creamery_fra_eco
-	$(MAKE) top-eco FLOW_VARIANT=eco ECO_VARIANT=eco2 ECO_REPAIRS="antennagates portskew setup hold holdpins" \
+	$(MAKE) top-eco FLOW_VARIANT=eco ECO_VARIANT=eco2 ECO_REPAIRS="antennagates portskew sigfanout setup hold holdpins" \
 	  ECO_PARASITICS=build/signoff/creamery_fra_eco/parasitics ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 	$(SIGNOFF) run signoff/creamery_fra.toml --only parasitics -j $(JOBS) -D variant=eco2 \
 	  --out build/signoff/creamery_fra_eco2
-	$(MAKE) top-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="antennagates portskew setup hold holdpins" \
+	$(MAKE) top-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="antennagates portskew sigfanout setup hold holdpins" \
 	  ECO_PARASITICS=build/signoff/creamery_fra_eco2/parasitics ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 
 handoff:

@@ -451,6 +451,57 @@ if {"portskew" in $::env(ECO_REPAIRS)} {
   }
 }
 
+# In run 60 the top's repair after global routing left five signal buffers (wire and load_slew
+# buffers on request lines from the partitions into the arbiter) over IHP's fanout limit of 8, up to
+# 12 gate loads besides the antenna diodes, and sign-off failed the top on fanout. A signal buffer
+# with more than 8 loads that are not diodes keeps the 8 westmost, and copies of it on the same
+# input net take the rest, 8 each, placed at the centre of their loads. The diodes stay on the
+# buffer's own net. Timing repair and legalization in the round come after.
+if {"sigfanout" in $::env(ECO_REPAIRS)} {
+  set split {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match sg13g2_buf_* [$master getName]]} continue
+    set output [$inst findITerm X]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [$input getNet] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal] || [string match *antenna* [[[$pin getInst] getMaster] getName]]} continue
+      lappend loads [list [lindex [$pin getAvgXY] 1] $pin]
+    }
+    if {[llength $loads] > 8} { lappend split [list $inst [lsort -integer -index 0 $loads]] }
+  }
+  set copies 0
+  foreach entry $split {
+    lassign $entry inst loads
+    set input [[$inst findITerm A] getNet]
+    for {set first 8} {$first < [llength $loads]} {incr first 8} {
+      set copy [odb::dbInst_create $block [$inst getMaster] "sigbuf_copy_[incr copies]"]
+      set copy_net [odb::dbNet_create $block "signet_copy_$copies"]
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      set group [lrange $loads $first [expr {$first + 7}]]
+      foreach load $group {
+        set pin [lindex $load 1]
+        $pin disconnect
+        $pin connect $copy_net
+        lassign [$pin getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+    }
+    puts "sigfanout: [$inst getName] ([[$inst getMaster] getName]): [llength $loads] loads, copies up to sigbuf_copy_$copies"
+  }
+  puts "sigfanout: [llength $split] buffers over 8 loads, $copies copies"
+}
+
 # Setup is repaired by sizing alone: rebuffering reads the incremental global routes, which
 # stopped it on a net with a route to one pin of two (RSZ-0074). Pin swaps are left out: a swapped
 # pin no longer matches the parasitics read for its net, so the round judged them on wrong loads,
