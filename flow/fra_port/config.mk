@@ -61,6 +61,10 @@ export PARTITION_UTILIZATION = 0.56
 # where run 43 grew to 402,075 um2 (56.23%) but missed setup by 0.116 ns on the read-data clock
 # gate's enable, which the ECO's skew repair now takes (flow/scripts/eco.tcl).
 export PORT_CELL_GROWTH      = 1.546
+# The late selects of release 1.1 added cells, and run 60's core took 422 rows, which made the die
+# 7.276 mm2 against its 7.27 mm2 goal. 421 rows give 7.262 mm2 (flow/scripts/port_core.tcl); run 60's
+# routed cells (411,530 um2) would fill them to 56.74%.
+export PORT_MAX_ROWS         = 421
 
 export MACRO_PLACEMENT_TCL   = flow/scripts/port_macros.tcl
 export MACRO_PLACE_HALO      = 2 2

@@ -35,6 +35,13 @@ set core_width [expr {floor(($::env(PARTITION_WIDTH) - 2 * $margin_x) / $site_wi
 set routed_area [expr {$cell_area * $::env(PORT_CELL_GROWTH) + $macro_area}]
 set core_area [expr {$routed_area / $::env(PARTITION_UTILIZATION)}]
 set rows [expr {int(floor($core_area / $core_width / $row_height + 1e-9))}]
+# The die goal bounds the partition's height: at 421 rows the block is 3,801.60 x 1,910.16 um
+# (7.262 mm2), and at 422 rows (run 60) 7.276 mm2, over the 7.27 mm2 goal. A core that the
+# utilization target would make taller takes PORT_MAX_ROWS, and its utilization comes out higher.
+if {[info exists ::env(PORT_MAX_ROWS)] && $rows > $::env(PORT_MAX_ROWS)} {
+  puts "Core rows $rows for the utilization target, held at PORT_MAX_ROWS $::env(PORT_MAX_ROWS)"
+  set rows $::env(PORT_MAX_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 
 set die_width [expr {$core_width + 2 * $margin_x}]
