@@ -37,14 +37,14 @@ sdc = ["sdc/fra_port/shift.sdc"]
 # the top's side is longest or shortest
 [[timing.port]]
 name = "ahb_*"
-input_ns = [-0.15, 3.75]
+input_ns = [-0.25, 3.75]
 output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = ["req_demand_valid", "req_demand_line*", "req_prefetch_valid", "req_prefetch_line*", "req_demand_ack", "req_prefetch_ack"]
-input_ns = [0.0, 3.3]
+input_ns = [-0.1, 3.3]
 output_ns = [0.0, 6.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -58,7 +58,7 @@ load_ff = 20
 [[timing.port]]
 name = "ctl_*"
 input_ns = [-0.1, 3.95]
-output_ns = [0.0, 3.3]
+output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -17,14 +17,14 @@ array set port_class {
 }
 
 array set port_budget {
-  ahb_in      {-0.15 3.75}
+  ahb_in      {-0.25 3.75}
   ahb_out     {0.0 3.6}
   fill_in     {-0.1 3.1}
   request_out {0.0 6.2}
-  ack_in      {0.0 3.3}
+  ack_in      {-0.1 3.3}
   control_in  {-0.1 3.95}
   reset_in    {0.0 3.5}
-  done_out    {0.0 3.3}
+  done_out    {0.0 3.4}
   test_in     {0.0 5.6}
   test_out    {0.0 6.2}
 }
