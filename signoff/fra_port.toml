@@ -37,7 +37,7 @@ sdc = ["sdc/fra_port/shift.sdc"]
 # the top's side is longest or shortest
 [[timing.port]]
 name = "ahb_*"
-input_ns = [-0.25, 3.75]
+input_ns = [-0.15, 3.75]
 output_ns = [0.0, 3.6]
 driver = "sg13g2_buf_4"
 load_ff = 20

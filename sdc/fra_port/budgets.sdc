@@ -17,7 +17,7 @@ array set port_class {
 }
 
 array set port_budget {
-  ahb_in      {-0.25 3.75}
+  ahb_in      {-0.15 3.75}
   ahb_out     {0.0 3.6}
   fill_in     {-0.1 3.1}
   request_out {0.0 6.2}
