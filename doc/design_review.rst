@@ -298,12 +298,14 @@ order was changed before the work began.
        walk (model checking finding 4).
      - A structural change on the request path would first go into both
        Murphi models and get a finding here. None was made: the request
-       outputs were worked by port buffers and the budget, and the RTL is
-       unchanged. In the closing run (run 56) the top's side of
-       ``u_port0``'s request outputs still takes 6.113 ns of their 5.9 ns.
-     - the locked bench and its latency figures in run 56 (hit 4, miss 13,
-       contended miss 32 cycles); ``make model`` was not run, since no
-       protocol changed
+       outputs were worked by port buffers and the budget (6.2 ns). The RTL
+       changes of release 1.1 move late selects to the ends of their paths
+       in the slave, the line buffers and the request table's pick; they
+       change no cycle, and ``make port-equiv`` proves the partition equal
+       to release 1.0's RTL.
+     - the locked bench and its latency figures in the closing run (hit 4,
+       miss 13, contended miss 32 cycles) and ``make port-equiv``; ``make
+       model`` was not run, since no protocol changed
    * - V2
      - serious
      - A budget check counted from the top's mean register arrival, while
@@ -316,9 +318,9 @@ order was changed before the work began.
        register mean, checks the latest arrivals at slow against the
        maximum budgets and the earliest at fast against the minimum ones,
        in func, mbist and shift.
-     - ``make budget-check`` in run 56 (6 of 80 figures miss, listed in
-       the pending list), and its bad input (request budget narrowed to
-       4.0 ns), which fails in all four placements
+     - ``make budget-check`` in the closing run (the runs table and the
+       plan's Timing budgets give its figures), and its bad input (request
+       budget narrowed to 4.0 ns), which fails in all four placements
    * - V3
      - serious
      - The top's SDC already derates every cell delay by 5%, and that

@@ -440,7 +440,8 @@ Timing budgets
 Every mode uses 220 ps of setup and 50 ps of hold uncertainty and 5% OCV, which
 leaves 7.08 ns for a setup path. Port budgets count from the mean clock
 arrival at the registers of the level and are the same in every mode. Their
-minimum delays are 0, except the partition's AHB inputs (-0.15 ns).
+minimum delays are 0, except the partition's AHB inputs (-0.15 ns) and its
+``fill_*``, ``ctl_*`` and acknowledge inputs (-0.1 ns).
 
 The top's pins take the specification's budgets unchanged. The constraints by
 interface and sign-off's limits agree with them:
@@ -476,82 +477,71 @@ partition, 7.08 ns less the budget.
 ================  ======  ======  ======  ====================================
 partition port    min.    max.    inside  path outside
 ================  ======  ======  ======  ====================================
-``ahb_*`` in      -0.15   3.7     3.38    3.3 at the top's pin, a port buffer
+``ahb_*`` in      -0.15   3.75    3.33    3.3 at the top's pin, a port buffer
                                           and the wire straight down
 ``ahb_*`` out     0.0     3.6     3.48    the wire up and 3.3 at the top's pin
-``fill_*`` in     0.0     3.4     3.68    fill register, 1.9 mm of bus
-``req_*`` valid   0.0     5.9     1.18    1.9 mm, arbiter, merge compare and
+``fill_*`` in     -0.1    3.1     3.98    fill register, 1.9 mm of bus
+``req_*`` valid   0.0     6.2     0.88    1.9 mm, arbiter, merge compare and
 and line out                              launch register
-``req_*_ack`` in  0.0     3.3     3.78    ack register, 1.9 mm
-``ctl_*`` in      0.0     3.8     3.28    link decoder, 3.4 mm from the east
+``req_*_ack`` in  -0.1    3.3     3.78    ack register, 1.9 mm
+``ctl_*`` in      -0.1    3.95    3.13    link decoder, 3.4 mm from the east
 ``rst_n`` in      0.0     3.5     3.58    reset synchronizer in the band
-``ctl_done`` out  0.0     3.3     3.78    3.4 mm, AND of four, link register
-test inputs       0.0     5.4     1.68    the top's 3.6 at the west pins and
+``ctl_done`` out  0.0     3.4     3.68    3.4 mm, AND of four, link register
+test inputs       0.0     5.6     1.48    the top's 3.6 at the west pins and
                                           up to 3.4 mm
 test outputs      0.0     6.2     0.88    up to 3.4 mm and the top's 3.6 at
                                           the west pins
 ================  ======  ======  ======  ====================================
 
-The numbers were set from the top's side of release 1.0 timed with the kit's
-cell library 0.1.4 (runs 53 to 55), with about 0.1 ns in hand. The AHB inputs
-pass straight through the top, so their budget is the pin's 3.3 ns, the port
-buffer and the wire, less the partition's later clock. The top's earliest AHB
-arrivals come before the partition's mean (``u_port3``, -0.108 ns at fast in
-shift on release 1.0), so the AHB inputs have a minimum of -0.15 ns and the
-partition repairs their hold against it. The request outputs carry the top's
-longest path, and their budget trades against the AHB inputs: both meet at the
-request table's line registers, whose input comes from the AHB address through
-the stream detector and whose output is the request. At 6.3 ns the partition
-could not give those registers a later clock (run 55), so the budget became
-5.9 ns. The test pins cross the whole block to the west edge, and their paths
-are timed in every mode, because the scan flops' check on the scan input has
-no condition on the scan enable.
+The numbers were first set from the top's side of release 1.0 timed with the
+kit's cell library 0.1.4 (runs 53 to 55), and then from run 56's ``make
+budget-check``, each with about 0.05 to 0.1 ns in hand over the worst
+placement. The AHB inputs pass straight through the top, so their budget is
+the pin's 3.3 ns, the port buffer and the wire, less the partition's later
+clock. The top's earliest AHB arrivals come before the partition's mean
+(``u_port3``, -0.108 ns at fast in shift on release 1.0), so the AHB inputs
+have a minimum of -0.15 ns and the partition repairs their hold against it;
+run 56 found the earliest ``fill_*`` and ``ctl_*`` arrivals under 0 too
+(-0.048 and -0.026 ns), so theirs is -0.1 ns. The request outputs carry the
+top's longest path (6.113 ns in run 56). At 6.3 ns the partition could not
+give its request-table line registers a later clock for their fill and AHB
+inputs (run 55); once the RTL chose the request table's pick and the line
+buffers' read state at the end of their paths, 6.2 ns left the partition's
+request outputs +0.05 ns after its tree (development run 58). The fill
+inputs, whose top's side took at most 2.845 ns in run 56, have 3.1 ns, which
+gives that time to the partition's fill compares. The test pins cross the
+whole block to the west edge, and their paths are timed in every mode,
+because the scan flops' check on the scan input has no condition on the scan
+enable.
 
-Run 56 shows how the budgets are used, from ``make budget-check`` on its final
+Run 65 shows how the budgets are used, from ``make budget-check`` on its final
 netlists with sign-off's parasitics and the kit's cells (revision 0.1.4). For
 each class it gives the worst placement's latest arrival at slow and earliest
 at fast, over func, mbist and shift:
 
-================  ======  ==============================  ==============================
-partition port    budget  latest, slow                    earliest, fast
-================  ======  ==============================  ==============================
-``ahb_*`` in      -0.15,  3.702 (``u_port1``, over)       -0.092 (``u_port2``)
-                  3.7
-``ahb_*`` out     0, 3.6  3.415 (``u_port2``)             0.105 (``u_port1``)
-``fill_*`` in     0, 3.4  2.845 (``u_port0``)             -0.048 (``u_port2``, under)
-``req_*`` out     0, 5.9  6.113 (``u_port0``, over)       0.360 (``u_port1``)
-``req_*_ack`` in  0, 3.3  2.154 (``u_port0``)             0.038 (``u_port2``)
-``ctl_*`` in      0, 3.8  3.804 (``u_port0``, over)       -0.026 (``u_port2``, under)
-``rst_n`` in      0, 3.5  2.832 (``u_port0``)             0.259 (``u_port2``)
-``ctl_done`` out  0, 3.3  3.154 (``u_port0``)             0.506 (``u_port2``)
-test inputs       0, 5.4  5.333 (``u_port3``)             0.079 (``u_port2``)
-test outputs      0, 6.2  5.713 (``u_port3``)             0.151 (``u_port0``)
-================  ======  ==============================  ==============================
+================  ===========  ==============================  ==============================
+partition port    budget       latest, slow                    earliest, fast
+================  ===========  ==============================  ==============================
+``ahb_*`` in      -0.15, 3.75  4.305 (``u_port0``, over)       -0.106 (``u_port3``)
+``ahb_*`` out     0, 3.6       3.379 (``u_port3``)             0.118 (``u_port1``)
+``fill_*`` in     -0.1, 3.1    2.870 (``u_port0``)             -0.058 (``u_port2``)
+``req_*`` out     0, 6.2       6.082 (``u_port0``)             0.502 (``u_port1``)
+``req_*_ack`` in  -0.1, 3.3    1.564 (``u_port0``)             0.045 (``u_port2``)
+``ctl_*`` in      -0.1, 3.95   3.512 (``u_port0``)             -0.107 (``u_port3``, under)
+``rst_n`` in      0, 3.5       2.032 (``u_port0``)             0.174 (``u_port1``)
+``ctl_done`` out  0, 3.4       3.225 (``u_port0``)             0.482 (``u_port2``)
+test inputs       0, 5.6       5.290 (``u_port0``)             0.117 (``u_port1``)
+test outputs      0, 6.2       5.905 (``u_port3``)             0.152 (``u_port0``)
+================  ===========  ==============================  ==============================
 
-Six figures miss. Neither level's sign-off sees them, because the partition's
-times its own side against the budgets and the top's times the top against
-the partition's views, not against the budgets. The misses come from the
-clock. In run 56 the partitions' registers are clocked 0.23 to 0.35 ns after
-the top's, where release 1.0 had 0.06 to 0.14 ns, and counted from the
-partition every output of the top's side is then later and every input
-earlier by that much:
-
-============  ================================  ===============================
-placement     clk pin, slow / fast (ns)         register mean, slow / fast (ns)
-============  ================================  ===============================
-top           none                              2.502 / 1.081
-``u_port0``   1.314 to 1.489 / 0.570 to 0.654   2.759 / 1.213
-``u_port1``   1.280 to 1.452 / 0.540 to 0.621   2.730 / 1.186
-``u_port2``   1.364 to 1.545 / 0.587 to 0.674   2.855 / 1.249
-``u_port3``   1.353 to 1.532 / 0.593 to 0.680   2.801 / 1.238
-============  ================================  ===============================
-
-The clk pin figures are the earliest and latest arrival at the first cells
-behind each partition's clk pin, in func mode. The partition itself misses
-setup by 0.413 ns on its AHB inputs at their 3.7 ns budget (run 56). With the
-kit's 0.1.4 cells the AHB path from the top's pin through the address compare
-does not fit in a cycle, so neither level's side can be narrowed enough to
-close the other.
+Five figures miss: the AHB inputs of all four placements (4.24 to 4.31 ns, at
+slow in shift) and the earliest ``ctl_prefetch_enable`` of ``u_port3``. The
+AHB figures stand behind 0.60 ns delay cells that the top's hold repair put on
+AHB inputs, since the top reads the partition's hold from its views with a 0.1
+ns margin and the partition meets hold at its -0.15 ns minimum with less over
+than that (run 65, ``runs/65-release-1.1-closing-run.rst``). At slow in func
+the top's registers average 2.401 ns, the partitions' clk pins arrive at 1.322
+to 1.567 ns and their registers average 2.764 to 2.832 ns.
 
 The partition's SDC and its sign-off configuration give the same budgets.
 The flow's SDCs of both levels differ from the sign-off SDCs on purpose. They

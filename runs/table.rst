@@ -569,3 +569,84 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0
      - 0 (sign-off)
      - 834,949 um2, 56.89%
+   * - 57
+     - fra_port, second HADDR compare for two late bits and the request table's late pick, budgets of a38a313, development build
+     - clock tree (``runs/65-release-1.1-closing-run.rst``)
+     - -1.17 (a register path behind 50 rebuffer cells)
+     - -48.9
+     - not read
+     - not routed
+     - not run
+     - not recorded
+   * - 58
+     - fra_port, as 57 and the line buffers' late read select (264cc5c), development build
+     - clock tree
+     - -0.48
+     - -16.9
+     - not read
+     - not routed
+     - not run
+     - not recorded
+   * - 59
+     - both levels, ``make signoff`` of a38a313 (673b983's RTL)
+     - partition detailed routing, stopped
+     - partition -0.48 after the tree
+     - -11.7
+     - not read
+     - not read
+     - not read
+     - not recorded
+   * - 60
+     - both levels, ``make signoff`` of 1123e08
+     - GDS, whole sign-off and own checks of both levels: fra_port OPEN on setup, creamery_fra FAIL on fanout and the die goal
+     - partition -0.217, top on the views met, flat -0.309
+     - partition -0.74, flat -8.47
+     - flat 0.026
+     - 0
+     - 0 (sign-off)
+     - 834,741 um2, 56.60% (422 rows)
+   * - 61
+     - both levels, ``make signoff`` of 580ea72
+     - partition detailed routing, stopped
+     - partition -0.38 after the tree
+     - -10.1
+     - not read
+     - not read
+     - not read
+     - not recorded
+   * - 62
+     - both levels, ``make signoff`` of c525922
+     - synthesis, stopped after six minutes
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - 63
+     - both levels, ``make signoff`` of 2c59d72
+     - partition placement, stopped after ten minutes
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - 64
+     - both levels, ``make signoff`` of 16f5519 (AHB minimum -0.25 ns)
+     - partition sign-off, stopped: setup met, hold missed
+     - partition +0.040
+     - 0
+     - partition -0.180 (``ahb_htrans[0]`` into ``reshape``)
+     - 0
+     - not read
+     - not recorded
+   * - 65
+     - both levels, ``make signoff`` from a clean checkout (8eb44fe) on 0.1.4
+     - GDS, whole sign-off and own checks of both levels: fra_port FAIL on one slew and the stale pending rows, creamery_fra OPEN on the level check only (``runs/65-release-1.1-closing-run.rst``)
+     - partition +0.057, top +0.121, flat -0.345
+     - partition 0, flat not read
+     - partition 0.020, top 0.037, flat 0.017
+     - 0
+     - 0 (sign-off)
+     - 837,524 um2, 56.93% (421 rows)
