@@ -66,7 +66,8 @@ TOP_FINAL := build/flow/results/ihp-sg13g2/creamery_fra/eco3
 # Each ECO round of the partition reads sign-off's extraction of the database it starts from:
 # rebuffer chains and clock buffers over the fanout limit on the routed variant base into eco1,
 # later clocks for input-path registers, setup and hold on that final tree into eco2, then the
-# same setup steps for what is left and antennas into eco3, whose views the top reads. Up to run
+# hold cells that drive SRAM inputs moved to them, the same setup steps for what is left and
+# antennas into eco3, whose views the top reads. Up to run
 # 38 setup and hold came first and the fanout round then moved the tree under them. Antenna repair
 # in the hold round's session stopped detailed routing on congested guides (DRT-0352, run 39), so
 # it follows in the next round, where few nets change. The top then gets three rounds against its
@@ -94,7 +95,7 @@ port-handoff:
 	  ECO_PARASITICS=build/signoff/fra_port_eco1/parasitics ECO_SETUP_MARGIN=$(PORT_ECO_SETUP_MARGIN) \
 	  ECO_SKEW_MARGIN=$(PORT_ECO_SKEW_MARGIN)
 	$(EXTRACT) -D variant=eco2 --out build/signoff/fra_port_eco2
-	$(MAKE) port-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="skew setup antennas" \
+	$(MAKE) port-eco FLOW_VARIANT=eco2 ECO_VARIANT=eco3 ECO_REPAIRS="holdmove skew setup antennas" \
 	  ECO_PARASITICS=build/signoff/fra_port_eco2/parasitics ECO_SETUP_MARGIN=$(PORT_ECO_SETUP_MARGIN) \
 	  ECO_SKEW_MARGIN=$(PORT_ECO_SKEW_MARGIN)
 	$(MAKE) port-abstract FLOW_VARIANT=eco3

@@ -91,6 +91,48 @@ if {"design" in $::env(ECO_REPAIRS)} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 
+# The flow's hold repair leaves its delay cells beside the driver, and an SRAM data input then sees
+# the weak output of sg13g2_dlygate4sd3_1 through 240 um of wire: u_way3's A_DIN[21] read 0.692
+# ns of slew against 0.595 ns on run 66's eco2, and a round of repair_design after the last round
+# added buffers and made three pins worse (run 65). A hold cell that drives only macro inputs
+# more than 50 um away moves to the centre of its loads, so that the stronger driver before it
+# takes the long wire.
+if {"holdmove" in $::env(ECO_REPAIRS)} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)hold[0-9]+$} [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+    set loads {}
+    foreach pin [$output getITerms] {
+      if {[$pin isInputSignal]} { lappend loads $pin }
+    }
+    if {![llength $loads]} continue
+    set sum_x 0
+    set sum_y 0
+    set macros 1
+    foreach pin $loads {
+      if {![[[$pin getInst] getMaster] isBlock]} { set macros 0 }
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    if {!$macros} continue
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    lassign [[$inst findITerm X] getAvgXY] found from_x from_y
+    set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    if {$distance <= 50 * $dbu} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict unset masters [$inst getName]
+    incr moved
+    puts [format "holdmove: %s moved %.0f um to its %d macro loads" [$inst getName] [expr {double($distance) / $dbu}] [llength $loads]]
+  }
+  puts "holdmove: $moved hold cells moved to their macro loads"
+}
+
 # The flow's setup repair can string buffers of the smallest size one after another, 60 of them
 # in run 34, one chain of twenty (2.4 ns) on an input's path into a line buffer. A rebuffer cell
 # that is the only load of another rebuffer cell is taken out, and its loads move to its input.
@@ -510,7 +552,8 @@ if {"setup" in $::env(ECO_REPAIRS)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence "sizeup" -verbose
 }
 if {"hold" in $::env(ECO_REPAIRS)} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  source flow/scripts/top_hold.tcl
+  repair_with_partition_inputs repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
 # Hold repair stopped on AHB inputs into u_port3 (RSZ-0064, run 35), and insert_buffer crashed on
