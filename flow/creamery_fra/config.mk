@@ -89,6 +89,10 @@ export POST_CTS_TCL           = flow/scripts/top_clock.tcl
 # of slew. Setup, slew and load are therefore repaired with margin.
 export SETUP_SLACK_MARGIN     = 0.30
 export HOLD_SLACK_MARGIN      = 0.10
+# Partition inputs are held to their minimum budgets instead (flow/scripts/top_hold.tcl), and
+# repaired here only where a view's own hold check fails. At 0.02 ns, u_port3's ahb_haddr[8]
+# (0.019 ns on run 66's 4_cts) took a hold buffer.
+export TOP_INPUT_HOLD_MARGIN  = 0.0
 export SLEW_MARGIN            = 50
 export CAP_MARGIN             = 30
 

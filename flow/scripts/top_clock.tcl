@@ -183,6 +183,7 @@ estimate_parasitics -placement
 partition_offsets slow
 partition_offsets fast
 
-repair_timing_helper
+source flow/scripts/top_hold.tcl
+repair_with_partition_inputs repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -10,7 +10,8 @@ detailed_placement -max_displacement {1500 1500}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing_helper
+source flow/scripts/top_hold.tcl
+repair_with_partition_inputs repair_timing_helper
 global_route -start_incremental
 detailed_placement -max_displacement {1500 1500}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
