@@ -14,7 +14,7 @@ TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TOP_VARIANT)/$(TEST_STAGE).odb
 
 .PHONY: scan-shift scan-shift-port scan-shift-top xcheck xcheck-port xcheck-top \
         mbist-netlist mbist-netlist-port mbist-netlist-top test-doc stream-two-buffers \
-        sram-faults sram-faults-bad port-equiv port-equiv-bad
+        sram-faults sram-faults-bad port-equiv port-equiv-bad buffer-replacement buffer-replacement-bad
 
 # Scan shift on both levels
 scan-shift: scan-shift-port scan-shift-top
@@ -56,6 +56,21 @@ sram-faults-bad:
 	if SRAM_FAULT_SWAP=1 scripts/sram_faults.sh $(TEST_WORK)/sram_faults_bad >$(TEST_WORK)/sram_faults_bad.log 2>&1; then \
 	  echo "sram-faults passed on swapped ways"; exit 1; fi
 	grep -E 'FAIL' $(TEST_WORK)/sram_faults_bad.log
+
+# Line-buffer replacement with the cache disabled, on the RTL, and on copies with sign-off's top
+# mutants 26 and 91, each of which must fail the case of its own partition
+BUFFER_BAD = if BUFFER_MUTANT=$(1) scripts/buffer_replacement.sh $(TEST_WORK)/buffer_replacement_$(1) \
+               >$(TEST_WORK)/buffer_replacement_$(1).log 2>&1; then \
+               echo "buffer-replacement passed on mutant $(1)"; exit 1; fi; \
+             grep -E '^BUFFER CASE FAIL $(2) port $(3):' $(TEST_WORK)/buffer_replacement_$(1).log
+
+buffer-replacement:
+	scripts/buffer_replacement.sh $(TEST_WORK)/buffer_replacement
+
+buffer-replacement-bad:
+	mkdir -p $(TEST_WORK)
+	$(call BUFFER_BAD,26,least_recent,1)
+	$(call BUFFER_BAD,91,unread_prefetch,2)
 
 # The partition's RTL against release 1.0's (rtl/fra_port_bus_case.sv and the request table's late pick
 # restructure it without a change of function), and a copy whose read-data clock gate's enable
