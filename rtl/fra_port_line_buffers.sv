@@ -3,7 +3,7 @@
 // recently used buffer whose line needs no cache write, else into the least recently used unread
 // prefetch. A buffer stays put while a lookup in the pipeline, the beat in its data phase or a pending
 // cache write refers to it. A line fetched by a demand is marked for a cache write at once, and a
-// prefetched line when an accepted beat first reads it.
+// prefetched line when an accepted beat first reads it, if the cache was enabled when it arrived.
 module fra_port_line_buffers #(
   parameter  int LINE_BUFFERS = 4,
   localparam int INDEX_BITS   = $clog2(LINE_BUFFERS)
@@ -57,6 +57,7 @@ module fra_port_line_buffers #(
   logic [LINE_BUFFERS-1:0] pending;
   logic [16:0]             line [LINE_BUFFERS];
   logic [3:0]              error [LINE_BUFFERS];
+  logic [LINE_BUFFERS-1:0] cacheable;
   logic [63:0]             data [LINE_BUFFERS][4];
 
   // older[i][j] is set when buffer i was used less recently than buffer j
@@ -196,7 +197,7 @@ module fra_port_line_buffers #(
         end
       end else if (read && beat_match[n] && unread[n]) begin
         next.unread[n]  = 1'b0;
-        next.pending[n] = ~(|error[n]);
+        next.pending[n] = ~(|error[n]) & cacheable[n];
       end else if (write_finish[n]) begin
         next.pending[n] = 1'b0;
       end
@@ -263,6 +264,7 @@ module fra_port_line_buffers #(
     logic        buffer_clock;
     logic [16:0] buffer_address;
     logic [3:0]  buffer_error;
+    logic        buffer_cacheable;
 
     fra_clock_gate u_gate (
       .clk         (clk),
@@ -275,14 +277,17 @@ module fra_port_line_buffers #(
       if (!rst_n) begin
         buffer_address <= 17'd0;
         buffer_error   <= 4'd0;
+        buffer_cacheable <= 1'b0;
       end else begin
         buffer_address <= fill_line;
         buffer_error   <= fill_error;
+        buffer_cacheable <= cache_enable;
       end
     end
 
     assign line[b]  = buffer_address;
     assign error[b] = buffer_error;
+    assign cacheable[b] = buffer_cacheable;
 
     for (genvar w = 0; w < 4; w++) begin : g_word
       logic        word_clock;

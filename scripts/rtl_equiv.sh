@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Sequential equivalence of the partition's RTL with the RTL of another revision:
 #   scripts/rtl_equiv.sh REVISION WORK [RTL_FOLDER]
+# EQUIV_GOLD_EDITS names sed scripts of later behaviour changes, applied to REVISION's copy first.
 # Both designs are read with Yosys's SystemVerilog front end, flattened to fra_port, and matched
 # register by register and net by net (equiv_make, equiv_simple and equiv_induct, two cycles deep).
 # The SRAM macros stay black boxes whose pins become ports of both designs; their port lists are read
@@ -34,6 +35,20 @@ mkdir -p "$WORK/gold"
 git rev-parse --verify --quiet "$REVISION^{commit}" >/dev/null || fail "no revision $REVISION"
 git archive "$REVISION" rtl | tar -x -C "$WORK/gold" || fail "rtl of $REVISION not read"
 [[ -f $WORK/gold/rtl/fra_port.sv ]] || fail "no fra_port.sv at $REVISION"
+
+# Changes of behaviour made since that revision, applied to its copy as sed scripts, so that the
+# proof covers the rest
+for edits in ${EQUIV_GOLD_EDITS:-}; do
+  [[ -f $edits ]] || fail "no edit script $edits"
+  target=$WORK/gold/rtl/$(sed -nE '1s/^# file: *//p' "$edits")
+  [[ -f $target ]] || fail "$edits names no file of $REVISION"
+  cp "$target" "$target.before"
+  sed -i -f "$edits" "$target"
+  expected=$(sed -nE '2s/^# changed lines: *//p' "$edits")
+  changed=$(diff "$target.before" "$target" | grep -c '^>' || true)
+  [[ $changed == "$expected" ]] || fail "$edits changed $changed lines of $target, not $expected"
+  rm "$target.before"
+done
 
 # Black boxes of the SRAM macros, with the pins of the kit's models, and the two cell models
 {

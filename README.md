@@ -125,7 +125,7 @@ cell GDS are the flow platform's, which differ from the kit's only in form.
 | `make port-eco`, `make top-eco` | one ECO round on a finished level against sign-off's extraction of it (`flow/scripts/eco.tcl`, `FLOW_VARIANT` into `ECO_VARIANT`, repairs named in `ECO_REPAIRS`); `make handoff` runs the partition's rounds `base` to `eco1` to `eco2` to `eco3` and the top's `base` to `eco` to `eco2` to `eco3`, which sign-off reads |
 | `make scan-shift`, `make xcheck`, `make mbist-netlist` | own netlist checks; `mbist-netlist` also runs the five stuck read data cases |
 | `make sram-faults` | the SRAM fault runs on the RTL (`make sram-faults-bad` shows them failing on swapped ways) |
-| `make buffer-replacement` | the line buffers' replacement order with the cache disabled, on the RTL; it fails on a prefetched line written into the cache (Open items), and `make buffer-replacement-bad` shows it failing on top mutants 26 and 91 |
+| `make buffer-replacement` | the line buffers' replacement order with the cache disabled, and no cache write of a line that arrived while the cache was disabled, on the RTL (`make buffer-replacement-bad` shows it failing on top mutants 26 and 91) |
 | `make port-equiv` | Yosys proves the partition's RTL sequentially equivalent to release 1.0's (commit 78741f9), which the late selects of release 1.1 restructured (`scripts/rtl_equiv.sh`; `make port-equiv-bad` shows it failing on a copy whose clock gate enable swaps its two choices) |
 | `make handoff-checks` | the top's LEF and Liberty read back against the RTL's ports, the pin sides and the final database, and both LEFs' antenna areas |
 | `make budget-check` | the top's side of each partition port class in each placement, from flat timing in every mode at both corners, against `sdc/fra_port/budgets.sdc` (`make budget-compare` compares the last measurement again, for example with another `BUDGET_FILE`) |
@@ -215,12 +215,13 @@ What was seen and left:
   which only change the least recently used order or repeat release 1.0's
   survivor 19; the table in `tb/README.rst` was not redrawn for run 65 and
   still gives release 1.0's numbers and lines.
-- **Prefetched lines written into the cache.** A line prefetched while the
-  cache is disabled and first read after it is enabled again is written into
-  the cache, which the interface document (section Command link) rules out.
-  `make buffer-replacement` fails its case `prefetch_while_disabled` on every
-  port for this. The RTL and the document are unchanged (`tb/README.rst`, Open
-  misses).
+- **Prefetched lines written into the cache (fixed).** Release 1.0 and the
+  RTL up to commit a4b2484 wrote a line prefetched while the cache was disabled
+  into the cache at its first read after the cache was enabled again, which
+  the interface document (section Command link) rules out. `make
+  buffer-replacement` found it; each line buffer now keeps whether the cache
+  was enabled when its line arrived. `make port-equiv` applies the same change
+  to release 1.0's copy (`tests/cases/equiv_cacheable.sed`) before its proof.
 - **Thin hold margins.** Partition hold is 0.020 ns and flat hold 0.017 ns at
   fast in run 65.
 - **Antenna diodes at the channels.** The top's ECO rounds move a gate that
