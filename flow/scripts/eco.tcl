@@ -553,12 +553,13 @@ if {"setup" in $::env(ECO_REPAIRS)} {
 }
 if {"hold" in $::env(ECO_REPAIRS)} {
   source flow/scripts/top_hold.tcl
-  repair_with_partition_inputs repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_with_partition_inputs 1 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
 # Hold repair stopped on AHB inputs into u_port3 (RSZ-0064, run 35), and insert_buffer crashed on
 # the second such pin. Each endpoint still short of hold gets a delay cell in front of it, while
-# its setup slack stays above 0.3 ns.
+# its setup slack stays above 0.3 ns. Partition inputs are left out, since their budgets have no
+# room for a delay cell (flow/scripts/top_hold.tcl).
 if {"holdpins" in $::env(ECO_REPAIRS)} {
   set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
   set delays 0
@@ -577,6 +578,10 @@ if {"holdpins" in $::env(ECO_REPAIRS)} {
     set load [$block findITerm $name]
     if {$load eq "NULL"} {
       puts "hold at $name left: not an instance pin"
+      continue
+    }
+    if {[[[$load getInst] getMaster] getName] eq "fra_port"} {
+      puts "hold at $name left: a partition input, repaired with buffers alone"
       continue
     }
     set net [$load getNet]

@@ -184,6 +184,6 @@ partition_offsets slow
 partition_offsets fast
 
 source flow/scripts/top_hold.tcl
-repair_with_partition_inputs repair_timing_helper
+repair_with_partition_inputs 0 repair_timing_helper
 detailed_placement
 check_placement -verbose

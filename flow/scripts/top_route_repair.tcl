@@ -11,7 +11,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 source flow/scripts/top_hold.tcl
-repair_with_partition_inputs repair_timing_helper
+repair_with_partition_inputs 0 repair_timing_helper
 global_route -start_incremental
 detailed_placement -max_displacement {1500 1500}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -17,7 +17,12 @@ source sdc/creamery_fra/ahb.sdc
 # partitions' mean. In run 40 the ECO put delay cells in front of seven AHB pins for it, which cost
 # flat setup 0.26 ns each on those inputs (ahb0_htrans[0] into u_port0's data_successor[12]),
 # while sign-off read hold at u_port0/ahb_htrans[0] 0.234 ns with its delay cell (0.085 ns of it).
-# The inputs are now repaired to HOLD_SLACK_MARGIN alone.
+# The inputs are now repaired against the views alone (flow/scripts/top_hold.tcl).
+# In shift the same inputs read hold 0.038 ns worse than in func at fast (run 67: -0.014 ns at
+# u_port3/ahb_haddr[9], 0.024 ns in func), since the input delay's reference register shares the
+# clock path from scan_clk's west pin to the clock mux without pessimism removal. The flow times
+# them 0.05 ns earlier.
+set_input_delay {*}$outside -min -0.05 $ahb_inputs
 source sdc/creamery_fra/flash.sdc
 source sdc/creamery_fra/link.sdc
 source sdc/creamery_fra/test.sdc
