@@ -22,7 +22,7 @@ array set port_budget {
   fill_in     {-0.1 3.1}
   request_out {0.0 6.2}
   ack_in      {-0.1 3.3}
-  control_in  {-0.12 3.95}
+  control_in  {-0.15 3.95}
   reset_in    {0.0 3.5}
   done_out    {0.0 3.4}
   test_in     {0.0 5.6}
