@@ -440,8 +440,8 @@ Timing budgets
 Every mode uses 220 ps of setup and 50 ps of hold uncertainty and 5% OCV, which
 leaves 7.08 ns for a setup path. Port budgets count from the mean clock
 arrival at the registers of the level and are the same in every mode. Their
-minimum delays are 0, except the partition's AHB inputs (-0.15 ns) and its
-``fill_*``, ``ctl_*`` and acknowledge inputs (-0.1 ns).
+minimum delays are 0, except the partition's AHB and ``ctl_*`` inputs (-0.15
+ns) and its ``fill_*`` and acknowledge inputs (-0.1 ns).
 
 The top's pins take the specification's budgets unchanged. The constraints by
 interface and sign-off's limits agree with them:
@@ -484,7 +484,7 @@ partition port    min.    max.    inside  path outside
 ``req_*`` valid   0.0     6.2     0.88    1.9 mm, arbiter, merge compare and
 and line out                              launch register
 ``req_*_ack`` in  -0.1    3.3     3.78    ack register, 1.9 mm
-``ctl_*`` in      -0.1    3.95    3.13    link decoder, 3.4 mm from the east
+``ctl_*`` in      -0.15   3.95    3.13    link decoder, 3.4 mm from the east
 ``rst_n`` in      0.0     3.5     3.58    reset synchronizer in the band
 ``ctl_done`` out  0.0     3.4     3.68    3.4 mm, AND of four, link register
 test inputs       0.0     5.6     1.48    the top's 3.6 at the west pins and
@@ -502,7 +502,9 @@ clock. The top's earliest AHB arrivals come before the partition's mean
 (``u_port3``, -0.108 ns at fast in shift on release 1.0), so the AHB inputs
 have a minimum of -0.15 ns and the partition repairs their hold against it;
 run 56 found the earliest ``fill_*`` and ``ctl_*`` arrivals under 0 too
-(-0.048 and -0.026 ns), so theirs is -0.1 ns. The request outputs carry the
+(-0.048 and -0.026 ns), so theirs was -0.1 ns. The earliest ``ctl_*`` arrival
+at ``u_port3`` then came to -0.107 ns (run 65) and -0.118 ns (run 67) at fast
+in shift, so the control inputs now share the AHB inputs' -0.15 ns. The request outputs carry the
 top's longest path (6.113 ns in run 56). At 6.3 ns the partition could not
 give its request-table line registers a later clock for their fill and AHB
 inputs (run 55); once the RTL chose the request table's pick and the line
@@ -547,8 +549,16 @@ The partition's SDC and its sign-off configuration give the same budgets.
 The flow's SDCs of both levels differ from the sign-off SDCs on purpose. They
 leave the test pins free, so shift and MBIST paths are repaired at ``clk``,
 the top's flow SDC repairs ``scan_in`` and the link inputs for hold with 0.1 ns
-in hand, and the partition's repairs the SRAM paths with 0.365 ns more setup
-uncertainty for the specification's SRAM target.
+in hand and times the AHB inputs 0.05 ns early, and the partition's repairs the
+SRAM paths with 0.365 ns more setup uncertainty for the specification's SRAM
+target. The AHB inputs' hold in shift reads 0.038 ns worse than in func at the
+top (run 67), since their input delay counts from a register whose clock path
+shares the long wire from ``scan_clk``'s west pin to the clock mux, and no
+pessimism is removed on that common part for an input. The top repairs hold at
+the partitions' inputs against the views alone, without its 0.1 ns margin and
+with plain buffers only, in the ECO rounds that read sign-off's parasitics: a
+delay cell there costs 0.6 ns at slow, which the AHB inputs' maximum budget has
+no room for (runs 60, 65 and 67).
 
 The SRAM paths are fixed by the macro. At the slow corner A_CLK to A_DOUT is
 5.2 ns, 5.46 ns with the 5% derate, and the read register's scan mux, setup and

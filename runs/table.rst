@@ -650,3 +650,21 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0
      - 0 (sign-off)
      - 837,524 um2, 56.93% (421 rows)
+   * - 66
+     - both levels, ``make signoff`` of 9d2a8e5 (run 65's design)
+     - partition ``eco3``, stopped; trial round ``eco3m`` on its ``eco2`` with ``holdmove``
+     - partition +0.052 (``eco3m``, sign-off's slack check)
+     - 0
+     - partition 0.024 (``eco3m``)
+     - 0
+     - not read
+     - not recorded
+   * - 67
+     - both levels, ``make signoff`` from a clean checkout (8a8f42e)
+     - GDS, whole sign-off and own checks: fra_port SIGNOFF PASS, creamery_fra FAIL on hold in shift (``runs/68-release-1.1-closing-run.rst``)
+     - partition +0.054, top +0.140, flat -0.363
+     - partition 0, flat not read
+     - partition 0.016, top -0.014 (shift), flat 0.008
+     - 0
+     - 0 (sign-off)
+     - not recorded
