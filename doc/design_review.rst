@@ -301,8 +301,10 @@ order was changed before the work began.
        outputs were worked by port buffers and the budget (6.2 ns). The RTL
        changes of release 1.1 move late selects to the ends of their paths
        in the slave, the line buffers and the request table's pick; they
-       change no cycle, and ``make port-equiv`` proves the partition equal
-       to release 1.0's RTL.
+       change no cycle. One more change stops a line that arrived with the
+       cache disabled from being written into the cache later, as the
+       interface document requires. ``make port-equiv`` proves the partition
+       equal to release 1.0's RTL with that change applied to both.
      - the locked bench and its latency figures in the closing run (hit 4,
        miss 13, contended miss 32 cycles) and ``make port-equiv``; ``make
        model`` was not run, since no protocol changed
@@ -331,7 +333,8 @@ order was changed before the work began.
        lack the derate, get a margin per port class in the integration
        notes, measured by ``make view-margins``.
      - ``make view-margins`` and ``make view-compare`` (top on the views
-       against flat timing per interface) on run 56's build
+       against flat timing per interface) on run 56's build; not run again
+       on the closing build (run 68)
    * - V4
      - serious
      - A 'tool:' row leaves a level open, and a release run allows nothing
@@ -350,4 +353,4 @@ order was changed before the work began.
      - No log check. Those two files read the kit's Liberty like the rest,
        and the README lists which Liberty, LEF and SRAM files each tool
        reads.
-     - the README's list, and flat timing and the view read-back in run 56
+     - the README's list, and flat timing and the view read-back in run 68

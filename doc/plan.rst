@@ -516,7 +516,7 @@ whole block to the west edge, and their paths are timed in every mode,
 because the scan flops' check on the scan input has no condition on the scan
 enable.
 
-Run 65 shows how the budgets are used, from ``make budget-check`` on its final
+Run 68 shows how the budgets are used, from ``make budget-check`` on its final
 netlists with sign-off's parasitics and the kit's cells (revision 0.1.4). For
 each class it gives the worst placement's latest arrival at slow and earliest
 at fast, over func, mbist and shift:
@@ -524,26 +524,24 @@ at fast, over func, mbist and shift:
 ================  ===========  ==============================  ==============================
 partition port    budget       latest, slow                    earliest, fast
 ================  ===========  ==============================  ==============================
-``ahb_*`` in      -0.15, 3.75  4.305 (``u_port0``, over)       -0.106 (``u_port3``)
-``ahb_*`` out     0, 3.6       3.379 (``u_port3``)             0.118 (``u_port1``)
-``fill_*`` in     -0.1, 3.1    2.870 (``u_port0``)             -0.058 (``u_port2``)
-``req_*`` out     0, 6.2       6.082 (``u_port0``)             0.502 (``u_port1``)
-``req_*_ack`` in  -0.1, 3.3    1.564 (``u_port0``)             0.045 (``u_port2``)
-``ctl_*`` in      -0.1, 3.95   3.512 (``u_port0``)             -0.107 (``u_port3``, under)
-``rst_n`` in      0, 3.5       2.032 (``u_port0``)             0.174 (``u_port1``)
-``ctl_done`` out  0, 3.4       3.225 (``u_port0``)             0.482 (``u_port2``)
-test inputs       0, 5.6       5.290 (``u_port0``)             0.117 (``u_port1``)
-test outputs      0, 6.2       5.905 (``u_port3``)             0.152 (``u_port0``)
+``ahb_*`` in      -0.15, 3.75  3.696 (``u_port1``)             -0.101 (``u_port3``)
+``ahb_*`` out     0, 3.6       3.333 (``u_port3``)             0.116 (``u_port1``)
+``fill_*`` in     -0.1, 3.1    3.008 (``u_port0``)             0.021 (``u_port1``)
+``req_*`` out     0, 6.2       5.859 (``u_port0``)             0.242 (``u_port1``)
+``req_*_ack`` in  -0.1, 3.3    2.179 (``u_port0``)             0.149 (``u_port2``)
+``ctl_*`` in      -0.15, 3.95  3.770 (``u_port0``)             0.045 (``u_port3``)
+``rst_n`` in      0, 3.5       2.877 (``u_port0``)             0.423 (``u_port2``)
+``ctl_done`` out  0, 3.4       3.052 (``u_port0``)             0.239 (``u_port2``)
+test inputs       0, 5.6       5.321 (``u_port3``)             -0.059 (``u_port0``, under)
+test outputs      0, 6.2       5.734 (``u_port3``)             0.155 (``u_port0``)
 ================  ===========  ==============================  ==============================
 
-Five figures miss: the AHB inputs of all four placements (4.24 to 4.31 ns, at
-slow in shift) and the earliest ``ctl_prefetch_enable`` of ``u_port3``. The
-AHB figures stand behind 0.60 ns delay cells that the top's hold repair put on
-AHB inputs, since the top reads the partition's hold from its views with a 0.1
-ns margin and the partition meets hold at its -0.15 ns minimum with less over
-than that (run 65, ``runs/65-release-1.1-closing-run.rst``). At slow in func
-the top's registers average 2.401 ns, the partitions' clk pins arrive at 1.322
-to 1.567 ns and their registers average 2.764 to 2.832 ns.
+One figure misses: the earliest ``scan_in[5]`` of ``u_port0`` at fast in
+shift. Since run 68 the top repairs hold at the partition inputs only to the
+views' own checks, which the test inputs meet while their top's side comes
+before the partition's register mean. At slow in func the top's registers
+average 2.753 ns, the partitions' clk pins arrive at 1.430 to 1.692 ns and
+their registers average 2.810 to 2.856 ns.
 
 The partition's SDC and its sign-off configuration give the same budgets.
 The flow's SDCs of both levels differ from the sign-off SDCs on purpose. They

@@ -661,10 +661,28 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - not recorded
    * - 67
      - both levels, ``make signoff`` from a clean checkout (8a8f42e)
-     - GDS, whole sign-off and own checks: fra_port SIGNOFF PASS, creamery_fra FAIL on hold in shift (``runs/68-release-1.1-closing-run.rst``)
+     - GDS, whole sign-off and own checks: fra_port SIGNOFF PASS, creamery_fra FAIL on hold in shift (record of run 68)
      - partition +0.054, top +0.140, flat -0.363
      - partition 0, flat not read
      - partition 0.016, top -0.014 (shift), flat 0.008
      - 0
      - 0 (sign-off)
      - not recorded
+   * - 68
+     - both levels, ``make signoff`` from a clean checkout (ecb193c)
+     - GDS, whole sign-off and own checks: SIGNOFF PASS at both levels, every own check but the budget check (1 of 80 figures) passes (``runs/68-release-1.1-closing-run.rst``)
+     - partition +0.031, top +0.353, flat +0.061
+     - partition 0, flat 0
+     - partition 0.022, top 0.068, flat 0.022
+     - 0
+     - 0 (sign-off)
+     - 833,044 um2, 56.62% (421 rows)
+   * - 69
+     - ``signoff run --release`` of both levels on run 68's build (b419372)
+     - SIGNOFF PASS at both levels, 29 and 31 checks with the record check
+     - as run 68
+     - as run 68
+     - as run 68
+     - as run 68
+     - as run 68
+     - as run 68

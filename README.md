@@ -21,29 +21,34 @@ rebuild it, check out 78741f9 and run `make signoff` (107 minutes on
 eight cores in run 50). Its figures and hand-off are described in
 `runs/50-closing-at-420-rows.rst` and `doc/integration.rst`.
 
-**Release 1.1 was not made.** It was to close both levels on the kit's
-standard-cell Liberty (revision 0.1.4) with partition port budgets that each
-level meets on its own. The main branch builds that way: every tool reads the
-kit's 0.1.4 cells, the budgets stand in `sdc/fra_port/budgets.sdc` and are
-measured by `make budget-check`, and the LEFs state their pins' antenna areas.
-Release 1.1's RTL moves the partition's late AHB and fill selects to the ends
-of their paths (commits 264cc5c, 673b983, 1123e08, 580ea72, each with the run
-that gave its reason); `make port-equiv` proves the partition's RTL
-sequentially equivalent to release 1.0's. Its closing run (run 65,
-`runs/65-release-1.1-closing-run.rst`, commit 8eb44fe) meets the partition's
-setup on 0.1.4 (+0.057 ns, from -0.413 ns in run 56) and every check of the
-top, but does not pass: the partition misses one SRAM input's slew, the top's
-level check fails with it, and flat setup (-0.345 ns) and five budget figures
-miss behind hold delay cells that the top's flow put on AHB inputs.
-`signoff/pending` lists each with its cause, and Open items below says what
-limits them.
+**Release 1.1 was not made, by one own check.** It closes both levels on
+the kit's standard-cell Liberty (revision 0.1.4) with partition port budgets
+that each level meets on its own. The main branch builds that way: every tool
+reads the kit's 0.1.4 cells, the budgets stand in `sdc/fra_port/budgets.sdc`
+and are measured by `make budget-check`, and the LEFs state their pins'
+antenna areas. Its closing run (run 68, `runs/68-release-1.1-closing-run.rst`,
+a `make signoff` from a clean checkout of ecb193c) ends SIGNOFF PASS at both
+levels, and `signoff run --release` of both levels on that build passes too
+(run 69, commit b419372, whose `runs/signoff.csv` holds run 68's figures).
+Flat timing is met in every mode at both corners, and every own check passes
+but the budget check, where the earliest `scan_in[5]` of `u_port0` comes
+0.059 ns under the test inputs' 0.0 ns minimum. Until that closes, release 1.0
+stays the release to integrate, and b419372 is a candidate with that one miss.
+
+Since release 1.0 the partition's RTL moves its late AHB and fill selects to
+the ends of their paths (commits 264cc5c, 673b983, 1123e08, 580ea72, each with
+the run that gave its reason), and it no longer writes a line that arrived
+with the cache disabled into the cache (c1dd1fa), a fault that release 1.0
+has too and that `make buffer-replacement` found. `make port-equiv` proves the
+partition's RTL sequentially equivalent to release 1.0's with that fix
+applied to both.
 
 ## Targets and results
 
-Figures come from run 65: `make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout of commit 8eb44fe with an empty build folder, which built both levels
+Figures come from run 68: `make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout of commit ecb193c with an empty build folder, which built both levels
 from RTL on the kit's 0.1.4 cells, ran the whole `signoff run` of the
-partition and of the top and then the own checks on the same build (92 min).
+partition and of the top and then the own checks on the same build (108 min).
 The bench figures come from the bench runs of these sign-off runs.
 Release 1.0's figures (run 50, 0.1.3) are in its record.
 
@@ -54,22 +59,22 @@ Release 1.0's figures (run 50, 0.1.3) are in its record.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 56 |
-| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.057 ns (`u_slave/ahb_hrdata[30]`) | 65 |
-| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.121 ns | 65 |
-| hold, both levels, fast corner | hold slack at least 0 | partition 0.020 ns (a line-buffer word into way 3); top 0.073 ns in func, 0.037 ns in shift | 65 |
-| flat timing across both levels | setup and hold met | **setup -0.345 ns at slow, missed** (func and mbist, `ahb0_haddr[16]` behind a 0.60 ns hold delay cell of the top); hold 0.017 ns at fast, shift hold 0.031 ns | 65 (`make flat-timing`) |
-| partition port budgets | each level meets its side (work order of release 1.1) | **5 of 80 class and placement figures miss** (`make budget-check`, `doc/plan.rst`, Timing budgets) | 65 |
-| functional SRAM paths, func mode | at least 365 ps setup slack | 0.516 ns at slow, 4.355 ns at fast (flat, `make sram-slack`) | 65 |
-| partition utilization | 56% | 56.93% by sign-off's count (cells and SRAMs over the core of 421 rows), `make partition-utilization` | 65 |
-| channels between partitions | at most 25 um | 20.16 um | 56 |
-| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,910.16 um (1.990:1, 7.262 mm2), partitions 930.24 x 1,598.94 um | 65 |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.32% of both levels together (partition 0.20%, top 0.12%, `make levels-ir-drop`) | 65 |
-| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 56 |
-| partition routing, DRC, LVS, antennas, electrical | clean | router, DRC, LVS, antennas, capacitance and fanout clean; **slew: one pin over** (`u_way3` `A_DIN[21]`, 0.6925 ns against 0.5952 ns at slow) | 65 |
-| top routing, DRC, LVS | clean | DRC, LVS, antennas, electrical (fanout since `sigfanout`) and clocks clean | 65 |
-| coverage and mutants | sign-off bars | lines 98.4% and branches 98.5% at the partition, 98.6% and 98.7% at the top; mutants 28 of 30 and 17 of 20 at the partition, 26 of 30 and 14 of 20 at the top | 65 |
-| cells | about 16,000 a partition, 12,000 at the top | 20,690 a partition and 6,031 at the top in the synthesized netlists (sign-off's count) | 65 |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 68 |
+| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.031 ns | 68 |
+| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.353 ns | 68 |
+| hold, both levels, fast corner | hold slack at least 0 | partition 0.022 ns, top 0.068 ns | 68 |
+| flat timing across both levels | setup and hold met | setup +0.061 ns at slow (func and mbist), hold 0.022 ns at fast, shift hold 0.073 ns | 68 (`make flat-timing`) |
+| partition port budgets | each level meets its side (work order of release 1.1) | **1 of 80 class and placement figures misses**: earliest `scan_in[5]` of `u_port0` -0.059 ns against 0.0 (`make budget-check`, `doc/plan.rst`, Timing budgets) | 68 |
+| functional SRAM paths, func mode | at least 365 ps setup slack | 0.747 ns at slow (flat, `make sram-slack`) | 68 |
+| partition utilization | 56% | 56.62% by sign-off's count (cells and SRAMs over the core of 421 rows), `make partition-utilization` | 68 |
+| channels between partitions | at most 25 um | 20.16 um | 68 |
+| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,910.16 um (1.990:1, 7.262 mm2), partitions 930.24 x 1,598.94 um | 68 |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.29% of both levels together (partition 0.18%, top 0.11%, `make levels-ir-drop`) | 68 |
+| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of at most 450 flops, 10,814 flops, all shifted on the final netlists | 68 |
+| partition routing, DRC, LVS, antennas, electrical | clean | clean (SIGNOFF PASS) | 68 |
+| top routing, DRC, LVS | clean | clean (SIGNOFF PASS), and `signoff run --release` passes at both levels | 68, 69 |
+| coverage and mutants | sign-off bars | over the bars at both levels; survivors in `tb/README.rst` | 68 |
+| cells | about 16,000 a partition, 12,000 at the top | 20,429 a partition and 6,031 at the top in the synthesized netlists (sign-off's count) | 68 |
 
 `LINE_BUFFERS` is 4. The first synthesis gave 11,919 cells and 2,432 flops at
 four buffers and 2,724 flops at five, over the 2,700 that six chains of 450
@@ -126,7 +131,7 @@ cell GDS are the flow platform's, which differ from the kit's only in form.
 | `make scan-shift`, `make xcheck`, `make mbist-netlist` | own netlist checks; `mbist-netlist` also runs the five stuck read data cases |
 | `make sram-faults` | the SRAM fault runs on the RTL (`make sram-faults-bad` shows them failing on swapped ways) |
 | `make buffer-replacement` | the line buffers' replacement order with the cache disabled, and no cache write of a line that arrived while the cache was disabled, on the RTL (`make buffer-replacement-bad` shows it failing on top mutants 26 and 91) |
-| `make port-equiv` | Yosys proves the partition's RTL sequentially equivalent to release 1.0's (commit 78741f9), which the late selects of release 1.1 restructured (`scripts/rtl_equiv.sh`; `make port-equiv-bad` shows it failing on a copy whose clock gate enable swaps its two choices) |
+| `make port-equiv` | Yosys proves the partition's RTL sequentially equivalent to release 1.0's (commit 78741f9, with the cache-write fix of `tests/cases/equiv_cacheable.sed` applied), which the late selects of release 1.1 restructured (`scripts/rtl_equiv.sh`; `make port-equiv-bad` shows it failing on a copy whose clock gate enable swaps its two choices) |
 | `make handoff-checks` | the top's LEF and Liberty read back against the RTL's ports, the pin sides and the final database, and both LEFs' antenna areas |
 | `make budget-check` | the top's side of each partition port class in each placement, from flat timing in every mode at both corners, against `sdc/fra_port/budgets.sdc` (`make budget-compare` compares the last measurement again, for example with another `BUDGET_FILE`) |
 | `make view-margins`, `make view-compare` | the margin that the partition views' check arcs lack per input class, and the top on the views against flat timing per interface (integration notes) |
@@ -135,7 +140,7 @@ cell GDS are the flow platform's, which differ from the kit's only in form.
 | `make integration-figures` | the figures of the integration notes (`doc/integration.rst`) from a build after `make signoff`, or from `FIGURES_BUILD` |
 | `make port-picture`, `make top-picture` | the layout pictures in `doc/images` |
 | `make model` | the Murphi models |
-| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 65, 92 min) |
+| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 68, 108 min) |
 
 The test command is `make ci`; CI runs it through `.ci/run`.
 
@@ -169,29 +174,17 @@ add on them, per input class (`make view-margins`, 0.10 to 0.23 ns at setup and
 
 ## Open items
 
-`signoff/pending` lists what run 65 leaves open, a row each with its figure
-and cause:
+`signoff/pending` lists what run 68 leaves open:
 
-- **Partition slew** (`fra_port:electrical:slew/...`): one pin over at slow in
-  every mode, `u_way3/g_way.u_macro/A_DIN[21]` at 0.6925 ns against 0.5952
-  ns, a line-buffer word's net into the SRAM after the last ECO round, which
-  repairs setup and antennas only. An extra round with `repair_design` on run
-  65's partition left three pins over and setup at -0.205 ns, so it is not in
-  the flow. Partition setup, the miss of runs 53 to 56, is met (+0.057 ns).
-- **The top's level check** (`creamery_fra:levels:fra_port`) fails only
-  because the partition's sign-off fails. The top passes every other check.
-- **Flat timing** (`creamery_fra_flat_timing`): setup -0.345 ns at slow in
-  func and mbist, `ahb0_haddr[16]` into `u_port0` behind a 0.60 ns delay cell
-  that the top's hold repair put on the AHB input. The top reads each
-  partition's hold from its views with its 0.1 ns margin, and the partition
-  meets hold at its -0.15 ns AHB minimum with less over than that.
-- **Port budgets** (`creamery_fra_budget_check`): 5 of 80 figures miss, the
-  AHB inputs of all four placements (4.24 to 4.31 ns against 3.75, behind the
-  same delay cells) and the earliest `ctl_prefetch_enable` of `u_port3` (-0.107
-  ns against -0.1). With a -0.25 ns AHB minimum (run 64) the partition took
-  the hold fix and missed hold by 0.180 ns on `ahb_htrans[0]` into its
-  `reshape` register, whose clock the ECO rounds had moved later for setup.
-  Three budget sets were tried (runs 56, 60 and 64).
+- **Port budgets** (`creamery_fra_budget_check`): 1 of 80 figures misses, the
+  earliest `scan_in[5]` of `u_port0` at -0.059 ns against the test inputs'
+  0.0 ns minimum at fast in shift. The top now repairs hold at every partition
+  input to its views' own checks, with plain buffers, so that no delay cell
+  lands on an AHB input (whose 3.75 ns maximum has no room for one). The test
+  inputs had been held above their minimum by the top's 0.1 ns margin. Either
+  the test inputs get a negative minimum that the partition repairs, as the
+  AHB and control inputs have, or the top's second hold pass repairs each
+  class to its minimum budget. Neither was run.
 
 What was seen and left:
 
@@ -207,14 +200,12 @@ What was seen and left:
   the views, signs off the paths that cross the partition edge.
 - **Integration notes.** Their figures stay release 1.0's (run 50), the release
   to integrate. `make integration-figures`, `make view-margins` and `make
-  view-compare` were not run on run 65's build.
-- **Mutant survivors.** The RTL changes changed the mutant draws. Run 65's
-  survivors include three in the new code (`u_read_select.choices[27]` stuck at
-  1, the inverted `read && beat_match[n]` of the line buffers' read state while
-  the cache is off, and the moved `BEAT_ERROR_FIRST` constant, now line 428),
-  which only change the least recently used order or repeat release 1.0's
-  survivor 19; the table in `tb/README.rst` was not redrawn for run 65 and
-  still gives release 1.0's numbers and lines.
+  view-compare` were not run on run 68's build.
+- **Mutant survivors.** The draws on the current RTL leave two top survivors
+  in the line buffers' late-chosen read state (26 and 91) that the pins can
+  show and the locked bench misses. `make buffer-replacement` catches both;
+  sign-off's mutant check runs only the bench and still counts them
+  (`tb/README.rst`, Mutant survivors and Open misses).
 - **Prefetched lines written into the cache (fixed).** Release 1.0 and the
   RTL up to commit a4b2484 wrote a line prefetched while the cache was disabled
   into the cache at its first read after the cache was enabled again, which
@@ -222,12 +213,10 @@ What was seen and left:
   buffer-replacement` found it; each line buffer now keeps whether the cache
   was enabled when its line arrived. `make port-equiv` applies the same change
   to release 1.0's copy (`tests/cases/equiv_cacheable.sed`) before its proof.
-- **Thin hold margins.** Partition hold is 0.020 ns and flat hold 0.017 ns at
-  fast in run 65.
+- **Thin hold margins.** Partition hold is 0.022 ns and flat hold 0.022 ns at
+  fast in run 68, both at SRAM data inputs inside the partitions.
 - **Antenna diodes at the channels.** The top's ECO rounds move a gate that
   breaks the antenna rule beside a diode of its net (`antennagates`).
-- Mutant survivors above the bars are listed in `tb/README.rst` with their
-  lines and why the pins cannot show them. (see above for run 65).
 - The band under the partitions is 257.04 um, under `TOP_MIN_BAND` (260 um),
   because the core's lower edge snaps to the site grid.
 
@@ -235,4 +224,4 @@ The command's `help` was read for every check used, and it reads the kit's
 0.1.4 Liberty without a complaint (run 53), so no item is a tool fault. The
 testbench files under `tb/` are locked and unchanged. An RTL change needs a
 reason from a report, a review finding or a failing test, written in its
-commit; release 1.1's four RTL commits each name their run.
+commit; the RTL commits since release 1.0 each name their run or failing test.
