@@ -87,6 +87,7 @@ module creamery_fra (
   logic             launch;
   logic [16:0]      launch_line;
   logic [3:0]       wait_states;
+  logic             array_active;
   logic             array_busy;
   logic             input_valid;
   logic [16:0]      input_line;
@@ -130,6 +131,7 @@ module creamery_fra (
     .link_valid          (link_valid),
     .link_data           (link_data),
     .link_ready          (link_ready),
+    .array_active        (array_active),
     .array_busy          (array_busy),
     .array_sector        (flash_addr[16:9]),
     .input_valid         (input_valid),
@@ -172,23 +174,24 @@ module creamery_fra (
 
   // flash read path
   fra_flash_port u_flash_port (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .launch      (launch),
-    .launch_line (launch_line),
-    .wait_states (wait_states),
-    .launch_free (launch_free),
-    .flash_addr  (flash_addr),
-    .flash_rd    (flash_rd),
-    .flash_rdata (flash_rdata),
-    .array_busy  (array_busy),
-    .input_valid (input_valid),
-    .input_line  (input_line),
-    .fill_valid  (fill_valid),
-    .fill_line   (fill_line),
-    .fill_data   (fill_data),
-    .fill_error  (fill_error)
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .launch       (launch),
+    .launch_line  (launch_line),
+    .wait_states  (wait_states),
+    .launch_free  (launch_free),
+    .flash_addr   (flash_addr),
+    .flash_rd     (flash_rd),
+    .flash_rdata  (flash_rdata),
+    .array_active (array_active),
+    .array_busy   (array_busy),
+    .input_valid  (input_valid),
+    .input_line   (input_line),
+    .fill_valid   (fill_valid),
+    .fill_line    (fill_line),
+    .fill_data    (fill_data),
+    .fill_error   (fill_error)
   );
 
   // MBIST

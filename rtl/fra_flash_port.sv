@@ -21,6 +21,7 @@ module fra_flash_port (
   input  logic [287:0] flash_rdata,
 
   // lines in flight
+  output logic         array_active,
   output logic         array_busy,
   output logic         input_valid,
   output logic [16:0]  input_line,
@@ -42,9 +43,10 @@ module fra_flash_port (
   logic         discard;
   logic         busy;
 
-  assign capture     = busy & (wait_count == 4'd0);
-  assign launch_free = ~busy | capture;
-  assign array_busy  = busy & ~discard;
+  assign capture      = busy & (wait_count == 4'd0);
+  assign launch_free  = ~busy | capture;
+  assign array_active = busy;
+  assign array_busy   = busy & ~discard;
 
   // Launch and wait counter. A read cut off by a reset may still be running
   // in the array, so reset counts as a read with 15 wait states whose word is

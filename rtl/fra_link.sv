@@ -14,6 +14,7 @@ module fra_link (
   output logic        link_ready,
 
   // flash read state
+  input  logic        array_active,
   input  logic        array_busy,
   input  logic [7:0]  array_sector,
   input  logic        input_valid,
@@ -91,8 +92,10 @@ module fra_link (
       repeat_word <= link_ready;
       if (pending) begin
         case (opcode)
+          // The stand-in for a read cut off by a reset counts here, because that read may still be
+          // running in the array although its word is never captured.
           SUSPEND: begin
-            if (!array_busy) begin
+            if (!array_active) begin
               suspended  <= 1'b1;
               link_ready <= 1'b1;
             end

@@ -425,10 +425,10 @@ module fra_port_cache_control #(
   end
 
   // valid and pseudo-LRU bits
-  // A valid bit set by a finishing cache write wins over a walk clear of the same bit, because the walk
-  // compared the tag that the write has just replaced. The pending events are stored together with the
-  // walk clears and hits of the next edge, and a write's LRU touch, which wins over a hit of its set, starts
-  // from that set's bits as they were before the hit.
+  // A valid bit set by a finishing cache write wins over a walk clear of the same bit in the same cycle,
+  // because the walk read that set before the write's tag went in and compared the tag it replaced. The
+  // pending events are stored together with the walk clears and hits of the next edge, and a write's LRU
+  // touch, which wins over a hit of its set, starts from that set's bits as they were before the hit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_event       <= 1'b0;
@@ -462,10 +462,12 @@ module fra_port_cache_control #(
       for (int s = 0; s < 64; s++) begin
         logic [3:0] bits;
         logic [2:0] order;
+        logic       write_sets;
 
         bits = current_valid(6'(s));
         for (int w = 0; w < 4; w++) begin
-          if (walk_clear[w] && walk_check_set == 6'(s)) begin
+          write_sets = set_event & (set_event_set == 6'(s)) & (set_event_way == 2'(w));
+          if (walk_clear[w] && walk_check_set == 6'(s) && !write_sets) begin
             bits[w] = 1'b0;
           end
         end

@@ -77,8 +77,9 @@ buffer-replacement-bad:
 # swaps its taken and other choices, where it must fail
 EQUIV_REVISION ?= 78741f9
 # Release 1.0 wrote a line prefetched with the cache disabled into the cache at its first read
-# after the cache was enabled again. The fix is applied to release 1.0's copy too.
-export EQUIV_GOLD_EDITS ?= tests/cases/equiv_cacheable.sed
+# after the cache was enabled again, and let a walk clear the valid bit that a cache write set in
+# the same cycle. Both fixes are applied to release 1.0's copy too.
+export EQUIV_GOLD_EDITS ?= tests/cases/equiv_cacheable.sed tests/cases/equiv_walk_write.sed
 
 port-equiv:
 	scripts/rtl_equiv.sh $(EQUIV_REVISION) $(TEST_WORK)/port_equiv
