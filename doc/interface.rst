@@ -122,7 +122,8 @@ write                                          ERROR, ``HREADYOUT`` low and
                                                completes at A+2
 read that hits the cache or a line buffer      OKAY at A+4 at the latest
 read whose predicted lookup is ready           OKAY at A+1
-read that misses, no other traffic             OKAY at A+9+W, A+13 at W = 4
+read that misses, no other traffic             OKAY at A+9+W at the latest,
+                                               A+13 at W = 4
 read of a word with an uncorrectable error     ERROR, whose first cycle is the
                                                one in which OKAY would have
                                                completed, so one cycle later
@@ -136,14 +137,17 @@ they continue upward from the 64-bit word after the burst's highest address, so
 back-to-back INCR4 bursts and sequential SINGLE reads stream too. A predicted
 result is used only if its beat has been accepted by the edge that loads
 ``HRDATA``. An accepted address that differs from the prediction flushes every
-held prediction and takes the four-cycle path. A predicted lookup never raises
-a demand. Since ``HSIZE`` is not seen, the predictor steps by 8 bytes, and a
-master that fetches narrower beats takes the four-cycle path whenever it reads
-the same word again.
+held prediction and takes the four-cycle path. A predicted lookup never raises a
+demand. When the beat of a predicted lookup that missed is accepted, its demand
+is raised at the edge that accepts it, so the read launches from A+1 and, with
+no other traffic, the beat completes between A+6+W and A+9+W. Since ``HSIZE`` is
+not seen, the predictor steps by 8 bytes, and a master that fetches narrower
+beats takes the four-cycle path whenever it reads the same word again.
 
 A port that reads new lines sequentially is detected as a stream after misses
-on two consecutive lines. From then on it gets one line every W+1 cycles, four
-beats per five cycles at W = 4.
+on two consecutive lines. From then on it gets one line every W+1 cycles, but
+at most one beat a cycle, so one line every four cycles at W of 3 or less and
+four beats per five cycles at W = 4.
 
 Request channels
 ----------------
@@ -193,7 +197,8 @@ launch. With W wait states (0 to 15) the array drives valid data from W cycles
 after the ``flash_rd`` cycle, 2.9 ns after the clock, and the flash input
 register captures it at edge F+W+1. The next read may launch at that same edge.
 Each read loads W into its own counter when it launches, and a CONFIG changes
-only later reads. ``flash_rdata`` is not sampled at any other edge.
+only later reads. A read launched at the edge at which a CONFIG moves uses its
+new W. ``flash_rdata`` is not sampled at any other edge.
 
 Command link
 ------------
@@ -209,7 +214,16 @@ bits that no packet uses are ignored.
 ======  ==========  =================================  =========================
 opcode  packet      fields                             moves when
 ======  ==========  =================================  =========================
-1       SUSPEND     none                               no read is in the array
+1       SUSPEND     none                               no read is in the array,
+                                                       at the later of the
+                                                       second edge after the
+                                                       top first samples it and
+                                                       the second edge after
+                                                       the capture of the last
+                                                       read launched (F+W+3).
+                                                       After a reset the array
+                                                       counts as busy until the
+                                                       16th edge after release.
 2       RESUME      none                               at once
 3       INVALIDATE  sector in ``[7:0]``                all four partitions have
                                                        finished their walks
@@ -264,11 +278,12 @@ completes at A+4, and only a miss waits for the fill.
 
 The line buffers are compared a second time between A+1 and A+2 for the output
 mux, and a line can still be captured after that. At A+3 a lookup that misses
-the cache therefore raises a demand only if its line is in no line buffer and
-has no request-table entry. If the line reached a buffer after the second
-compare, the beat is served from that buffer as a waiting beat, with ``HRDATA``
-loaded at A+4 and the beat completing at A+5, and no second read of the line is
-requested.
+the cache therefore raises a demand only if its line is in no line buffer, has
+no request-table entry and is not on the fill bus. A line on the bus for another
+port's request is requested at the next edge with a new read, and the beat
+completes at A+10+W. If the line reached a buffer after the second compare, the
+beat is served from that buffer as a waiting beat, with ``HRDATA`` loaded at A+4
+and the beat completing at A+5, and no second read of the line is requested.
 
 The request table holds one demand and up to three prefetches, each line at most
 once. A demand for a line queued as a prefetch takes over that entry and goes
@@ -283,15 +298,17 @@ already raised stay. Line addresses wrap at the end of the flash.
 
 A line buffer is allocated when its fill is captured. A buffer may be reused
 once it owes no cache write and no lookup in the pipeline (predicted or
-accepted, edges A to A+3) or waiting beat has matched it. A fill takes an empty
-buffer first, then the least recently used reusable buffer that does not hold
-an unread prefetched line, and then the least recently used unread prefetched
-line. A buffer owes a write from the capture of a demand-fetched line, or from
-the first read of a prefetched line, until the write sets its valid bit or is
-dropped. A buffer therefore owes none when its line was written (and perhaps
-since evicted), was already cached, carries an error flag, or arrived or lost
-its write while the cache was disabled, and it is then reused like any other. A
-fill that finds no buffer is dropped, and its request is retired.
+accepted, edges A to A+3) or waiting beat has matched it, and it holds neither
+the line of the beat in its data phase nor that of the beat that the slave
+expects next. A fill takes an empty buffer first, then the least recently used
+reusable buffer that does not hold an unread prefetched line, and then the least
+recently used unread prefetched line. A buffer owes a write from the capture of
+a demand-fetched line, or from the first read of a prefetched line, until the
+write sets its valid bit or is dropped. A buffer therefore owes none when its
+line was written (and perhaps since evicted), was already cached, carries an
+error flag, or arrived or lost its write while the cache was disabled, and it is
+then reused like any other. A fill that finds no buffer is dropped, and its
+request is retired.
 
 A beat waiting in its data phase keeps a demand outstanding. Whenever its line
 is in no line buffer, in no request-table entry and not on the fill bus, it
@@ -346,20 +363,22 @@ An INVALIDATE of sector s runs as follows:
    ``ctl_invalidate`` falls.
 5. With all four ``ctl_done`` high, the top drops ``ctl_invalidate`` and raises
    ``link_ready`` at the same edge, and the word moves at the next. Requests
-   into s may launch from that edge on.
+   into s may launch from the edge at which the word moves.
 
 A beat into s that completes after the word has moved returns data from a read
-launched no earlier than the edge at which the word moved. Data programmed before the word was sent is
-therefore returned, with or without a SUSPEND around the program.
+launched no earlier than the edge at which the word moved. Data programmed
+before the word was sent is therefore returned, with or without a SUSPEND around
+the program.
 
-A walk takes 66 cycles when its port is idle and one cycle longer for every tag
-cycle given to an accepted lookup or a cache write of another sector. Lookups
-served by a line buffer need no SRAM cycle and keep their rate. A lookup that
-needs the tag SRAM gets it only as an accepted lookup. A port streaming
-cache hits therefore drops to one beat per four cycles while the walk runs, and
-its walk lasts about 87 cycles, in which it completes about 22 beats instead of
-87. Accepted hits outside s still complete at A+4,
-and misses outside s meet the normal bounds.
+A walk takes 66 cycles when its port is idle, and on an idle block the word
+moves at the 72nd edge after the top first samples it. A walk takes one cycle
+longer for every tag cycle given to an accepted lookup or a cache write of
+another sector. Lookups served by a line buffer need no SRAM cycle and keep
+their rate. A lookup that needs the tag SRAM gets it only as an accepted lookup.
+A port streaming cache hits therefore drops to one beat per four cycles while
+the walk runs, and its walk lasts about 87 cycles, in which it completes about
+22 beats instead of 87. Accepted hits outside s still complete at A+4, and
+misses outside s meet the normal bounds.
 
 ECC
 ---
@@ -394,9 +413,12 @@ MBIST
 MBIST runs while the static pin ``mbist_en`` is high. The top registers the pin
 and drives the four partitions together, and each partition registers it again.
 On entry a read beat in its data phase is held with ``HREADYOUT`` low until
-after exit, while IDLE, BUSY and writes are answered as usual. Predictions,
-cache writes and walks stop, and the SRAMs are idle for one cycle on each side
-of every change of A_BIST_EN.
+after exit, while IDLE, BUSY and writes are answered as usual. A read beat that
+completes by the fourth edge after the cycle in which ``mbist_en`` rises is not
+held and is served from the state before the run, however short the pulse, and
+an ERROR begun by then takes its second cycle. Predictions, cache writes and
+walks stop, and the SRAMs are idle for one cycle on each side of every change of
+A_BIST_EN.
 
 Each partition runs March C- on its five SRAMs at once through their BIST
 ports::
@@ -465,7 +487,11 @@ AHB-Lite         ``HREADYOUT`` is the      A beat in its data phase, or one whos
 flash port       ``flash_rd`` low,         A read in the array is abandoned and
                  ``flash_addr`` 0          never captured. The block is suspended,
                                            and no read launches before the 16th
-                                           edge after release.
+                                           edge after release. Until that edge
+                                           the array counts as busy, so a SUSPEND
+                                           waits for it as for any read and moves
+                                           at the 18th edge after release at the
+                                           earliest.
 command link     ``link_ready`` low        A word not yet moved is still offered
                                            and is acted on after release. A word
                                            that moved at the edge that enters

@@ -229,8 +229,11 @@ the pipeline model to true. Both are false as the models stand.
        stalled. Its beat takes the four-cycle path when it is accepted, or
        from the edge at which its prediction is flushed.
    * - MBIST and the walk
-     - A walk stopped by MBIST continues after the exit, and ``ctl_done``
-       rises when it ends.
+     - In the RTL a walk that MBIST stops ends at the exit, which clears every
+       valid bit and line buffer, and ``ctl_done`` rises after that. Both
+       models let that walk go on after the exit instead. Since the exit has
+       left no way valid, the walk clears nothing more, so the models check
+       the same data and order but do not check the earlier ``ctl_done``.
    * - stream detector
      - It never requests a line that is in a line buffer or the request table.
    * - victim way

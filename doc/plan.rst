@@ -110,7 +110,8 @@ In general the last beat completes at A+12+5W. A port that streams in the
 background does not change this, because its prefetches wait behind demands.
 
 A stream is limited by the flash. Once detected it reads one line every W+1
-cycles and returns four beats in that time, 0.8 beats per cycle at W = 4. For
+cycles and returns four beats in that time, 0.8 beats per cycle at W = 4, but
+at most one beat a cycle, so one line every four cycles at W of 3 or less. For
 line n launched at F:
 
 ====  ==========================================================================

@@ -11,12 +11,8 @@ foreach name {FLAT_TOP_NETLIST FLAT_PORT_NETLIST FLAT_TOP_PARASITICS FLAT_PORT_P
 }
 
 # Libraries of the corner, the same that both levels' sign-off reads
-# The standard cells come from the flow's platform (revision 0.1.3), which the flow, the ECO rounds
-# and sign-off all read. The kit's libs.ref holds revision 0.1.4, whose pin capacitances are
-# ranges: read here up to run 40, it made internal paths about 5% slower than both levels'
-# sign-off read them (flat setup -0.320 against -0.116 ns on run 40's build, hold -0.011 against
-# +0.031 ns), so flat timing no longer compared like with like. The SRAM views are the kit's,
-# which are the ones sign-off reads.
+# The standard cells are the kit's revision 0.1.4 (FLAT_CELL_LIBRARIES, the kit's libs.ref), which
+# the flow, the ECO rounds and both levels' sign-off read too. The SRAM views are the kit's.
 # The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C one.
 set sram_corner [string map {m40C m55C} $corner]
 read_liberty $env(FLAT_CELL_LIBRARIES)/sg13g2_stdcell_$corner.lib
