@@ -354,3 +354,64 @@ order was changed before the work began.
        and the README lists which Liberty, LEF and SRAM files each tool
        reads.
      - the README's list, and flat timing and the view read-back in run 68
+
+RTL repairs after release 1.1's closing run
+-------------------------------------------
+
+Simulations at the block's pins after release 1.1's closing run found three
+faults in the RTL (P1 to P3). Each was worked through the interface document
+and the RTL, and each repair has a bench run that fails before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - serious
+     - With W = 15, a read launched at F and ``rst_n`` low in cycles F+2 and
+       F+3, a SUSPEND offered in the first cycle after release moved at F+9,
+       seven edges before that read's data time. The stand-in for a read cut
+       off by a reset was masked as discarded, and the SUSPEND condition read
+       only the masked flag, so a program or erase could start during an
+       array read.
+     - SUSPEND waits for every read in the array, the stand-in included, and
+       moves at the 18th edge after release at the earliest. The arbiter's
+       merges and the INVALIDATE drain keep the masked flag.
+     - test=suspend_after_reset (extra bench and ``make -f tests/tests.mk
+       extra-runs``), run 71
+   * - P2
+     - serious
+     - A cache write whose tag write fell at the edge after the walk's tag
+       read of its set lost its line: the walk's clear, computed from the
+       replaced tag, was applied after the write's pending valid-bit set.
+       The line missed at A+13 instead of hitting.
+     - The walk's clear skips the way that a pending set sets in that set.
+     - test=walk_meets_write, ``make port-equiv`` with the same edit applied
+       to release 1.0's copy, run 71
+   * - P3
+     - serious
+     - With two or three line buffers a stream read each line about three
+       times at low wait states (12.0 cycles a line at three buffers and
+       W = 0, 13.4 at two and W = 3), because three lines requested ahead
+       arrived while every buffer was held and the fills were dropped or
+       took the next line's buffer.
+     - At three buffers the stream detector keeps two lines ahead, and three
+       from a miss of the stream until it enters its next line, which gives
+       4.0 cycles a line at W = 0 and 1 and 4.33 at W = 2 and 3. Four or
+       more buffers keep three lines ahead and the same netlist. Two buffers
+       are not repaired: a buffer is held about ten cycles from its fill to
+       the end of its cache write, and two buffers at four cycles a line
+       allow eight. A trial that writes prefetched lines from their capture
+       and paces the look-ahead by a measured W met the rate at two and three
+       buffers, but it changed the rule of which lines the cache holds,
+       failed two bench runs at two buffers and changed the delivered
+       partition's synthesized netlist (proven equivalent, not identical), so
+       it was not taken.
+     - test=stream_line_rate at four buffers (extra bench), and at 2, 3, 5
+       and 6 buffers on copies of the RTL (``make -f tests/tests.mk
+       stream-line-rate``), which still fails at two and three

@@ -147,7 +147,11 @@ beats takes the four-cycle path whenever it reads the same word again.
 A port that reads new lines sequentially is detected as a stream after misses
 on two consecutive lines. From then on it gets one line every W+1 cycles, but
 at most one beat a cycle, so one line every four cycles at W of 3 or less and
-four beats per five cycles at W = 4.
+four beats per five cycles at W = 4. With fewer than four line buffers the
+block falls short of this at low wait states. With three a line takes 4.33
+cycles at W = 2 and 3. With two the rate holds only from W = 4 on, because a
+buffer is held from its fill until its cache write ends, about ten cycles,
+and at W of 3 or less a stream takes 9.2 to 13.4 cycles a line.
 
 Request channels
 ----------------
@@ -292,9 +296,11 @@ it stays there until acknowledged, and the arbiter launches the demand and
 merges the prefetch. No prefetch is raised for a line that is in a line buffer
 or in the table. The stream detector requests line L+2 after misses of accepted
 beats on L and L+1, then keeps three lines requested ahead of the line being
-read, raising each as the predicted or accepted address enters a new line. A
-read outside the current line and the next one ends the stream, and requests
-already raised stay. Line addresses wrap at the end of the flash.
+read, raising each as the predicted or accepted address enters a new line. With
+three line buffers it keeps two lines ahead, and three from a miss of an
+accepted beat of the stream until the stream enters its next line. A read
+outside the current line and the next one ends the stream, and requests already
+raised stay. Line addresses wrap at the end of the flash.
 
 A line buffer is allocated when its fill is captured. A buffer may be reused
 once it owes no cache write and no lookup in the pipeline (predicted or

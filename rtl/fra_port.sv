@@ -473,7 +473,7 @@ module fra_port #(
     .query_hit          (candidate_requested)
   );
 
-  fra_port_stream_detector u_stream_detector (
+  fra_port_stream_detector #(.LINE_BUFFERS(LINE_BUFFERS)) u_stream_detector (
     .clk             (clk),
     .rst_n           (rst_n),
     .prefetch_enable (prefetch_enable),
