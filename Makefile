@@ -50,7 +50,8 @@ PORT_PLACED_GP := build/flow/results/ihp-sg13g2/fra_port/base/3_3_place_gp.odb
 TOP_SYNTH := build/flow/results/ihp-sg13g2/creamery_fra/base/1_2_yosys.v
 
 ci: generated lint docs
-	$(MAKE) sram-faults sram-faults-bad port-equiv port-equiv-bad buffer-replacement buffer-replacement-bad TEST_WORK=$(CI_OUT)/tests
+	$(MAKE) sram-faults sram-faults-bad port-equiv port-equiv-bad buffer-replacement buffer-replacement-bad extra-runs \
+	  TEST_WORK=$(CI_OUT)/tests
 	$(SIGNOFF) run signoff/creamery_fra.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(CI_OUT)/creamery_fra_bench
 	$(SIGNOFF) run signoff/fra_port.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/fra_port_bench
 	$(MAKE) flow-ci
@@ -162,7 +163,8 @@ signoff:
 	wait $$port_signoff || status=1; \
 	tail -n 45 build/signoff/fra_port.log; \
 	$(SIGNOFF) run signoff/creamery_fra.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/creamery_fra || status=1; \
-	for check in port-equiv sram-faults buffer-replacement scan-shift xcheck mbist-netlist top-checks handoff-checks; do \
+	for check in port-equiv sram-faults buffer-replacement extra-runs stream-line-rate scan-shift xcheck mbist-netlist top-checks \
+	  handoff-checks; do \
 	  $(MAKE) -k $$check || status=1; \
 	done; \
 	exit $$status

@@ -62,6 +62,21 @@ what = "unread_input"
 names = ["link_data[12]", "link_data[13]", "link_data[14]", "link_data[15]", "link_data[16]", "link_data[17]", "link_data[18]", "link_data[19]", "link_data[20]", "link_data[21]", "link_data[22]", "link_data[23]", "link_data[24]", "link_data[25]", "link_data[26]", "link_data[27]"]
 reason = "no link packet uses bits 27 to 12, which the decoder ignores as the interface document states"
 
+# The runs of the RTL repairs (tb/README.rst), beside the bench's twelve, which is as many runs as
+# the bench may have. They count for coverage and mutants here, and make extra-runs runs them as an
+# own check.
+[[extra_bench]]
+top = "creamery_fra_tb"
+files = ["tb/fra_tb_model.sv",
+         "tb/fra_tb_steps.sv",
+         "tb/fra_tb_runs.sv",
+         "tb/fra_tb_sram_fault.sv",
+         "tb/fra_tb_flash.sv",
+         "tb/fra_tb_master.sv",
+         "tb/fra_tb_sequencer.sv",
+         "tb/creamery_fra_tb.sv"]
+plusargs = ["+test=suspend_after_reset", "+test=walk_meets_write", "+test=stream_line_rate"]
+
 # The kit's standard-cell Liberty (revision 0.1.4) at each of the specification's corners, read
 # from where the kit is installed. The SRAMs keep their own views ([[macro]]).
 [[corner]]

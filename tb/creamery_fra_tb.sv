@@ -271,6 +271,9 @@ module creamery_fra_tb;
       "config": run_config();
       "workload": run_workload();
       "sram_fault": run_sram_fault();
+      "suspend_after_reset": run_suspend_after_reset();
+      "walk_meets_write": run_walk_meets_write();
+      "stream_line_rate": run_stream_line_rate();
       default: fail($sformatf("unknown test %s", test));
     endcase
     step(10);

@@ -278,6 +278,9 @@ package fra_tb_model_pkg;
   logic [31:0] link_queue [$];
   int          links_accepted;
   bit          link_busy;
+  bit          suspend_at_release = 0;
+  longint      suspend_offered_at = -1;
+  longint      suspend_moved_at = -1;
 
   function automatic void block_reset_state();
     suspended = 1;

@@ -2368,4 +2368,233 @@ package fra_tb_runs_pkg;
     figure("cycles", real'(cycle - begin_cycle));
   endtask
 
+  // SUSPEND offered in the first cycle after a reset that cut off a read. The block abandons the read,
+  // but the array keeps it until its capture edge, so the SUSPEND must not move before that edge.
+  task automatic run_suspend_after_reset();
+    int waits [4] = '{15, 11, 7, 3};
+    int port;
+    int line;
+    int cases;
+    int misses;
+    longint from;
+    longint launch;
+    longint moved;
+    longint capture;
+
+    start_block();
+    cases = 0;
+    misses = 0;
+    foreach (waits[w]) begin
+      desired_config = config_word(waits[w]);
+      for (int start = 1; start <= 3; start++) begin
+        for (int low = 2; low <= 3; low++) begin
+          wait_ports();
+          wait_link();
+          wait_flash_quiet(20);
+          send(config_word(waits[w]));
+          from = cycle;
+          port = cases % PORTS;
+          cases++;
+          line = fresh_line(90, 4);
+          void'(push_burst(port, line_address(line), SINGLE));
+          wait_launch_of(line, 40, launch);
+          if (launch < 0) begin
+            fail($sformatf("bench: no flash read of line %05h", line));
+            continue;
+          end
+
+          // rst_n low from launch + start, SUSPEND offered in the first cycle after release
+          step(start - 1);
+          suspend_at_release = 1;
+          suspend_moved_at = -1;
+          reset_request = 1;
+          step(low);
+          reset_request = 0;
+          while (release_cycle < launch || in_reset) begin
+            step();
+          end
+          while (suspend_moved_at < 0 && cycle < release_cycle + 60) begin
+            step();
+          end
+          moved = suspend_moved_at;
+          if (suspend_offered_at != release_cycle) begin
+            fail($sformatf("bench: SUSPEND offered %0d cycles after the first cycle after release",
+                           suspend_offered_at - release_cycle));
+          end
+          if (moved < 0) begin
+            fail("bench: the SUSPEND after release never moved");
+            continue;
+          end
+
+          // no read of the array model, cut off or not, between its launch and its capture edge
+          foreach (flash_reads[i]) begin
+            capture = flash_reads[i].launch + flash_reads[i].wait_low + 1;
+            if (flash_reads[i].launch >= from && flash_reads[i].launch < moved && moved < capture) begin
+              misses++;
+              fail($sformatf("SUSPEND moved at F+%0d with the read of %05h launched at F (W = %0d) in the array until F+%0d, rst_n low from F+%0d for %0d cycles and released at F+%0d",
+                             moved - flash_reads[i].launch, flash_reads[i].line, flash_reads[i].wait_low,
+                             capture - flash_reads[i].launch, start, low, release_cycle - flash_reads[i].launch));
+            end
+          end
+          // the array counts as busy until the 16th edge after release, so the word moves at the 18th
+          if (moved != release_cycle + 18) begin
+            misses++;
+            fail($sformatf("SUSPEND offered in the first cycle after release moved %0d edges after release, not 18 (W = %0d, rst_n low from F+%0d for %0d cycles)",
+                           moved - release_cycle, waits[w], start, low));
+          end
+          $display("suspend after reset: W %0d, rst_n low from F+%0d for %0d cycles, released at F+%0d, SUSPEND moved at F+%0d, capture at F+%0d",
+                   waits[w], start, low, release_cycle - launch, moved - launch, waits[w] + 1);
+        end
+      end
+    end
+    $display("suspend after reset: %0d misses in %0d cases", misses, cases);
+    desired_config = config_word(4);
+    wait_link();
+    send(config_word(4));
+  endtask
+
+  // A demand line's cache write meeting the walk of its set. A set holds a line of sector S as the
+  // pseudo-LRU victim and three lines of other sectors, and a new line N of another sector is read so
+  // that its write into the victim's way falls at different points of the walk's visit of the set.
+  // N's tag is not in S, so it must still hit once the INVALIDATE has moved and N has left the buffers.
+  task automatic run_walk_meets_write();
+    int sets [3] = '{24, 40, 56};
+    int sector;
+    int set;
+    int port;
+    int offset;
+    int line;
+    int latency;
+    int reads;
+    int lost;
+    int cases;
+    longint offered;
+    longint accepted;
+    longint moved;
+
+    sector = 150;
+    desired_config = config_word(4, 1, 4'h0);
+    lost = 0;
+    cases = 0;
+    foreach (sets[s]) begin
+      set = sets[s];
+      for (int k = 0; k < 8; k++) begin
+        port = cases % PORTS;
+        cases++;
+        offset = set - 15 + k;
+        line = sector_line(sector + 4, SETS * k + set);
+        start_block();
+
+        // the line of S first, so that it is the victim
+        for (int j = 0; j < 4; j++) begin
+          void'(push_burst(port, line_address(sector_line(sector + j, SETS * k + set), j), SINGLE));
+          wait_ports();
+        end
+        for (int i = 0; i < MAX_LINE_BUFFERS; i++) begin
+          void'(push_burst(port, line_address(sector_line(sector + 6, SETS * i + set + 1 + i)), SINGLE));
+          wait_ports();
+        end
+        step(20);
+
+        // INVALIDATE offered in cycle T, and N accepted at edge T + offset
+        beats.delete();
+        post(invalidate_word(sector));
+        step();
+        offered = invalidate_blocked_from[sector] - 2;
+        step(offset - 2);
+        void'(push_burst(port, line_address(line), SINGLE, 1, 0, 0, 84));
+        wait_link();
+        moved = invalidate_accepted_at[sector];
+        wait_ports();
+        accepted = -1;
+        foreach (beats[i]) begin
+          if (beats[i].tag == 84) begin
+            accepted = beats[i].accepted;
+          end
+        end
+        if (accepted != offered + offset) begin
+          fail($sformatf("bench: line %05h accepted %0d cycles after the INVALIDATE was offered, wanted %0d",
+                         line, accepted - offered, offset));
+        end
+
+        // new lines take every buffer, then N again
+        for (int i = 0; i < MAX_LINE_BUFFERS; i++) begin
+          void'(push_burst(port, line_address(sector_line(sector + 7, SETS * i + set + 1 + i)), SINGLE));
+          wait_ports();
+        end
+        void'(push_burst(port, line_address(line), SINGLE, 1, 0, 0, 85));
+        wait_ports();
+        latency = worst_latency(85);
+        reads = reads_of(line, moved, cycle);
+        if (latency > HIT_LIMIT) begin
+          lost++;
+          fail($sformatf("set %0d port %0d: line %05h accepted at T+%0d after the INVALIDATE of sector %0d offered at T was read again at A+%0d with %0d flash reads, expected a hit by A+%0d",
+                         set, port, line, offset, sector, latency, reads, HIT_LIMIT));
+        end
+        $display("walk meets write: set %0d port %0d N accepted at T+%0d, INVALIDATE moved at T+%0d, read again at A+%0d",
+                 set, port, offset, moved - offered, latency);
+      end
+    end
+    $display("walk meets write: %0d of %0d placements lost line N", lost, cases);
+    desired_config = config_word(4);
+    send(config_word(4));
+  endtask
+
+  // One port streams 60 new lines from a 1 KiB boundary, with cache and prefetch enabled and no other
+  // traffic, at every W from 0 to 5 and in three burst styles. The line rate is measured between the
+  // last beats of the fifth and the sixtieth line.
+  task automatic run_stream_line_rate();
+    logic [2:0] styles [3] = '{INCR16, INCR4, SINGLE};
+    string names [3] = '{"incr16", "incr4", "single"};
+    longint done [60];
+    int port;
+    int base;
+    int index;
+    real rate;
+    real limit;
+    logic [21:0] position;
+
+    start_block();
+    for (int w = 0; w <= 5; w++) begin
+      send(config_word(w));
+      for (int b = 0; b < 3; b++) begin
+        wait_ports();
+        wait_flash_quiet(30);
+        port = (3 * w + b) % PORTS;
+        base = sector_line(200, 64 * (3 * w + b));
+        mark_used(base, 64);
+        beats.delete();
+        position = line_address(base);
+        while (position < line_address(base + 60)) begin
+          position = push_burst(port, position, styles[b], 1, 0, 0, 86);
+        end
+        wait_ports();
+
+        foreach (done[i]) begin
+          done[i] = -1;
+        end
+        foreach (beats[i]) begin
+          index = int'(beats[i].address[21:5]) - base;
+          if (beats[i].tag == 86 && index >= 0 && index < 60 && beats[i].completed > done[index]) begin
+            done[index] = beats[i].completed;
+          end
+        end
+        if (done[4] < 0 || done[59] < 0) begin
+          fail($sformatf("bench: the %s stream at W = %0d did not complete", names[b], w));
+          continue;
+        end
+
+        // 0.1 a line is 5.5 cycles over the 55 lines measured, about one line time at W = 4
+        rate = real'(done[59] - done[4]) / 55.0;
+        limit = real'(max_of(4, w + 1));
+        figure($sformatf("stream_line_cycles_%s_w%0d", names[b], w), rate, 0);
+        if (rate > limit + 0.1) begin
+          fail($sformatf("port %0d %s stream at W = %0d took %.3f cycles a line, at most %0.0f", port, names[b], w,
+                         rate, limit));
+        end
+      end
+    end
+    send(config_word(4));
+  endtask
+
 endpackage

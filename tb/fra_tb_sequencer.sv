@@ -44,6 +44,7 @@ module fra_tb_sequencer (
     end
     if (offer[31:28] == OP_SUSPEND) begin
       suspend_from = cycle + 2;
+      suspend_offered_at = cycle;
     end
     if (offer[31:28] == OP_CONFIG && !offer[4]) begin
       forget_all(FAR, 0);
@@ -63,6 +64,7 @@ module fra_tb_sequencer (
           fail($sformatf("SUSPEND accepted with the read launched at %0d still in the array", last_launch));
         end
         suspended = 1;
+        suspend_moved_at = cycle;
       end
       OP_RESUME: begin
         suspended = 0;
@@ -101,12 +103,17 @@ module fra_tb_sequencer (
       block_reset_state();
     end
 
-    // after every reset the block gets CONFIG and, unless a program is under way, RESUME
+    // after every reset the block gets CONFIG and, unless a program is under way, RESUME, and a run
+    // may put a SUSPEND ahead of both
     if (was_in_reset && !in_reset) begin
       if (!session_active) begin
         link_queue.push_front({OP_RESUME, 28'd0});
       end
       link_queue.push_front(desired_config);
+      if (suspend_at_release) begin
+        link_queue.push_front({OP_SUSPEND, 28'd0});
+        suspend_at_release = 0;
+      end
     end
     was_in_reset = in_reset;
 

@@ -13,7 +13,8 @@ TOP_VARIANT ?= eco3
 TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TOP_VARIANT)/$(TEST_STAGE).odb
 
 .PHONY: scan-shift scan-shift-port scan-shift-top xcheck xcheck-port xcheck-top \
-        mbist-netlist mbist-netlist-port mbist-netlist-top test-doc stream-two-buffers \
+        mbist-netlist mbist-netlist-port mbist-netlist-top test-doc stream-two-buffers extra-runs \
+        stream-line-rate stream-line-rate-2 stream-line-rate-3 stream-line-rate-5 stream-line-rate-6 \
         sram-faults sram-faults-bad port-equiv port-equiv-bad buffer-replacement buffer-replacement-bad
 
 # Scan shift on both levels
@@ -46,6 +47,28 @@ mbist-netlist-top:
 # Stream run at the smallest LINE_BUFFERS that the specification allows, on a copy of the RTL
 stream-two-buffers:
 	scripts/stream_buffers.sh 2 $(TEST_WORK)/stream_two_buffers
+
+# The runs of the RTL repairs, which the bench's limit of twelve runs keeps out of design.json
+# (sign-off takes them as an extra bench for coverage and mutants)
+extra-runs:
+	scripts/stream_buffers.sh 4 $(TEST_WORK)/extra_runs suspend_after_reset
+	STREAM_REUSE=1 scripts/stream_buffers.sh 4 $(TEST_WORK)/extra_runs walk_meets_write
+	STREAM_REUSE=1 scripts/stream_buffers.sh 4 $(TEST_WORK)/extra_runs stream_line_rate
+
+# Line rate of one stream at W = 0 to 5 with the other LINE_BUFFERS that the specification allows
+stream-line-rate: stream-line-rate-2 stream-line-rate-3 stream-line-rate-5 stream-line-rate-6
+
+stream-line-rate-2:
+	scripts/stream_buffers.sh 2 $(TEST_WORK)/stream_line_rate_2 stream_line_rate
+
+stream-line-rate-3:
+	scripts/stream_buffers.sh 3 $(TEST_WORK)/stream_line_rate_3 stream_line_rate
+
+stream-line-rate-5:
+	scripts/stream_buffers.sh 5 $(TEST_WORK)/stream_line_rate_5 stream_line_rate
+
+stream-line-rate-6:
+	scripts/stream_buffers.sh 6 $(TEST_WORK)/stream_line_rate_6 stream_line_rate
 
 # SRAM fault runs on the RTL, and on a copy whose ways 0 and 1 swap names, where they must fail
 sram-faults:
