@@ -2536,6 +2536,28 @@ package fra_tb_runs_pkg;
       end
     end
     $display("walk meets write: %0d of %0d placements lost line N", lost, cases);
+
+    // The walk also clears the way of the last cache write of each port, whose set and way stay
+    // registered after the write. Each port caches one line of sector S+8 and writes nothing after
+    // it, the sector is programmed and invalidated, and the line must come back with its new data.
+    start_block();
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_burst(p, line_address(sector_line(sector + 8, 5 + p)), SINGLE));
+    end
+    wait_ports();
+    step(20);
+    plan_random(sector + 8, 5, PORTS);
+    program_without_suspend(sector + 8);
+    beats.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_burst(p, line_address(sector_line(sector + 8, 5 + p)), SINGLE, 1, 0, 0, 86));
+    end
+    wait_ports();
+    if (tagged_beats(86) != PORTS) begin
+      fail($sformatf("bench: %0d of %0d reads after the program of sector %0d completed", tagged_beats(86), PORTS,
+                     sector + 8));
+    end
+    $display("walk meets write: each port's last cache write read again after the program of sector %0d", sector + 8);
     desired_config = config_word(4);
     send(config_word(4));
   endtask
