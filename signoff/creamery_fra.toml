@@ -8,14 +8,18 @@ design = "design.json"
 [vars]
 views = "build/flow/results/ihp-sg13g2/fra_port/eco3"
 variant = "eco3"
+port_report = "build/signoff/fra_port/report.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/creamery_fra/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/creamery_fra/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/creamery_fra/$variant/6_final.gds"
 
+# The partition's whole sign-off run on the same GDS and RTL, which the levels check reads; a
+# release run of the top reads the partition's release run (-D port_report=...).
 [[macro]]
 name = "fra_port"
+report = "$port_report"
 lef = "$views/fra_port.lef"
 gds = "$views/6_final.gds"
 lib = { slow = "$views/fra_port_slow.lib", typical = "$views/fra_port_typ.lib", fast = "$views/fra_port_fast.lib" }
