@@ -686,3 +686,30 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - as run 68
      - as run 68
      - as run 68
+   * - 70
+     - both levels, ``make handoff`` of d48a52f, the first build on a new machine
+     - stopped in the partition's global placement, once the RTL repairs were ready
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not recorded
+   * - 71
+     - both levels, ``make signoff`` from a clean checkout (6cd77f9, the RTL repairs of SUSPEND after a reset and of a cache write meeting the walk)
+     - GDS, whole sign-off and own checks: SIGNOFF PASS at both levels, every own check but the budget check (1 of 80 figures) passes (``runs/71-rtl-repairs.rst``)
+     - partition +0.061, top +0.226, flat +0.062
+     - partition 0, flat 0
+     - partition 0.029, top 0.007 (shift), flat 0.023
+     - 0
+     - 0 (sign-off)
+     - 836,573 um2, 56.86% (421 rows)
+   * - 72
+     - ``signoff run --release`` of both levels on run 71's build (98991fd, with the three-buffer look-ahead, equivalent at four buffers)
+     - SIGNOFF PASS at both levels, 29 and 31 checks with the record check; the top's levels check reads the partition's release run
+     - as run 71
+     - as run 71
+     - as run 71
+     - as run 71
+     - as run 71
+     - as run 71

@@ -12,45 +12,53 @@ MBIST and full scan.
 
 ![creamery_fra layout](doc/images/creamery_fra.png)
 
-**Release 1.0 is commit 78741f9**, and it is the release to integrate. Both
-levels end SIGNOFF PASS under `signoff run --release` (run 51,
+**Release 1.0 is commit 78741f9**, the last release made. Both levels end
+SIGNOFF PASS under `signoff run --release` (run 51,
 `runs/51-release-1.0.rst`), on the build of run 50, a `make signoff` from a
 clean checkout of the same design files (3fa8c42). It was built and signed
 off with the flow platform's standard-cell Liberty (revision 0.1.3). To
 rebuild it, check out 78741f9 and run `make signoff` (107 minutes on
 eight cores in run 50). Its figures and hand-off are described in
-`runs/50-closing-at-420-rows.rst` and `doc/integration.rst`.
+`runs/50-closing-at-420-rows.rst` and `doc/integration.rst`. Release 1.0 has
+the RTL faults that the main branch repairs (design review P1 to P3): a
+SUSPEND offered in the first cycle after a reset can move while the read that
+the reset cut off is still in the array, a cache write whose tag write follows
+the walk's read of its set by one edge loses its line (data stays correct),
+and a line prefetched while the cache was disabled is written into the cache
+later.
 
-**Release 1.1 was not made, by one own check.** It closes both levels on
-the kit's standard-cell Liberty (revision 0.1.4) with partition port budgets
-that each level meets on its own. The main branch builds that way: every tool
-reads the kit's 0.1.4 cells, the budgets stand in `sdc/fra_port/budgets.sdc`
-and are measured by `make budget-check`, and the LEFs state their pins'
-antenna areas. Its closing run (run 68, `runs/68-release-1.1-closing-run.rst`,
-a `make signoff` from a clean checkout of ecb193c) ends SIGNOFF PASS at both
-levels, and `signoff run --release` of both levels on that build passes too
-(run 69, commit b419372, whose `runs/signoff.csv` holds run 68's figures).
-Flat timing is met in every mode at both corners, and every own check passes
-but the budget check, where the earliest `scan_in[5]` of `u_port0` comes
-0.059 ns under the test inputs' 0.0 ns minimum. Until that closes, release 1.0
-stays the release to integrate, and b419372 is a candidate with that one miss.
+**The main branch is not released, by two own checks.** It closes both levels
+on the kit's standard-cell Liberty (revision 0.1.4) with partition port budgets
+that each level meets on its own, and it carries the RTL repairs. Its closing
+run (run 71, `runs/71-rtl-repairs.rst`) is a `make signoff` from a clean
+checkout of 6cd77f9 and ends SIGNOFF PASS at both levels. The later change of
+the stream detector for three line buffers (a9243a5) leaves the delivered
+partition's synthesized netlist as it is, and `signoff run --release` of both
+levels passes on run 71's build at commit 98991fd (run 72). Flat timing is
+met in every mode at both corners, and every own check passes but two. The
+budget check finds the earliest `scan_in[5]` of `u_port0` 0.044 ns under the
+test inputs' 0.0 ns minimum, and `make stream-line-rate` finds the stream rate
+missed with two and three line buffers (the delivered build has four).
 
 Since release 1.0 the partition's RTL moves its late AHB and fill selects to
 the ends of their paths (commits 264cc5c, 673b983, 1123e08, 580ea72, each with
-the run that gave its reason), and it no longer writes a line that arrived
-with the cache disabled into the cache (c1dd1fa), a fault that release 1.0
-has too and that `make buffer-replacement` found. `make port-equiv` proves the
-partition's RTL sequentially equivalent to release 1.0's with that fix
-applied to both.
+the run that gave its reason). It no longer writes a line that arrived with the
+cache disabled into the cache (c1dd1fa), and a walk no longer clears a valid
+bit that a cache write sets in the same cycle (6cd77f9). `make port-equiv`
+proves the partition's RTL sequentially equivalent to release 1.0's with those
+two fixes applied to both. At the top, SUSPEND waits for the read that a reset
+cut off (6cd77f9).
 
 ## Targets and results
 
-Figures come from run 68: `make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout of commit ecb193c with an empty build folder, which built both levels
+Figures come from run 71: `make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout of commit 6cd77f9 with an empty build folder, which built both levels
 from RTL on the kit's 0.1.4 cells, ran the whole `signoff run` of the
-partition and of the top and then the own checks on the same build (108 min).
-The bench figures come from the bench runs of these sign-off runs.
-Release 1.0's figures (run 50, 0.1.3) are in its record.
+partition and of the top and then the own checks on the same build (243 min,
+beside other work on the machine). The bench figures come from the bench runs
+of these sign-off runs, and the line rates from `make extra-runs` and `make
+stream-line-rate` on commit 98991fd. Release 1.0's figures (run 50, 0.1.3)
+are in its record.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -59,22 +67,23 @@ Release 1.0's figures (run 50, 0.1.3) are in its record.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 68 |
-| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.031 ns | 68 |
-| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.353 ns | 68 |
-| hold, both levels, fast corner | hold slack at least 0 | partition 0.022 ns, top 0.068 ns | 68 |
-| flat timing across both levels | setup and hold met | setup +0.061 ns at slow (func and mbist), hold 0.022 ns at fast, shift hold 0.073 ns | 68 (`make flat-timing`) |
-| partition port budgets | each level meets its side (work order of release 1.1) | **1 of 80 class and placement figures misses**: earliest `scan_in[5]` of `u_port0` -0.059 ns against 0.0 (`make budget-check`, `doc/plan.rst`, Timing budgets) | 68 |
-| functional SRAM paths, func mode | at least 365 ps setup slack | 0.747 ns at slow (flat, `make sram-slack`) | 68 |
-| partition utilization | 56% | 56.62% by sign-off's count (cells and SRAMs over the core of 421 rows), `make partition-utilization` | 68 |
-| channels between partitions | at most 25 um | 20.16 um | 68 |
-| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,910.16 um (1.990:1, 7.262 mm2), partitions 930.24 x 1,598.94 um | 68 |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.29% of both levels together (partition 0.18%, top 0.11%, `make levels-ir-drop`) | 68 |
-| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of at most 450 flops, 10,814 flops, all shifted on the final netlists | 68 |
-| partition routing, DRC, LVS, antennas, electrical | clean | clean (SIGNOFF PASS) | 68 |
-| top routing, DRC, LVS | clean | clean (SIGNOFF PASS), and `signoff run --release` passes at both levels | 68, 69 |
-| coverage and mutants | sign-off bars | over the bars at both levels; survivors in `tb/README.rst` | 68 |
-| cells | about 16,000 a partition, 12,000 at the top | 20,429 a partition and 6,031 at the top in the synthesized netlists (sign-off's count) | 68 |
+| one stream's line rate, W = 0 to 5, `LINE_BUFFERS` 2 to 6 | one line every max(4, W+1) cycles | 4.000 at W of 3 or less, 5.000 and 6.000 at W = 4 and 5, with 4, 5 and 6 buffers; **misses** at 3 buffers (4.327 at W = 2 and 3) and at 2 (9.236 to 13.418 at W of 3 or less) | test=stream_line_rate, `make stream-line-rate` |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 71 |
+| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.061 ns | 71 |
+| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.226 ns | 71 |
+| hold, both levels, fast corner | hold slack at least 0 | partition 0.029 ns, top 0.007 ns (shift) | 71 |
+| flat timing across both levels | setup and hold met | setup +0.062 ns at slow (func and mbist), hold 0.023 ns at fast, shift hold 0.031 ns | 71 (`make flat-timing`) |
+| partition port budgets | each level meets its side | **1 of 80 class and placement figures misses**: earliest `scan_in[5]` of `u_port0` -0.044 ns against 0.0 (`make budget-check`, `doc/plan.rst`, Timing budgets) | 71 |
+| functional SRAM paths, func mode | at least 365 ps setup slack | 0.693 ns at slow (flat, `make sram-slack`) | 71 |
+| partition utilization | 56% | 56.86% by sign-off's count (cells and SRAMs over the core of 421 rows), `make partition-utilization` | 71 |
+| channels between partitions | at most 25 um | 20.16 um | 71 |
+| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,910.16 um (1.990:1, 7.262 mm2), partitions 930.24 x 1,598.94 um | 71 |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.28% of both levels together (partition 0.17%, top 0.11%, `make levels-ir-drop`) | 71 |
+| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, 10,814 flops, all shifted on the final netlists | 71 |
+| partition routing, DRC, LVS, antennas, electrical | clean | clean (SIGNOFF PASS) | 71 |
+| top routing, DRC, LVS | clean | clean (SIGNOFF PASS), and `signoff run --release` passes at both levels | 71, 72 |
+| coverage and mutants | sign-off bars | over the bars at both levels; survivors in `tb/README.rst` | 71, 72 |
+| cells | about 16,000 a partition, 12,000 at the top | 20,719 a partition and 5,949 at the top in the synthesized netlists (sign-off's count) | 71 |
 
 `LINE_BUFFERS` is 4. The first synthesis gave 11,919 cells and 2,432 flops at
 four buffers and 2,724 flops at five, over the 2,700 that six chains of 450
@@ -124,23 +133,25 @@ cell GDS are the flow platform's, which differ from the kit's only in form.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: generated files, lint, documents, the SRAM fault runs, the partition's RTL equivalence with release 1.0's, the bench with coverage and mutants on the assembled block and the bench at the partition, the partition through global placement with its checks, and early sign-off of both levels (about 17 minutes on four cores) |
+| `make ci` | the CI checks: generated files, lint, documents, the SRAM fault runs, the partition's RTL equivalence with release 1.0's, the buffer replacement cases, the runs of the RTL repairs, the bench with coverage and mutants on the assembled block and the bench at the partition, the partition through global placement with its checks, and early sign-off of both levels |
 | `make port-place`, `make port-route`, ... | partition flow stages (see `flow/flow.mk`) |
 | `make top-place`, `make top-route`, ... | top flow stages on the partition's abstract |
 | `make port-eco`, `make top-eco` | one ECO round on a finished level against sign-off's extraction of it (`flow/scripts/eco.tcl`, `FLOW_VARIANT` into `ECO_VARIANT`, repairs named in `ECO_REPAIRS`); `make handoff` runs the partition's rounds `base` to `eco1` to `eco2` to `eco3` and the top's `base` to `eco` to `eco2` to `eco3`, which sign-off reads |
 | `make scan-shift`, `make xcheck`, `make mbist-netlist` | own netlist checks; `mbist-netlist` also runs the five stuck read data cases |
 | `make sram-faults` | the SRAM fault runs on the RTL (`make sram-faults-bad` shows them failing on swapped ways) |
 | `make buffer-replacement` | the line buffers' replacement order with the cache disabled, and no cache write of a line that arrived while the cache was disabled, on the RTL (`make buffer-replacement-bad` shows it failing on top mutants 26 and 91) |
-| `make port-equiv` | Yosys proves the partition's RTL sequentially equivalent to release 1.0's (commit 78741f9, with the cache-write fix of `tests/cases/equiv_cacheable.sed` applied), which the late selects of release 1.1 restructured (`scripts/rtl_equiv.sh`; `make port-equiv-bad` shows it failing on a copy whose clock gate enable swaps its two choices) |
+| `make port-equiv` | Yosys proves the partition's RTL sequentially equivalent to release 1.0's (commit 78741f9, with the fixes of `tests/cases/equiv_cacheable.sed` and `tests/cases/equiv_walk_write.sed` applied), which the late selects restructured (`scripts/rtl_equiv.sh`; `make port-equiv-bad` shows it failing on a copy whose clock gate enable swaps its two choices) |
 | `make handoff-checks` | the top's LEF and Liberty read back against the RTL's ports, the pin sides and the final database, and both LEFs' antenna areas |
 | `make budget-check` | the top's side of each partition port class in each placement, from flat timing in every mode at both corners, against `sdc/fra_port/budgets.sdc` (`make budget-compare` compares the last measurement again, for example with another `BUDGET_FILE`) |
 | `make view-margins`, `make view-compare` | the margin that the partition views' check arcs lack per input class, and the top on the views against flat timing per interface (integration notes) |
 | `make -f tests/tests.mk stream-two-buffers` | test=stream at `LINE_BUFFERS` = 2, on a copy of the RTL |
+| `make extra-runs` | the three runs of the RTL repairs (test=suspend_after_reset, walk_meets_write and stream_line_rate), which sign-off also takes as an extra bench for coverage and mutants, since a bench may have twelve runs |
+| `make stream-line-rate` | test=stream_line_rate at `LINE_BUFFERS` = 2, 3, 5 and 6, on copies of the RTL (`stream-line-rate-2` and so on for one count) |
 | `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, port budgets, utilization, channels, outline, IR drop of both levels |
 | `make integration-figures` | the figures of the integration notes (`doc/integration.rst`) from a build after `make signoff`, or from `FIGURES_BUILD` |
 | `make port-picture`, `make top-picture` | the layout pictures in `doc/images` |
 | `make model` | the Murphi models |
-| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 68, 108 min) |
+| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 71, 243 min beside other work) |
 
 The test command is `make ci`; CI runs it through `.ci/run`.
 
@@ -174,20 +185,35 @@ add on them, per input class (`make view-margins`, 0.10 to 0.23 ns at setup and
 
 ## Open items
 
-`signoff/pending` lists what run 68 leaves open:
+`signoff/pending` lists what run 71 leaves open:
 
 - **Port budgets** (`creamery_fra_budget_check`): 1 of 80 figures misses, the
-  earliest `scan_in[5]` of `u_port0` at -0.059 ns against the test inputs'
-  0.0 ns minimum at fast in shift. The top now repairs hold at every partition
-  input to its views' own checks, with plain buffers, so that no delay cell
-  lands on an AHB input (whose 3.75 ns maximum has no room for one). The test
-  inputs had been held above their minimum by the top's 0.1 ns margin. Either
-  the test inputs get a negative minimum that the partition repairs, as the
-  AHB and control inputs have, or the top's second hold pass repairs each
-  class to its minimum budget. Neither was run.
+  earliest `scan_in[5]` of `u_port0` at -0.044 ns against the test inputs'
+  0.0 ns minimum at fast in shift (-0.059 ns in run 68). The top repairs hold
+  at every partition input to its views' own checks, with plain buffers, so
+  that no delay cell lands on an AHB input (whose 3.75 ns maximum has no room
+  for one). The test inputs had been held above their minimum by the top's
+  0.1 ns margin. Either the test inputs get a negative minimum that the
+  partition repairs, as the AHB and control inputs have, or the top's second
+  hold pass repairs each class to its minimum budget. Neither was run.
+- **Stream rate below four line buffers** (`fra_port_stream_line_rate`): with
+  three buffers a stream takes 4.327 cycles a line at W = 2 and 3, and with two
+  9.236 to 13.418 at W of 3 or less, against four. At two buffers a line holds
+  its buffer from its fill until its cache write ends, about ten cycles, and
+  two buffers at four cycles a line allow eight. Three attempts are in the run
+  record, and the one that met the rate changed which lines the cache holds
+  and failed two bench runs at two buffers. The delivered build has four
+  buffers and meets the rate at every W.
 
 What was seen and left:
 
+- **Thin hold margins.** The top's hold is 0.007 ns at fast in shift
+  (`ahb3_hburst[2]` into `u_port3`), the partition's 0.029 ns and flat hold
+  0.023 ns at fast, in run 71.
+- **Two line buffers and test=buffers.** Built with `LINE_BUFFERS` = 2, the
+  bench's buffers run fails with 16 lines "not prefetched before it was read",
+  as it does on the RTL before the repairs. It was seen on copies of the RTL
+  and not traced.
 - **Antenna areas without a layer.** The LEFs' areas carry no layer, so the
   top's antenna check credits the partition's input diodes on every layer.
   Without that credit six fill-bus nets of release 1.0's top read ratios of
@@ -195,26 +221,18 @@ What was seen and left:
   partition LEF).
 - **Check arcs of the views.** The top on the views reads 0.16 to 0.42 ns more
   setup slack than flat timing at the partition inputs, of which the
-  measured margin explains all but 0.06 to 0.27 ns. The rest, and a 1.52 ns
-  difference on the reset path in shift, were not traced. Flat timing, not
-  the views, signs off the paths that cross the partition edge.
-- **Integration notes.** Their figures stay release 1.0's (run 50), the release
-  to integrate. `make integration-figures`, `make view-margins` and `make
-  view-compare` were not run on run 68's build.
-- **Mutant survivors.** The draws on the current RTL leave two top survivors
-  in the line buffers' late-chosen read state (26 and 91) that the pins can
-  show and the locked bench misses. `make buffer-replacement` catches both;
-  sign-off's mutant check runs only the bench and still counts them
+  measured margin explains all but 0.06 to 0.27 ns (run 56). The rest, and a
+  1.52 ns difference on the reset path in shift, were not traced. Flat timing,
+  not the views, signs off the paths that cross the partition edge.
+- **Integration notes.** Their figures stay release 1.0's (run 50), the last
+  release. `make integration-figures`, `make view-margins` and `make
+  view-compare` were not run on run 71's build.
+- **Mutant survivors.** Sign-off's mutant check runs the extra bench outside
+  release runs only, so under `--release` it counts partition mutant 32, which
+  test=walk_meets_write kills. The draws on the current RTL also leave two top
+  survivors in the line buffers' late-chosen read state (26 and 91) that the
+  pins can show and the bench misses. `make buffer-replacement` catches both
   (`tb/README.rst`, Mutant survivors and Open misses).
-- **Prefetched lines written into the cache (fixed).** Release 1.0 and the
-  RTL up to commit a4b2484 wrote a line prefetched while the cache was disabled
-  into the cache at its first read after the cache was enabled again, which
-  the interface document (section Command link) rules out. `make
-  buffer-replacement` found it; each line buffer now keeps whether the cache
-  was enabled when its line arrived. `make port-equiv` applies the same change
-  to release 1.0's copy (`tests/cases/equiv_cacheable.sed`) before its proof.
-- **Thin hold margins.** Partition hold is 0.022 ns and flat hold 0.022 ns at
-  fast in run 68, both at SRAM data inputs inside the partitions.
 - **Antenna diodes at the channels.** The top's ECO rounds move a gate that
   breaks the antenna rule beside a diode of its net (`antennagates`).
 - The band under the partitions is 257.04 um, under `TOP_MIN_BAND` (260 um),
@@ -222,6 +240,7 @@ What was seen and left:
 
 The command's `help` was read for every check used, and it reads the kit's
 0.1.4 Liberty without a complaint (run 53), so no item is a tool fault. The
-testbench files under `tb/` are locked and unchanged. An RTL change needs a
+bench keeps its twelve runs in `design.json` unchanged, and the three runs of
+the RTL repairs stand beside them as an extra bench. An RTL change needs a
 reason from a report, a review finding or a failing test, written in its
 commit; the RTL commits since release 1.0 each name their run or failing test.
