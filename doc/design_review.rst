@@ -355,12 +355,12 @@ order was changed before the work began.
        reads.
      - the README's list, and flat timing and the view read-back in run 68
 
-RTL repairs after release 1.1's closing run
--------------------------------------------
+RTL repairs after run 68
+------------------------
 
-Simulations at the block's pins after release 1.1's closing run found three
-faults in the RTL (P1 to P3). Each was worked through the interface document
-and the RTL, and each repair has a bench run that fails before it.
+Simulations at the block's pins on the RTL of run 68 found three faults in the
+RTL (P1 to P3). Each was worked through the interface document and the RTL, and
+each repair has a bench run that fails before it.
 
 .. list-table::
    :header-rows: 1
