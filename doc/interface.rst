@@ -147,11 +147,10 @@ beats takes the four-cycle path whenever it reads the same word again.
 A port that reads new lines sequentially is detected as a stream after misses
 on two consecutive lines. From then on it gets one line every W+1 cycles, but
 at most one beat a cycle, so one line every four cycles at W of 3 or less and
-four beats per five cycles at W = 4. With fewer than four line buffers the
-block falls short of this at low wait states. With three a line takes 4.33
-cycles at W = 2 and 3. With two the rate holds only from W = 4 on, because a
-buffer is held from its fill until its cache write ends, about ten cycles,
-and at W of 3 or less a stream takes 9.2 to 13.4 cycles a line.
+four beats per five cycles at W = 4. This holds with any allowed number of
+line buffers: with fewer than four, the stream detector paces its requests to
+the buffers and the tag check of a prefetched line's cache write may start
+before its first read (Line buffers, requests and the cache).
 
 Request channels
 ----------------
@@ -296,11 +295,22 @@ it stays there until acknowledged, and the arbiter launches the demand and
 merges the prefetch. No prefetch is raised for a line that is in a line buffer
 or in the table. The stream detector requests line L+2 after misses of accepted
 beats on L and L+1, then keeps three lines requested ahead of the line being
-read, raising each as the predicted or accepted address enters a new line. With
-three line buffers it keeps two lines ahead, and three from a miss of an
-accepted beat of the stream until the stream enters its next line. A read
-outside the current line and the next one ends the stream, and requests already
-raised stay. Line addresses wrap at the end of the flash.
+read, raising each as the predicted or accepted address enters a new line. A
+read outside the current line and the next one ends the stream, and requests
+already raised stay. Line addresses wrap at the end of the flash.
+
+With fewer than four line buffers a fill must arrive after a buffer is free and
+before its line is looked up, so the detector keeps two lines ahead and times
+the third. It counts the cycles from the acknowledge of one request at a time
+to its fill (W+2 when the read launches). At four cycles it raises the third
+line when the lookup reaches the last word of the line being read, at five
+cycles when it reaches the third word, and otherwise it keeps two lines ahead.
+With two buffers it raises at most one prefetch every four cycles, and keeps one
+line ahead from the start of a stream until the stream enters its next line if
+the last count was four or five. It raises none while every buffer holds an
+unread line from the line being read to three lines after it. A fill that
+finds no buffer restarts the requests from the line after the one being read,
+once for each line that the stream enters.
 
 A line buffer is allocated when its fill is captured. A buffer may be reused
 once it owes no cache write and no lookup in the pipeline (predicted or
@@ -308,7 +318,9 @@ accepted, edges A to A+3) or waiting beat has matched it, and it holds neither
 the line of the beat in its data phase nor that of the beat that the slave
 expects next. A fill takes an empty buffer first, then the least recently used
 reusable buffer that does not hold an unread prefetched line, and then the least
-recently used unread prefetched line. A buffer owes a write from the capture of
+recently used unread prefetched line. With fewer than four line buffers a
+prefetch fill does not take an unread line from the stream's line being read to
+three lines after it. A buffer owes a write from the capture of
 a demand-fetched line, or from the first read of a prefetched line, until the
 write sets its valid bit or is dropped. A buffer therefore owes none when its
 line was written (and perhaps since evicted), was already cached, carries an
@@ -337,6 +349,18 @@ wholly after a write. (A compare that took the valid bits one cycle later would
 need the valid bit set one edge after the tag write instead.) A
 line with any error flag is never written. Which way is replaced is not visible
 at the ports except through latency.
+
+With fewer than four line buffers the tag read may come before the first read
+of a prefetched line, so that the buffer is free in time for the stream's line
+after next. While no line owes a write, the check reads the tags for the
+unread clean prefetched line captured first, keeps its compare (brought up to
+date by any tag write into its set) and waits. Its write, from the victim's
+clear to the valid bit, starts only once a beat has read the line, so only
+read lines are written, as above, and the victim is chosen when the write
+starts. Such a tag read comes after the walk and predicted lookups. The check
+ends, to be made again later, when another line owes a write or its buffer
+takes a new line. A check that owes a write and finds the data step busy also
+waits with its compare rather than read the tags again.
 
 The data SRAMs serve an accepted lookup first, then a cache write, then a
 predicted lookup. The tag SRAM serves an accepted lookup first, then the tag

@@ -321,7 +321,10 @@ begin
   return free & cached(buffers[b].line);
 end;
 
-function victim_buffer() : 0..BUFFER_COUNT;
+-- spare: whether the fill may take an unread prefetched line. With fewer than four line buffers
+-- a prefetch fill may not take one that is among the stream's next lines, and is then dropped;
+-- the model does not track the stream, so such a fill may or may not take one.
+function victim_buffer(spare : boolean) : 0..BUFFER_COUNT;
 var choice : 0..BUFFER_COUNT;
 begin
   for b : buffer_index_t do
@@ -333,7 +336,7 @@ begin
   for pass : 0..1 do
     choice := BUFFER_COUNT;
     for b : buffer_index_t do
-      if reusable(b, pass) & (choice = BUFFER_COUNT | b != buffer_recent) then
+      if reusable(b, pass) & (pass = 0 | spare) & (choice = BUFFER_COUNT | b != buffer_recent) then
         choice := b;
       endif;
     endfor;
@@ -344,14 +347,14 @@ begin
   return BUFFER_COUNT;
 end;
 
-procedure capture(read : read_t);
+procedure capture(read : read_t; spare : boolean);
 var b : 0..BUFFER_COUNT;
     demanded : boolean;
 begin
   assert buffer_with(read.line) = BUFFER_COUNT "fill for a line that is already in a line buffer";
   demanded := requests[read.line].kind = DEMAND;
   retire(read.line);
-  b := victim_buffer();
+  b := victim_buffer(demanded | spare);
   if b < BUFFER_COUNT then
     buffers[b].full := true;
     buffers[b].line := read.line;
@@ -629,14 +632,16 @@ begin
   clear_read(flash_read);
 end;
 
-rule "fill bus broadcasts the line"
-  fill_register.valid
-==>
-begin
-  if requests[fill_register.line].active then
-    capture(fill_register);
-  endif;
-  clear_read(fill_register);
+ruleset spare : boolean do
+  rule "fill bus broadcasts the line"
+    fill_register.valid
+  ==>
+  begin
+    if requests[fill_register.line].active then
+      capture(fill_register, spare);
+    endif;
+    clear_read(fill_register);
+  end;
 end;
 
 -- Other partitions, as one demand channel and one walk

@@ -305,7 +305,10 @@ begin
   return free & s.buffers[b].written;
 end;
 
-function victim_buffer() : option_t;
+-- spare: whether the fill may take an unread prefetched line. With fewer than four line buffers
+-- a prefetch fill may not take one that is among the stream's next lines, and is then dropped;
+-- the model does not track the stream, so such a fill may or may not take one.
+function victim_buffer(spare : boolean) : option_t;
 var choice : option_t;
 begin
   for b : buffer_index_t do
@@ -316,7 +319,7 @@ begin
   for pass : 0..1 do
     choice := NONE;
     for b : buffer_index_t do
-      if s.buffers[b].full & reusable(b, pass) & (choice = NONE | b != s.buffer_recent) then
+      if s.buffers[b].full & reusable(b, pass) & (pass = 0 | spare) & (choice = NONE | b != s.buffer_recent) then
         choice := b;
       endif;
     endfor;
@@ -593,7 +596,7 @@ begin
   endif;
 end;
 
-procedure clock(action : action_t; event : event_t);
+procedure clock(action : action_t; event : event_t; spare : boolean);
 var n : state_t;
     address : option_t;
     accepted : boolean;
@@ -989,7 +992,7 @@ begin
     line := s.fill_register.line;
     if s.requests[line].active then
       assert buffer_with(line) = NONE "fill for a line that is already in a line buffer";
-      b := victim_buffer();
+      b := victim_buffer(s.requests[line].kind = DEMAND | spare);
       if b != NONE then
         n.buffers[b].full := true;
         n.buffers[b].line := line;
@@ -1279,7 +1282,7 @@ begin
   s.stimulus := 0;
   edges := 0;
   while !settled() & edges < DRAIN_LIMIT do
-    clock(ACTION_IDLE, quiet_event());
+    clock(ACTION_IDLE, quiet_event(), true);
     check_drain_edge();
     edges := edges + 1;
   endwhile;
@@ -1287,15 +1290,15 @@ begin
   s := saved;
 end;
 
-ruleset action : action_t; event : event_t do
+ruleset action : action_t; event : event_t; spare : boolean do
   rule "clock edge"
     (s.stimulus > 0 & allowed(action, event))
-    | (TRACE_DRAIN & s.stimulus = 0 & !settled() & action = ACTION_IDLE & event = quiet_event())
+    | (TRACE_DRAIN & s.stimulus = 0 & !settled() & action = ACTION_IDLE & event = quiet_event() & spare)
   ==>
   var quiet : boolean;
   begin
     quiet := s.stimulus = 0;
-    clock(action, event);
+    clock(action, event, spare);
     if TRACE_DRAIN & quiet then
       assert s.drained < DRAIN_LIMIT - 1 "a beat, request or cache write is still open long after stimulus stops";
       s.drained := s.drained + 1;

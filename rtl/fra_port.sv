@@ -340,6 +340,9 @@ module fra_port #(
   // line buffers
   logic                    fill_capture;
   logic                    fill_demand;
+  logic                    fill_lost;
+  logic [16:0]             stream_line;
+  logic                    ahead_full;
   logic [LINE_BUFFERS-1:0] buffer_valid;
   logic [16:0]             buffer_line [LINE_BUFFERS];
   logic [LINE_BUFFERS-1:0] write_pending;
@@ -349,6 +352,8 @@ module fra_port #(
   logic [1:0]              write_word;
   logic [63:0]             write_data;
   logic [LINE_BUFFERS-1:0] write_finish;
+  logic [LINE_BUFFERS-1:0] ahead_check;
+  logic [LINE_BUFFERS-1:0] recaptured;
   logic [16:0]             candidate_line;
   logic                    candidate_buffered;
   logic                    candidate_requested;
@@ -363,6 +368,9 @@ module fra_port #(
     .fill_error      (fill_error),
     .fill_capture    (fill_capture),
     .fill_demand     (fill_demand),
+    .fill_lost       (fill_lost),
+    .stream_line     (stream_line),
+    .ahead_full      (ahead_full),
     .buffer_valid    (buffer_valid),
     .buffer_line     (buffer_line),
     .lookup_valid    (lookup_valid),
@@ -383,6 +391,8 @@ module fra_port #(
     .write_word      (write_word),
     .write_data      (write_data),
     .write_finish    (write_finish),
+    .ahead_check     (ahead_check),
+    .recaptured      (recaptured),
     .drop_sector     (invalidate_start),
     .sector          (invalidate_sector_request),
     .clear           (mbist_clear),
@@ -413,6 +423,8 @@ module fra_port #(
     .write_word                (write_word),
     .write_data                (write_data),
     .write_finish              (write_finish),
+    .ahead_check               (ahead_check),
+    .recaptured                (recaptured),
     .invalidate_request        (invalidate_request),
     .invalidate_sector_request (invalidate_sector_request),
     .invalidating              (invalidating),
@@ -479,8 +491,18 @@ module fra_port #(
     .prefetch_enable (prefetch_enable),
     .lookup_valid    (lookup_valid),
     .lookup_line     (lookup_address[21:5]),
+    .lookup_word     (lookup_address[4:3]),
     .miss_valid      (miss_valid),
     .miss_line       (miss_line),
+    .demand_ack        (req_demand_ack),
+    .demand_ack_line   (req_demand_line),
+    .prefetch_ack      (req_prefetch_ack),
+    .prefetch_ack_line (req_prefetch_line),
+    .fill_valid        (fill_valid),
+    .fill_line         (fill_line),
+    .fill_lost         (fill_lost),
+    .stream_line       (stream_line),
+    .ahead_full        (ahead_full),
     .candidate_line  (candidate_line),
     .candidate_known (candidate_buffered | candidate_requested),
     .prefetch_free   (prefetch_free),

@@ -3,7 +3,8 @@
 // valid there; otherwise it clears the victim's valid bit, writes the four data words and the tag, and
 // only then sets the valid bit. The walk reads the 64 tag words in turn and clears every way whose tag lies
 // in the sector, while accepted lookups, cache writes, the walk and predicted lookups share the SRAMs in
-// that order.
+// that order. With fewer than four line buffers the tag check of a prefetched line may start before its
+// first read and come after all of them; its write still waits for the read.
 module fra_port_cache_control #(
   parameter  int LINE_BUFFERS = 4,
   localparam int INDEX_BITS   = $clog2(LINE_BUFFERS)
@@ -33,6 +34,8 @@ module fra_port_cache_control #(
   output logic [1:0]              write_word,
   input  logic [63:0]             write_data,
   output logic [LINE_BUFFERS-1:0] write_finish,
+  input  logic [LINE_BUFFERS-1:0] ahead_check,
+  input  logic [LINE_BUFFERS-1:0] recaptured,
 
   // invalidation
   input  logic                    invalidate_request,
@@ -127,14 +130,53 @@ module fra_port_cache_control #(
   assign check_first_set = check_line[5:0];
   assign write_word      = write_count;
   assign check_index     = first_candidate;
-  assign check_abort     = ~write_pending[(check_state == CHECK_IDLE) ? first_candidate : check_buffer]
-                         | mbist_active;
+  logic [LINE_BUFFERS-1:0] checkable;
+  logic                    ahead_abort;
+  logic                    check_owed;
+
+  assign check_abort     = ~checkable[(check_state == CHECK_IDLE) ? first_candidate : check_buffer]
+                         | mbist_active | ahead_abort;
   assign write_abort     = ~write_pending[write_buffer] | mbist_active;
 
+  // check ahead
+  // With fewer than four buffers a line holds its buffer from its fill to the end of its cache write,
+  // and a prefetched line owes its write only from its first read, so a stream that reads a line
+  // every four cycles ran out of buffers. The check then starts on the next unread prefetched line
+  // (ahead_check) while no line owes a write, and waits in CHECK_DECIDE with its tag compare until a
+  // beat reads the line: the write follows the read as soon as the data step is free, and only a read
+  // line is written, as before. A line that now owes a write ends the wait, and so does a new line
+  // in the buffer.
+  logic [LINE_BUFFERS-1:0] owed_candidates;
+
   always_comb begin
-    check_candidates = write_pending;
+    owed_candidates = write_pending;
     if (write_active) begin
-      check_candidates[write_buffer] = 1'b0;
+      owed_candidates[write_buffer] = 1'b0;
+    end
+  end
+
+  if (LINE_BUFFERS < 4) begin : g_check_ahead
+    logic [LINE_BUFFERS-1:0] held_buffer;
+
+    always_comb begin
+      held_buffer = '0;
+      held_buffer[check_buffer] = 1'b1;
+    end
+
+    assign checkable   = write_pending | ahead_check;
+    assign check_owed  = write_pending[check_buffer];
+    assign ahead_abort = (check_state != CHECK_IDLE)
+                       & (recaptured[check_buffer] | (~check_owed & (|(owed_candidates & ~held_buffer))));
+  end else begin : g_check_at_read
+    assign checkable   = write_pending;
+    assign check_owed  = 1'b1;
+    assign ahead_abort = 1'b0;
+  end
+
+  always_comb begin
+    check_candidates = owed_candidates;
+    if (LINE_BUFFERS < 4 && owed_candidates == '0) begin
+      check_candidates = ahead_check;
     end
     first_candidate = '0;
     for (int b = LINE_BUFFERS - 1; b >= 0; b--) begin
@@ -177,12 +219,24 @@ module fra_port_cache_control #(
   assign predicted_lookup = lookup_needs & ~lookup_accepted;
   logic tag_to_check;
 
-  // A predicted lookup reads all four ways, so it waits for a cycle without a data write.
+  // A predicted lookup reads all four ways, so it waits for a cycle without a data write. A check
+  // ahead of a line's first read comes last, after the walk and predicted lookups.
+  logic check_yields;
+  logic check_contends;
+
+  if (LINE_BUFFERS < 4) begin : g_ahead_last
+    assign check_yields = ~write_pending[(check_state == CHECK_IDLE) ? first_candidate : check_buffer]
+                        & (predicted_lookup | walk_tag_request);
+  end else begin : g_check_order
+    assign check_yields = 1'b0;
+  end
+
+  assign check_contends   = check_tag_request & ~check_yields;
   assign tag_to_lookup    = accepted_lookup
-                          | (predicted_lookup & ~write_data_request & ~check_tag_request & ~walk_tag_request);
+                          | (predicted_lookup & ~write_data_request & ~check_contends & ~walk_tag_request);
   assign tag_to_write     = ~accepted_lookup & write_tag_request;
-  assign tag_to_check     = ~accepted_lookup & ~write_tag_request & check_tag_request;
-  assign tag_to_walk      = ~accepted_lookup & ~write_tag_request & ~check_tag_request & walk_tag_request;
+  assign tag_to_check     = ~accepted_lookup & ~write_tag_request & check_contends;
+  assign tag_to_walk      = ~accepted_lookup & ~write_tag_request & ~check_contends & walk_tag_request;
   assign lookup_granted   = tag_to_lookup;
 
   always_comb begin
@@ -249,9 +303,11 @@ module fra_port_cache_control #(
 
   assign set_valid = current_valid(check_set);
 
+  logic [3:0] tag_equal;
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      tag_present[w] = set_valid[w] & (tag_read_data[16*w +: 11] == check_tag);
+      tag_present[w] = set_valid[w] & tag_equal[w];
     end
   end
 
@@ -271,10 +327,50 @@ module fra_port_cache_control #(
                          & tag_to_write;
   assign write_free_next = ~write_active | write_abort | write_last;
 
-  // A check that finds the data step busy, or busy on the same set, reads its tag word again later.
-  assign check_finish   = (check_state == CHECK_DECIDE) & ~check_abort & already_cached;
-  assign check_handover = (check_state == CHECK_DECIDE) & ~check_abort & ~already_cached & write_free_next
-                        & ~(write_active & (write_set == check_set));
+  // A check that finds the data step busy, or busy on the same set, reads its tag word again later
+  // (with fewer than four buffers it waits with its compare, above).
+  assign check_finish   = (check_state == CHECK_DECIDE) & ~check_abort & check_owed & already_cached;
+  assign check_handover = (check_state == CHECK_DECIDE) & ~check_abort & check_owed & ~already_cached
+                        & write_free_next & ~(write_active & (write_set == check_set));
+  logic check_waits;
+
+  if (LINE_BUFFERS < 4) begin : g_held_compare
+    // the compare of the tag word read for the check, kept while it waits and brought up to date by
+    // a tag write into its set
+    logic       held;
+    logic [3:0] held_equal;
+    logic [3:0] next_equal;
+
+    always_comb begin
+      for (int w = 0; w < 4; w++) begin
+        tag_equal[w] = held ? held_equal[w] : (tag_read_data[16*w +: 11] == check_tag);
+      end
+      next_equal = tag_equal;
+      if (tag_to_write && write_set == check_set) begin
+        next_equal[write_way] = write_tag == check_tag;
+      end
+    end
+
+    assign check_waits = (check_state == CHECK_DECIDE) & ~check_abort & ~check_finish & ~check_handover;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held       <= 1'b0;
+        held_equal <= 4'd0;
+      end else begin
+        held       <= check_waits;
+        held_equal <= next_equal;
+      end
+    end
+  end else begin : g_read_compare
+    always_comb begin
+      for (int w = 0; w < 4; w++) begin
+        tag_equal[w] = tag_read_data[16*w +: 11] == check_tag;
+      end
+    end
+
+    assign check_waits = 1'b0;
+  end
   assign victim_clear   = check_handover;
 
   always_comb begin
@@ -325,7 +421,7 @@ module fra_port_cache_control #(
         CHECK_DECIDE: begin
           if (check_abort || check_finish || check_handover) begin
             check_state <= CHECK_IDLE;
-          end else begin
+          end else if (!check_waits) begin
             check_state <= CHECK_READ;
           end
         end

@@ -1,7 +1,8 @@
 // Line buffers of a partition with their allocation, compares and cache-write state.
 // A fill that matches an outstanding request is captured into an empty buffer, else into the least
 // recently used buffer whose line needs no cache write, else into the least recently used unread
-// prefetch. A buffer stays put while a lookup in the pipeline, the beat in its data phase or a pending
+// prefetch (with fewer than four buffers, for a prefetch fill, one outside the stream's next lines).
+// A buffer stays put while a lookup in the pipeline, the beat in its data phase or a pending
 // cache write refers to it. A line fetched by a demand is marked for a cache write at once, and a
 // prefetched line when an accepted beat first reads it, if the cache was enabled when it arrived.
 module fra_port_line_buffers #(
@@ -18,6 +19,9 @@ module fra_port_line_buffers #(
   input  logic [3:0]              fill_error,
   input  logic                    fill_capture,
   input  logic                    fill_demand,
+  output logic                    fill_lost,
+  input  logic [16:0]             stream_line,
+  output logic                    ahead_full,
 
   output logic [LINE_BUFFERS-1:0] buffer_valid,
   output logic [16:0]             buffer_line [LINE_BUFFERS],
@@ -43,6 +47,8 @@ module fra_port_line_buffers #(
   input  logic [1:0]              write_word,
   output logic [63:0]             write_data,
   input  logic [LINE_BUFFERS-1:0] write_finish,
+  output logic [LINE_BUFFERS-1:0] ahead_check,
+  output logic [LINE_BUFFERS-1:0] recaptured,
 
   input  logic                    drop_sector,
   input  logic [7:0]              sector,
@@ -158,9 +164,73 @@ module fra_port_line_buffers #(
   assign empty_pick    = first_of(empty);
   assign consumed_pick = least_recent(consumed);
   assign spare_pick    = least_recent(spare);
-  assign allocation    = (|empty) ? empty_pick : (|consumed) ? consumed_pick : spare_pick;
+
+  // With fewer than four buffers a prefetch fill never takes an unread line up to three lines ahead
+  // of the stream's current line. Such a line is read before the fill's own line, so the fill is lost
+  // instead and the stream detector requests it again. The distances are registered, one cycle old,
+  // and fill_demand, which comes late from the fill bus compare, only chooses the pick at the end.
+  if (LINE_BUFFERS < 4) begin : g_keep_ahead
+    logic [LINE_BUFFERS-1:0] near;
+    logic [LINE_BUFFERS-1:0] far_pick;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        near <= '0;
+      end else begin
+        for (int b = 0; b < LINE_BUFFERS; b++) begin
+          near[b] <= line[b] - stream_line <= 17'd3;
+        end
+      end
+    end
+
+    assign far_pick   = least_recent(spare & ~near);
+    assign ahead_full = &(valid & unread & near);
+    assign allocation = (|empty)    ? empty_pick    :
+                        (|consumed) ? consumed_pick :
+                        fill_demand ? spare_pick    : far_pick;
+
+    // a fill that found no buffer, one cycle later
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill_lost <= 1'b0;
+      end else begin
+        fill_lost <= fill_capture & ~(|allocation);
+      end
+    end
+  end else begin : g_any_spare
+    assign allocation = (|empty) ? empty_pick : (|consumed) ? consumed_pick : spare_pick;
+    assign fill_lost  = 1'b0;
+    assign ahead_full = 1'b0;
+  end
 
   assign capture = allocation & {LINE_BUFFERS{fill_capture}};
+
+  // tag check ahead of the first read
+  // With fewer than four buffers the cache control may check the tag of the next unread prefetched
+  // line, the one captured first, before a beat reads it (fra_port_cache_control.sv). It learns from
+  // recaptured that a buffer took another line at the last edge.
+  if (LINE_BUFFERS < 4) begin : g_check_ahead
+    logic [LINE_BUFFERS-1:0] clean;
+
+    always_comb begin
+      for (int b = 0; b < LINE_BUFFERS; b++) begin
+        clean[b] = valid[b] & unread[b] & cacheable[b] & ~(|error[b]);
+      end
+    end
+
+    assign ahead_check = least_recent(clean) & {LINE_BUFFERS{cache_enable}};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        recaptured <= '0;
+      end else begin
+        recaptured <= capture;
+      end
+    end
+  end else begin : g_check_at_read
+    assign ahead_check = '0;
+    assign recaptured  = '0;
+  end
 
   // buffer state
   // The read state of the buffers (unread, pending and the least recently used order) is formed ahead

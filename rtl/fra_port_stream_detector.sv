@@ -1,7 +1,8 @@
 // Stream detector of a partition. Misses on two consecutive lines start a stream, and from then on the
-// detector keeps the next lines after the line being read requested, three of them unless there are three
-// line buffers. The line being read follows the request register, predicted or accepted, as soon as it enters
-// the next line, and an address outside the stream's last four lines and the next one ends the stream.
+// detector keeps the next lines after the line being read requested: three of them with four or more line
+// buffers, and with fewer two, or three when the flash is slow, paced to the buffers (look-ahead, below).
+// The line being read follows the request register, predicted or accepted, as soon as it enters the next
+// line, and an address outside the stream's last four lines and the next one ends the stream.
 module fra_port_stream_detector #(
   parameter int LINE_BUFFERS = 4
 ) (
@@ -11,8 +12,19 @@ module fra_port_stream_detector #(
 
   input  logic        lookup_valid,
   input  logic [16:0] lookup_line,
+  input  logic [1:0]  lookup_word,
   input  logic        miss_valid,
   input  logic [16:0] miss_line,
+  input  logic        demand_ack,
+  input  logic [16:0] demand_ack_line,
+  input  logic        prefetch_ack,
+  input  logic [16:0] prefetch_ack_line,
+  input  logic        fill_valid,
+  input  logic [16:0] fill_line,
+  input  logic        fill_lost,
+
+  output logic [16:0] stream_line,
+  input  logic        ahead_full,
 
   output logic [16:0] candidate_line,
   input  logic        candidate_known,
@@ -33,6 +45,8 @@ module fra_port_stream_detector #(
   logic        lookup_inside;
   logic        in_window;
   logic        behind;
+  logic        restart;
+  logic        paced;
   logic        stream_start;
   logic        want;
 
@@ -42,35 +56,127 @@ module fra_port_stream_detector #(
   assign ahead           = next_line - current_line;
 
   // look-ahead
-  // With three buffers, lines requested three ahead arrive at low wait states while the line being read
-  // and the line still owing its cache write hold the buffers, and the fill is lost. The look-ahead is
-  // then two lines, and three from a miss of the stream until it enters its next line, since a stream
-  // misses only when the flash is slow to deliver. Two buffers keep three lines ahead: no look-ahead
-  // frees them in time for a line every four cycles, and three holds W+1 cycles a line from W = 4 on.
-  if (LINE_BUFFERS == 3) begin : g_adaptive_reach
-    logic        late;
+  // With fewer than four buffers a fill must land in the few cycles between the release of the buffer
+  // it replaces and the first lookup of its line, or it is lost or late. The detector keeps two lines
+  // requested ahead, and when the flash is slow it raises the third one or two lookups before the stream
+  // enters its next line, so that the fill arrives at the same point of the line at every W. It times
+  // the acknowledge of one request at a time to its fill (W+2 cycles when the read launches) and leads
+  // by nothing up to W = 1, by one lookup at W = 2 and by two at W = 3. From W = 4 on the flash sets
+  // the rate, two lines ahead arrive in time, and a third would find no buffer when the stream stops.
+  if (LINE_BUFFERS < 4) begin : g_led_reach
+    logic        timing;
+    logic [16:0] timed_line;
+    logic [2:0]  timed_cycles;
+    logic        timed_fill;
+    logic [1:0]  lead;
+    logic        deep;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timed_fill <= 1'b0;
+      end else begin
+        timed_fill <= timing & fill_valid & (fill_line == timed_line);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timing       <= 1'b0;
+        timed_line   <= 17'd0;
+        timed_cycles <= 3'd0;
+        lead         <= 2'd0;
+      end else if (timed_fill) begin
+        timing <= 1'b0;
+        if (timed_cycles == 3'd5) begin
+          lead <= 2'd2;
+        end else if (timed_cycles == 3'd4) begin
+          lead <= 2'd1;
+        end else begin
+          lead <= 2'd0;
+        end
+      end else if (!timing && (demand_ack || prefetch_ack)) begin
+        timing       <= 1'b1;
+        timed_line   <= demand_ack ? demand_ack_line : prefetch_ack_line;
+        timed_cycles <= 3'd0;
+      end else if (timing && timed_cycles != 3'd7) begin
+        timed_cycles <= timed_cycles + 3'd1;
+      end
+    end
+
+    // the lookup has reached the last word, or the last two, of the current line
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        deep <= 1'b0;
+      end else if (lookup_valid && lookup_advances) begin
+        deep <= 1'b0;
+      end else if (lookup_valid && lookup_distance == 17'd0) begin
+        deep <= deep | ((lead == 2'd1) & (lookup_word == 2'd3)) | ((lead == 2'd2) & lookup_word[1]);
+      end
+    end
+
+    // Two buffers keep one line requested ahead from the start of a stream until it enters its next
+    // line, since its two demand lines still hold both buffers.
+    logic        fresh;
     logic [16:0] reach;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        late <= 1'b0;
-      end else if (miss_valid && active) begin
-        late <= 1'b1;
+        fresh <= 1'b0;
+      end else if (stream_start) begin
+        fresh <= (LINE_BUFFERS == 2) & (lead != 2'd0);
       end else if (lookup_valid && lookup_advances) begin
-        late <= 1'b0;
+        fresh <= 1'b0;
       end
     end
 
-    assign reach     = 17'd2 + {16'd0, late};
+    assign reach     = fresh ? 17'd1 : (deep ? 17'd3 : 17'd2);
     assign in_window = (ahead != 17'd0) & (ahead <= reach);
+
+    // Two buffers take a stream's lines no faster than one every four cycles, so their requests are
+    // spaced four cycles apart. Requests raised together while the stream catches up arrived together
+    // and the later ones were lost.
+    logic [1:0] spacing;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        spacing <= 2'd3;
+      end else if (prefetch_raise) begin
+        spacing <= 2'd0;
+      end else if (spacing != 2'd3) begin
+        spacing <= spacing + 2'd1;
+      end
+    end
+
+    // A line is not requested while every buffer holds an unread line of the stream, since its fill
+    // would find no buffer.
+    assign paced = ((LINE_BUFFERS != 2) | (spacing == 2'd3)) & ~ahead_full;
+
+    // A lost fill restarts the requests from the line after the current one, once per line that the
+    // stream enters, so that a stream that has stopped does not request its next lines for ever.
+    logic armed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        armed <= 1'b0;
+      end else if (restart) begin
+        armed <= 1'b0;
+      end else if (lookup_valid && lookup_advances) begin
+        armed <= 1'b1;
+      end
+    end
+
+    assign restart = fill_lost & armed;
   end else begin : g_fixed_reach
     assign in_window = (ahead != 17'd0) & (ahead <= 17'd3);
+    assign restart   = 1'b0;
+    assign paced     = 1'b1;
   end
 
   assign behind          = (ahead == 17'd0) | ahead[16];
   assign stream_start    = miss_valid & last_miss_valid & (miss_line == last_miss_line + 17'd1) & prefetch_enable;
-  assign want            = active & prefetch_enable & in_window;
+  assign want            = active & prefetch_enable & in_window & paced;
 
+  assign stream_line    = current_line;
   assign candidate_line = next_line;
   assign prefetch_raise = want & ~candidate_known & prefetch_free & ~stream_start;
   assign prefetch_line  = next_line;
@@ -101,7 +207,7 @@ module fra_port_stream_detector #(
           if (lookup_valid && lookup_advances) begin
             current_line <= lookup_line;
           end
-          if (behind) begin
+          if (behind || restart) begin
             next_line <= current_line + 17'd1;
           end else if (want && (candidate_known || prefetch_free)) begin
             next_line <= next_line + 17'd1;
