@@ -42,9 +42,11 @@ and is not part of ``make model``. Each counterexample is printed at the end of
 ``build/model/<rules>/<model>.log``.
 
 The figures below come from one run of each on a 15-core AMD EPYC machine
-with rumur v2025.02.02 and GCC 12.4. ``make model`` took 6 min 15 s, of which
-generating and compiling both checkers took about 46 s, and the run with
-``MODEL_RULES=earlier`` took 3 min 18 s.
+with rumur v2025.02.02 and GCC 12.4, on the models with the ``spare`` choice of
+commit cc03167, while bench builds and the flow ran beside them. ``make model``
+took 11 min 49 s, and the run with ``MODEL_RULES=earlier`` 4 min 39 s. Before
+that choice ``make model`` took 6 min 15 s on an idle machine (messages
+10,642,557 states in 155 s, pipeline 4,287,444 in 174 s).
 
 .. list-table:: Results (4 threads)
    :header-rows: 1
@@ -56,26 +58,26 @@ generating and compiling both checkers took about 46 s, and the run with
      - result
    * - messages
      - adopted
-     - 10,642,557
-     - 155 s
+     - 10,646,997
+     - 237 s
      - no error
    * - pipeline
      - adopted
-     - 4,287,444
-     - 174 s
+     - 4,287,554
+     - 417 s
      - no error
    * - messages
      - earlier
-     - 10,630,472
-     - 152 s
+     - 10,634,938
+     - 227 s
      - error: a beat never completes (finding 2)
    * - pipeline
      - earlier
-     - 630
-     - below 1 s
+     - 5,317
+     - 1 s
      - error: a fill for a line already in a line buffer (finding 3)
 
-In a second run of the same checkers the messages checker used at most 731 MB
+In a second run of the checkers before the ``spare`` choice, the messages checker used at most 731 MB
 and the pipeline checker 389 MB.
 
 Message model
@@ -123,6 +125,16 @@ step as the arbiter's decision, and the flash input register is folded into
 the fill register. The lookup pipeline, predicted lookups and the word-by-word
 cache write are in the pipeline model. Per-port prefetch enables, more than one
 program and scenarios with more than five stimulus events are not covered.
+
+Neither model tracks the stream detector's position. With fewer than four line
+buffers a prefetch fill does not take an unread line of the stream, and is
+dropped if no other buffer is free (Interface, Line buffers, requests and the
+cache), so in both models a prefetch fill that would take an unread line may
+instead be dropped: each fill step is taken both ways (``spare``). With four or
+more buffers only the first way occurs. The tag check that a partition with
+fewer than four buffers makes ahead of a line's first read is not modelled;
+the pipeline model's cache write still reads the tags after the line owes its
+write.
 
 Pipeline model
 --------------
