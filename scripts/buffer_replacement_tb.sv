@@ -167,6 +167,7 @@ module buffer_replacement_tb;
     if (cycle >= WATCHDOG_CYCLES || stalled) begin
       $display("BUFFER REPLACEMENT FAIL: the run stopped at cycle %0d (%s)", cycle,
                stalled ? "a beat or link word stalled" : "watchdog");
+      $display("BENCH FAIL");
       $finish;
     end
   end
@@ -384,10 +385,14 @@ module buffer_replacement_tb;
     for (int p = 0; p < PORTS; p++) begin
       prefetch_while_disabled(p);
     end
-    if (failed == 0) begin
+    // The last line is also sign-off's verdict, since this bench stands as an extra bench there.
+    if (failed == 0 && errors == 0) begin
       $display("BUFFER REPLACEMENT PASS: %0d cases, %0d cycles", passed, cycle);
+      $display("BENCH PASS");
     end else begin
-      $display("BUFFER REPLACEMENT FAIL: %0d of %0d cases failed:%s", failed, passed + failed, failed_names);
+      $display("BUFFER REPLACEMENT FAIL: %0d of %0d cases failed:%s (%0d bench errors)", failed, passed + failed,
+               failed_names, errors);
+      $display("BENCH FAIL");
     end
     $finish;
   end

@@ -90,9 +90,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
 
-# The runs of the RTL repairs (tb/README.rst), beside the bench's twelve, which is as many runs as
-# the bench may have. They count for coverage and mutants here, and make extra-runs runs them as an
-# own check.
+# The runs of the RTL repairs and of a cache write given up by a CONFIG (tb/README.rst), beside the
+# bench's twelve, which is as many runs as the bench may have. They count for coverage and mutants
+# here, and make extra-runs runs them as an own check.
 [[extra_bench]]
 top = "creamery_fra_tb"
 files = ["rtl/fra_secded_pkg.sv",
@@ -112,7 +112,30 @@ files = ["rtl/fra_secded_pkg.sv",
          "tb/fra_tb_master.sv",
          "tb/fra_tb_sequencer.sv",
          "tb/creamery_fra_tb.sv"]
-plusargs = ["+test=suspend_after_reset", "+test=walk_meets_write", "+test=stream_line_rate"]
+plusargs = ["+test=suspend_after_reset", "+test=walk_meets_write", "+test=stream_line_rate",
+            "+test=write_meets_disable"]
+
+# The line-buffer replacement cases of make buffer-replacement (scripts/buffer_replacement_tb.sv,
+# tb/README.rst), as a second extra bench with its own top, so that the mutant check counts them too.
+[[extra_bench]]
+top = "buffer_replacement_tb"
+files = ["rtl/fra_secded_pkg.sv",
+         "rtl/creamery_fra.sv",
+         "rtl/fra_arbiter.sv",
+         "rtl/fra_clock_mux.sv",
+         "rtl/fra_flash_port.sv",
+         "rtl/fra_link.sv",
+         "rtl/fra_mbist_scheduler.sv",
+         "rtl/fra_reset_sync.sv",
+         "rtl/fra_secded_decoder.sv",
+         "tb/fra_tb_model.sv",
+         "tb/fra_tb_steps.sv",
+         "tb/fra_tb_runs.sv",
+         "tb/fra_tb_flash.sv",
+         "tb/fra_tb_master.sv",
+         "tb/fra_tb_sequencer.sv",
+         "scripts/buffer_replacement_tb.sv"]
+plusargs = ["+test=buffer_replacement"]
 
 # The kit's standard-cell Liberty (revision 0.1.4) at each of the specification's corners, read
 # from where the kit is installed. The SRAMs keep their own views ([[macro]]).

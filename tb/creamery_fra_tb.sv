@@ -274,6 +274,7 @@ module creamery_fra_tb;
       "suspend_after_reset": run_suspend_after_reset();
       "walk_meets_write": run_walk_meets_write();
       "stream_line_rate": run_stream_line_rate();
+      "write_meets_disable": run_write_meets_disable();
       default: fail($sformatf("unknown test %s", test));
     endcase
     step(10);

@@ -2562,6 +2562,51 @@ package fra_tb_runs_pkg;
     send(config_word(4));
   endtask
 
+  // A cache write abandoned while it waits for its tag read. A CONFIG that disables the cache drops
+  // every write that is owed, and a write whose tag read waits behind an accepted lookup must then be
+  // given up with its line: one that went on later, into its buffer's next line, would put that line's
+  // data under the dropped line's tag. After a reset at W = 4 one port reads twelve new lines, one
+  // beat each, and the cache is disabled 20 to 43 cycles after the reads are queued (24 cases). With
+  // the cache enabled again the port reads eight more new lines and then the twelve again, and the
+  // bench checks each beat's data.
+  task automatic run_write_meets_disable();
+    int port;
+    int base;
+    int done;
+
+    done = 0;
+    for (int k = 0; k < 24; k++) begin
+      port = k % PORTS;
+      base = sector_line(171 + k / 8, 64 * (k % 8));
+      mark_used(base, 21);
+      start_block();
+      send(config_word(4));
+      beats.delete();
+      for (int i = 0; i < 12; i++) begin
+        void'(push_burst(port, line_address(base + i, 1), SINGLE, 1, 0, 0, 87));
+      end
+      step(20 + k);
+      send(config_word(4, 0));
+      wait_ports();
+      send(config_word(4));
+      for (int i = 12; i < 20; i++) begin
+        void'(push_burst(port, line_address(base + i, 2), SINGLE, 1, 0, 0, 88));
+      end
+      wait_ports();
+      for (int i = 0; i < 12; i++) begin
+        void'(push_burst(port, line_address(base + i, 3), SINGLE, 1, 0, 0, 89));
+      end
+      wait_ports();
+      if (tagged_beats(87) != 12 || tagged_beats(88) != 8 || tagged_beats(89) != 12) begin
+        fail($sformatf("bench: case %0d completed %0d, %0d and %0d of 12, 8 and 12 reads", k, tagged_beats(87),
+                       tagged_beats(88), tagged_beats(89)));
+      end else begin
+        done++;
+      end
+    end
+    $display("write meets disable: %0d of 24 cases completed, every beat checked against the flash", done);
+  endtask
+
   // One port streams 60 new lines from a 1 KiB boundary, with cache and prefetch enabled and no other
   // traffic, at every W from 0 to 5 and in three burst styles. The line rate is measured between the
   // last beats of the fifth and the sixtieth line.

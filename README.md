@@ -139,13 +139,13 @@ cell GDS are the flow platform's, which differ from the kit's only in form.
 | `make port-eco`, `make top-eco` | one ECO round on a finished level against sign-off's extraction of it (`flow/scripts/eco.tcl`, `FLOW_VARIANT` into `ECO_VARIANT`, repairs named in `ECO_REPAIRS`); `make handoff` runs the partition's rounds `base` to `eco1` to `eco2` to `eco3` and the top's `base` to `eco` to `eco2` to `eco3`, which sign-off reads |
 | `make scan-shift`, `make xcheck`, `make mbist-netlist` | own netlist checks; `mbist-netlist` also runs the five stuck read data cases |
 | `make sram-faults` | the SRAM fault runs on the RTL (`make sram-faults-bad` shows them failing on swapped ways) |
-| `make buffer-replacement` | the line buffers' replacement order with the cache disabled, and no cache write of a line that arrived while the cache was disabled, on the RTL (`make buffer-replacement-bad` shows it failing on top mutants 26 and 91) |
+| `make buffer-replacement` | the line buffers' replacement order with the cache disabled, and no cache write of a line that arrived while the cache was disabled, on the RTL (`make buffer-replacement-bad` shows it failing on two changes of the line buffers' read state that sign-off drew as mutants); its bench is also sign-off's second extra bench |
 | `make port-equiv` | Yosys proves the partition's RTL sequentially equivalent to release 1.0's (commit 78741f9, with the fixes of `tests/cases/equiv_cacheable.sed` and `tests/cases/equiv_walk_write.sed` applied), which the late selects restructured (`scripts/rtl_equiv.sh`; `make port-equiv-bad` shows it failing on a copy whose clock gate enable swaps its two choices) |
 | `make handoff-checks` | the top's LEF and Liberty read back against the RTL's ports, the pin sides and the final database, and both LEFs' antenna areas |
 | `make budget-check` | the top's side of each partition port class in each placement, from flat timing in every mode at both corners, against `sdc/fra_port/budgets.sdc` (`make budget-compare` compares the last measurement again, for example with another `BUDGET_FILE`) |
 | `make view-margins`, `make view-compare` | the margin that the partition views' check arcs lack per input class, and the top on the views against flat timing per interface (integration notes) |
 | `make -f tests/tests.mk stream-two-buffers` | test=stream at `LINE_BUFFERS` = 2, on a copy of the RTL |
-| `make extra-runs` | the three runs of the RTL repairs (test=suspend_after_reset, walk_meets_write and stream_line_rate), which sign-off also takes as an extra bench for coverage and mutants, since a bench may have twelve runs |
+| `make extra-runs` | the runs of the RTL repairs (test=suspend_after_reset, walk_meets_write and stream_line_rate) and test=write_meets_disable, which sign-off also takes as an extra bench for coverage and mutants, since a bench may have twelve runs |
 | `make stream-line-rate` | test=stream_line_rate at `LINE_BUFFERS` = 2, 3, 5 and 6, on copies of the RTL (`stream-line-rate-2` and so on for one count) |
 | `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, port budgets, utilization, channels, outline, IR drop of both levels |
 | `make integration-figures` | the figures of the integration notes (`doc/integration.rst`) from a build after `make signoff`, or from `FIGURES_BUILD` |
