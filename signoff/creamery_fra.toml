@@ -66,7 +66,7 @@ what = "unread_input"
 names = ["link_data[12]", "link_data[13]", "link_data[14]", "link_data[15]", "link_data[16]", "link_data[17]", "link_data[18]", "link_data[19]", "link_data[20]", "link_data[21]", "link_data[22]", "link_data[23]", "link_data[24]", "link_data[25]", "link_data[26]", "link_data[27]"]
 reason = "no link packet uses bits 27 to 12, which the decoder ignores as the interface document states"
 
-# The runs of the RTL repairs and of a cache write given up by a CONFIG (tb/README.rst), beside the
+# The runs of the RTL repairs and of two sign-off mutants' cases (tb/README.rst), beside the
 # bench's twelve, which is as many runs as the bench may have. They count for coverage and mutants
 # here, and make extra-runs runs them as an own check.
 [[extra_bench]]
@@ -80,7 +80,7 @@ files = ["tb/fra_tb_model.sv",
          "tb/fra_tb_sequencer.sv",
          "tb/creamery_fra_tb.sv"]
 plusargs = ["+test=suspend_after_reset", "+test=walk_meets_write", "+test=stream_line_rate",
-            "+test=write_meets_disable"]
+            "+test=write_meets_disable", "+test=walk_clears_last_write"]
 
 # The line-buffer replacement cases of make buffer-replacement (scripts/buffer_replacement_tb.sv,
 # tb/README.rst), as a second extra bench with its own top, so that the mutant check counts them too.

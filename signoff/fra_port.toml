@@ -90,7 +90,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
 
-# The runs of the RTL repairs and of a cache write given up by a CONFIG (tb/README.rst), beside the
+# The runs of the RTL repairs and of two sign-off mutants' cases (tb/README.rst), beside the
 # bench's twelve, which is as many runs as the bench may have. They count for coverage and mutants
 # here, and make extra-runs runs them as an own check.
 [[extra_bench]]
@@ -113,7 +113,7 @@ files = ["rtl/fra_secded_pkg.sv",
          "tb/fra_tb_sequencer.sv",
          "tb/creamery_fra_tb.sv"]
 plusargs = ["+test=suspend_after_reset", "+test=walk_meets_write", "+test=stream_line_rate",
-            "+test=write_meets_disable"]
+            "+test=write_meets_disable", "+test=walk_clears_last_write"]
 
 # The line-buffer replacement cases of make buffer-replacement (scripts/buffer_replacement_tb.sv,
 # tb/README.rst), as a second extra bench with its own top, so that the mutant check counts them too.

@@ -2562,6 +2562,41 @@ package fra_tb_runs_pkg;
     send(config_word(4));
   endtask
 
+  // The walk clears the way of a port's last cache write in every set. That write's set and way stay
+  // registered afterwards, and the clear of that way must not be taken for the write's own valid-bit
+  // set. In 16 rounds each port caches one line of a new sector, in set 4r+p, and writes nothing after
+  // it; the sector is programmed and invalidated, and each line must come back with its new data.
+  task automatic run_walk_clears_last_write();
+    int sector;
+    int done;
+
+    done = 0;
+    start_block();
+    for (int r = 0; r < 16; r++) begin
+      sector = 230 + r;
+      for (int p = 0; p < PORTS; p++) begin
+        void'(push_burst(p, line_address(sector_line(sector, 4 * r + p)), SINGLE));
+      end
+      wait_ports();
+      step(20);
+      plan_random(sector, 4 * r, PORTS);
+      program_without_suspend(sector);
+      beats.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        void'(push_burst(p, line_address(sector_line(sector, 4 * r + p), 1), SINGLE, 1, 0, 0, 90));
+      end
+      wait_ports();
+      if (tagged_beats(90) != PORTS) begin
+        fail($sformatf("bench: %0d of %0d reads after the program of sector %0d completed", tagged_beats(90), PORTS,
+                       sector));
+      end else begin
+        done++;
+      end
+    end
+    $display("walk clears last write: %0d of 16 rounds read every set's last written line back with its new data",
+             done);
+  endtask
+
   // A cache write abandoned while it waits for its tag read. A CONFIG that disables the cache drops
   // every write that is owed, and a write whose tag read waits behind an accepted lookup must then be
   // given up with its line: one that went on later, into its buffer's next line, would put that line's

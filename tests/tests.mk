@@ -48,13 +48,14 @@ mbist-netlist-top:
 stream-two-buffers:
 	scripts/stream_buffers.sh 2 $(TEST_WORK)/stream_two_buffers
 
-# The runs of the RTL repairs and of a cache write given up by a CONFIG, which the bench's limit of
+# The runs of the RTL repairs and of two sign-off mutants' cases, which the bench's limit of
 # twelve runs keeps out of design.json (sign-off takes them as an extra bench for coverage and mutants)
 extra-runs:
 	scripts/stream_buffers.sh 4 $(TEST_WORK)/extra_runs suspend_after_reset
 	STREAM_REUSE=1 scripts/stream_buffers.sh 4 $(TEST_WORK)/extra_runs walk_meets_write
 	STREAM_REUSE=1 scripts/stream_buffers.sh 4 $(TEST_WORK)/extra_runs stream_line_rate
 	STREAM_REUSE=1 scripts/stream_buffers.sh 4 $(TEST_WORK)/extra_runs write_meets_disable
+	STREAM_REUSE=1 scripts/stream_buffers.sh 4 $(TEST_WORK)/extra_runs walk_clears_last_write
 
 # Line rate of one stream at W = 0 to 5 with the other LINE_BUFFERS that the specification allows
 stream-line-rate: stream-line-rate-2 stream-line-rate-3 stream-line-rate-5 stream-line-rate-6

@@ -145,7 +145,7 @@ cell GDS are the flow platform's, which differ from the kit's only in form.
 | `make budget-check` | the top's side of each partition port class in each placement, from flat timing in every mode at both corners, against `sdc/fra_port/budgets.sdc` (`make budget-compare` compares the last measurement again, for example with another `BUDGET_FILE`) |
 | `make view-margins`, `make view-compare` | the margin that the partition views' check arcs lack per input class, and the top on the views against flat timing per interface (integration notes) |
 | `make -f tests/tests.mk stream-two-buffers` | test=stream at `LINE_BUFFERS` = 2, on a copy of the RTL |
-| `make extra-runs` | the runs of the RTL repairs (test=suspend_after_reset, walk_meets_write and stream_line_rate) and test=write_meets_disable, which sign-off also takes as an extra bench for coverage and mutants, since a bench may have twelve runs |
+| `make extra-runs` | the runs of the RTL repairs (test=suspend_after_reset, walk_meets_write and stream_line_rate), test=write_meets_disable and test=walk_clears_last_write, which sign-off also takes as an extra bench for coverage and mutants, since a bench may have twelve runs |
 | `make stream-line-rate` | test=stream_line_rate at `LINE_BUFFERS` = 2, 3, 5 and 6, on copies of the RTL (`stream-line-rate-2` and so on for one count) |
 | `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, port budgets, utilization, channels, outline, IR drop of both levels |
 | `make integration-figures` | the figures of the integration notes (`doc/integration.rst`) from a build after `make signoff`, or from `FIGURES_BUILD` |
