@@ -2601,45 +2601,45 @@ package fra_tb_runs_pkg;
   // every write that is owed, and a write whose tag read waits behind an accepted lookup must then be
   // given up with its line: one that went on later, into its buffer's next line, would put that line's
   // data under the dropped line's tag. After a reset at W = 4 one port reads twelve new lines, one
-  // beat each, and the cache is disabled 20 to 43 cycles after the reads are queued (24 cases). With
-  // the cache enabled again the port reads eight more new lines and then the twelve again, and the
-  // bench checks each beat's data.
+  // beat each, and the cache is disabled 20 to 43 cycles after the reads are queued, on each port in
+  // turn (96 cases). With the cache enabled again the port reads eight more new lines and then the
+  // twelve again, and the bench checks each beat's data.
   task automatic run_write_meets_disable();
-    int port;
     int base;
     int done;
 
     done = 0;
-    for (int k = 0; k < 24; k++) begin
-      port = k % PORTS;
-      base = sector_line(171 + k / 8, 64 * (k % 8));
-      mark_used(base, 21);
-      start_block();
-      send(config_word(4));
-      beats.delete();
-      for (int i = 0; i < 12; i++) begin
-        void'(push_burst(port, line_address(base + i, 1), SINGLE, 1, 0, 0, 87));
-      end
-      step(20 + k);
-      send(config_word(4, 0));
-      wait_ports();
-      send(config_word(4));
-      for (int i = 12; i < 20; i++) begin
-        void'(push_burst(port, line_address(base + i, 2), SINGLE, 1, 0, 0, 88));
-      end
-      wait_ports();
-      for (int i = 0; i < 12; i++) begin
-        void'(push_burst(port, line_address(base + i, 3), SINGLE, 1, 0, 0, 89));
-      end
-      wait_ports();
-      if (tagged_beats(87) != 12 || tagged_beats(88) != 8 || tagged_beats(89) != 12) begin
-        fail($sformatf("bench: case %0d completed %0d, %0d and %0d of 12, 8 and 12 reads", k, tagged_beats(87),
-                       tagged_beats(88), tagged_beats(89)));
-      end else begin
-        done++;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int k = 0; k < 24; k++) begin
+        base = sector_line(171 + port, 21 * k);
+        mark_used(base, 21);
+        start_block();
+        send(config_word(4));
+        beats.delete();
+        for (int i = 0; i < 12; i++) begin
+          void'(push_burst(port, line_address(base + i, 1), SINGLE, 1, 0, 0, 87));
+        end
+        step(20 + k);
+        send(config_word(4, 0));
+        wait_ports();
+        send(config_word(4));
+        for (int i = 12; i < 20; i++) begin
+          void'(push_burst(port, line_address(base + i, 2), SINGLE, 1, 0, 0, 88));
+        end
+        wait_ports();
+        for (int i = 0; i < 12; i++) begin
+          void'(push_burst(port, line_address(base + i, 3), SINGLE, 1, 0, 0, 89));
+        end
+        wait_ports();
+        if (tagged_beats(87) != 12 || tagged_beats(88) != 8 || tagged_beats(89) != 12) begin
+          fail($sformatf("bench: port %0d case %0d completed %0d, %0d and %0d of 12, 8 and 12 reads", port, k,
+                         tagged_beats(87), tagged_beats(88), tagged_beats(89)));
+        end else begin
+          done++;
+        end
       end
     end
-    $display("write meets disable: %0d of 24 cases completed, every beat checked against the flash", done);
+    $display("write meets disable: %0d of 96 cases completed, every beat checked against the flash", done);
   endtask
 
   // One port streams 60 new lines from a 1 KiB boundary, with cache and prefetch enabled and no other
