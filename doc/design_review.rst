@@ -400,18 +400,20 @@ each repair has a bench run that fails before it.
        W = 0, 13.4 at two and W = 3), because three lines requested ahead
        arrived while every buffer was held and the fills were dropped or
        took the next line's buffer.
-     - At three buffers the stream detector keeps two lines ahead, and three
-       from a miss of the stream until it enters its next line, which gives
-       4.0 cycles a line at W = 0 and 1 and 4.33 at W = 2 and 3. Four or
-       more buffers keep three lines ahead and the same netlist. Two buffers
-       are not repaired: a buffer is held about ten cycles from its fill to
-       the end of its cache write, and two buffers at four cycles a line
-       allow eight. A trial that writes prefetched lines from their capture
-       and paces the look-ahead by a measured W met the rate at two and three
-       buffers, but it changed the rule of which lines the cache holds,
-       failed two bench runs at two buffers and changed the delivered
-       partition's synthesized netlist (proven equivalent, not identical), so
-       it was not taken.
+     - With fewer than four buffers a line held its buffer about ten cycles
+       from its fill to the end of its cache write, where four cycles a line
+       on two buffers allow eight. The tag check of a prefetched line now
+       starts ahead of its first read and waits with its compare, so the
+       write follows the read at once and the buffer is free eight cycles
+       after the fill; only read lines are written, as before. The stream
+       detector keeps two lines ahead and times the third from the measured
+       acknowledge-to-fill time, spaces requests four cycles apart at two
+       buffers and holds them while every buffer holds an unread line of the
+       stream, and a prefetch fill no longer takes an unread line of the
+       stream. Four buffers keep three lines ahead, and their partition is
+       proven equal to release 1.0's with the P1 and P2 edits (``make
+       port-equiv``); its synthesized netlist differs, so both levels were
+       laid out again (run 73).
      - test=stream_line_rate at four buffers (extra bench), and at 2, 3, 5
        and 6 buffers on copies of the RTL (``make -f tests/tests.mk
-       stream-line-rate``), which still fails at two and three
+       stream-line-rate``), runs 73 and 74

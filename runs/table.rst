@@ -713,3 +713,21 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - as run 71
      - as run 71
      - as run 71
+   * - 73
+     - both levels, ``make signoff`` from a clean checkout (cc03167, streams with two and three line buffers; same logic at four, new synthesized partition netlist)
+     - GDS, whole sign-off and own checks: partition SIGNOFF PASS, top SIGNOFF FAIL on the mutant check alone, every own check but the budget check (2 of 80 figures) passes (``runs/73-stream-line-rate.rst``)
+     - partition +0.071, top +0.225, flat +0.086
+     - partition 0, flat 0
+     - partition 0.029, top 0.080 (shift), flat 0.028
+     - 0
+     - 0 (sign-off)
+     - 835,210 um2, 56.77% (421 rows)
+   * - 74
+     - ``signoff run --record`` of both levels on run 73's build (6537ab1, with the bench's runs for mutant survivors)
+     - SIGNOFF PASS at both levels, 28 and 30 checks
+     - as run 73
+     - as run 73
+     - as run 73
+     - as run 73
+     - as run 73
+     - as run 73

@@ -27,18 +27,23 @@ the walk's read of its set by one edge loses its line (data stays correct),
 and a line prefetched while the cache was disabled is written into the cache
 later.
 
-**The main branch is not released, by two own checks.** It closes both levels
-on the kit's standard-cell Liberty (revision 0.1.4) with partition port budgets
-that each level meets on its own, and it carries the RTL repairs. Its closing
-run (run 71, `runs/71-rtl-repairs.rst`) is a `make signoff` from a clean
-checkout of 6cd77f9 and ends SIGNOFF PASS at both levels. The later change of
-the stream detector for three line buffers (a9243a5) leaves the delivered
-partition's synthesized netlist as it is, and `signoff run --release` of both
-levels passes on run 71's build at commit 98991fd (run 72). Flat timing is
-met in every mode at both corners, and every own check passes but two. The
-budget check finds the earliest `scan_in[5]` of `u_port0` 0.044 ns under the
-test inputs' 0.0 ns minimum, and `make stream-line-rate` finds the stream rate
-missed with two and three line buffers (the delivered build has four).
+**The main branch is not released.** It closes both levels on the kit's
+standard-cell Liberty (revision 0.1.4) with partition port budgets that each
+level meets on its own, and it carries the RTL repairs, the last of which
+(cc03167) lets a stream reach its line rate with two and three line buffers.
+Its closing run (run 73, `runs/73-stream-line-rate.rst`) is a `make signoff`
+from a clean checkout of cc03167, which laid out both levels again because the
+partition's synthesized netlist changed, although its logic at four buffers
+did not. It ends SIGNOFF PASS at the partition and fails the top only on
+sign-off's mutant check (25 of 30 mutants caught against 26). The bench then
+gained runs for the survivors, and `signoff run` of both levels on run 73's
+build at 6537ab1 (run 74) ends SIGNOFF PASS at both levels. Flat timing is
+met in every mode at both corners, and every own check passes but the budget
+check: 2 of 80 figures miss, both on `u_port0` (`rst_n` 0.018 ns late at slow
+and `scan_in[5]` 0.057 ns early at fast in shift).
+No release run was made: a release counts only the twelve runs of
+`design.json`, and run 73's top mutant check already fell short while it
+counted the first extra bench.
 
 Since release 1.0 the partition's RTL moves its late AHB and fill selects to
 the ends of their paths (commits 264cc5c, 673b983, 1123e08, 580ea72, each with
@@ -51,14 +56,16 @@ cut off (6cd77f9).
 
 ## Targets and results
 
-Figures come from run 71: `make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout of commit 6cd77f9 with an empty build folder, which built both levels
+Figures come from run 73: `make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout of commit cc03167 with an empty build folder, which built both levels
 from RTL on the kit's 0.1.4 cells, ran the whole `signoff run` of the
-partition and of the top and then the own checks on the same build (243 min,
-beside other work on the machine). The bench figures come from the bench runs
-of these sign-off runs, and the line rates from `make extra-runs` and `make
-stream-line-rate` on commit 98991fd. Release 1.0's figures (run 50, 0.1.3)
-are in its record.
+partition and of the top and then the own checks on the same build (197 min,
+beside other work on the machine), and from run 74, `signoff run --record` of
+both levels on that build at 6537ab1, whose sign-off figures are in
+`runs/signoff.csv`. The bench figures come from the bench runs of these
+sign-off runs, and the line rates from `make extra-runs` and `make
+stream-line-rate` in run 73. Release 1.0's figures (run 50, 0.1.3) are in its
+record.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -67,23 +74,23 @@ are in its record.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
-| one stream's line rate, W = 0 to 5, `LINE_BUFFERS` 2 to 6 | one line every max(4, W+1) cycles | 4.000 at W of 3 or less, 5.000 and 6.000 at W = 4 and 5, with 4, 5 and 6 buffers; **misses** at 3 buffers (4.327 at W = 2 and 3) and at 2 (9.236 to 13.418 at W of 3 or less) | test=stream_line_rate, `make stream-line-rate` |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 71 |
-| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.061 ns | 71 |
-| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.226 ns | 71 |
-| hold, both levels, fast corner | hold slack at least 0 | partition 0.029 ns, top 0.007 ns (shift) | 71 |
-| flat timing across both levels | setup and hold met | setup +0.062 ns at slow (func and mbist), hold 0.023 ns at fast, shift hold 0.031 ns | 71 (`make flat-timing`) |
-| partition port budgets | each level meets its side | **1 of 80 class and placement figures misses**: earliest `scan_in[5]` of `u_port0` -0.044 ns against 0.0 (`make budget-check`, `doc/plan.rst`, Timing budgets) | 71 |
-| functional SRAM paths, func mode | at least 365 ps setup slack | 0.693 ns at slow (flat, `make sram-slack`) | 71 |
-| partition utilization | 56% | 56.86% by sign-off's count (cells and SRAMs over the core of 421 rows), `make partition-utilization` | 71 |
-| channels between partitions | at most 25 um | 20.16 um | 71 |
-| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,910.16 um (1.990:1, 7.262 mm2), partitions 930.24 x 1,598.94 um | 71 |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.28% of both levels together (partition 0.17%, top 0.11%, `make levels-ir-drop`) | 71 |
-| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, 10,814 flops, all shifted on the final netlists | 71 |
-| partition routing, DRC, LVS, antennas, electrical | clean | clean (SIGNOFF PASS) | 71 |
-| top routing, DRC, LVS | clean | clean (SIGNOFF PASS), and `signoff run --release` passes at both levels | 71, 72 |
-| coverage and mutants | sign-off bars | over the bars at both levels; survivors in `tb/README.rst` | 71, 72 |
-| cells | about 16,000 a partition, 12,000 at the top | 20,719 a partition and 5,949 at the top in the synthesized netlists (sign-off's count) | 71 |
+| one stream's line rate, W = 0 to 5, `LINE_BUFFERS` 2 to 6 | one line every max(4, W+1) cycles | 4.000 at W of 3 or less, 5.000 and 6.000 at W = 4 and 5, with 3 to 6 buffers; with 2, 4.018 and 4.055 at W = 0 and 1 (a settling loss of one and three cycles, within the run's 0.1), 4.000 at W = 2 and 3 | test=stream_line_rate, `make stream-line-rate`; 73 |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 73 |
+| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.071 ns | 73, 74 |
+| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.225 ns | 73, 74 |
+| hold, both levels, fast corner | hold slack at least 0 | partition 0.029 ns, top 0.080 ns (shift; 0.105 ns in func) | 73, 74 |
+| flat timing across both levels | setup and hold met | setup +0.086 ns at slow (func and mbist), hold 0.028 ns at fast, shift hold 0.078 ns | 73 (`make flat-timing`) |
+| partition port budgets | each level meets its side | **2 of 80 class and placement figures miss**, both at `u_port0`: latest `rst_n` 3.518 ns against 3.5 at slow in func, earliest `scan_in[5]` -0.057 ns against 0.0 at fast in shift (`make budget-check`, `doc/plan.rst`, Timing budgets) | 73 |
+| functional SRAM paths, func mode | at least 365 ps setup slack | 0.673 ns at slow (flat, `make sram-slack`) | 73 |
+| partition utilization | 56% | 56.77% by sign-off's count (cells and SRAMs over the core of 421 rows), `make partition-utilization` | 73 |
+| channels between partitions | at most 25 um | 20.16 um | 73 |
+| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,910.16 um (1.990:1, 7.262 mm2), partitions 930.24 x 1,598.94 um | 73 |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.26% of both levels together (partition 0.15%, top 0.11%, `make levels-ir-drop`) | 73 |
+| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 73 |
+| partition routing, DRC, LVS, antennas, electrical | clean | clean (SIGNOFF PASS) | 73, 74 |
+| top routing, DRC, LVS | clean | clean (SIGNOFF PASS) | 73, 74 |
+| coverage and mutants | sign-off bars | partition 27 of 30 and 17 of 20, top 26 of 30 and 15 of 20 (run 74); survivors in `tb/README.rst` | 74 |
+| cells | about 16,000 a partition, 12,000 at the top | 20,858 a partition and 5,949 at the top in the synthesized netlists (sign-off's count) | 73 |
 
 `LINE_BUFFERS` is 4. The first synthesis gave 11,919 cells and 2,432 flops at
 four buffers and 2,724 flops at five, over the 2,700 that six chains of 450
@@ -151,7 +158,7 @@ cell GDS are the flow platform's, which differ from the kit's only in form.
 | `make integration-figures` | the figures of the integration notes (`doc/integration.rst`) from a build after `make signoff`, or from `FIGURES_BUILD` |
 | `make port-picture`, `make top-picture` | the layout pictures in `doc/images` |
 | `make model` | the Murphi models |
-| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 71, 243 min beside other work) |
+| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 73, 197 min beside other work) |
 
 The test command is `make ci`; CI runs it through `.ci/run`.
 
@@ -185,35 +192,34 @@ add on them, per input class (`make view-margins`, 0.10 to 0.23 ns at setup and
 
 ## Open items
 
-`signoff/pending` lists what run 71 leaves open:
+`signoff/pending` lists what runs 73 and 74 leave open:
 
-- **Port budgets** (`creamery_fra_budget_check`): 1 of 80 figures misses, the
-  earliest `scan_in[5]` of `u_port0` at -0.044 ns against the test inputs'
-  0.0 ns minimum at fast in shift (-0.059 ns in run 68). The top repairs hold
+- **Port budgets** (`creamery_fra_budget_check`): 2 of 80 figures miss, both
+  at `u_port0`: the earliest `scan_in[5]` at -0.057 ns against the test inputs'
+  0.0 ns minimum at fast in shift (-0.044 ns in run 71, -0.059 ns in run 68),
+  and the latest `rst_n` at 3.518 ns against 3.5 ns at slow in func (new in run
+  73, whose partition is clocked later than run 71's). The top repairs hold
   at every partition input to its views' own checks, with plain buffers, so
   that no delay cell lands on an AHB input (whose 3.75 ns maximum has no room
   for one). The test inputs had been held above their minimum by the top's
   0.1 ns margin. Either the test inputs get a negative minimum that the
   partition repairs, as the AHB and control inputs have, or the top's second
   hold pass repairs each class to its minimum budget. Neither was run.
-- **Stream rate below four line buffers** (`fra_port_stream_line_rate`): with
-  three buffers a stream takes 4.327 cycles a line at W = 2 and 3, and with two
-  9.236 to 13.418 at W of 3 or less, against four. At two buffers a line holds
-  its buffer from its fill until its cache write ends, about ten cycles, and
-  two buffers at four cycles a line allow eight. Three attempts are in the run
-  record, and the one that met the rate changed which lines the cache holds
-  and failed two bench runs at two buffers. The delivered build has four
-  buffers and meets the rate at every W.
+- **No release of the main branch.** Release runs count only the twelve runs
+  of `design.json`, and the top's mutant check reaches 26 of 30 only with both
+  extra benches (run 74; run 73, with the first alone, caught 25), so a release
+  run was not tried; the bench's run list was not changed.
 
 What was seen and left:
 
-- **Thin hold margins.** The top's hold is 0.007 ns at fast in shift
-  (`ahb3_hburst[2]` into `u_port3`), the partition's 0.029 ns and flat hold
-  0.023 ns at fast, in run 71.
-- **Two line buffers and test=buffers.** Built with `LINE_BUFFERS` = 2, the
-  bench's buffers run fails with 16 lines "not prefetched before it was read",
-  as it does on the RTL before the repairs. It was seen on copies of the RTL
-  and not traced.
+- **Thin hold margins.** The partition's hold is 0.029 ns and flat hold
+  0.028 ns at fast, in run 73 (the top's 0.080 ns).
+- **Other line-buffer counts.** With two and three buffers every bench run
+  passes on copies of the RTL but `+test=contended`, whose set-up (a prefetch
+  launched at A+3 behind the demands) does not occur with fewer buffers, and
+  `+test=config` once failed at three buffers on an earlier trial through a
+  weakness of the run (`tb/README.rst`, Open misses). Only four buffers are
+  laid out and signed off.
 - **Antenna areas without a layer.** The LEFs' areas carry no layer, so the
   top's antenna check credits the partition's input diodes on every layer.
   Without that credit six fill-bus nets of release 1.0's top read ratios of
@@ -226,13 +232,13 @@ What was seen and left:
   not the views, signs off the paths that cross the partition edge.
 - **Integration notes.** Their figures stay release 1.0's (run 50), the last
   release. `make integration-figures`, `make view-margins` and `make
-  view-compare` were not run on run 71's build.
-- **Mutant survivors.** Sign-off's mutant check runs the extra bench outside
-  release runs only, so under `--release` it counts partition mutant 32, which
-  test=walk_meets_write kills. The draws on the current RTL also leave two top
-  survivors in the line buffers' late-chosen read state (26 and 91) that the
-  pins can show and the bench misses. `make buffer-replacement` catches both
-  (`tb/README.rst`, Mutant survivors and Open misses).
+  view-compare` were not run on run 73's build, and the plan's budget table
+  keeps run 68's figures.
+- **Mutant survivors.** The extra benches count outside release runs only.
+  Top mutant 23 (a granted tag read in `CHECK_READ` going straight to
+  `CHECK_DECIDE`) and partition mutant 98 (a tag check granted beside an
+  accepted lookup) of run 74's draw can in principle show at the pins and no
+  run catches them (`tb/README.rst`, Mutant survivors).
 - **Antenna diodes at the channels.** The top's ECO rounds move a gate that
   breaks the antenna rule beside a diode of its net (`antennagates`).
 - The band under the partitions is 257.04 um, under `TOP_MIN_BAND` (260 um),
@@ -240,7 +246,8 @@ What was seen and left:
 
 The command's `help` was read for every check used, and it reads the kit's
 0.1.4 Liberty without a complaint (run 53), so no item is a tool fault. The
-bench keeps its twelve runs in `design.json` unchanged, and the three runs of
-the RTL repairs stand beside them as an extra bench. An RTL change needs a
+bench keeps its twelve runs in `design.json` unchanged, and five more runs
+(the RTL repairs' and two for mutants) and the buffer replacement cases stand
+beside them as two extra benches. An RTL change needs a
 reason from a report, a review finding or a failing test, written in its
 commit; the RTL commits since release 1.0 each name their run or failing test.
