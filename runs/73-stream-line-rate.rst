@@ -66,8 +66,8 @@ Each trial ran every bench run on copies of the RTL at two and three buffers
      - 
      - 12.0, 14.0, 16.0, 4.0
      - 
-   * - and session 17's timed look-ahead, spacing, fills that keep the
-       stream's lines, restart after a lost fill
+   * - and the look-ahead of the earlier trial (timed, spaced, fills that keep the
+       stream's lines, restart after a lost fill)
      - 4.018, 4.055, 4.000, 4.000
      - 4.000 at every W
      - buffers fails at two: lines ahead of a stopped stream read twice
