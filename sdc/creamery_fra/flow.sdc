@@ -34,6 +34,25 @@ set_input_delay {*}$outside -min -0.1 [get_ports scan_in*]
 set_input_delay {*}$outside -min -0.1 $link_inputs
 source sdc/creamery_fra/reset.sdc
 
+# Partition resets
+# The views' check arc on rst_n holds the top only to what each partition's own reset tree needs,
+# about 1.1 ns beyond the rst_n budget, so nothing held the top's side to the budget. In run 73
+# four small repeaters carried rst_n 1.7 mm from the synchronizer to u_port0, which it reached
+# 3.518 ns after that partition's register mean, over the 3.5 ns budget. The flow now bounds
+# each partition's rst_n from the synchronizer's clock pin at the budget less 0.4 ns, which
+# allows for the synchronizer being clocked up to 0.4 ns after the partitions' registers (0.27 ns
+# in run 73). A path delay to a pin with a check arc loses the arc's setup time, which is added
+# back here.
+source sdc/fra_port/budgets.sdc
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fra_port" *] -filter "lib_pin_name == rst_n"] {
+  set clock_pin [get_pins [file dirname [get_full_name $pin]]/clk]
+  set arc_setup 0.0
+  foreach edge [get_timing_edges -from $clock_pin -to $pin] {
+    if {[string match "* setup" [get_property $edge full_name]]} { set arc_setup [get_property $edge delay_max_rise] }
+  }
+  set_max_delay [expr {[lindex $port_budget(reset_in) 1] - 0.4 + $arc_setup}] -ignore_clock_latency -to $pin
+}
+
 # scan_en and test_mode change only while the clocks are stopped, before shift, capture or MBIST
 # starts, so their own paths need no setup at the functional clock. Their hold checks stay.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
