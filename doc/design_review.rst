@@ -359,8 +359,9 @@ RTL repairs after run 68
 ------------------------
 
 Simulations at the block's pins on the RTL of run 68 found three faults in the
-RTL (P1 to P3). Each was worked through the interface document and the RTL, and
-each repair has a bench run that fails before it.
+RTL (P1 to P3), and on run 73's RTL one more in the repair of P3 (P4). Each was
+worked through the interface document and the RTL, and each repair has a bench
+run that fails before it.
 
 .. list-table::
    :header-rows: 1
@@ -417,3 +418,22 @@ each repair has a bench run that fails before it.
      - test=stream_line_rate at four buffers (extra bench), and at 2, 3, 5
        and 6 buffers on copies of the RTL (``make -f tests/tests.mk
        stream-line-rate``), runs 73 and 74
+   * - P4
+     - serious
+     - After P3's repair a stream with two buffers still started late. At
+       W = 0 line 3's fill came a cycle before line 1's buffer was released,
+       and lines 3 and 5 were read twice (stream 9 cycles late). At W = 2
+       and 3 line 3 was requested only when the lookup entered line 2. With
+       three buffers, a stream at W = 0 or 1 after one at W = 3 read a line
+       twice. The mean rate from the fifth line on hid all of it.
+     - With fewer than four buffers the first prefetch of a stream waits
+       for the cycle after the acknowledge of its second demand, and
+       requests are spaced four cycles apart, so every fill comes as the
+       buffer two lines back is released. The third line ahead is allowed
+       from the last acknowledge-to-fill count alone, and a count that sees
+       no fill ends after seven cycles, so nothing is kept from an earlier
+       stream. Only lines of the stream are checked ahead, so that a check
+       waiting for a line an earlier stream left unread no longer delays the
+       check of the next demand line by a cycle. Four buffers are unchanged.
+     - test=stream_line_steps at 2 to 6 buffers (``make -f tests/tests.mk
+       stream-line-steps``), run 75

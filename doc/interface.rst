@@ -299,18 +299,25 @@ read, raising each as the predicted or accepted address enters a new line. A
 read outside the current line and the next one ends the stream, and requests
 already raised stay. Line addresses wrap at the end of the flash.
 
-With fewer than four line buffers a fill must arrive after a buffer is free and
-before its line is looked up, so the detector keeps two lines ahead and times
-the third. It counts the cycles from the acknowledge of one request at a time
-to its fill (W+2 when the read launches). At four cycles it raises the third
-line when the lookup reaches the last word of the line being read, at five
-cycles when it reaches the third word, and otherwise it keeps two lines ahead.
-With two buffers it raises at most one prefetch every four cycles, and keeps one
-line ahead from the start of a stream until the stream enters its next line if
-the last count was four or five. It raises none while every buffer holds an
+With fewer than four line buffers a line holds its buffer for about eight
+cycles, from its fill to the end of its cache write, so a fill must arrive
+after the buffer it takes is free and before its line is looked up. The
+detector then raises at most one prefetch every four cycles, and a stream's
+first prefetch no earlier than the cycle after the acknowledge of its second
+demand. Each read then launches at the same point of the stream, whatever W is,
+and its fill arrives as the buffer of the line two before it is released. The
+detector keeps two lines requested ahead, and three if the last count of
+cycles from the acknowledge of one request at a time to its fill (W+2 when the
+read launches) was four or five. A count that reaches seven cycles without a
+fill ends and counts as neither. It raises none while every buffer holds an
 unread line from the line being read to three lines after it. A fill that
 finds no buffer restarts the requests from the line after the one being read,
 once for each line that the stream enters.
+
+For example, with two buffers and W = 0, line 1's demand is acknowledged at
+edge A and filled at A+2. Line 2's prefetch is raised at A+1 and filled at A+6,
+line 3's at A+5 and A+10, as line 1's buffer is released, and line 3's first
+beat is looked up at A+11.
 
 A line buffer is allocated when its fill is captured. A buffer may be reused
 once it owes no cache write and no lookup in the pipeline (predicted or
@@ -353,13 +360,15 @@ at the ports except through latency.
 With fewer than four line buffers the tag read may come before the first read
 of a prefetched line, so that the buffer is free in time for the stream's line
 after next. While no line owes a write, the check reads the tags for the
-unread clean prefetched line captured first, keeps its compare (brought up to
+unread clean prefetched line of the stream captured first (one from the line
+being read to three lines after it, or captured at the last edge), keeps its
+compare (brought up to
 date by any tag write into its set) and waits. Its write, from the victim's
 clear to the valid bit, starts only once a beat has read the line, so only
 read lines are written, as above, and the victim is chosen when the write
 starts. Such a tag read comes after the walk and predicted lookups. The check
-ends, to be made again later, when another line owes a write or its buffer
-takes a new line. A check that owes a write and finds the data step busy also
+ends, to be made again later, when another line owes a write, its buffer
+takes a new line or its line is no longer among the stream's next lines. A check that owes a write and finds the data step busy also
 waits with its compare rather than read the tags again.
 
 The data SRAMs serve an accepted lookup first, then a cache write, then a

@@ -491,7 +491,6 @@ module fra_port #(
     .prefetch_enable (prefetch_enable),
     .lookup_valid    (lookup_valid),
     .lookup_line     (lookup_address[21:5]),
-    .lookup_word     (lookup_address[4:3]),
     .miss_valid      (miss_valid),
     .miss_line       (miss_line),
     .demand_ack        (req_demand_ack),

@@ -218,7 +218,11 @@ module fra_port_line_buffers #(
       end
     end
 
-    assign ahead_check = least_recent(clean) & {LINE_BUFFERS{cache_enable}};
+    // Only a line of the stream is checked ahead, and a check waiting for an unread line that an
+    // earlier stream left behind is dropped once the stream moves on. Left waiting, it delays the
+    // check of the next stream's second demand line by a cycle, which two buffers cannot spare. The
+    // distances are a cycle old, so a line captured at the last edge counts as near.
+    assign ahead_check = least_recent(clean & (g_keep_ahead.near | recaptured)) & {LINE_BUFFERS{cache_enable}};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -12,7 +12,6 @@ module fra_port_stream_detector #(
 
   input  logic        lookup_valid,
   input  logic [16:0] lookup_line,
-  input  logic [1:0]  lookup_word,
   input  logic        miss_valid,
   input  logic [16:0] miss_line,
   input  logic        demand_ack,
@@ -56,20 +55,22 @@ module fra_port_stream_detector #(
   assign ahead           = next_line - current_line;
 
   // look-ahead
-  // With fewer than four buffers a fill must land in the few cycles between the release of the buffer
-  // it replaces and the first lookup of its line, or it is lost or late. The detector keeps two lines
-  // requested ahead, and when the flash is slow it raises the third one or two lookups before the stream
-  // enters its next line, so that the fill arrives at the same point of the line at every W. It times
-  // the acknowledge of one request at a time to its fill (W+2 cycles when the read launches) and leads
-  // by nothing up to W = 1, by one lookup at W = 2 and by two at W = 3. From W = 4 on the flash sets
-  // the rate, two lines ahead arrive in time, and a third would find no buffer when the stream stops.
-  if (LINE_BUFFERS < 4) begin : g_led_reach
+  // With fewer than four buffers a line holds its buffer for about eight cycles, from its fill to the
+  // end of its cache write, so at four cycles a line a fill must come no earlier than the release of the
+  // buffer it takes and no later than the first lookup of its line. The requests are therefore spaced
+  // four cycles apart, starting the cycle after the acknowledge of the stream's second demand. The fills
+  // then come four cycles apart too, each (with two buffers) as the buffer of the line two before it is
+  // released, whatever W is. The detector keeps two lines requested ahead, and three when
+  // the flash is slow. It times the acknowledge of one request at a time to its fill (W+2 cycles when
+  // the read launches), and a count of four or five (W = 2 or 3) allows the third line. From W = 4 on
+  // the flash sets the rate, two lines ahead arrive in time, and a third would find no buffer when the
+  // stream stops.
+  if (LINE_BUFFERS < 4) begin : g_paced_reach
     logic        timing;
     logic [16:0] timed_line;
     logic [2:0]  timed_cycles;
     logic        timed_fill;
-    logic [1:0]  lead;
-    logic        deep;
+    logic        slow;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -79,63 +80,34 @@ module fra_port_stream_detector #(
       end
     end
 
+    // A request merged with a fill that has already passed never sees its fill, so timing gives up at
+    // seven cycles. A count that long means a slow flash, which allows two lines ahead anyway.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         timing       <= 1'b0;
         timed_line   <= 17'd0;
         timed_cycles <= 3'd0;
-        lead         <= 2'd0;
+        slow         <= 1'b0;
       end else if (timed_fill) begin
         timing <= 1'b0;
-        if (timed_cycles == 3'd5) begin
-          lead <= 2'd2;
-        end else if (timed_cycles == 3'd4) begin
-          lead <= 2'd1;
-        end else begin
-          lead <= 2'd0;
-        end
+        slow   <= (timed_cycles == 3'd4) | (timed_cycles == 3'd5);
       end else if (!timing && (demand_ack || prefetch_ack)) begin
         timing       <= 1'b1;
         timed_line   <= demand_ack ? demand_ack_line : prefetch_ack_line;
         timed_cycles <= 3'd0;
-      end else if (timing && timed_cycles != 3'd7) begin
+      end else if (timing && timed_cycles == 3'd7) begin
+        timing <= 1'b0;
+        slow   <= 1'b0;
+      end else if (timing) begin
         timed_cycles <= timed_cycles + 3'd1;
       end
     end
 
-    // the lookup has reached the last word, or the last two, of the current line
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        deep <= 1'b0;
-      end else if (lookup_valid && lookup_advances) begin
-        deep <= 1'b0;
-      end else if (lookup_valid && lookup_distance == 17'd0) begin
-        deep <= deep | ((lead == 2'd1) & (lookup_word == 2'd3)) | ((lead == 2'd2) & lookup_word[1]);
-      end
-    end
+    assign in_window = (ahead != 17'd0) & (ahead <= (slow ? 17'd3 : 17'd2));
 
-    // Two buffers keep one line requested ahead from the start of a stream until it enters its next
-    // line, since its two demand lines still hold both buffers.
-    logic        fresh;
-    logic [16:0] reach;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fresh <= 1'b0;
-      end else if (stream_start) begin
-        fresh <= (LINE_BUFFERS == 2) & (lead != 2'd0);
-      end else if (lookup_valid && lookup_advances) begin
-        fresh <= 1'b0;
-      end
-    end
-
-    assign reach     = fresh ? 17'd1 : (deep ? 17'd3 : 17'd2);
-    assign in_window = (ahead != 17'd0) & (ahead <= reach);
-
-    // Two buffers take a stream's lines no faster than one every four cycles, so their requests are
-    // spaced four cycles apart. Requests raised together while the stream catches up arrived together
-    // and the later ones were lost.
+    // request spacing
     logic [1:0] spacing;
+    logic       awaiting;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -147,9 +119,20 @@ module fra_port_stream_detector #(
       end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        awaiting <= 1'b0;
+      end else if (stream_start) begin
+        awaiting <= ~(demand_ack & (demand_ack_line == miss_line));
+      end else if ((demand_ack && demand_ack_line == current_line) || (fill_valid && fill_line == current_line)
+                   || (lookup_valid && lookup_advances)) begin
+        awaiting <= 1'b0;
+      end
+    end
+
     // A line is not requested while every buffer holds an unread line of the stream, since its fill
     // would find no buffer.
-    assign paced = ((LINE_BUFFERS != 2) | (spacing == 2'd3)) & ~ahead_full;
+    assign paced = (spacing == 2'd3) & ~awaiting & ~ahead_full;
 
     // A lost fill restarts the requests from the line after the current one, once per line that the
     // stream enters, so that a stream that has stopped does not request its next lines for ever.

@@ -113,7 +113,7 @@ files = ["rtl/fra_secded_pkg.sv",
          "tb/fra_tb_sequencer.sv",
          "tb/creamery_fra_tb.sv"]
 plusargs = ["+test=suspend_after_reset", "+test=walk_meets_write", "+test=stream_line_rate",
-            "+test=write_meets_disable", "+test=walk_clears_last_write"]
+            "+test=write_meets_disable", "+test=walk_clears_last_write", "+test=stream_line_steps"]
 
 # The line-buffer replacement cases of make buffer-replacement (scripts/buffer_replacement_tb.sv,
 # tb/README.rst), as a second extra bench with its own top, so that the mutant check counts them too.

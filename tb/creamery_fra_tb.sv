@@ -276,6 +276,7 @@ module creamery_fra_tb;
       "stream_line_rate": run_stream_line_rate();
       "write_meets_disable": run_write_meets_disable();
       "walk_clears_last_write": run_walk_clears_last_write();
+      "stream_line_steps": run_stream_line_steps();
       default: fail($sformatf("unknown test %s", test));
     endcase
     step(10);

@@ -2699,4 +2699,180 @@ package fra_tb_runs_pkg;
     send(config_word(4));
   endtask
 
+  // The bench stops after 40 errors, and at two line buffers more than 40 of these streams miss. A
+  // stream that misses therefore raises one error, with its first miss, for the first 30 such streams,
+  // and prints the others as plain lines, and the run ends with one error that counts them all.
+  localparam int LINE_STEP_SHOWN = 4;
+  localparam int LINE_STEP_ERRORS = 30;
+
+  int line_step_worst [6];
+  int line_step_late;
+  int line_step_read_twice;
+  int line_step_missed;
+
+  // One stream of test=stream_line_steps, 60 new lines from a 1 KiB boundary at W, after a stream at
+  // prior on the same port (none if prior is negative). Every line from the third on must complete its
+  // last beat at most max(4, W+1) cycles after the previous line's, and every line is read once.
+  task automatic line_steps_stream(int port, int base, int w, int prior, int style);
+    logic [2:0] styles [3] = '{INCR16, INCR4, SINGLE};
+    string names [3] = '{"incr16", "incr4", "single"};
+    longint done [60];
+    longint from;
+    int index;
+    int limit;
+    int spacing;
+    int reads;
+    string label;
+    string misses [$];
+    logic [21:0] position;
+
+    wait_ports();
+    wait_flash_quiet(30);
+    mark_used(base, 64);
+    beats.delete();
+    from = cycle;
+    position = line_address(base);
+    while (position < line_address(base + 60)) begin
+      position = push_burst(port, position, styles[style], 1, 0, 0, 91);
+    end
+    wait_ports();
+
+    // a second read of a line may launch after its last beat, so the reads are counted once the flash is quiet
+    wait_flash_quiet(30);
+
+    label = $sformatf("port %0d %s W %0d", port, names[style], w);
+    if (prior >= 0) begin
+      label = $sformatf("%s after W %0d", label, prior);
+    end
+    foreach (done[i]) begin
+      done[i] = -1;
+    end
+    foreach (beats[i]) begin
+      index = int'(beats[i].address[21:5]) - base;
+      if (beats[i].tag == 91 && index >= 0 && index < 60 && beats[i].completed > done[index]) begin
+        done[index] = beats[i].completed;
+      end
+    end
+    foreach (done[i]) begin
+      if (done[i] < 0) begin
+        fail($sformatf("bench: %s line %0d did not complete", label, i));
+        return;
+      end
+    end
+
+    // line steps
+    limit = max_of(4, w + 1);
+    for (int i = 2; i < 60; i++) begin
+      spacing = int'(done[i] - done[i - 1]);
+      if (spacing > line_step_worst[w]) begin
+        line_step_worst[w] = spacing;
+      end
+      if (spacing > limit) begin
+        line_step_late++;
+        misses.push_back($sformatf("line %0d completed %0d cycles after line %0d, limit %0d", i, spacing, i - 1,
+                                   limit));
+      end
+    end
+
+    // flash reads
+    for (int i = 0; i < 60; i++) begin
+      reads = reads_of(base + i, from, cycle);
+      if (reads > 1) begin
+        line_step_read_twice++;
+      end
+      if (reads != 1) begin
+        misses.push_back($sformatf("line %0d read %0d times", i, reads));
+      end
+    end
+
+    // report
+    if (misses.size() == 0) begin
+      return;
+    end
+    line_step_missed++;
+    foreach (misses[i]) begin
+      if (i == 0 && line_step_missed <= LINE_STEP_ERRORS) begin
+        fail({label, ": ", misses[i]});
+      end else if (i < LINE_STEP_SHOWN) begin
+        $display("  %s: %s", label, misses[i]);
+      end
+    end
+    if (misses.size() > LINE_STEP_SHOWN) begin
+      $display("  %s: %0d more misses", label, misses.size() - LINE_STEP_SHOWN);
+    end
+  endtask
+
+  // Each line of a stream rather than the mean rate. Fresh streams at W = 0 to 5 in three burst styles,
+  // then on one port a 16-line stream at W1 followed by a checked stream at W2, for every ordered pair of
+  // different W1 and W2 in 0 to 5, as INCR4 and as INCR16 bursts.
+  task automatic run_stream_line_steps();
+    int checked_styles [2] = '{1, 0};
+    int streams;
+    int port;
+    int next;
+    int pair;
+    logic [21:0] position;
+
+    foreach (line_step_worst[w]) begin
+      line_step_worst[w] = 0;
+    end
+    line_step_late = 0;
+    line_step_read_twice = 0;
+    line_step_missed = 0;
+    streams = 0;
+    next = sector_line(176, 0);
+    start_block();
+
+    // fresh streams
+    for (int w = 0; w <= 5; w++) begin
+      send(config_word(w));
+      for (int b = 0; b < 3; b++) begin
+        port = (3 * w + b) % PORTS;
+        line_steps_stream(port, next, w, -1, b);
+        next += 64;
+        streams++;
+      end
+    end
+
+    // streams after a shorter one at another W on the same port
+    pair = 0;
+    for (int first = 0; first <= 5; first++) begin
+      for (int second = 0; second <= 5; second++) begin
+        if (first == second) begin
+          continue;
+        end
+        port = pair % PORTS;
+        foreach (checked_styles[s]) begin
+          wait_ports();
+          wait_flash_quiet(30);
+          send(config_word(first));
+          mark_used(next, 32);
+          position = line_address(next);
+          for (int i = 0; i < 16; i++) begin
+            position = push_burst(port, position, INCR4);
+          end
+          next += 32;
+          wait_ports();
+          wait_flash_quiet(30);
+          send(config_word(second));
+          line_steps_stream(port, next, second, first, checked_styles[s]);
+          next += 64;
+          streams++;
+        end
+        pair++;
+      end
+    end
+
+    foreach (line_step_worst[w]) begin
+      figure($sformatf("stream_line_step_worst_w%0d", w), line_step_worst[w]);
+    end
+    figure("stream_line_step_lines_read_twice", line_step_read_twice);
+    $display("stream line steps: %0d of %0d streams missed, %0d lines late, %0d lines read twice", line_step_missed,
+             streams, line_step_late, line_step_read_twice);
+    if (line_step_missed > 0) begin
+      fail($sformatf("%0d of %0d streams missed a line step or read a line twice", line_step_missed, streams));
+    end
+    send(config_word(4));
+  endtask
+
 endpackage

@@ -15,6 +15,8 @@ TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TOP_VARIANT)/$(TEST_STAGE).odb
 .PHONY: scan-shift scan-shift-port scan-shift-top xcheck xcheck-port xcheck-top \
         mbist-netlist mbist-netlist-port mbist-netlist-top test-doc stream-two-buffers extra-runs \
         stream-line-rate stream-line-rate-2 stream-line-rate-3 stream-line-rate-5 stream-line-rate-6 \
+        stream-line-steps stream-line-steps-2 stream-line-steps-3 stream-line-steps-4 stream-line-steps-5 \
+        stream-line-steps-6 \
         sram-faults sram-faults-bad port-equiv port-equiv-bad buffer-replacement buffer-replacement-bad
 
 # Scan shift on both levels
@@ -56,6 +58,7 @@ extra-runs:
 	STREAM_REUSE=1 scripts/stream_buffers.sh 4 $(TEST_WORK)/extra_runs stream_line_rate
 	STREAM_REUSE=1 scripts/stream_buffers.sh 4 $(TEST_WORK)/extra_runs write_meets_disable
 	STREAM_REUSE=1 scripts/stream_buffers.sh 4 $(TEST_WORK)/extra_runs walk_clears_last_write
+	STREAM_REUSE=1 scripts/stream_buffers.sh 4 $(TEST_WORK)/extra_runs stream_line_steps
 
 # Line rate of one stream at W = 0 to 5 with the other LINE_BUFFERS that the specification allows
 stream-line-rate: stream-line-rate-2 stream-line-rate-3 stream-line-rate-5 stream-line-rate-6
@@ -71,6 +74,25 @@ stream-line-rate-5:
 
 stream-line-rate-6:
 	scripts/stream_buffers.sh 6 $(TEST_WORK)/stream_line_rate_6 stream_line_rate
+
+# Every line of a stream held to its step, fresh and after a stream at another W, at each LINE_BUFFERS
+# that the specification allows
+stream-line-steps: stream-line-steps-2 stream-line-steps-3 stream-line-steps-4 stream-line-steps-5 stream-line-steps-6
+
+stream-line-steps-2:
+	scripts/stream_buffers.sh 2 $(TEST_WORK)/stream_line_steps_2 stream_line_steps
+
+stream-line-steps-3:
+	scripts/stream_buffers.sh 3 $(TEST_WORK)/stream_line_steps_3 stream_line_steps
+
+stream-line-steps-4:
+	scripts/stream_buffers.sh 4 $(TEST_WORK)/stream_line_steps_4 stream_line_steps
+
+stream-line-steps-5:
+	scripts/stream_buffers.sh 5 $(TEST_WORK)/stream_line_steps_5 stream_line_steps
+
+stream-line-steps-6:
+	scripts/stream_buffers.sh 6 $(TEST_WORK)/stream_line_steps_6 stream_line_steps
 
 # SRAM fault runs on the RTL, and on a copy whose ways 0 and 1 swap names, where they must fail
 sram-faults:
