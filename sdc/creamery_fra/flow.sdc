@@ -34,23 +34,35 @@ set_input_delay {*}$outside -min -0.1 [get_ports scan_in*]
 set_input_delay {*}$outside -min -0.1 $link_inputs
 source sdc/creamery_fra/reset.sdc
 
-# Partition resets
-# The views' check arc on rst_n holds the top only to what each partition's own reset tree needs,
-# about 1.1 ns beyond the rst_n budget, so nothing held the top's side to the budget. In run 73
-# four small repeaters carried rst_n 1.7 mm from the synchronizer to u_port0, which it reached
-# 3.518 ns after that partition's register mean, over the 3.5 ns budget. The flow now bounds
-# each partition's rst_n from the synchronizer's clock pin at the budget less 0.4 ns, which
-# allows for the synchronizer being clocked up to 0.4 ns after the partitions' registers (0.27 ns
-# in run 73). A path delay to a pin with a check arc loses the arc's setup time, which is added
-# back here.
+# Partition inputs from the top's registers
+# The views' check arcs hold the top only to what each partition's own logic needs, which can be
+# more than the input's budget: about 1.1 ns more on rst_n (its recovery arc) and, at the fill bus,
+# enough that run 76 met the views while fill_line[5] reached u_port0 3.393 ns after that
+# partition's register mean, over the 3.1 ns budget (a single sg13g2_buf_1 that fanout repair put
+# at global routing drove 0.25 pF at 1.58 ns of slew), and flat timing missed by 0.075 ns. In run
+# 73 the same freedom let four small repeaters carry rst_n to u_port0 3.518 ns after its mean, over
+# 3.5 ns. So the flow bounds every partition input that the top's registers launch (fill, request
+# acknowledges, control and reset) at its class's maximum budget less 0.4 ns, from the launching
+# register's clock pin, which allows for a launching register being clocked up to 0.4 ns after the
+# partitions' registers (the reset synchronizer was 0.27 ns after them in run 73). A path delay to
+# a pin with a check arc loses the arc's setup time, which is added back here. The AHB and test
+# inputs come from the block's own ports, whose input delays the budgets were made from.
 source sdc/fra_port/budgets.sdc
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fra_port" *] -filter "lib_pin_name == rst_n"] {
-  set clock_pin [get_pins [file dirname [get_full_name $pin]]/clk]
-  set arc_setup 0.0
-  foreach edge [get_timing_edges -from $clock_pin -to $pin] {
-    if {[string match "* setup" [get_property $edge full_name]]} { set arc_setup [get_property $edge delay_max_rise] }
+foreach partition [get_cells -filter "ref_name == fra_port" *] {
+  set clock_pin [get_pins [get_full_name $partition]/clk]
+  foreach class {fill_in ack_in control_in reset_in} {
+    foreach pattern $port_class($class) {
+      foreach pin [get_pins -quiet [get_full_name $partition]/$pattern -filter "direction == input"] {
+        set arc_setup 0.0
+        foreach edge [get_timing_edges -from $clock_pin -to $pin] {
+          if {[string match "* setup" [get_property $edge full_name]]} {
+            set arc_setup [expr {max($arc_setup, [get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
+          }
+        }
+        set_max_delay [expr {[lindex $port_budget($class) 1] - 0.4 + $arc_setup}] -ignore_clock_latency -to $pin
+      }
+    }
   }
-  set_max_delay [expr {[lindex $port_budget(reset_in) 1] - 0.4 + $arc_setup}] -ignore_clock_latency -to $pin
 }
 
 # scan_en and test_mode change only while the clocks are stopped, before shift, capture or MBIST
