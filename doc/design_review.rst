@@ -436,4 +436,4 @@ run that fails before it.
        waiting for a line an earlier stream left unread no longer delays the
        check of the next demand line by a cycle. Four buffers are unchanged.
      - test=stream_line_steps at 2 to 6 buffers (``make -f tests/tests.mk
-       stream-line-steps``), run 75
+       stream-line-steps``), runs 76 and 77

@@ -6,19 +6,19 @@ creamery_fra,bench_hit_latency_cycles,4
 creamery_fra,bench_mbist_cycles,5132
 creamery_fra,bench_miss_latency_cycles,13
 creamery_fra,bench_stream_beats_per_cycle,0.801
-creamery_fra,cell_area_um2,187992
+creamery_fra,cell_area_um2,181906
 creamery_fra,core_area_um2,7.13263e+06
 creamery_fra,die_area_um2,7.26166e+06
 creamery_fra,excepted_endpoints,298
 creamery_fra,exceptions,6
-creamery_fra,hold_slack_ns,0.080404
+creamery_fra,hold_slack_ns,0.072557
 creamery_fra,max_delays_ns,7.3
 creamery_fra,period_ns,7.3
-creamery_fra,power_mw,169.085
-creamery_fra,setup_slack_ns,0.224957
+creamery_fra,power_mw,168.799
+creamery_fra,setup_slack_ns,0.131926
 creamery_fra,synth_cells,5949
 creamery_fra,timed_endpoints,9442
-creamery_fra,wire_length_um,2.00239e+06
+creamery_fra,wire_length_um,1.99827e+06
 fra_port,bench_contended_miss_latency_cycles,32
 fra_port,bench_cycles,5051
 fra_port,bench_hit_beats_per_cycle,1

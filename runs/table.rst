@@ -731,3 +731,30 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - as run 73
      - as run 73
      - as run 73
+   * - 75
+     - both levels, ``make signoff`` from a clean checkout (95c0663, the ``rst_n`` bound)
+     - lost with its machine with the top in the flow; the partition had come out as run 73's (``runs/75-stream-start-and-input-budgets.rst``)
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - 76
+     - both levels, ``make signoff`` from a clean checkout (91bbd44, streams on time from their second miss with two and three line buffers; same partition as run 73)
+     - GDS, whole sign-off and own checks: SIGNOFF PASS at both levels, flat setup and the budget check (fill bus of ``u_port0``, ``scan_in`` of ``u_port0``) fail
+     - partition +0.071, top +0.174, flat -0.075
+     - partition 0, flat -0.713
+     - partition 0.029, top 0.077 (shift), flat 0.027
+     - 0
+     - 0 (sign-off)
+     - 835,210 um2, 56.77% (421 rows)
+   * - 77
+     - both levels, ``make signoff`` from a clean checkout (19042db, every partition input that the top's registers launch bounded at its budget)
+     - GDS, whole sign-off and own checks: SIGNOFF PASS at both levels, every own check but the budget check (1 of 80 figures) passes
+     - partition +0.071, top +0.132, flat +0.083
+     - partition 0, flat 0
+     - partition 0.029, top 0.073 (shift), flat 0.028
+     - 0
+     - 0 (sign-off)
+     - 835,210 um2, 56.77% (421 rows)

@@ -29,21 +29,19 @@ later.
 
 **The main branch is not released.** It closes both levels on the kit's
 standard-cell Liberty (revision 0.1.4) with partition port budgets that each
-level meets on its own, and it carries the RTL repairs, the last of which
-(cc03167) lets a stream reach its line rate with two and three line buffers.
-Its closing run (run 73, `runs/73-stream-line-rate.rst`) is a `make signoff`
-from a clean checkout of cc03167, which laid out both levels again because the
-partition's synthesized netlist changed, although its logic at four buffers
-did not. It ends SIGNOFF PASS at the partition and fails the top only on
-sign-off's mutant check (25 of 30 mutants caught against 26). The bench then
-gained runs for the survivors, and `signoff run` of both levels on run 73's
-build at 6537ab1 (run 74) ends SIGNOFF PASS at both levels. Flat timing is
-met in every mode at both corners, and every own check passes but the budget
-check: 2 of 80 figures miss, both on `u_port0` (`rst_n` 0.018 ns late at slow
-and `scan_in[5]` 0.057 ns early at fast in shift).
+level meets on its own but one figure, and it carries the RTL repairs, the
+last of which (9c2cc13) puts a stream with two or three line buffers on time
+from the line after its second miss. Its closing run (run 77,
+`runs/75-stream-start-and-input-budgets.rst`) is a `make signoff` from a clean
+checkout of 19042db, which laid out both levels again; the partition came out
+bit for bit as in run 73, and the top's flow now holds every partition input
+that the top's registers launch to its budget. Both levels end SIGNOFF PASS,
+flat timing is met in every mode at both corners, and every own check passes
+but the budget check: 1 of 80 figures misses, the earliest test input of
+`u_port0` (`scan_in[2]` at -0.058 ns at fast in shift; `scan_in[5]` -0.058 ns).
 No release run was made: a release counts only the twelve runs of
-`design.json`, and run 73's top mutant check already fell short while it
-counted the first extra bench.
+`design.json`, and the top's mutant check reaches its bar only with the extra
+benches.
 
 Since release 1.0 the partition's RTL moves its late AHB and fill selects to
 the ends of their paths (commits 264cc5c, 673b983, 1123e08, 580ea72, each with
@@ -56,16 +54,14 @@ cut off (6cd77f9).
 
 ## Targets and results
 
-Figures come from run 73: `make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout of commit cc03167 with an empty build folder, which built both levels
+Figures come from run 77: `make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout of commit 19042db with an empty build folder, which built both levels
 from RTL on the kit's 0.1.4 cells, ran the whole `signoff run` of the
-partition and of the top and then the own checks on the same build (197 min,
-beside other work on the machine), and from run 74, `signoff run --record` of
-both levels on that build at 6537ab1, whose sign-off figures are in
-`runs/signoff.csv`. The bench figures come from the bench runs of these
-sign-off runs, and the line rates from `make extra-runs` and `make
-stream-line-rate` in run 73. Release 1.0's figures (run 50, 0.1.3) are in its
-record.
+partition and of the top and then the own checks on the same build (149 min, its first 35 beside CI on the same commit),
+and whose sign-off figures are in `runs/signoff.csv`. The bench figures come
+from the bench runs of its sign-off runs, and the line rates and line steps
+from `make extra-runs`, `make stream-line-rate` and `make stream-line-steps`
+in run 77. Release 1.0's figures (run 50, 0.1.3) are in its record.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -74,23 +70,24 @@ record.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
-| one stream's line rate, W = 0 to 5, `LINE_BUFFERS` 2 to 6 | one line every max(4, W+1) cycles | 4.000 at W of 3 or less, 5.000 and 6.000 at W = 4 and 5, with 3 to 6 buffers; with 2, 4.018 and 4.055 at W = 0 and 1 (a settling loss of one and three cycles, within the run's 0.1), 4.000 at W = 2 and 3 | test=stream_line_rate, `make stream-line-rate`; 73 |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 73 |
-| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.071 ns | 73, 74 |
-| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.225 ns | 73, 74 |
-| hold, both levels, fast corner | hold slack at least 0 | partition 0.029 ns, top 0.080 ns (shift; 0.105 ns in func) | 73, 74 |
-| flat timing across both levels | setup and hold met | setup +0.086 ns at slow (func and mbist), hold 0.028 ns at fast, shift hold 0.078 ns | 73 (`make flat-timing`) |
-| partition port budgets | each level meets its side | **2 of 80 class and placement figures miss**, both at `u_port0`: latest `rst_n` 3.518 ns against 3.5 at slow in func, earliest `scan_in[5]` -0.057 ns against 0.0 at fast in shift (`make budget-check`, `doc/plan.rst`, Timing budgets) | 73 |
-| functional SRAM paths, func mode | at least 365 ps setup slack | 0.673 ns at slow (flat, `make sram-slack`) | 73 |
-| partition utilization | 56% | 56.77% by sign-off's count (cells and SRAMs over the core of 421 rows), `make partition-utilization` | 73 |
-| channels between partitions | at most 25 um | 20.16 um | 73 |
-| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,910.16 um (1.990:1, 7.262 mm2), partitions 930.24 x 1,598.94 um | 73 |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.26% of both levels together (partition 0.15%, top 0.11%, `make levels-ir-drop`) | 73 |
-| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 73 |
-| partition routing, DRC, LVS, antennas, electrical | clean | clean (SIGNOFF PASS) | 73, 74 |
-| top routing, DRC, LVS | clean | clean (SIGNOFF PASS) | 73, 74 |
-| coverage and mutants | sign-off bars | partition 27 of 30 and 17 of 20, top 26 of 30 and 15 of 20 (run 74); survivors in `tb/README.rst` | 74 |
-| cells | about 16,000 a partition, 12,000 at the top | 20,858 a partition and 5,949 at the top in the synthesized netlists (sign-off's count) | 73 |
+| one stream's line rate, W = 0 to 5, `LINE_BUFFERS` 2 to 6 | one line every max(4, W+1) cycles | 4.000 at W of 3 or less, 5.000 and 6.000 at W = 4 and 5, at every count | test=stream_line_rate, `make stream-line-rate`; 77 |
+| one stream's lines from its detection, W = 0 to 5, `LINE_BUFFERS` 2 to 6, also after a stream at each other W | from the line after the second miss, each line's last beat at most max(4, W+1) cycles after the one before, no line read twice | worst step 4, 4, 4, 4, 5 and 6 cycles at W = 0 to 5 at every count, over 78 streams; no line read twice | test=stream_line_steps, `make stream-line-steps`; 77 |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 77 |
+| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.071 ns | 77 |
+| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.132 ns | 77 |
+| hold, both levels, fast corner | hold slack at least 0 | partition 0.029 ns, top 0.073 ns (shift; 0.108 ns in func) | 77 |
+| flat timing across both levels | setup and hold met | setup +0.083 ns at slow (func and mbist), hold 0.028 ns at fast, shift hold 0.077 ns | 77 (`make flat-timing`) |
+| partition port budgets | each level meets its side | **1 of 80 class and placement figures misses**: earliest test input of `u_port0`, `scan_in[2]` at -0.058 ns against 0.0 at fast in shift (`scan_in[5]` -0.058 ns); latest `rst_n` of `u_port0` 2.342 ns against 3.5, fill bus 2.368 ns against 3.1 (`make budget-check`, `doc/plan.rst`, Timing budgets) | 77 |
+| functional SRAM paths, func mode | at least 365 ps setup slack | 0.673 ns at slow (flat, `make sram-slack`) | 77 |
+| partition utilization | 56% | 56.77% by sign-off's count (cells and SRAMs over the core of 421 rows), `make partition-utilization` | 77 |
+| channels between partitions | at most 25 um | 20.16 um | 77 |
+| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,910.16 um (1.990:1, 7.262 mm2), partitions 930.24 x 1,598.94 um | 77 |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.26% of both levels together (partition 0.15%, top 0.11%, `make levels-ir-drop`) | 77 |
+| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 77 |
+| partition routing, DRC, LVS, antennas, electrical | clean | clean (SIGNOFF PASS) | 77 |
+| top routing, DRC, LVS | clean | clean (SIGNOFF PASS) | 77 |
+| coverage and mutants | sign-off bars | partition 28 of 30 and 17 of 20, top 26 of 30 and 15 of 20; lines 98.4% and branches 98.5% at the partition by the design's own bench; survivors in `tb/README.rst` | 77 |
+| cells | about 16,000 a partition, 12,000 at the top | 20,858 a partition and 5,949 at the top in the synthesized netlists (sign-off's count) | 77 |
 
 `LINE_BUFFERS` is 4. The first synthesis gave 11,919 cells and 2,432 flops at
 four buffers and 2,724 flops at five, over the 2,700 that six chains of 450
@@ -152,13 +149,14 @@ cell GDS are the flow platform's, which differ from the kit's only in form.
 | `make budget-check` | the top's side of each partition port class in each placement, from flat timing in every mode at both corners, against `sdc/fra_port/budgets.sdc` (`make budget-compare` compares the last measurement again, for example with another `BUDGET_FILE`) |
 | `make view-margins`, `make view-compare` | the margin that the partition views' check arcs lack per input class, and the top on the views against flat timing per interface (integration notes) |
 | `make -f tests/tests.mk stream-two-buffers` | test=stream at `LINE_BUFFERS` = 2, on a copy of the RTL |
-| `make extra-runs` | the runs of the RTL repairs (test=suspend_after_reset, walk_meets_write and stream_line_rate), test=write_meets_disable and test=walk_clears_last_write, which sign-off also takes as an extra bench for coverage and mutants, since a bench may have twelve runs |
+| `make extra-runs` | the runs of the RTL repairs (test=suspend_after_reset, walk_meets_write, stream_line_rate and stream_line_steps), test=write_meets_disable and test=walk_clears_last_write, which sign-off also takes as an extra bench for coverage and mutants, since a bench may have twelve runs |
 | `make stream-line-rate` | test=stream_line_rate at `LINE_BUFFERS` = 2, 3, 5 and 6, on copies of the RTL (`stream-line-rate-2` and so on for one count) |
+| `make stream-line-steps` | test=stream_line_steps at `LINE_BUFFERS` = 2 to 6, on copies of the RTL (`stream-line-steps-2` and so on for one count) |
 | `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, port budgets, utilization, channels, outline, IR drop of both levels |
 | `make integration-figures` | the figures of the integration notes (`doc/integration.rst`) from a build after `make signoff`, or from `FIGURES_BUILD` |
 | `make port-picture`, `make top-picture` | the layout pictures in `doc/images` |
 | `make model` | the Murphi models |
-| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 73, 197 min beside other work) |
+| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 77, 149 min) |
 
 The test command is `make ci`; CI runs it through `.ci/run`.
 
@@ -192,34 +190,42 @@ add on them, per input class (`make view-margins`, 0.10 to 0.23 ns at setup and
 
 ## Open items
 
-`signoff/pending` lists what runs 73 and 74 leave open:
+`signoff/pending` lists what run 77 leaves open:
 
-- **Port budgets** (`creamery_fra_budget_check`): 2 of 80 figures miss, both
-  at `u_port0`: the earliest `scan_in[5]` at -0.057 ns against the test inputs'
-  0.0 ns minimum at fast in shift (-0.044 ns in run 71, -0.059 ns in run 68),
-  and the latest `rst_n` at 3.518 ns against 3.5 ns at slow in func (new in run
-  73, whose partition is clocked later than run 71's). The top repairs hold
+- **Port budgets** (`creamery_fra_budget_check`): 1 of 80 figures misses, the
+  earliest test input of `u_port0` at fast in shift: `scan_in[2]` and
+  `scan_in[5]` at -0.058 ns against the test inputs' 0.0 ns minimum (-0.057 ns
+  in run 73, -0.050 ns in run 76, -0.059 ns in run 68). The top repairs hold
   at every partition input to its views' own checks, with plain buffers, so
   that no delay cell lands on an AHB input (whose 3.75 ns maximum has no room
   for one). The test inputs had been held above their minimum by the top's
   0.1 ns margin. Either the test inputs get a negative minimum that the
   partition repairs, as the AHB and control inputs have, or the top's second
-  hold pass repairs each class to its minimum budget. Neither was run.
+  hold pass repairs each class to its minimum budget. Neither was run. The
+  maxima are met in every placement: the top's flow bounds every partition
+  input that its registers launch at the budget less 0.4 ns (19042db), after
+  run 73 missed `rst_n` (3.518 ns) and run 76 the fill bus (3.393 ns against
+  3.1, with flat setup -0.075 ns), each where the views' check arcs had let
+  the top's side grow past the budget.
 - **No release of the main branch.** Release runs count only the twelve runs
   of `design.json`, and the top's mutant check reaches 26 of 30 only with both
-  extra benches (run 74; run 73, with the first alone, caught 25), so a release
-  run was not tried; the bench's run list was not changed.
+  extra benches (run 77; the design's own bench alone catches 90% of the
+  partition's mutants and 83.3% of the top's, and 85% and 70% of the control
+  mutants), so a release run was not tried; the bench's run list was not
+  changed.
 
 What was seen and left:
 
 - **Thin hold margins.** The partition's hold is 0.029 ns and flat hold
-  0.028 ns at fast, in run 73 (the top's 0.080 ns).
+  0.028 ns at fast, in run 77 (the top's 0.073 ns).
 - **Other line-buffer counts.** With two and three buffers every bench run
-  passes on copies of the RTL but `+test=contended`, whose set-up (a prefetch
-  launched at A+3 behind the demands) does not occur with fewer buffers, and
-  `+test=config` once failed at three buffers on an earlier trial through a
-  weakness of the run (`tb/README.rst`, Open misses). Only four buffers are
-  laid out and signed off.
+  passes on copies of 9c2cc13's RTL but `+test=contended`, whose set-up (a
+  prefetch launched at A+3 behind the demands) does not occur with fewer
+  buffers, and `+test=config` once failed at three buffers on an earlier trial
+  through a weakness of the run (`tb/README.rst`, Open misses). The line rate
+  and line steps are run at every count from two to six (`make
+  stream-line-rate`, `make stream-line-steps`). Only four buffers are laid out
+  and signed off.
 - **Antenna areas without a layer.** The LEFs' areas carry no layer, so the
   top's antenna check credits the partition's input diodes on every layer.
   Without that credit six fill-bus nets of release 1.0's top read ratios of
@@ -232,12 +238,12 @@ What was seen and left:
   not the views, signs off the paths that cross the partition edge.
 - **Integration notes.** Their figures stay release 1.0's (run 50), the last
   release. `make integration-figures`, `make view-margins` and `make
-  view-compare` were not run on run 73's build, and the plan's budget table
-  keeps run 68's figures.
+  view-compare` were not run on run 77's build; the plan's budget table
+  gives run 77's figures.
 - **Mutant survivors.** The extra benches count outside release runs only.
   Top mutant 23 (a granted tag read in `CHECK_READ` going straight to
   `CHECK_DECIDE`) and partition mutant 98 (a tag check granted beside an
-  accepted lookup) of run 74's draw can in principle show at the pins and no
+  accepted lookup) of run 77's draw can in principle show at the pins and no
   run catches them (`tb/README.rst`, Mutant survivors).
 - **Antenna diodes at the channels.** The top's ECO rounds move a gate that
   breaks the antenna rule beside a diode of its net (`antennagates`).
@@ -246,8 +252,8 @@ What was seen and left:
 
 The command's `help` was read for every check used, and it reads the kit's
 0.1.4 Liberty without a complaint (run 53), so no item is a tool fault. The
-bench keeps its twelve runs in `design.json` unchanged, and five more runs
-(the RTL repairs' and two for mutants) and the buffer replacement cases stand
+bench keeps its twelve runs in `design.json` unchanged, and six more runs
+(the RTL repairs' four and two for mutants) and the buffer replacement cases stand
 beside them as two extra benches. An RTL change needs a
 reason from a report, a review finding or a failing test, written in its
 commit; the RTL commits since release 1.0 each name their run or failing test.
