@@ -163,8 +163,8 @@ signoff:
 	wait $$port_signoff || status=1; \
 	tail -n 45 build/signoff/fra_port.log; \
 	$(SIGNOFF) run signoff/creamery_fra.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/creamery_fra || status=1; \
-	for check in port-equiv sram-faults buffer-replacement extra-runs stream-line-rate stream-line-steps scan-shift xcheck \
-	  mbist-netlist top-checks handoff-checks; do \
+	for check in port-equiv sram-faults buffer-replacement extra-runs stream-line-rate stream-line-steps \
+	  stream-line-pauses scan-shift xcheck mbist-netlist top-checks handoff-checks; do \
 	  $(MAKE) -k $$check || status=1; \
 	done; \
 	exit $$status

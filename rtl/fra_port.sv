@@ -352,6 +352,8 @@ module fra_port #(
   logic [1:0]              write_word;
   logic [63:0]             write_data;
   logic [LINE_BUFFERS-1:0] write_finish;
+  logic [LINE_BUFFERS-1:0] write_busy;
+  logic [LINE_BUFFERS-1:0] fill_room;
   logic [LINE_BUFFERS-1:0] ahead_check;
   logic [LINE_BUFFERS-1:0] recaptured;
   logic [16:0]             candidate_line;
@@ -391,6 +393,8 @@ module fra_port #(
     .write_word      (write_word),
     .write_data      (write_data),
     .write_finish    (write_finish),
+    .write_busy      (write_busy),
+    .fill_room       (fill_room),
     .ahead_check     (ahead_check),
     .recaptured      (recaptured),
     .drop_sector     (invalidate_start),
@@ -423,6 +427,7 @@ module fra_port #(
     .write_word                (write_word),
     .write_data                (write_data),
     .write_finish              (write_finish),
+    .write_busy                (write_busy),
     .ahead_check               (ahead_check),
     .recaptured                (recaptured),
     .invalidate_request        (invalidate_request),
@@ -485,6 +490,25 @@ module fra_port #(
     .query_hit          (candidate_requested)
   );
 
+  // A prefetch is raised only while more buffers will be free for a fill than the open requests claim,
+  // so that its fill never finds every buffer holding a line that is still to be read or written.
+  logic [3:0] room_count;
+  logic [3:0] claim_count;
+  logic       prefetch_room;
+
+  always_comb begin
+    room_count  = 4'd0;
+    claim_count = {3'd0, demand_active};
+    for (int b = 0; b < LINE_BUFFERS; b++) begin
+      room_count = room_count + 4'(fill_room[b]);
+    end
+    for (int entry = 0; entry < 3; entry++) begin
+      claim_count = claim_count + 4'(entry_valid[entry]);
+    end
+  end
+
+  assign prefetch_room = room_count > claim_count;
+
   fra_port_stream_detector #(.LINE_BUFFERS(LINE_BUFFERS)) u_stream_detector (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -502,6 +526,7 @@ module fra_port #(
     .fill_lost         (fill_lost),
     .stream_line       (stream_line),
     .ahead_full        (ahead_full),
+    .prefetch_room     (prefetch_room),
     .candidate_line  (candidate_line),
     .candidate_known (candidate_buffered | candidate_requested),
     .prefetch_free   (prefetch_free),

@@ -34,6 +34,7 @@ module fra_port_cache_control #(
   output logic [1:0]              write_word,
   input  logic [63:0]             write_data,
   output logic [LINE_BUFFERS-1:0] write_finish,
+  output logic [LINE_BUFFERS-1:0] write_busy,
   input  logic [LINE_BUFFERS-1:0] ahead_check,
   input  logic [LINE_BUFFERS-1:0] recaptured,
 
@@ -327,51 +328,47 @@ module fra_port_cache_control #(
                          & tag_to_write;
   assign write_free_next = ~write_active | write_abort | write_last;
 
-  // A check that finds the data step busy, or busy on the same set, reads its tag word again later
-  // (with fewer than four buffers it waits with its compare, above).
+  // A check that finds the data step busy, or busy on the same set, waits with its compare.
   assign check_finish   = (check_state == CHECK_DECIDE) & ~check_abort & check_owed & already_cached;
   assign check_handover = (check_state == CHECK_DECIDE) & ~check_abort & check_owed & ~already_cached
                         & write_free_next & ~(write_active & (write_set == check_set));
   logic check_waits;
 
-  if (LINE_BUFFERS < 4) begin : g_held_compare
-    // the compare of the tag word read for the check, kept while it waits and brought up to date by
-    // a tag write into its set
-    logic       held;
-    logic [3:0] held_equal;
-    logic [3:0] next_equal;
+  // The compare of the tag word read for a check is kept while the check waits for the data step and
+  // brought up to date by a tag write into its set. Read again each time instead, a check met the data
+  // step busy in step with it, and the writes of a stream fell behind its reads after a pause.
+  logic       held;
+  logic [3:0] held_equal;
+  logic [3:0] next_equal;
 
-    always_comb begin
-      for (int w = 0; w < 4; w++) begin
-        tag_equal[w] = held ? held_equal[w] : (tag_read_data[16*w +: 11] == check_tag);
-      end
-      next_equal = tag_equal;
-      if (tag_to_write && write_set == check_set) begin
-        next_equal[write_way] = write_tag == check_tag;
-      end
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      tag_equal[w] = held ? held_equal[w] : (tag_read_data[16*w +: 11] == check_tag);
     end
-
-    assign check_waits = (check_state == CHECK_DECIDE) & ~check_abort & ~check_finish & ~check_handover;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        held       <= 1'b0;
-        held_equal <= 4'd0;
-      end else begin
-        held       <= check_waits;
-        held_equal <= next_equal;
-      end
+    next_equal = tag_equal;
+    if (tag_to_write && write_set == check_set) begin
+      next_equal[write_way] = write_tag == check_tag;
     end
-  end else begin : g_read_compare
-    always_comb begin
-      for (int w = 0; w < 4; w++) begin
-        tag_equal[w] = tag_read_data[16*w +: 11] == check_tag;
-      end
-    end
-
-    assign check_waits = 1'b0;
   end
+
+  assign check_waits = (check_state == CHECK_DECIDE) & ~check_abort & ~check_finish & ~check_handover;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held       <= 1'b0;
+      held_equal <= 4'd0;
+    end else begin
+      held       <= check_waits;
+      held_equal <= next_equal;
+    end
+  end
+
   assign victim_clear   = check_handover;
+
+  always_comb begin
+    write_busy = '0;
+    write_busy[write_buffer] = write_active;
+  end
 
   always_comb begin
     write_finish = '0;

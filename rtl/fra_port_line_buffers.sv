@@ -1,9 +1,8 @@
 // Line buffers of a partition with their allocation, compares and cache-write state.
 // A fill that matches an outstanding request is captured into an empty buffer, else into the least
 // recently used buffer whose line needs no cache write, else into the least recently used unread
-// prefetch (with fewer than four buffers, for a prefetch fill, one outside the stream's next lines).
-// A buffer stays put while a lookup in the pipeline, the beat in its data phase or a pending
-// cache write refers to it. A line fetched by a demand is marked for a cache write at once, and a
+// prefetch (for a prefetch fill, one outside the stream's next lines). A buffer stays put while a
+// lookup in the pipeline, the beat in its data phase or a pending cache write refers to it. A line fetched by a demand is marked for a cache write at once, and a
 // prefetched line when an accepted beat first reads it, if the cache was enabled when it arrived.
 module fra_port_line_buffers #(
   parameter  int LINE_BUFFERS = 4,
@@ -47,6 +46,8 @@ module fra_port_line_buffers #(
   input  logic [1:0]              write_word,
   output logic [63:0]             write_data,
   input  logic [LINE_BUFFERS-1:0] write_finish,
+  input  logic [LINE_BUFFERS-1:0] write_busy,
+  output logic [LINE_BUFFERS-1:0] fill_room,
   output logic [LINE_BUFFERS-1:0] ahead_check,
   output logic [LINE_BUFFERS-1:0] recaptured,
 
@@ -119,17 +120,23 @@ module fra_port_line_buffers #(
   end
 
   // allocation
+  logic [LINE_BUFFERS-1:0] held;
   logic [LINE_BUFFERS-1:0] in_use;
   logic [LINE_BUFFERS-1:0] empty;
   logic [LINE_BUFFERS-1:0] consumed;
   logic [LINE_BUFFERS-1:0] spare;
+  logic [LINE_BUFFERS-1:0] near;
   logic [LINE_BUFFERS-1:0] empty_pick;
   logic [LINE_BUFFERS-1:0] consumed_pick;
   logic [LINE_BUFFERS-1:0] spare_pick;
+  logic [LINE_BUFFERS-1:0] far_pick;
+  logic [LINE_BUFFERS-1:0] prefetch_pick;
+  logic [LINE_BUFFERS-1:0] late_room;
   logic [LINE_BUFFERS-1:0] allocation;
   logic [LINE_BUFFERS-1:0] capture;
 
-  assign in_use   = lookup_match | stage1_match | stage2_match | beat_match | pending;
+  assign held     = lookup_match | stage1_match | stage2_match | beat_match;
+  assign in_use   = held | pending;
   assign empty    = ~valid;
   assign consumed = valid & ~unread & ~in_use;
   assign spare    = valid & unread & ~in_use;
@@ -161,45 +168,86 @@ module fra_port_line_buffers #(
     return first_of(oldest);
   endfunction
 
+  // A prefetch fill never takes an unread line up to three lines ahead of the stream's current line.
+  // Such a line is read before the fill's own line, so the fill is lost instead and the stream detector
+  // requests it again. The distances are registered, one cycle old, and fill_demand, which comes late
+  // from the fill bus compare, only chooses the pick at the end.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      near <= '0;
+    end else begin
+      for (int b = 0; b < LINE_BUFFERS; b++) begin
+        near[b] <= line[b] - stream_line <= 17'd3;
+      end
+    end
+  end
+
   assign empty_pick    = first_of(empty);
   assign consumed_pick = least_recent(consumed);
   assign spare_pick    = least_recent(spare);
+  assign far_pick      = least_recent(spare & ~near);
+  assign allocation    = (|empty)    ? empty_pick    :
+                         (|consumed) ? consumed_pick :
+                         fill_demand ? spare_pick    : prefetch_pick;
 
-  // With fewer than four buffers a prefetch fill never takes an unread line up to three lines ahead
-  // of the stream's current line. Such a line is read before the fill's own line, so the fill is lost
-  // instead and the stream detector requests it again. The distances are registered, one cycle old,
-  // and fill_demand, which comes late from the fill bus compare, only chooses the pick at the end.
-  if (LINE_BUFFERS < 4) begin : g_keep_ahead
-    logic [LINE_BUFFERS-1:0] near;
-    logic [LINE_BUFFERS-1:0] far_pick;
+  // a fill that found no buffer, one cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_lost <= 1'b0;
+    end else begin
+      fill_lost <= fill_capture & ~(|allocation);
+    end
+  end
+
+  // Buffers that a prefetch raised now will find free: empty, read and written, in the data step of
+  // their cache write (at most four cycles), or unread outside the stream's next lines. A line still
+  // owing the rest of its write, or held for a lookup or the beat, is not counted, since the master
+  // or the cache write can hold it for longer than the flash takes.
+  logic [LINE_BUFFERS-1:0] ahead;
+
+  always_comb begin
+    for (int b = 0; b < LINE_BUFFERS; b++) begin
+      ahead[b] = line[b] - stream_line <= 17'd3;
+    end
+  end
+
+  assign fill_room = empty | (valid & ~unread & ~held & (~pending | write_busy)) | (valid & unread & ~held & ~ahead)
+                   | late_room;
+
+  // With fewer than four buffers a prefetch fill may also take the line that the master is still reading
+  // once its cache write has finished, since the rest of its beats then hit in the cache. Two buffers
+  // could not otherwise hold the line being read, the next one and a fill raised ahead of a pause.
+  if (LINE_BUFFERS < 4) begin : g_handover
+    logic [LINE_BUFFERS-1:0] cached;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        near <= '0;
+        cached <= '0;
       end else begin
         for (int b = 0; b < LINE_BUFFERS; b++) begin
-          near[b] <= line[b] - stream_line <= 17'd3;
+          if (clear || capture[b] || (drop_sector && line[b][16:9] == sector)) begin
+            cached[b] <= 1'b0;
+          end else if (write_finish[b]) begin
+            cached[b] <= 1'b1;
+          end
         end
       end
     end
 
-    assign far_pick   = least_recent(spare & ~near);
-    assign ahead_full = &(valid & unread & near);
-    assign allocation = (|empty)    ? empty_pick    :
-                        (|consumed) ? consumed_pick :
-                        fill_demand ? spare_pick    : far_pick;
+    logic [LINE_BUFFERS-1:0] handover;
 
-    // a fill that found no buffer, one cycle later
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fill_lost <= 1'b0;
-      end else begin
-        fill_lost <= fill_capture & ~(|allocation);
-      end
-    end
+    assign handover      = valid & ~unread & ~pending & cached & {LINE_BUFFERS{cache_enable}};
+    assign prefetch_pick = (|(spare & ~near)) ? far_pick : least_recent(handover);
+    assign late_room     = valid & ~unread & ~(held & {LINE_BUFFERS{LINE_BUFFERS > 2}});
+  end else begin : g_no_handover
+    assign prefetch_pick = far_pick;
+    assign late_room     = '0;
+  end
+
+
+  if (LINE_BUFFERS < 4) begin : g_keep_ahead
+    assign ahead_full = &(valid & unread & near);
   end else begin : g_any_spare
-    assign allocation = (|empty) ? empty_pick : (|consumed) ? consumed_pick : spare_pick;
-    assign fill_lost  = 1'b0;
     assign ahead_full = 1'b0;
   end
 
@@ -222,7 +270,7 @@ module fra_port_line_buffers #(
     // earlier stream left behind is dropped once the stream moves on. Left waiting, it delays the
     // check of the next stream's second demand line by a cycle, which two buffers cannot spare. The
     // distances are a cycle old, so a line captured at the last edge counts as near.
-    assign ahead_check = least_recent(clean & (g_keep_ahead.near | recaptured)) & {LINE_BUFFERS{cache_enable}};
+    assign ahead_check = least_recent(clean & (near | recaptured)) & {LINE_BUFFERS{cache_enable}};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

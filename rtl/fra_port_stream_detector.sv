@@ -1,6 +1,7 @@
 // Stream detector of a partition. Misses on two consecutive lines start a stream, and from then on the
 // detector keeps the next lines after the line being read requested: three of them with four or more line
-// buffers, and with fewer two, or three when the flash is slow, paced to the buffers (look-ahead, below).
+// buffers, and with fewer two, or three when the flash is slow, paced to the buffers (look-ahead, below),
+// and never more than the buffers that their fills will find free (prefetch_room).
 // The line being read follows the request register, predicted or accepted, as soon as it enters the next
 // line, and an address outside the stream's last four lines and the next one ends the stream.
 module fra_port_stream_detector #(
@@ -24,6 +25,7 @@ module fra_port_stream_detector #(
 
   output logic [16:0] stream_line,
   input  logic        ahead_full,
+  input  logic        prefetch_room,
 
   output logic [16:0] candidate_line,
   input  logic        candidate_known,
@@ -134,30 +136,30 @@ module fra_port_stream_detector #(
     // would find no buffer.
     assign paced = (spacing == 2'd3) & ~awaiting & ~ahead_full;
 
-    // A lost fill restarts the requests from the line after the current one, once per line that the
-    // stream enters, so that a stream that has stopped does not request its next lines for ever.
-    logic armed;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        armed <= 1'b0;
-      end else if (restart) begin
-        armed <= 1'b0;
-      end else if (lookup_valid && lookup_advances) begin
-        armed <= 1'b1;
-      end
-    end
-
-    assign restart = fill_lost & armed;
   end else begin : g_fixed_reach
     assign in_window = (ahead != 17'd0) & (ahead <= 17'd3);
-    assign restart   = 1'b0;
     assign paced     = 1'b1;
   end
 
+  // A lost fill restarts the requests from the line after the current one, once per line that the
+  // stream enters, so that a stream that has stopped does not request its next lines for ever.
+  logic armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (restart) begin
+      armed <= 1'b0;
+    end else if (lookup_valid && lookup_advances) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign restart = fill_lost & armed;
+
   assign behind          = (ahead == 17'd0) | ahead[16];
   assign stream_start    = miss_valid & last_miss_valid & (miss_line == last_miss_line + 17'd1) & prefetch_enable;
-  assign want            = active & prefetch_enable & in_window & paced;
+  assign want            = active & prefetch_enable & in_window & paced & prefetch_room;
 
   assign stream_line    = current_line;
   assign candidate_line = next_line;

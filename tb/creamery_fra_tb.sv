@@ -277,6 +277,7 @@ module creamery_fra_tb;
       "write_meets_disable": run_write_meets_disable();
       "walk_clears_last_write": run_walk_clears_last_write();
       "stream_line_steps": run_stream_line_steps();
+      "stream_line_pauses": run_stream_line_pauses();
       default: fail($sformatf("unknown test %s", test));
     endcase
     step(10);

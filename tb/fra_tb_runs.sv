@@ -2875,4 +2875,253 @@ package fra_tb_runs_pkg;
     send(config_word(4));
   endtask
 
+  // Streams whose master reads slower than the stream or pauses. A line's step may then grow by the
+  // IDLE cycles that the master put between its last beat and the last beat of the line before.
+  localparam int PAUSE_STREAM_LINES = 24;
+  localparam int PAUSE_LINE = 10;
+  localparam int NO_STEP = -1000;
+
+  int line_pause_excess [6];
+  int line_pause_late;
+  int line_pause_read_twice;
+  int line_pause_missed [2];
+  int line_pause_streams [2];
+
+  // One line of a paused stream, with count IDLE cycles before beat gap (after the line when gap is 4).
+  // A fixed-length burst cannot hold an IDLE, so the beats on either side of the pause go out as their
+  // own INCR burst, or as a SINGLE where one beat is left.
+  function automatic void push_paused_line(int port, int line, int gap, int count, bit singles, int tag);
+    logic [21:0] position;
+    logic [2:0] burst;
+    int length;
+
+    position = line_address(line);
+    for (int beat = 0; beat < 4; beat += length) begin
+      if (beat == gap) begin
+        push_idle(port, count);
+      end
+      length = singles ? 1 : ((beat < gap) ? gap - beat : 4 - beat);
+      burst = (length == 4) ? INCR4 : (length == 1) ? SINGLE : INCR;
+      position = push_burst(port, position, burst, length, 0, 0, tag);
+    end
+    if (gap >= 4) begin
+      push_idle(port, count);
+    end
+  endfunction
+
+  // One stream of test=stream_line_pauses, 24 new lines from a 1 KiB boundary at W. Line i gets
+  // counts[i] IDLE cycles before beat gaps[i]. Kind 0 is a paced stream, kind 1 one with a pause.
+  task automatic line_pauses_stream(int port, int base, int w, int kind, string label,
+                                    int gaps [PAUSE_STREAM_LINES], int counts [PAUSE_STREAM_LINES],
+                                    bit singles);
+    longint done [PAUSE_STREAM_LINES];
+    int held [PAUSE_STREAM_LINES];
+    int pushed [PAUSE_STREAM_LINES];
+    int pushed_trailing [PAUSE_STREAM_LINES];
+    longint first [PAUSE_STREAM_LINES];
+    longint launch [PAUSE_STREAM_LINES];
+    longint from;
+    int index;
+    int idle;
+    int trailing;
+    int credit;
+    int limit;
+    int spacing;
+    int reads;
+    string misses [$];
+
+    wait_ports();
+    wait_flash_quiet(30);
+    mark_used(base, 32);
+    beats.delete();
+    from = cycle;
+    for (int i = 0; i < PAUSE_STREAM_LINES; i++) begin
+      push_paused_line(port, base + i, gaps[i], counts[i], singles, 92);
+    end
+    line_pause_streams[kind]++;
+    wait_ports();
+
+    // a second read of a line may launch after its last beat
+    wait_flash_quiet(30);
+
+    // first and last beats, and the cycles that each line's own beats held the bus
+    foreach (done[i]) begin
+      done[i] = -1;
+      first[i] = FAR;
+      held[i] = 0;
+    end
+    foreach (beats[i]) begin
+      index = int'(beats[i].address[21:5]) - base;
+      if (beats[i].tag == 92 && beats[i].port == port && index >= 0 && index < PAUSE_STREAM_LINES) begin
+        held[index] += int'(beats[i].completed - beats[i].accepted);
+        if (beats[i].accepted < first[index]) begin
+          first[index] = beats[i].accepted;
+        end
+        if (beats[i].completed > done[index]) begin
+          done[index] = beats[i].completed;
+        end
+      end
+    end
+    foreach (done[i]) begin
+      if (done[i] < 0) begin
+        fail($sformatf("bench: %s line %0d did not complete", label, i));
+        return;
+      end
+    end
+
+    // first flash read of each line
+    foreach (launch[i]) begin
+      launch[i] = -1;
+    end
+    for (int k = flash_reads.size() - 1; k >= 0 && flash_reads[k].launch >= from; k--) begin
+      index = flash_reads[k].line - base;
+      if (index >= 0 && index < PAUSE_STREAM_LINES) begin
+        launch[index] = flash_reads[k].launch;
+      end
+    end
+
+    // IDLE cycles pushed between two last beats, and after the line's first beat
+    foreach (pushed[i]) begin
+      pushed_trailing[i] = (gaps[i] > 0 && gaps[i] < 4) ? counts[i] : 0;
+      pushed[i] = (gaps[i] < 4) ? counts[i] : 0;
+      if (i > 0 && gaps[i - 1] >= 4) begin
+        pushed[i] += counts[i - 1];
+      end
+    end
+
+    // line steps
+    for (int i = 2; i < PAUSE_STREAM_LINES; i++) begin
+      spacing = int'(done[i] - done[i - 1]);
+
+      // Every edge from the line before's last beat up to this line's last is a wait state of one of this
+      // line's beats or accepts one transfer, a beat or an IDLE, so what is left over is the IDLE cycles.
+      idle = spacing - held[i];
+      trailing = int'(done[i] - first[i]) - held[i];
+      if (idle != pushed[i] || trailing != pushed_trailing[i]) begin
+        fail($sformatf("bench: %s line %0d had %0d IDLE cycles on the bus, %0d after its first beat, %0d and %0d pushed",
+                       label, i, idle, trailing, pushed[i], pushed_trailing[i]));
+      end
+
+      // A line whose read launched W+1 cycles after the line before's could not have come sooner. At W of 4
+      // or more its first beat then waits for the fill, and IDLE cycles after that beat add to W+1.
+      credit = trailing;
+      if (launch[i] < 0 || launch[i - 1] < 0 || launch[i] - launch[i - 1] > w + 1) begin
+        credit = 0;
+      end
+      limit = max_of(4 + idle, w + 1 + credit);
+      if (spacing - limit > line_pause_excess[w]) begin
+        line_pause_excess[w] = spacing - limit;
+      end
+      if (spacing > limit) begin
+        line_pause_late++;
+        misses.push_back($sformatf("line %0d completed %0d cycles after line %0d, limit %0d with %0d IDLE, %0d after its first beat",
+                                   i, spacing, i - 1, limit, idle, trailing));
+      end
+    end
+
+    // flash reads
+    for (int i = 0; i < PAUSE_STREAM_LINES; i++) begin
+      reads = reads_of(base + i, from, cycle);
+      if (reads > 1) begin
+        line_pause_read_twice++;
+      end
+      if (reads != 1) begin
+        misses.push_back($sformatf("line %0d read %0d times", i, reads));
+      end
+    end
+
+    // report
+    if (misses.size() == 0) begin
+      return;
+    end
+    line_pause_missed[kind]++;
+    foreach (misses[i]) begin
+      if (i == 0 && line_pause_missed[0] + line_pause_missed[1] <= LINE_STEP_ERRORS) begin
+        fail({label, ": ", misses[i]});
+      end else if (i < LINE_STEP_SHOWN) begin
+        $display("  %s: %s", label, misses[i]);
+      end
+    end
+    if (misses.size() > LINE_STEP_SHOWN) begin
+      $display("  %s: %0d more misses", label, misses.size() - LINE_STEP_SHOWN);
+    end
+  endtask
+
+  // Paced streams at W = 0 to 5 with 1 to 6 IDLE cycles a line, after each INCR4 burst or after the
+  // second of four SINGLE reads, and back-to-back INCR4 streams with one pause of 1 to 14 IDLE cycles
+  // before one beat of line 10.
+  task automatic run_stream_line_pauses();
+    string names [2] = '{"paced", "paused"};
+    string shapes [2] = '{"incr4", "single"};
+    int gaps [PAUSE_STREAM_LINES];
+    int counts [PAUSE_STREAM_LINES];
+    int streams;
+    int next;
+    string label;
+
+    foreach (line_pause_excess[w]) begin
+      line_pause_excess[w] = NO_STEP;
+    end
+    line_pause_late = 0;
+    line_pause_read_twice = 0;
+    line_pause_missed = '{0, 0};
+    line_pause_streams = '{0, 0};
+    streams = 0;
+    next = sector_line(64, 0);
+    start_block();
+
+    for (int w = 0; w <= 5; w++) begin
+      send(config_word(w));
+
+      // paced
+      for (int shape = 0; shape < 2; shape++) begin
+        for (int idle = 1; idle <= 6; idle++) begin
+          foreach (gaps[i]) begin
+            gaps[i] = (shape == 0) ? 4 : 2;
+            counts[i] = idle;
+          end
+          label = $sformatf("port %0d paced %s %0d IDLE W %0d", streams % PORTS, shapes[shape], idle, w);
+          line_pauses_stream(streams % PORTS, next, w, 0, label, gaps, counts, shape == 1);
+          next += 32;
+          streams++;
+        end
+      end
+
+      // one pause
+      for (int beat = 0; beat < 4; beat++) begin
+        for (int pause = 1; pause <= 14; pause++) begin
+          foreach (gaps[i]) begin
+            gaps[i] = 4;
+            counts[i] = 0;
+          end
+          gaps[PAUSE_LINE] = beat;
+          counts[PAUSE_LINE] = pause;
+          label = $sformatf("port %0d pause %0d before beat %0d W %0d", streams % PORTS, pause, beat, w);
+          line_pauses_stream(streams % PORTS, next, w, 1, label, gaps, counts, 0);
+          next += 32;
+          streams++;
+        end
+      end
+    end
+
+    foreach (line_pause_excess[w]) begin
+      if (line_pause_excess[w] == NO_STEP) begin
+        fail($sformatf("bench: no line step measured at W = %0d", w));
+      end
+      figure($sformatf("stream_line_pause_excess_w%0d", w), line_pause_excess[w]);
+    end
+    figure("stream_line_pause_lines_read_twice", line_pause_read_twice);
+    foreach (names[k]) begin
+      figure($sformatf("stream_line_pause_missed_%s", names[k]), line_pause_missed[k]);
+    end
+    $display("stream line pauses: %0d of %0d paced and %0d of %0d paused streams missed, %0d lines late, %0d lines read twice",
+             line_pause_missed[0], line_pause_streams[0], line_pause_missed[1], line_pause_streams[1],
+             line_pause_late, line_pause_read_twice);
+    if (line_pause_missed[0] + line_pause_missed[1] > 0) begin
+      fail($sformatf("%0d of %0d streams missed a line step or read a line twice",
+                     line_pause_missed[0] + line_pause_missed[1], streams));
+    end
+    send(config_word(4));
+  endtask
+
 endpackage

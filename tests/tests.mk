@@ -16,7 +16,8 @@ TOP_DESIGN ?= $(TEST_RESULTS)/creamery_fra/$(TOP_VARIANT)/$(TEST_STAGE).odb
         mbist-netlist mbist-netlist-port mbist-netlist-top test-doc stream-two-buffers extra-runs \
         stream-line-rate stream-line-rate-2 stream-line-rate-3 stream-line-rate-5 stream-line-rate-6 \
         stream-line-steps stream-line-steps-2 stream-line-steps-3 stream-line-steps-4 stream-line-steps-5 \
-        stream-line-steps-6 \
+        stream-line-steps-6 stream-line-pauses stream-line-pauses-2 stream-line-pauses-3 stream-line-pauses-4 \
+        stream-line-pauses-5 stream-line-pauses-6 \
         sram-faults sram-faults-bad port-equiv port-equiv-bad buffer-replacement buffer-replacement-bad
 
 # Scan shift on both levels
@@ -93,6 +94,26 @@ stream-line-steps-5:
 
 stream-line-steps-6:
 	scripts/stream_buffers.sh 6 $(TEST_WORK)/stream_line_steps_6 stream_line_steps
+
+# Each line's step when the master reads slower than the stream or pauses, at each LINE_BUFFERS that the
+# specification allows
+stream-line-pauses: stream-line-pauses-2 stream-line-pauses-3 stream-line-pauses-4 stream-line-pauses-5 \
+                    stream-line-pauses-6
+
+stream-line-pauses-2:
+	scripts/stream_buffers.sh 2 $(TEST_WORK)/stream_line_pauses_2 stream_line_pauses
+
+stream-line-pauses-3:
+	scripts/stream_buffers.sh 3 $(TEST_WORK)/stream_line_pauses_3 stream_line_pauses
+
+stream-line-pauses-4:
+	scripts/stream_buffers.sh 4 $(TEST_WORK)/stream_line_pauses_4 stream_line_pauses
+
+stream-line-pauses-5:
+	scripts/stream_buffers.sh 5 $(TEST_WORK)/stream_line_pauses_5 stream_line_pauses
+
+stream-line-pauses-6:
+	scripts/stream_buffers.sh 6 $(TEST_WORK)/stream_line_pauses_6 stream_line_pauses
 
 # SRAM fault runs on the RTL, and on a copy whose ways 0 and 1 swap names, where they must fail
 sram-faults:

@@ -36,17 +36,13 @@ source sdc/creamery_fra/reset.sdc
 
 # Partition inputs from the top's registers
 # The views' check arcs hold the top only to what each partition's own logic needs, which can be
-# more than the input's budget: about 1.1 ns more on rst_n (its recovery arc) and, at the fill bus,
-# enough that run 76 met the views while fill_line[5] reached u_port0 3.393 ns after that
-# partition's register mean, over the 3.1 ns budget (a single sg13g2_buf_1 that fanout repair put
-# at global routing drove 0.25 pF at 1.58 ns of slew), and flat timing missed by 0.075 ns. In run
-# 73 the same freedom let four small repeaters carry rst_n to u_port0 3.518 ns after its mean, over
-# 3.5 ns. So the flow bounds every partition input that the top's registers launch (fill, request
-# acknowledges, control and reset) at its class's maximum budget less 0.4 ns, from the launching
-# register's clock pin, which allows for a launching register being clocked up to 0.4 ns after the
-# partitions' registers (the reset synchronizer was 0.27 ns after them in run 73). A path delay to
-# a pin with a check arc loses the arc's setup time, which is added back here. The AHB and test
-# inputs come from the block's own ports, whose input delays the budgets were made from.
+# more than the input's budget, so a repair may leave a slow buffer on a fill, acknowledge, control
+# or reset net that the views accept and the budget check and flat timing do not. Each of these
+# inputs is therefore bounded at its class's maximum budget less 0.4 ns from the launching
+# register's clock pin, which allows for a launching register clocked up to 0.4 ns after the
+# partitions' registers. A path delay to a pin with a check arc loses the arc's setup time, which
+# is added back here. The AHB and test inputs come from the block's own ports, whose input delays
+# the budgets were made from.
 source sdc/fra_port/budgets.sdc
 foreach partition [get_cells -filter "ref_name == fra_port" *] {
   set clock_pin [get_pins [get_full_name $partition]/clk]
