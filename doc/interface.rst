@@ -152,6 +152,17 @@ line buffers: with fewer than four, the stream detector paces its requests to
 the buffers and the tag check of a prefetched line's cache write may start
 before its first read (Line buffers, requests and the cache).
 
+A master that reads more slowly than the stream, or pauses, gets each line
+of a detected stream no later than max(4 + I, W + 1 + J) cycles after the
+last beat of the line before, counted between the two lines' last beats. I is
+the number of IDLE cycles between those two beats. J is the number of IDLE
+cycles after the line's first beat when the line's read launched W+1 cycles
+after the previous line's, and zero otherwise, because a line that the flash
+delivers at its own rate cannot absorb a pause after its first beat. No line
+of the stream is read from the flash twice. With four or more line buffers
+this holds at every W, with any pace and any pause. With fewer it holds only
+in part, as described under Line buffers, requests and the cache.
+
 Request channels
 ----------------
 
@@ -299,6 +310,20 @@ read, raising each as the predicted or accepted address enters a new line. A
 read outside the current line and the next one ends the stream, and requests
 already raised stay. Line addresses wrap at the end of the flash.
 
+A prefetch is raised only while the buffers that its fill will find free
+outnumber the open requests of the partition (the demand and the prefetch
+entries). A buffer counts as free for this when it is empty, when its line has
+been read, no lookup or beat holds it (see below) and it owes no cache write
+or is in the data step of one (four cycles at most), or when it holds an unread
+line outside the stream's line being read and the three after it. A line that
+still waits for the master or for the start of its write is not counted, since
+either can take longer than the flash. With four buffers and W = 0, a stream
+read without a break holds the line being read, one or two lines ahead of it
+and the line whose write is under way, and each request is raised as a read
+line's write enters its data step. A master that pauses holds back the next
+request until a line it has read can be released, so no fill arrives to find
+every buffer taken.
+
 With fewer than four line buffers a line holds its buffer for about eight
 cycles, from its fill to the end of its cache write, so a fill must arrive
 after the buffer it takes is free and before its line is looked up. The
@@ -312,7 +337,19 @@ read launches) was four or five. A count that reaches seven cycles without a
 fill ends and counts as neither. It raises none while every buffer holds an
 unread line from the line being read to three lines after it. A fill that
 finds no buffer restarts the requests from the line after the one being read,
-once for each line that the stream enters.
+once for each line that the stream enters, at any number of buffers.
+
+With fewer than four buffers a line that the master has begun to read also
+counts as free, since the rate needs its buffer before its last beat, and a
+prefetch fill that finds no other buffer takes a line that the master has begun
+to read once its cache write is finished. The rest of that line's beats then
+come from the cache, and the first of them after a pause takes the four-cycle
+path of a cache hit, so that line's step can be up to three cycles longer than
+the rule above. With two buffers and W of 2 or more, a fill comes more than two
+lines' reads after its request, so the detector raises one request more than
+the free buffers allow once the last acknowledge-to-fill count reached four. A
+master that pauses before the first beat of the line two before that fill's
+line then leaves the fill no buffer, and the line is read again.
 
 For example, with two buffers and W = 0, line 1's demand is acknowledged at
 edge A and filled at A+2. Line 2's prefetch is raised at A+1 and filled at A+6,
@@ -325,9 +362,8 @@ accepted, edges A to A+3) or waiting beat has matched it, and it holds neither
 the line of the beat in its data phase nor that of the beat that the slave
 expects next. A fill takes an empty buffer first, then the least recently used
 reusable buffer that does not hold an unread prefetched line, and then the least
-recently used unread prefetched line. With fewer than four line buffers a
-prefetch fill does not take an unread line from the stream's line being read to
-three lines after it. A buffer owes a write from the capture of
+recently used unread prefetched line. A prefetch fill does not take an unread
+line from the stream's line being read to three lines after it. A buffer owes a write from the capture of
 a demand-fetched line, or from the first read of a prefetched line, until the
 write sets its valid bit or is dropped. A buffer therefore owes none when its
 line was written (and perhaps since evicted), was already cached, carries an
@@ -368,8 +404,12 @@ clear to the valid bit, starts only once a beat has read the line, so only
 read lines are written, as above, and the victim is chosen when the write
 starts. Such a tag read comes after the walk and predicted lookups. The check
 ends, to be made again later, when another line owes a write, its buffer
-takes a new line or its line is no longer among the stream's next lines. A check that owes a write and finds the data step busy also
-waits with its compare rather than read the tags again.
+takes a new line or its line is no longer among the stream's next lines.
+
+A check that owes a write and finds the data step busy waits with its compare,
+brought up to date by any tag write into its set, rather than read the tags
+again. The next line's write then starts at the edge after the last data word
+of the one before, and a stream's writes keep up with its reads after a pause.
 
 The data SRAMs serve an accepted lookup first, then a cache write, then a
 predicted lookup. The tag SRAM serves an accepted lookup first, then the tag
@@ -635,7 +675,9 @@ A cache write interrupted by MBIST
 A line buffer is wanted while a lookup holds it
    It is not reused. A beat always returns data of its own line, and a fill that
    finds every buffer held is dropped and its request retired. A waiting beat
-   then raises a new demand.
+   then raises a new demand. With fewer than four buffers a prefetch fill may
+   take a held line whose cache write has finished, and the beat is then served
+   from the cache.
 
 A fill meets a full request table or a second request of its line
    A capture retires every request of the line. The table never holds a line

@@ -491,14 +491,18 @@ module fra_port #(
   );
 
   // A prefetch is raised only while more buffers will be free for a fill than the open requests claim,
-  // so that its fill never finds every buffer holding a line that is still to be read or written.
+  // so that its fill never finds every buffer holding a line that is still to be read or written. The
+  // counts are registered, with a prefetch raised in the same cycle counted as a claim. Formed in the
+  // cycle of the raise, they led the buffer compares into the request table's entries and missed setup
+  // by about a nanosecond at placement.
   logic [3:0] room_count;
   logic [3:0] claim_count;
   logic       prefetch_room;
+  logic       prefetch_room_less_one;
 
   always_comb begin
     room_count  = 4'd0;
-    claim_count = {3'd0, demand_active};
+    claim_count = {3'd0, demand_active} + {3'd0, prefetch_raise};
     for (int b = 0; b < LINE_BUFFERS; b++) begin
       room_count = room_count + 4'(fill_room[b]);
     end
@@ -507,7 +511,15 @@ module fra_port #(
     end
   end
 
-  assign prefetch_room = room_count > claim_count;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_room          <= 1'b0;
+      prefetch_room_less_one <= 1'b0;
+    end else begin
+      prefetch_room          <= room_count > claim_count;
+      prefetch_room_less_one <= room_count >= claim_count;
+    end
+  end
 
   fra_port_stream_detector #(.LINE_BUFFERS(LINE_BUFFERS)) u_stream_detector (
     .clk             (clk),
@@ -527,6 +539,7 @@ module fra_port #(
     .stream_line       (stream_line),
     .ahead_full        (ahead_full),
     .prefetch_room     (prefetch_room),
+    .prefetch_room_less_one (prefetch_room_less_one),
     .candidate_line  (candidate_line),
     .candidate_known (candidate_buffered | candidate_requested),
     .prefetch_free   (prefetch_free),

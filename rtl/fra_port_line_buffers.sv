@@ -1,9 +1,10 @@
 // Line buffers of a partition with their allocation, compares and cache-write state.
 // A fill that matches an outstanding request is captured into an empty buffer, else into the least
-// recently used buffer whose line needs no cache write, else into the least recently used unread
-// prefetch (for a prefetch fill, one outside the stream's next lines). A buffer stays put while a
-// lookup in the pipeline, the beat in its data phase or a pending cache write refers to it. A line fetched by a demand is marked for a cache write at once, and a
-// prefetched line when an accepted beat first reads it, if the cache was enabled when it arrived.
+// recently used buffer whose line needs no cache write, else into an unread prefetch (for a prefetch
+// fill, one outside the stream's next lines). A buffer stays put while a lookup in the pipeline, the
+// beat in its data phase or a pending cache write refers to it. A line fetched by a demand is marked
+// for a cache write at once, and a prefetched line when an accepted beat first reads it, if the cache
+// was enabled when it arrived.
 module fra_port_line_buffers #(
   parameter  int LINE_BUFFERS = 4,
   localparam int INDEX_BITS   = $clog2(LINE_BUFFERS)
@@ -131,6 +132,7 @@ module fra_port_line_buffers #(
   logic [LINE_BUFFERS-1:0] spare_pick;
   logic [LINE_BUFFERS-1:0] far_pick;
   logic [LINE_BUFFERS-1:0] prefetch_pick;
+  logic [LINE_BUFFERS-1:0] demand_pick;
   logic [LINE_BUFFERS-1:0] late_room;
   logic [LINE_BUFFERS-1:0] allocation;
   logic [LINE_BUFFERS-1:0] capture;
@@ -188,7 +190,7 @@ module fra_port_line_buffers #(
   assign far_pick      = least_recent(spare & ~near);
   assign allocation    = (|empty)    ? empty_pick    :
                          (|consumed) ? consumed_pick :
-                         fill_demand ? spare_pick    : prefetch_pick;
+                         fill_demand ? demand_pick   : prefetch_pick;
 
   // a fill that found no buffer, one cycle later
   always_ff @(posedge clk or negedge rst_n) begin
@@ -200,7 +202,8 @@ module fra_port_line_buffers #(
   end
 
   // Buffers that a prefetch raised now will find free: empty, read and written, in the data step of
-  // their cache write (at most four cycles), or unread outside the stream's next lines. A line still
+  // their cache write (four cycles unless accepted lookups take the SRAMs), or unread outside the
+  // stream's next lines. A line still
   // owing the rest of its write, or held for a lookup or the beat, is not counted, since the master
   // or the cache write can hold it for longer than the flash takes.
   logic [LINE_BUFFERS-1:0] ahead;
@@ -211,8 +214,8 @@ module fra_port_line_buffers #(
     end
   end
 
-  assign fill_room = empty | (valid & ~unread & ~held & (~pending | write_busy)) | (valid & unread & ~held & ~ahead)
-                   | late_room;
+  assign fill_room = empty | (valid & ~unread & ~held & (~pending | write_busy))
+                   | (valid & unread & ~held & ~ahead) | late_room;
 
   // With fewer than four buffers a prefetch fill may also take the line that the master is still reading
   // once its cache write has finished, since the rest of its beats then hit in the cache. Two buffers
@@ -237,13 +240,29 @@ module fra_port_line_buffers #(
     logic [LINE_BUFFERS-1:0] handover;
 
     assign handover      = valid & ~unread & ~pending & cached & {LINE_BUFFERS{cache_enable}};
+    // A demand fill that finds only unread lines takes one outside the stream's next lines, else the
+    // one captured last, so that the line the stream reads next stays.
+    logic [LINE_BUFFERS-1:0] newest;
+
+    always_comb begin
+      for (int i = 0; i < LINE_BUFFERS; i++) begin
+        newest[i] = spare[i];
+        for (int j = 0; j < LINE_BUFFERS; j++) begin
+          if (j != i) begin
+            newest[i] = newest[i] & (~spare[j] | older[j][i]);
+          end
+        end
+      end
+    end
+
     assign prefetch_pick = (|(spare & ~near)) ? far_pick : least_recent(handover);
-    assign late_room     = valid & ~unread & ~(held & {LINE_BUFFERS{LINE_BUFFERS > 2}});
+    assign demand_pick   = (|(spare & ~near)) ? far_pick : first_of(newest);
+    assign late_room     = valid & ~unread;
   end else begin : g_no_handover
     assign prefetch_pick = far_pick;
+    assign demand_pick   = spare_pick;
     assign late_room     = '0;
   end
-
 
   if (LINE_BUFFERS < 4) begin : g_keep_ahead
     assign ahead_full = &(valid & unread & near);

@@ -26,6 +26,7 @@ module fra_port_stream_detector #(
   output logic [16:0] stream_line,
   input  logic        ahead_full,
   input  logic        prefetch_room,
+  input  logic        prefetch_room_less_one,
 
   output logic [16:0] candidate_line,
   input  logic        candidate_known,
@@ -50,6 +51,7 @@ module fra_port_stream_detector #(
   logic        paced;
   logic        stream_start;
   logic        want;
+  logic        room;
 
   assign lookup_distance = lookup_line - current_line;
   assign lookup_advances = lookup_distance == 17'd1;
@@ -73,6 +75,7 @@ module fra_port_stream_detector #(
     logic [2:0]  timed_cycles;
     logic        timed_fill;
     logic        slow;
+    logic        lagging;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -90,22 +93,30 @@ module fra_port_stream_detector #(
         timed_line   <= 17'd0;
         timed_cycles <= 3'd0;
         slow         <= 1'b0;
+        lagging      <= 1'b0;
       end else if (timed_fill) begin
-        timing <= 1'b0;
-        slow   <= (timed_cycles == 3'd4) | (timed_cycles == 3'd5);
+        timing  <= 1'b0;
+        slow    <= (timed_cycles == 3'd4) | (timed_cycles == 3'd5);
+        lagging <= timed_cycles >= 3'd4;
       end else if (!timing && (demand_ack || prefetch_ack)) begin
         timing       <= 1'b1;
         timed_line   <= demand_ack ? demand_ack_line : prefetch_ack_line;
         timed_cycles <= 3'd0;
       end else if (timing && timed_cycles == 3'd7) begin
-        timing <= 1'b0;
-        slow   <= 1'b0;
+        timing  <= 1'b0;
+        slow    <= 1'b0;
+        lagging <= 1'b1;
       end else if (timing) begin
         timed_cycles <= timed_cycles + 3'd1;
       end
     end
 
     assign in_window = (ahead != 17'd0) & (ahead <= (slow ? 17'd3 : 17'd2));
+
+    // With two buffers and W of 2 or more a fill comes later than two lines' reads after its request,
+    // so one request is raised ahead of the buffers. Its fill finds no buffer only if the master pauses
+    // before the first beat of the line two before it.
+    assign room = prefetch_room | ((LINE_BUFFERS == 2) & lagging & prefetch_room_less_one);
 
     // request spacing
     logic [1:0] spacing;
@@ -139,6 +150,7 @@ module fra_port_stream_detector #(
   end else begin : g_fixed_reach
     assign in_window = (ahead != 17'd0) & (ahead <= 17'd3);
     assign paced     = 1'b1;
+    assign room      = prefetch_room;
   end
 
   // A lost fill restarts the requests from the line after the current one, once per line that the
@@ -159,7 +171,7 @@ module fra_port_stream_detector #(
 
   assign behind          = (ahead == 17'd0) | ahead[16];
   assign stream_start    = miss_valid & last_miss_valid & (miss_line == last_miss_line + 17'd1) & prefetch_enable;
-  assign want            = active & prefetch_enable & in_window & paced & prefetch_room;
+  assign want            = active & prefetch_enable & in_window & paced & room;
 
   assign stream_line    = current_line;
   assign candidate_line = next_line;
