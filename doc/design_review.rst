@@ -359,9 +359,10 @@ RTL repairs after run 68
 ------------------------
 
 Simulations at the block's pins on the RTL of run 68 found three faults in the
-RTL (P1 to P3), and on run 73's RTL one more in the repair of P3 (P4). Each was
-worked through the interface document and the RTL, and each repair has a bench
-run that fails before it.
+RTL (P1 to P3), on run 73's RTL one more in the repair of P3 (P4), and on run
+77's RTL a fault of every buffer count with a slower or pausing master (P5).
+Each was worked through the interface document and the RTL, and each repair has
+a bench run that fails before it.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +438,24 @@ run that fails before it.
        check of the next demand line by a cycle. Four buffers are unchanged.
      - test=stream_line_steps at 2 to 6 buffers (``make -f tests/tests.mk
        stream-line-steps``), runs 76 and 77
+   * - P5
+     - serious
+     - A stream whose master read more slowly than the stream, or paused once,
+       lost prefetched lines and read them again. With four buffers at W = 0
+       one pause of two cycles before a line's first beat had three lines read
+       twice and the stream end 21 cycles late. With two buffers a master
+       reading a line every six cycles at W = 0 got one every 14, with most
+       lines read two or three times.
+     - A fill could arrive before the buffer meant for it was free. At every
+       count a prefetch is now raised only while the buffers that its fill
+       will find free outnumber the open requests, a prefetch fill never takes
+       an unread line among the stream's next lines, and a tag check whose
+       data step is busy waits with its compare, so that the writes keep up
+       after a pause. With fewer than four buffers the rate needs the buffer
+       of the line being read, so a fill may take that line once it is
+       written into the cache, and with two buffers at W of 2 or more one
+       request goes beyond the free buffers. Those counts still miss the rule
+       after pauses (Open items in the README).
+     - test=stream_line_pauses at 2 to 6 buffers (``make -f tests/tests.mk
+       stream-line-pauses``), ``make port-equiv`` with the same edits applied
+       to release 1.0's copy, run 78

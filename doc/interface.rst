@@ -317,7 +317,9 @@ been read, no lookup or beat holds it (see below) and it owes no cache write
 or is in the data step of one (four cycles at most), or when it holds an unread
 line outside the stream's line being read and the three after it. A line that
 still waits for the master or for the start of its write is not counted, since
-either can take longer than the flash. With four buffers and W = 0, a stream
+either can take longer than the flash. The counts are registered, so a
+prefetch is raised at the earliest in the cycle after its buffer counts as
+free, and a prefetch raised in a cycle is counted as open in the next. With four buffers and W = 0, a stream
 read without a break holds the line being read, one or two lines ahead of it
 and the line whose write is under way, and each request is raised as a read
 line's write enters its data step. A master that pauses holds back the next
@@ -339,10 +341,11 @@ unread line from the line being read to three lines after it. A fill that
 finds no buffer restarts the requests from the line after the one being read,
 once for each line that the stream enters, at any number of buffers.
 
-With fewer than four buffers a line that the master has begun to read also
-counts as free, since the rate needs its buffer before its last beat, and a
-prefetch fill that finds no other buffer takes a line that the master has begun
-to read once its cache write is finished. The rest of that line's beats then
+With fewer than four buffers the counts are used in the cycle that forms them,
+and a line that the master has begun to read also counts as free, since the
+rate needs its buffer before its last beat. A prefetch fill that finds no other
+buffer takes a line that the master has begun to read once its cache write is
+finished. The rest of that line's beats then
 come from the cache, and the first of them after a pause takes the four-cycle
 path of a cache hit, so that line's step can be up to three cycles longer than
 the rule above. With two buffers and W of 2 or more, a fill comes more than two
@@ -363,7 +366,10 @@ the line of the beat in its data phase nor that of the beat that the slave
 expects next. A fill takes an empty buffer first, then the least recently used
 reusable buffer that does not hold an unread prefetched line, and then the least
 recently used unread prefetched line. A prefetch fill does not take an unread
-line from the stream's line being read to three lines after it. A buffer owes a write from the capture of
+line from the stream's line being read to three lines after it. With fewer
+than four buffers a demand fill that finds only unread lines takes one outside
+those lines, or else the one captured last, so that the line the stream reads
+next stays. A buffer owes a write from the capture of
 a demand-fetched line, or from the first read of a prefetched line, until the
 write sets its valid bit or is dropped. A buffer therefore owes none when its
 line was written (and perhaps since evicted), was already cached, carries an

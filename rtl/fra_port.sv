@@ -521,6 +521,22 @@ module fra_port #(
     end
   end
 
+  // With fewer than four buffers the rate leaves no cycle for the register, and the counts are used
+  // in the cycle that forms them, without the raise that they gate.
+  logic [3:0] open_count;
+  logic       room_now;
+  logic       room_now_less_one;
+
+  always_comb begin
+    open_count = {3'd0, demand_active};
+    for (int entry = 0; entry < 3; entry++) begin
+      open_count = open_count + 4'(entry_valid[entry]);
+    end
+  end
+
+  assign room_now          = (LINE_BUFFERS < 4) ? room_count > open_count : prefetch_room;
+  assign room_now_less_one = (LINE_BUFFERS < 4) ? room_count >= open_count : prefetch_room_less_one;
+
   fra_port_stream_detector #(.LINE_BUFFERS(LINE_BUFFERS)) u_stream_detector (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -538,8 +554,8 @@ module fra_port #(
     .fill_lost         (fill_lost),
     .stream_line       (stream_line),
     .ahead_full        (ahead_full),
-    .prefetch_room     (prefetch_room),
-    .prefetch_room_less_one (prefetch_room_less_one),
+    .prefetch_room     (room_now),
+    .prefetch_room_less_one (room_now_less_one),
     .candidate_line  (candidate_line),
     .candidate_known (candidate_buffered | candidate_requested),
     .prefetch_free   (prefetch_free),
