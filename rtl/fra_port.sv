@@ -494,11 +494,11 @@ module fra_port #(
   // so that its fill never finds every buffer holding a line that is still to be read or written. The
   // counts are registered, with a prefetch raised in the same cycle counted as a claim. Formed in the
   // cycle of the raise, they led the buffer compares into the request table's entries and missed setup
-  // by about a nanosecond at placement.
+  // by about a nanosecond at placement. With fewer than four buffers the stream detector compares the
+  // counts of the cycle itself.
   logic [3:0] room_count;
   logic [3:0] claim_count;
   logic       prefetch_room;
-  logic       prefetch_room_less_one;
 
   always_comb begin
     room_count  = 4'd0;
@@ -513,29 +513,11 @@ module fra_port #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prefetch_room          <= 1'b0;
-      prefetch_room_less_one <= 1'b0;
+      prefetch_room <= 1'b0;
     end else begin
-      prefetch_room          <= room_count > claim_count;
-      prefetch_room_less_one <= room_count >= claim_count;
+      prefetch_room <= room_count > claim_count;
     end
   end
-
-  // With fewer than four buffers the rate leaves no cycle for the register, and the counts are used
-  // in the cycle that forms them, without the raise that they gate.
-  logic [3:0] open_count;
-  logic       room_now;
-  logic       room_now_less_one;
-
-  always_comb begin
-    open_count = {3'd0, demand_active};
-    for (int entry = 0; entry < 3; entry++) begin
-      open_count = open_count + 4'(entry_valid[entry]);
-    end
-  end
-
-  assign room_now          = (LINE_BUFFERS < 4) ? room_count > open_count : prefetch_room;
-  assign room_now_less_one = (LINE_BUFFERS < 4) ? room_count >= open_count : prefetch_room_less_one;
 
   fra_port_stream_detector #(.LINE_BUFFERS(LINE_BUFFERS)) u_stream_detector (
     .clk             (clk),
@@ -554,8 +536,10 @@ module fra_port #(
     .fill_lost         (fill_lost),
     .stream_line       (stream_line),
     .ahead_full        (ahead_full),
-    .prefetch_room     (room_now),
-    .prefetch_room_less_one (room_now_less_one),
+    .prefetch_room     (prefetch_room),
+    .room_count        (room_count),
+    .open_entries      (entry_valid),
+    .demand_open       (demand_active),
     .candidate_line  (candidate_line),
     .candidate_known (candidate_buffered | candidate_requested),
     .prefetch_free   (prefetch_free),

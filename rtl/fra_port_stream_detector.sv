@@ -26,7 +26,9 @@ module fra_port_stream_detector #(
   output logic [16:0] stream_line,
   input  logic        ahead_full,
   input  logic        prefetch_room,
-  input  logic        prefetch_room_less_one,
+  input  logic [3:0]  room_count,
+  input  logic [2:0]  open_entries,
+  input  logic        demand_open,
 
   output logic [16:0] candidate_line,
   input  logic        candidate_known,
@@ -113,10 +115,21 @@ module fra_port_stream_detector #(
 
     assign in_window = (ahead != 17'd0) & (ahead <= (slow ? 17'd3 : 17'd2));
 
-    // With two buffers and W of 2 or more a fill comes later than two lines' reads after its request,
-    // so one request is raised ahead of the buffers. Its fill finds no buffer only if the master pauses
-    // before the first beat of the line two before it.
-    assign room = prefetch_room | ((LINE_BUFFERS == 2) & lagging & prefetch_room_less_one);
+    // The rate leaves no cycle for registered counts, so the buffers that fills will find free are
+    // compared here with the open requests of this cycle. With two buffers and W of 2 or more a fill
+    // comes later than two lines' reads after its request, so one request is raised ahead of the
+    // buffers. Its fill finds no buffer only if the master pauses before the first beat of the line
+    // two before it.
+    logic [3:0] open_count;
+
+    always_comb begin
+      open_count = {3'd0, demand_open};
+      for (int entry = 0; entry < 3; entry++) begin
+        open_count = open_count + 4'(open_entries[entry]);
+      end
+    end
+
+    assign room = (room_count > open_count) | ((LINE_BUFFERS == 2) & lagging & (room_count >= open_count));
 
     // request spacing
     logic [1:0] spacing;
