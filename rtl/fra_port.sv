@@ -342,6 +342,7 @@ module fra_port #(
   logic                    fill_demand;
   logic                    fill_lost;
   logic [16:0]             stream_line;
+  logic                    stream_start;
   logic                    ahead_full;
   logic [LINE_BUFFERS-1:0] buffer_valid;
   logic [16:0]             buffer_line [LINE_BUFFERS];
@@ -372,6 +373,7 @@ module fra_port #(
     .fill_demand     (fill_demand),
     .fill_lost       (fill_lost),
     .stream_line     (stream_line),
+    .stream_start    (stream_start),
     .ahead_full      (ahead_full),
     .buffer_valid    (buffer_valid),
     .buffer_line     (buffer_line),
@@ -535,6 +537,7 @@ module fra_port #(
     .fill_line         (fill_line),
     .fill_lost         (fill_lost),
     .stream_line       (stream_line),
+    .stream_started    (stream_start),
     .ahead_full        (ahead_full),
     .prefetch_room     (prefetch_room),
     .room_count        (room_count),

@@ -1,10 +1,10 @@
 // Line buffers of a partition with their allocation, compares and cache-write state.
 // A fill that matches an outstanding request is captured into an empty buffer, else into the least
-// recently used buffer whose line needs no cache write, else into an unread prefetch (for a prefetch
-// fill, one outside the stream's next lines). A buffer stays put while a lookup in the pipeline, the
-// beat in its data phase or a pending cache write refers to it. A line fetched by a demand is marked
-// for a cache write at once, and a prefetched line when an accepted beat first reads it, if the cache
-// was enabled when it arrived.
+// recently used buffer whose line needs no cache write, else into an unread prefetch (with fewer than
+// four buffers, below, one outside the stream's next lines). A buffer stays put while a lookup in the
+// pipeline, the beat in its data phase or a pending cache write refers to it. A line fetched by a
+// demand is marked for a cache write at once, and a prefetched line when an accepted beat first reads
+// it, if the cache was enabled when it arrived.
 module fra_port_line_buffers #(
   parameter  int LINE_BUFFERS = 4,
   localparam int INDEX_BITS   = $clog2(LINE_BUFFERS)
@@ -21,6 +21,7 @@ module fra_port_line_buffers #(
   input  logic                    fill_demand,
   output logic                    fill_lost,
   input  logic [16:0]             stream_line,
+  input  logic                    stream_start,
   output logic                    ahead_full,
 
   output logic [LINE_BUFFERS-1:0] buffer_valid,
@@ -126,14 +127,9 @@ module fra_port_line_buffers #(
   logic [LINE_BUFFERS-1:0] empty;
   logic [LINE_BUFFERS-1:0] consumed;
   logic [LINE_BUFFERS-1:0] spare;
-  logic [LINE_BUFFERS-1:0] near;
   logic [LINE_BUFFERS-1:0] empty_pick;
   logic [LINE_BUFFERS-1:0] consumed_pick;
   logic [LINE_BUFFERS-1:0] spare_pick;
-  logic [LINE_BUFFERS-1:0] far_pick;
-  logic [LINE_BUFFERS-1:0] prefetch_pick;
-  logic [LINE_BUFFERS-1:0] demand_pick;
-  logic [LINE_BUFFERS-1:0] late_room;
   logic [LINE_BUFFERS-1:0] allocation;
   logic [LINE_BUFFERS-1:0] capture;
 
@@ -170,58 +166,66 @@ module fra_port_line_buffers #(
     return first_of(oldest);
   endfunction
 
-  // A prefetch fill never takes an unread line up to three lines ahead of the stream's current line.
-  // Such a line is read before the fill's own line, so the fill is lost instead and the stream detector
-  // requests it again. The distances are registered, one cycle old, and fill_demand, which comes late
-  // from the fill bus compare, only chooses the pick at the end.
+  assign empty_pick    = first_of(empty);
+  assign consumed_pick = least_recent(consumed);
+  assign spare_pick    = least_recent(spare);
+
+  // Lines prefetched for the current stream. An unread line that an earlier stream left behind is
+  // marked as not its own when the next stream starts.
+  logic [LINE_BUFFERS-1:0] own;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      near <= '0;
+      own <= '0;
     end else begin
       for (int b = 0; b < LINE_BUFFERS; b++) begin
-        near[b] <= line[b] - stream_line <= 17'd3;
+        if (capture[b]) begin
+          own[b] <= ~fill_demand;
+        end else if (clear || stream_start) begin
+          own[b] <= 1'b0;
+        end
       end
     end
   end
 
-  assign empty_pick    = first_of(empty);
-  assign consumed_pick = least_recent(consumed);
-  assign spare_pick    = least_recent(spare);
-  assign far_pick      = least_recent(spare & ~near);
-  assign allocation    = (|empty)    ? empty_pick    :
-                         (|consumed) ? consumed_pick :
-                         fill_demand ? demand_pick   : prefetch_pick;
-
-  // a fill that found no buffer, one cycle later
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fill_lost <= 1'b0;
-    end else begin
-      fill_lost <= fill_capture & ~(|allocation);
-    end
-  end
-
   // Buffers that a prefetch raised now will find free: empty, read and written, in the data step of
-  // their cache write (four cycles unless accepted lookups take the SRAMs), or unread outside the
-  // stream's next lines. A line still
-  // owing the rest of its write, or held for a lookup or the beat, is not counted, since the master
-  // or the cache write can hold it for longer than the flash takes.
-  logic [LINE_BUFFERS-1:0] ahead;
-
-  always_comb begin
-    for (int b = 0; b < LINE_BUFFERS; b++) begin
-      ahead[b] = line[b] - stream_line <= 17'd3;
-    end
-  end
+  // their cache write (four cycles unless accepted lookups take the SRAMs), or unread and left by an
+  // earlier stream. A line still owing the rest of its write, or held for a lookup or the beat, is not
+  // counted, since the master or the cache write can hold it for longer than the flash takes.
+  logic [LINE_BUFFERS-1:0] late_room;
 
   assign fill_room = empty | (valid & ~unread & ~held & (~pending | write_busy))
-                   | (valid & unread & ~held & ~ahead) | late_room;
+                   | (valid & unread & ~held & ~own) | late_room;
 
-  // With fewer than four buffers a prefetch fill may also take the line that the master is still reading
-  // once its cache write has finished, since the rest of its beats then hit in the cache. Two buffers
-  // could not otherwise hold the line being read, the next one and a fill raised ahead of a pause.
-  if (LINE_BUFFERS < 4) begin : g_handover
+  // With fewer than four buffers a prefetch fill never takes an unread line of the stream's next lines.
+  // Such a line is read before the fill's own line, so the fill is lost instead and the stream detector
+  // requests it again. The distances are registered, one cycle old, and fill_demand, which comes late
+  // from the fill bus compare, only chooses the pick at the end. A prefetch fill may also take the line
+  // that the master is still reading once its cache write has finished, since the rest of its beats
+  // then hit in the cache. Two buffers could not otherwise hold the line being read, the next one and
+  // a fill raised ahead of a pause. A demand fill that finds only unread lines takes one outside the
+  // stream's next lines, else the one captured last, so that the line the stream reads next stays.
+  if (LINE_BUFFERS < 4) begin : g_keep_ahead
+    logic [LINE_BUFFERS-1:0] ahead;
+    logic [LINE_BUFFERS-1:0] near;
+    logic [LINE_BUFFERS-1:0] far_pick;
     logic [LINE_BUFFERS-1:0] cached;
+    logic [LINE_BUFFERS-1:0] handover;
+    logic [LINE_BUFFERS-1:0] newest;
+
+    always_comb begin
+      for (int b = 0; b < LINE_BUFFERS; b++) begin
+        ahead[b] = line[b] - stream_line <= 17'd3;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        near <= '0;
+      end else begin
+        near <= ahead;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -237,13 +241,6 @@ module fra_port_line_buffers #(
       end
     end
 
-    logic [LINE_BUFFERS-1:0] handover;
-
-    assign handover      = valid & ~unread & ~pending & cached & {LINE_BUFFERS{cache_enable}};
-    // A demand fill that finds only unread lines takes one outside the stream's next lines, else the
-    // one captured last, so that the line the stream reads next stays.
-    logic [LINE_BUFFERS-1:0] newest;
-
     always_comb begin
       for (int i = 0; i < LINE_BUFFERS; i++) begin
         newest[i] = spare[i];
@@ -255,19 +252,28 @@ module fra_port_line_buffers #(
       end
     end
 
-    assign prefetch_pick = (|(spare & ~near)) ? far_pick : least_recent(handover);
-    assign demand_pick   = (|(spare & ~near)) ? far_pick : first_of(newest);
-    assign late_room     = valid & ~unread;
-  end else begin : g_no_handover
-    assign prefetch_pick = far_pick;
-    assign demand_pick   = spare_pick;
-    assign late_room     = '0;
-  end
-
-  if (LINE_BUFFERS < 4) begin : g_keep_ahead
+    assign far_pick   = least_recent(spare & ~near);
+    assign handover   = valid & ~unread & ~pending & cached & {LINE_BUFFERS{cache_enable}};
+    assign late_room  = valid & ~unread;
     assign ahead_full = &(valid & unread & near);
+    assign allocation = (|empty)           ? empty_pick    :
+                        (|consumed)        ? consumed_pick :
+                        (|(spare & ~near)) ? far_pick      :
+                        fill_demand        ? first_of(newest) : least_recent(handover);
+
+    // a fill that found no buffer, one cycle later
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill_lost <= 1'b0;
+      end else begin
+        fill_lost <= fill_capture & ~(|allocation);
+      end
+    end
   end else begin : g_any_spare
+    assign late_room  = '0;
     assign ahead_full = 1'b0;
+    assign fill_lost  = 1'b0;
+    assign allocation = (|empty) ? empty_pick : (|consumed) ? consumed_pick : spare_pick;
   end
 
   assign capture = allocation & {LINE_BUFFERS{fill_capture}};
@@ -289,7 +295,7 @@ module fra_port_line_buffers #(
     // earlier stream left behind is dropped once the stream moves on. Left waiting, it delays the
     // check of the next stream's second demand line by a cycle, which two buffers cannot spare. The
     // distances are a cycle old, so a line captured at the last edge counts as near.
-    assign ahead_check = least_recent(clean & (near | recaptured)) & {LINE_BUFFERS{cache_enable}};
+    assign ahead_check = least_recent(clean & (g_keep_ahead.near | recaptured)) & {LINE_BUFFERS{cache_enable}};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -24,6 +24,7 @@ module fra_port_stream_detector #(
   input  logic        fill_lost,
 
   output logic [16:0] stream_line,
+  output logic        stream_started,
   input  logic        ahead_full,
   input  logic        prefetch_room,
   input  logic [3:0]  room_count,
@@ -160,33 +161,34 @@ module fra_port_stream_detector #(
     // would find no buffer.
     assign paced = (spacing == 2'd3) & ~awaiting & ~ahead_full;
 
+    // A lost fill restarts the requests from the line after the current one, once per line that the
+    // stream enters, so that a stream that has stopped does not request its next lines for ever.
+    logic armed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        armed <= 1'b0;
+      end else if (restart) begin
+        armed <= 1'b0;
+      end else if (lookup_valid && lookup_advances) begin
+        armed <= 1'b1;
+      end
+    end
+
+    assign restart = fill_lost & armed;
   end else begin : g_fixed_reach
     assign in_window = (ahead != 17'd0) & (ahead <= 17'd3);
+    assign restart   = 1'b0;
     assign paced     = 1'b1;
     assign room      = prefetch_room;
   end
-
-  // A lost fill restarts the requests from the line after the current one, once per line that the
-  // stream enters, so that a stream that has stopped does not request its next lines for ever.
-  logic armed;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      armed <= 1'b0;
-    end else if (restart) begin
-      armed <= 1'b0;
-    end else if (lookup_valid && lookup_advances) begin
-      armed <= 1'b1;
-    end
-  end
-
-  assign restart = fill_lost & armed;
 
   assign behind          = (ahead == 17'd0) | ahead[16];
   assign stream_start    = miss_valid & last_miss_valid & (miss_line == last_miss_line + 17'd1) & prefetch_enable;
   assign want            = active & prefetch_enable & in_window & paced & room;
 
   assign stream_line    = current_line;
+  assign stream_started = stream_start;
   assign candidate_line = next_line;
   assign prefetch_raise = want & ~candidate_known & prefetch_free & ~stream_start;
   assign prefetch_line  = next_line;

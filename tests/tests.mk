@@ -147,13 +147,13 @@ EQUIV_REVISION ?= 78741f9
 # Release 1.0 wrote a line prefetched with the cache disabled into the cache at its first read
 # after the cache was enabled again, and let a walk clear the valid bit that a cache write set in
 # the same cycle. Both fixes are applied to release 1.0's copy too.
-# Release 1.0 also read the tag word of a check again while the data step was busy, let a prefetch fill
-# take an unread line just ahead of the stream, and raised a prefetch without counting free buffers.
-# The copy gets the held compare, the keep-ahead allocation with its lost fill and restart, and the
-# room count that gates a prefetch.
+# Release 1.0 also read the tag word of a check again while the data step was busy, and raised a
+# prefetch without counting the buffers that its fill would find free. The copy gets the held
+# compare and the registered room count that gates a prefetch, with the buffers' marks of lines
+# prefetched for the current stream.
 export EQUIV_GOLD_EDITS ?= tests/cases/equiv_cacheable.sed tests/cases/equiv_walk_write.sed \
   tests/cases/equiv_held_compare.sed tests/cases/equiv_write_busy.sed tests/cases/equiv_prefetch_fill.sed \
-  tests/cases/equiv_stream_restart.sed tests/cases/equiv_prefetch_room.sed
+  tests/cases/equiv_stream_room.sed tests/cases/equiv_prefetch_room.sed
 
 port-equiv:
 	scripts/rtl_equiv.sh $(EQUIV_REVISION) $(TEST_WORK)/port_equiv

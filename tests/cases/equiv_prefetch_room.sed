@@ -1,14 +1,12 @@
 # file: fra_port.sv
-# changed lines: 35
+# changed lines: 32
 /^  logic                    fill_demand;$/a\
-  logic                    fill_lost;\
-  logic [16:0]             stream_line;
+  logic                    stream_start;
 /^  logic \[LINE_BUFFERS-1:0\] write_finish;$/a\
   logic [LINE_BUFFERS-1:0] write_busy;\
   logic [LINE_BUFFERS-1:0] fill_room;
 /^    \.fill_demand     (fill_demand),$/a\
-    .fill_lost       (fill_lost),\
-    .stream_line     (stream_line),
+    .stream_start    (stream_start),
 /^    \.write_finish    (write_finish),$/a\
     .write_busy      (write_busy),\
     .fill_room       (fill_room),
@@ -39,6 +37,5 @@
   end\
 
 /^    \.miss_line       (miss_line),$/a\
-    .fill_lost       (fill_lost),\
-    .stream_line     (stream_line),\
+    .stream_started  (stream_start),\
     .prefetch_room   (prefetch_room),
