@@ -448,10 +448,9 @@ a bench run that fails before it.
        lines read two or three times.
      - A fill could arrive before the buffer meant for it was free. At every
        count a prefetch is now raised only while the buffers that its fill
-       will find free outnumber the open requests, a prefetch fill never takes
-       an unread line among the stream's next lines, and a tag check whose
-       data step is busy waits with its compare, so that the writes keep up
-       after a pause. With fewer than four buffers the rate needs the buffer
+       will find free outnumber the open requests, and a tag check whose data
+       step is busy waits with its compare, so that the writes keep up after a
+       pause. With fewer than four buffers the rate needs the buffer
        of the line being read, so a fill may take that line once it is
        written into the cache, and with two buffers at W of 2 or more one
        request goes beyond the free buffers. Those counts still miss the rule

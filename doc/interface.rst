@@ -314,8 +314,9 @@ A prefetch is raised only while the buffers that its fill will find free
 outnumber the open requests of the partition (the demand and the prefetch
 entries). A buffer counts as free for this when it is empty, when its line has
 been read, no lookup or beat holds it (see below) and it owes no cache write
-or is in the data step of one (four cycles at most), or when it holds an unread
-line outside the stream's line being read and the three after it. A line that
+or is in the data step of one (four cycles unless accepted lookups take the
+SRAMs), or when it holds an unread line that was prefetched before the current
+stream started. A line that
 still waits for the master or for the start of its write is not counted, since
 either can take longer than the flash. The counts are registered, so a
 prefetch is raised at the earliest in the cycle after its buffer counts as
@@ -339,7 +340,7 @@ read launches) was four or five. A count that reaches seven cycles without a
 fill ends and counts as neither. It raises none while every buffer holds an
 unread line from the line being read to three lines after it. A fill that
 finds no buffer restarts the requests from the line after the one being read,
-once for each line that the stream enters, at any number of buffers.
+once for each line that the stream enters.
 
 With fewer than four buffers the counts are used in the cycle that forms them,
 and a line that the master has begun to read also counts as free, since the
@@ -365,9 +366,9 @@ accepted, edges A to A+3) or waiting beat has matched it, and it holds neither
 the line of the beat in its data phase nor that of the beat that the slave
 expects next. A fill takes an empty buffer first, then the least recently used
 reusable buffer that does not hold an unread prefetched line, and then the least
-recently used unread prefetched line. A prefetch fill does not take an unread
-line from the stream's line being read to three lines after it. With fewer
-than four buffers a demand fill that finds only unread lines takes one outside
+recently used unread prefetched line. With fewer than four line buffers a
+prefetch fill does not take an unread line from the stream's line being read
+to three lines after it, and a demand fill that finds only unread lines takes one outside
 those lines, or else the one captured last, so that the line the stream reads
 next stays. A buffer owes a write from the capture of
 a demand-fetched line, or from the first read of a prefetched line, until the

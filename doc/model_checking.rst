@@ -127,11 +127,12 @@ cache write are in the pipeline model. Per-port prefetch enables, more than one
 program and scenarios with more than five stimulus events are not covered.
 
 Neither model tracks the stream detector's position or how many buffers its
-requests leave free. A prefetch fill does not take an unread line of the
-stream, and is dropped if no other buffer is free (Interface, Line buffers,
-requests and the cache), so in both models a prefetch fill that would take an
-unread line may instead be dropped: each fill step is taken both ways
-(``spare``). A buffer that owes no write is reusable in the message model even
+requests leave free. With fewer than four line buffers a prefetch fill does
+not take an unread line of the stream, and is dropped if no other buffer is
+free (Interface, Line buffers, requests and the cache), so in both models a
+prefetch fill that would take an unread line may instead be dropped: each fill
+step is taken both ways (``spare``). With four or more buffers only the first
+way occurs. A buffer that owes no write is reusable in the message model even
 while the slave expects its line next, which covers the written line that a
 prefetch fill may take with fewer than four buffers. The pipeline model keeps
 every buffer that a lookup in its pipeline matched, so that case is not in it.

@@ -321,9 +321,9 @@ begin
   return free & cached(buffers[b].line);
 end;
 
--- spare: whether the fill may take an unread prefetched line. A prefetch fill may not take one
--- that is among the stream's next lines, and is then dropped; the model does not track the stream,
--- so such a fill may or may not take one. A reusable buffer may hold the line of the beat that the
+-- spare: whether the fill may take an unread prefetched line. With fewer than four line buffers
+-- a prefetch fill may not take one that is among the stream's next lines, and is then dropped;
+-- the model does not track the stream, so such a fill may or may not take one. A reusable buffer may hold the line of the beat that the
 -- slave expects next, as with fewer than four buffers once the line is written.
 function victim_buffer(spare : boolean) : 0..BUFFER_COUNT;
 var choice : 0..BUFFER_COUNT;

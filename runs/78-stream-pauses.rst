@@ -34,42 +34,58 @@ buffers.
 Repair
 ------
 
-Commits 5c424cc, 03a65b4 and 98a3fc6 (interface document, Line buffers,
-requests and the cache; design review P5):
+Commits 5c424cc to 754fd47 (interface document, Line buffers, requests and the
+cache; design review P5):
 
 * A prefetch is raised only while the buffers that its fill will find free
   outnumber the open requests (the demand and the prefetch entries). A buffer
   counts when it is empty, when its line has been read, no lookup or beat
   holds it and it owes no write or is in the data step of one, or when it
-  holds an unread line outside the stream's next four. The counts are
-  registered, with a prefetch raised in the same cycle counted as open. Formed
-  in the cycle of the raise, they reached the request table's entries through
-  the buffer compares, and the first try of this run was stopped at the
-  partition's placement with setup at -1.07 ns into
-  ``u_request_table/entry_valid`` (run 77 at the same step: -0.30 ns, into
-  ``scan_out[0]``).
-* A prefetch fill never takes an unread line among the stream's next lines, at
-  every count. A fill that finds no buffer restarts the requests, at every
-  count.
+  holds an unread line prefetched before the current stream started (a mark
+  that each stream start clears). The counts are registered, with a prefetch
+  raised in the same cycle counted as open.
 * A tag check whose data step is busy waits with its compare, kept up to date
   by tag writes into its set, at every count (before, with fewer than four
   buffers only).
 * With fewer than four buffers the rate needs the buffer of the line being
   read before its last beat, so that line counts too, the counts are compared
-  in the cycle that forms them, and a prefetch fill may take that line once it
-  is written into the cache. A demand fill that finds only unread lines keeps
-  the stream's next line. With two buffers and a measured acknowledge-to-fill
-  count of four or more (W of 2 and more) one request is raised beyond the
-  free buffers, because a fill then comes more than two lines' reads after its
-  request.
+  in the cycle that forms them, and a prefetch fill may take that line once
+  it is written into the cache. A demand fill that finds only unread lines
+  keeps the stream's next line. With two buffers and a measured
+  acknowledge-to-fill count of four or more (W of 2 and more) one request is
+  raised beyond the free buffers, because a fill then comes more than two
+  lines' reads after its request.
 
 ``make port-equiv`` proves the four-buffer partition equal to release 1.0's with
-the same changes applied to its copy as five edit scripts (13,190 points). A
-second try of the run was stopped after synthesis, because a selection of the
-fewer-than-four-buffer compare in ``fra_port`` (bad530b) changed the
-four-buffer netlist (21,521 cells against 21,468 of the try's 03a65b4), although
-four buffers never use it. 98a3fc6 moves that compare into the detector's
-generate block, and run 78 was started again from it.
+the same changes applied to its copy as five edit scripts (13,129 points).
+
+Run 78 was started four times from a clean checkout; only the last went on.
+
+=========  ========  ===========================================================
+try        commit    stopped because
+=========  ========  ===========================================================
+1          5c424cc   setup -1.07 ns at the partition's placement repair, into
+                     ``u_request_table/entry_valid`` and ``entry_line`` (run
+                     77 at the same step: -0.30 ns, into ``scan_out[0]``): the
+                     room count, formed in the cycle of the raise, led the
+                     buffer compares into the request table
+2          03a65b4   after synthesis: the next commit's selection of an
+                     in-cycle count for fewer than four buffers changed the
+                     four-buffer netlist (21,521 cells against 21,468)
+3          98a3fc6   CI's floorplan check: 712,229 um2 of instances against
+                     705,790 for 028e11f, an expected routed utilization of
+                     57.29% over the 57.0% bound at the 421 rows that the die
+                     allows; the distance compares of the room count and of a
+                     keep-ahead allocation at four buffers were most of it
+4          754fd47   the closing run (below); 707,301 um2, expected 56.77%
+=========  ========  ===========================================================
+
+In try 3 the keep-ahead allocation (a prefetch fill never taking an unread
+line of the stream's next four, with a lost fill restarting the requests) also
+applied at four buffers. It went back to fewer than four buffers, where it was
+before: with the room count a prefetch fill at four buffers finds a free
+buffer in every case of the bench, and a dropped fill would be read again as
+much as a displaced line.
 
 Bench
 -----
@@ -88,10 +104,10 @@ line must be read once.
 
    * - buffers
      - 028e11f: worst step less limit at W = 0 to 5; paced, paused streams missed; lines read twice
-     - 98a3fc6
+     - 754fd47
    * - 2
      - 8, 10, 12, 14, 15, 16; 59, 298; 2,700
-     - 3, 3, 12, 14, 11, 12; 38, 254; 761
+     - 3, 3, 12, 14, 11, 12; 38, 254; 791
    * - 3
      - 0, 1, 12, 11, 3, 3; 22, 190; 346
      - 3, 3, 3, 3, 3, 2; 2, 150; 0

@@ -152,6 +152,7 @@ cell GDS are the flow platform's, which differ from the kit's only in form.
 | `make extra-runs` | the runs of the RTL repairs (test=suspend_after_reset, walk_meets_write, stream_line_rate and stream_line_steps), test=write_meets_disable and test=walk_clears_last_write, which sign-off also takes as an extra bench for coverage and mutants, since a bench may have twelve runs |
 | `make stream-line-rate` | test=stream_line_rate at `LINE_BUFFERS` = 2, 3, 5 and 6, on copies of the RTL (`stream-line-rate-2` and so on for one count) |
 | `make stream-line-steps` | test=stream_line_steps at `LINE_BUFFERS` = 2 to 6, on copies of the RTL (`stream-line-steps-2` and so on for one count) |
+| `make stream-line-pauses` | test=stream_line_pauses at `LINE_BUFFERS` = 2 to 6, on copies of the RTL (`stream-line-pauses-2` and so on for one count) |
 | `make top-checks` | own scripts on both levels' sign-off runs: flat timing, SRAM slack, port budgets, utilization, channels, outline, IR drop of both levels |
 | `make integration-figures` | the figures of the integration notes (`doc/integration.rst`) from a build after `make signoff`, or from `FIGURES_BUILD` |
 | `make port-picture`, `make top-picture` | the layout pictures in `doc/images` |
@@ -194,19 +195,31 @@ add on them, per input class (`make view-margins`, 0.10 to 0.23 ns at setup and
 
 - **Port budgets** (`creamery_fra_budget_check`): 1 of 80 figures misses, the
   earliest test input of `u_port0` at fast in shift: `scan_in[2]` and
-  `scan_in[5]` at -0.058 ns against the test inputs' 0.0 ns minimum (-0.057 ns
-  in run 73, -0.050 ns in run 76, -0.059 ns in run 68). The top repairs hold
-  at every partition input to its views' own checks, with plain buffers, so
-  that no delay cell lands on an AHB input (whose 3.75 ns maximum has no room
-  for one). The test inputs had been held above their minimum by the top's
-  0.1 ns margin. Either the test inputs get a negative minimum that the
-  partition repairs, as the AHB and control inputs have, or the top's second
-  hold pass repairs each class to its minimum budget. Neither was run. The
-  maxima are met in every placement: the top's flow bounds every partition
-  input that its registers launch at the budget less 0.4 ns (19042db), after
-  run 73 missed `rst_n` (3.518 ns) and run 76 the fill bus (3.393 ns against
-  3.1, with flat setup -0.075 ns), each where the views' check arcs had let
-  the top's side grow past the budget.
+  `scan_in[5]` at -0.058 ns against the test inputs' 0.0 ns minimum. The top
+  repairs hold at every partition input to its views' own checks, with plain
+  buffers, so that no delay cell lands on an AHB input (whose 3.75 ns maximum
+  has no room for one), and nothing holds the test inputs above their
+  minimum. Either the test inputs get a negative minimum that the partition
+  repairs, as the AHB and control inputs have, or the top's second hold pass
+  repairs each class to its minimum budget. Neither was run. The maxima are
+  met in every placement: the views' check arcs hold the top only to what
+  each partition's own logic needs, which can exceed the budget, so the top's
+  flow bounds every partition input that its registers launch (fill,
+  acknowledges, control and reset) at its budget less 0.4 ns.
+- **Streams that pause, with two and three buffers**
+  (`fra_port_stream_pauses`): `+test=stream_line_pauses` passes at four to
+  six buffers and misses at two (38 of 72 paced and 254 of 336 paused
+  streams, 791 lines read twice, up to 14 cycles late at W = 3) and at three
+  (2 and 150 streams, no line read twice, 3 cycles late at most), on copies of
+  754fd47's RTL. With fewer than four buffers the rate needs the buffer of the
+  line being read before its last beat, so a fill may take that line once it
+  is written into the cache, and the master's next beat after a pause then
+  takes the cache's four-cycle path. With two buffers at W of 2 and more a
+  fill comes more than two lines' reads after its request, so one request goes
+  beyond the free buffers and loses its fill when the master pauses before
+  the first beat of the line two before it. Trials that raised no request
+  before its buffer was free read every line once but lost the stream rate at
+  two and three buffers (`runs/78-stream-pauses.rst`).
 - **No release of the main branch.** Release runs count only the twelve runs
   of `design.json`, and the top's mutant check reaches 26 of 30 only with both
   extra benches (run 77; the design's own bench alone catches 90% of the
@@ -219,13 +232,13 @@ What was seen and left:
 - **Thin hold margins.** The partition's hold is 0.029 ns and flat hold
   0.028 ns at fast, in run 77 (the top's 0.073 ns).
 - **Other line-buffer counts.** With two and three buffers every bench run
-  passes on copies of 9c2cc13's RTL but `+test=contended`, whose set-up (a
+  passes on copies of 754fd47's RTL but `+test=contended`, whose set-up (a
   prefetch launched at A+3 behind the demands) does not occur with fewer
   buffers, and `+test=config` once failed at three buffers on an earlier trial
-  through a weakness of the run (`tb/README.rst`, Open misses). The line rate
-  and line steps are run at every count from two to six (`make
-  stream-line-rate`, `make stream-line-steps`). Only four buffers are laid out
-  and signed off.
+  through a weakness of the run (`tb/README.rst`, Open misses). The line rate,
+  line steps and pauses are run at every count from two to six (`make
+  stream-line-rate`, `make stream-line-steps`, `make stream-line-pauses`).
+  Only four buffers are laid out and signed off.
 - **Antenna areas without a layer.** The LEFs' areas carry no layer, so the
   top's antenna check credits the partition's input diodes on every layer.
   Without that credit six fill-bus nets of release 1.0's top read ratios of
