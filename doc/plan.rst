@@ -517,7 +517,7 @@ whole block to the west edge, and their paths are timed in every mode,
 because the scan flops' check on the scan input has no condition on the scan
 enable.
 
-Run 77 shows how the budgets are used, from ``make budget-check`` on its final
+Run 78 shows how the budgets are used, from ``make budget-check`` on its final
 netlists with sign-off's parasitics and the kit's cells (revision 0.1.4). For
 each class it gives the worst placement's latest arrival at slow and earliest
 at fast, over func, mbist and shift:
@@ -525,28 +525,28 @@ at fast, over func, mbist and shift:
 ================  ===========  ==============================  ==============================
 partition port    budget       latest, slow                    earliest, fast
 ================  ===========  ==============================  ==============================
-``ahb_*`` in      -0.15, 3.75  3.697 (``u_port1``)             -0.097 (``u_port3``)
-``ahb_*`` out     0, 3.6       3.348 (``u_port3``)             0.121 (``u_port2``)
-``fill_*`` in     -0.1, 3.1    2.368 (``u_port0``)             0.006 (``u_port1``)
-``req_*`` out     0, 6.2       6.095 (``u_port0``)             0.268 (``u_port2``)
-``req_*_ack`` in  -0.1, 3.3    1.942 (``u_port3``)             0.209 (``u_port2``)
-``ctl_*`` in      -0.15, 3.95  2.912 (``u_port0``)             0.073 (``u_port3``)
-``rst_n`` in      0, 3.5       2.342 (``u_port0``)             0.410 (``u_port2``)
-``ctl_done`` out  0, 3.4       3.187 (``u_port0``)             0.271 (``u_port2``)
-test inputs       0, 5.6       5.391 (``u_port3``)             -0.058 (``u_port0``, under)
-test outputs      0, 6.2       5.771 (``u_port3``)             0.155 (``u_port0``)
+``ahb_*`` in      -0.15, 3.75  3.727 (``u_port0``)             -0.119 (``u_port3``)
+``ahb_*`` out     0, 3.6       3.408 (``u_port3``)             0.113 (``u_port2``)
+``fill_*`` in     -0.1, 3.1    2.728 (``u_port0``)             0.013 (``u_port1``)
+``req_*`` out     0, 6.2       6.074 (``u_port0``)             0.303 (``u_port2``)
+``req_*_ack`` in  -0.1, 3.3    2.055 (``u_port0``)             0.171 (``u_port2``)
+``ctl_*`` in      -0.15, 3.95  2.802 (``u_port0``)             -0.028 (``u_port3``)
+``rst_n`` in      0, 3.5       2.315 (``u_port0``)             0.455 (``u_port1``)
+``ctl_done`` out  0, 3.4       3.072 (``u_port0``)             0.229 (``u_port2``)
+test inputs       0, 5.6       5.370 (``u_port3``)             -0.038 (``u_port0``, under)
+test outputs      0, 6.2       6.046 (``u_port3``)             0.137 (``u_port0``)
 ================  ===========  ==============================  ==============================
 
 One figure misses: the earliest test input of ``u_port0`` at fast in shift
-(``scan_in[2]``, and ``scan_in[5]`` at the same -0.058 ns). The top repairs hold
-at the partition inputs only to the views' own checks, which the test inputs
-meet while their top's side comes before the partition's register mean. The
-top's flow SDC bounds every partition input that the top's registers launch,
-the fill bus, the request acknowledges, ``ctl_*`` and ``rst_n``, at its class's
-maximum budget less 0.4 ns from the launching register's clock pin, since the
-views' check arcs allow more than the budgets there. At slow in func the top's
-registers average 2.679 ns, the partitions' clk pins arrive at 1.385 to 1.632
-ns and their registers average 2.750 to 2.792 ns.
+(``scan_in[5]``). The top repairs hold at the partition inputs only to the
+views' own checks, which the test inputs meet while their top's side comes
+before the partition's register mean. The top's flow SDC bounds every
+partition input that the top's registers launch, the fill bus, the request
+acknowledges, ``ctl_*`` and ``rst_n``, at its class's maximum budget less 0.4
+ns from the launching register's clock pin, since the views' check arcs allow
+more than the budgets there. At slow in func the top's registers average 2.681
+ns, the partitions' clk pins arrive at 1.326 to 1.624 ns and their registers
+average 2.749 to 2.868 ns.
 
 The partition's SDC and its sign-off configuration give the same budgets.
 The flow's SDCs of both levels differ from the sign-off SDCs on purpose. They

@@ -134,3 +134,51 @@ since the beat after a pause takes the four-cycle path of a cache hit; with
 two buffers at W of 2 and more the request beyond the free buffers loses its
 fill when the master pauses before the first beat of the line two before it.
 Those misses stay listed (``fra_port_stream_pauses``).
+
+Closing run
+-----------
+
+Run 78: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of 754fd47
+with an empty build folder, 07:15 to 09:38 UTC (143 min, its first 35 beside CI on the same commit). Both levels end
+SIGNOFF PASS:
+
+=====================================  ==============  ==============
+figure                                 run 77          run 78
+=====================================  ==============  ==============
+partition setup, slow                  +0.071 ns       +0.061 ns
+partition hold, fast                   0.029 ns        0.030 ns
+partition synthesized cells            20,858          21,178
+partition routed utilization           56.77%          57.15%
+top setup on the views, slow           +0.132 ns       +0.279 ns
+top hold, fast (shift / func)          0.073 / 0.108   0.061 / 0.104
+flat setup, slow (func, mbist)         +0.083 ns       +0.069 ns
+flat hold, fast / in shift             0.028 / 0.077   0.027 / 0.059
+functional SRAM paths, flat            0.673 ns        0.469 ns
+budget check misses                    1 of 80         1 of 80
+earliest test input, u_port0           -0.058 ns       -0.038 ns
+latest ``rst_n``, u_port0              2.342 ns        2.315 ns
+latest fill bus, worst placement       2.368 ns        2.728 ns
+mutants, partition (all / control)     28/30, 17/20    27/30, 17/20
+mutants, top (all / control)           26/30, 15/20    26/30, 15/20
+=====================================  ==============  ==============
+
+The own checks pass but three. ``make partition-utilization`` fails at
+57.15% against its window of 56.0% to 57.0%: the partition's routed cells
+grew to 417,613 um2 (411,999 in run 77), and the die goal keeps the core at
+421 rows. ``make budget-check`` misses the earliest test input of ``u_port0``
+as before, at -0.038 ns, and meets every maximum. ``make stream-line-pauses``
+fails at two and three buffers (Bench, above). Every other own check
+passes: ``make port-equiv`` (13,129 points), ``sram-faults`` (5 cases),
+``buffer-replacement`` (12 cases), ``extra-runs``, ``stream-line-rate`` and
+``stream-line-steps`` at two to six buffers, ``stream-line-pauses`` at four to
+six, ``scan-shift`` (28 chains), ``xcheck``, ``mbist-netlist`` (5,132 cycles,
+all 20 pass bits, and the two stuck-bit cases), flat timing in every mode at
+both corners, SRAM slack, channels (20.16 um), outline (3,801.60 x 1,910.16
+um), IR drop of both levels (0.32%: partition 0.21%, top 0.11%) and
+``handoff-checks``. The make target ends with exit status 2 for the three
+failing checks.
+
+The partition's routed utilization is listed as ``fra_port_utilization``; the
+trimmed RTL of try 4 was sized by the floorplan check's estimate (56.77% to
+56.87%), which undershot the routed growth of this layout. No further try was
+made in the time left.

@@ -758,3 +758,12 @@ violations. The top's figures rest on the abstract of the partition and are esti
      - 0
      - 0 (sign-off)
      - 835,210 um2, 56.77% (421 rows)
+   * - 78
+     - both levels, ``make signoff`` from a clean checkout (754fd47, prefetches only into buffers that their fills will find free, waiting tag checks at every count); three earlier tries of 5c424cc, 03a65b4 and 98a3fc6 stopped at placement (setup -1.07 at the room count), after synthesis and at CI's floorplan check
+     - GDS, whole sign-off and own checks: SIGNOFF PASS at both levels; the budget check (1 of 80), partition utilization and stream-line-pauses at two and three buffers fail
+     - partition +0.061, top +0.279, flat +0.069
+     - partition 0, flat 0
+     - partition 0.030, top 0.061 (shift), flat 0.027
+     - 0
+     - 0 (sign-off)
+     - 840,824 um2, 57.15% (421 rows)

@@ -30,38 +30,42 @@ later.
 **The main branch is not released.** It closes both levels on the kit's
 standard-cell Liberty (revision 0.1.4) with partition port budgets that each
 level meets on its own but one figure, and it carries the RTL repairs, the
-last of which (9c2cc13) puts a stream with two or three line buffers on time
-from the line after its second miss. Its closing run (run 77,
-`runs/75-stream-start-and-input-budgets.rst`) is a `make signoff` from a clean
-checkout of 19042db, which laid out both levels again; the partition came out
-bit for bit as in run 73, and the top's flow now holds every partition input
-that the top's registers launch to its budget. Both levels end SIGNOFF PASS,
-flat timing is met in every mode at both corners, and every own check passes
-but the budget check: 1 of 80 figures misses, the earliest test input of
-`u_port0` (`scan_in[2]` at -0.058 ns at fast in shift; `scan_in[5]` -0.058 ns).
-No release run was made: a release counts only the twelve runs of
-`design.json`, and the top's mutant check reaches its bar only with the extra
-benches.
+last of which (5c424cc to 754fd47) keeps a stream's lines on time and each
+read once when its master reads more slowly than the stream or pauses, with
+four to six line buffers. Its closing run (run 78, `runs/78-stream-pauses.rst`)
+is a `make signoff` from a clean checkout of 754fd47, which laid out both
+levels again. Both levels end SIGNOFF PASS and flat timing is met in every
+mode at both corners. Two own checks miss: the partition's routed
+utilization is 57.15%, over the project's window of 56.0% to 57.0% (the
+repair added about 1,500 um2 of synthesized cells, and the die goal holds the
+core at 421 rows), and the budget check misses 1 of 80 figures, the earliest
+test input of `u_port0` (`scan_in[5]` at -0.038 ns at fast in shift). With
+two and three buffers a pausing master still gets lines late (Open items). No
+release run was made: a release counts only the twelve runs of `design.json`,
+and the top's mutant check reaches its bar only with the extra benches. No ECO
+script or patch is tied to an earlier layout; the ECO rounds are steps of
+`make signoff` and run on each new layout.
 
 Since release 1.0 the partition's RTL moves its late AHB and fill selects to
 the ends of their paths (commits 264cc5c, 673b983, 1123e08, 580ea72, each with
 the run that gave its reason). It no longer writes a line that arrived with the
 cache disabled into the cache (c1dd1fa), and a walk no longer clears a valid
-bit that a cache write sets in the same cycle (6cd77f9). `make port-equiv`
+bit that a cache write sets in the same cycle (6cd77f9), and a stream keeps
+its lines through a slower or pausing master (754fd47). `make port-equiv`
 proves the partition's RTL sequentially equivalent to release 1.0's with those
-two fixes applied to both. At the top, SUSPEND waits for the read that a reset
+three changes applied to release 1.0's copy. At the top, SUSPEND waits for the read that a reset
 cut off (6cd77f9).
 
 ## Targets and results
 
-Figures come from run 77: `make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout of commit 19042db with an empty build folder, which built both levels
+Figures come from run 78: `make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout of commit 754fd47 with an empty build folder, which built both levels
 from RTL on the kit's 0.1.4 cells, ran the whole `signoff run` of the
-partition and of the top and then the own checks on the same build (149 min, its first 35 beside CI on the same commit),
+partition and of the top and then the own checks on the same build (143 min, its first 35 beside CI on the same commit),
 and whose sign-off figures are in `runs/signoff.csv`. The bench figures come
-from the bench runs of its sign-off runs, and the line rates and line steps
-from `make extra-runs`, `make stream-line-rate` and `make stream-line-steps`
-in run 77. Release 1.0's figures (run 50, 0.1.3) are in its record.
+from the bench runs of its sign-off runs, and the line rates, line steps and
+pauses from `make extra-runs`, `make stream-line-rate`, `make
+stream-line-steps` and `make stream-line-pauses` in run 78. Release 1.0's figures (run 50, 0.1.3) are in its record.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -70,29 +74,30 @@ in run 77. Release 1.0's figures (run 50, 0.1.3) are in its record.
 | miss latency, four ports behind a prefetch | at most 34 cycles | 32 | bench, test=contended |
 | hits streaming on all ports | at least 1.0 beat per cycle | 1.000 | bench, test=hit |
 | one port streaming new lines | at least 0.8 beat per cycle | 0.801 over 217 lines, and 0.801 at `LINE_BUFFERS` = 2 | bench, test=stream; 27 |
-| one stream's line rate, W = 0 to 5, `LINE_BUFFERS` 2 to 6 | one line every max(4, W+1) cycles | 4.000 at W of 3 or less, 5.000 and 6.000 at W = 4 and 5, at every count | test=stream_line_rate, `make stream-line-rate`; 77 |
-| one stream's lines from its detection, W = 0 to 5, `LINE_BUFFERS` 2 to 6, also after a stream at each other W | from the line after the second miss, each line's last beat at most max(4, W+1) cycles after the one before, no line read twice | worst step 4, 4, 4, 4, 5 and 6 cycles at W = 0 to 5 at every count, over 78 streams; no line read twice | test=stream_line_steps, `make stream-line-steps`; 77 |
-| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 77 |
-| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.071 ns | 77 |
-| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.132 ns | 77 |
-| hold, both levels, fast corner | hold slack at least 0 | partition 0.029 ns, top 0.073 ns (shift; 0.108 ns in func) | 77 |
-| flat timing across both levels | setup and hold met | setup +0.083 ns at slow (func and mbist), hold 0.028 ns at fast, shift hold 0.077 ns | 77 (`make flat-timing`) |
-| partition port budgets | each level meets its side | **1 of 80 class and placement figures misses**: earliest test input of `u_port0`, `scan_in[2]` at -0.058 ns against 0.0 at fast in shift (`scan_in[5]` -0.058 ns); latest `rst_n` of `u_port0` 2.342 ns against 3.5, fill bus 2.368 ns against 3.1 (`make budget-check`, `doc/plan.rst`, Timing budgets) | 77 |
-| functional SRAM paths, func mode | at least 365 ps setup slack | 0.673 ns at slow (flat, `make sram-slack`) | 77 |
-| partition utilization | 56% | 56.77% by sign-off's count (cells and SRAMs over the core of 421 rows), `make partition-utilization` | 77 |
-| channels between partitions | at most 25 um | 20.16 um | 77 |
-| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,910.16 um (1.990:1, 7.262 mm2), partitions 930.24 x 1,598.94 um | 77 |
-| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.26% of both levels together (partition 0.15%, top 0.11%, `make levels-ir-drop`) | 77 |
-| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 422 flops, all shifted on the final netlists | 77 |
-| partition routing, DRC, LVS, antennas, electrical | clean | clean (SIGNOFF PASS) | 77 |
-| top routing, DRC, LVS | clean | clean (SIGNOFF PASS) | 77 |
-| coverage and mutants | sign-off bars | partition 28 of 30 and 17 of 20, top 26 of 30 and 15 of 20; lines 98.4% and branches 98.5% at the partition by the design's own bench; survivors in `tb/README.rst` | 77 |
-| cells | about 16,000 a partition, 12,000 at the top | 20,858 a partition and 5,949 at the top in the synthesized netlists (sign-off's count) | 77 |
+| one stream's line rate, W = 0 to 5, `LINE_BUFFERS` 2 to 6 | one line every max(4, W+1) cycles | 4.000 at W of 3 or less, 5.000 and 6.000 at W = 4 and 5, at every count | test=stream_line_rate, `make stream-line-rate`; 78 |
+| one stream's lines from its detection, W = 0 to 5, `LINE_BUFFERS` 2 to 6, also after a stream at each other W | from the line after the second miss, each line's last beat at most max(4, W+1) cycles after the one before, no line read twice | worst step 4, 4, 4, 4, 5 and 6 cycles at W = 0 to 5 at every count, over 78 streams; no line read twice | test=stream_line_steps, `make stream-line-steps`; 78 |
+| a stream with a slower or pausing master, W = 0 to 5, `LINE_BUFFERS` 2 to 6 (72 paced and 336 paused streams) | each line's last beat at most max(4 + I, W + 1 + J) cycles after the one before (interface document, AHB-Lite slave), no line read twice | 4, 5 and 6 buffers: every line on time, none read twice; **2 buffers: 38 paced and 254 paused streams miss, up to 14 cycles late, 791 lines read twice; 3 buffers: 2 and 150 miss, up to 3 cycles late, none read twice** | test=stream_line_pauses, `make stream-line-pauses`; 78 |
+| MBIST run | under 40,000 cycles, 20 pass bits | 5,132 cycles, all 20 set (RTL and the final netlists); one SRAM's read data bit held at 0 or 1 clears only that macro's pass bit in 5 cases on the RTL and the netlists | bench, test=mbist; 78 |
+| clk 7.30 ns, partition, slow corner | setup slack at least 0 | +0.061 ns | 78 |
+| clk 7.30 ns, top on the partition's views, slow | setup slack at least 0 | +0.279 ns | 78 |
+| hold, both levels, fast corner | hold slack at least 0 | partition 0.030 ns, top 0.061 ns (shift; 0.104 ns in func) | 78 |
+| flat timing across both levels | setup and hold met | setup +0.069 ns at slow (func and mbist), hold 0.027 ns at fast, shift hold 0.059 ns | 78 (`make flat-timing`) |
+| partition port budgets | each level meets its side | **1 of 80 class and placement figures misses**: earliest test input of `u_port0`, `scan_in[5]` at -0.038 ns against 0.0 at fast in shift; latest `rst_n` of `u_port0` 2.315 ns against 3.5, fill bus 2.728 ns against 3.1 (`make budget-check`, `doc/plan.rst`, Timing budgets) | 78 |
+| functional SRAM paths, func mode | at least 365 ps setup slack | 0.469 ns at slow (flat, `make sram-slack`) | 78 |
+| partition utilization | 56% | **57.15%** by sign-off's count (cells and SRAMs over the core of 421 rows), over the window of 56.0% to 57.0% that `make partition-utilization` holds | 78 |
+| channels between partitions | at most 25 um | 20.16 um | 78 |
+| outline | about 2:1, die at most 7.27 mm2 | 3,801.60 x 1,910.16 um (1.990:1, 7.262 mm2), partitions 930.24 x 1,598.94 um | 78 |
+| static IR drop | at most 3% per rail over both levels (2.0% partition, 1.0% top) | 0.32% of both levels together (partition 0.21%, top 0.11%, `make levels-ir-drop`) | 78 |
+| scan chains | 6 a partition, 4 at the top, at most 450 flops | 28 chains of 171 to 424 flops, all shifted on the final netlists | 78 |
+| partition routing, DRC, LVS, antennas, electrical | clean | clean (SIGNOFF PASS) | 78 |
+| top routing, DRC, LVS | clean | clean (SIGNOFF PASS) | 78 |
+| coverage and mutants | sign-off bars | partition 27 of 30 and 17 of 20, top 26 of 30 and 15 of 20; lines 98.3% and branches 98.2% at the partition by the design's own bench; survivors in `tb/README.rst` | 78 |
+| cells | about 16,000 a partition, 12,000 at the top | 21,178 a partition and 5,949 at the top in the synthesized netlists (sign-off's count) | 78 |
 
 `LINE_BUFFERS` is 4. The first synthesis gave 11,919 cells and 2,432 flops at
 four buffers and 2,724 flops at five, over the 2,700 that six chains of 450
 allow, so four is the largest setting the chains permit and the one nearest
-16,000 cells. The partition now has 2,528 flops.
+16,000 cells. The partition now has 2,542 flops.
 
 ## Layout of the repository
 
@@ -157,7 +162,7 @@ cell GDS are the flow platform's, which differ from the kit's only in form.
 | `make integration-figures` | the figures of the integration notes (`doc/integration.rst`) from a build after `make signoff`, or from `FIGURES_BUILD` |
 | `make port-picture`, `make top-picture` | the layout pictures in `doc/images` |
 | `make model` | the Murphi models |
-| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 77, 149 min) |
+| `make signoff` | every level from a clean checkout to GDS (`make port-handoff`, `make top-handoff`, `make handoff-views`), then the sign-off command and the own scripts, each run even when one before it fails; `SIGNOFF_FLAGS=--record` records the figures (run 78, 143 min) |
 
 The test command is `make ci`; CI runs it through `.ci/run`.
 
@@ -191,7 +196,7 @@ add on them, per input class (`make view-margins`, 0.10 to 0.23 ns at setup and
 
 ## Open items
 
-`signoff/pending` lists what run 77 leaves open:
+`signoff/pending` lists what run 78 leaves open:
 
 - **Port budgets** (`creamery_fra_budget_check`): 1 of 80 figures misses, the
   earliest test input of `u_port0` at fast in shift: `scan_in[2]` and
@@ -206,6 +211,12 @@ add on them, per input class (`make view-margins`, 0.10 to 0.23 ns at setup and
   each partition's own logic needs, which can exceed the budget, so the top's
   flow bounds every partition input that its registers launch (fill,
   acknowledges, control and reset) at its budget less 0.4 ns.
+- **Partition utilization** (`fra_port_utilization`): 57.15% by sign-off's
+  count in run 78, over the window of 56.0% to 57.0% that `make
+  partition-utilization` holds (56.77% in run 77). The repair of streams that
+  pause added about 1,500 um2 of synthesized cells, and the die goal of 7.27
+  mm2 holds the core at 421 rows, so the cells fill it more densely than the
+  specification's 56%.
 - **Streams that pause, with two and three buffers**
   (`fra_port_stream_pauses`): `+test=stream_line_pauses` passes at four to
   six buffers and misses at two (38 of 72 paced and 254 of 336 paused
@@ -222,15 +233,15 @@ add on them, per input class (`make view-margins`, 0.10 to 0.23 ns at setup and
   two and three buffers (`runs/78-stream-pauses.rst`).
 - **No release of the main branch.** Release runs count only the twelve runs
   of `design.json`, and the top's mutant check reaches 26 of 30 only with both
-  extra benches (run 77; the design's own bench alone catches 90% of the
-  partition's mutants and 83.3% of the top's, and 85% and 70% of the control
-  mutants), so a release run was not tried; the bench's run list was not
-  changed.
+  extra benches (run 78; on run 77's draw the design's own bench alone caught
+  90% of the partition's mutants and 83.3% of the top's, and 85% and 70% of
+  the control mutants, which was not measured again on run 78's draw), so a
+  release run was not tried; the bench's run list was not changed.
 
 What was seen and left:
 
-- **Thin hold margins.** The partition's hold is 0.029 ns and flat hold
-  0.028 ns at fast, in run 77 (the top's 0.073 ns).
+- **Thin hold margins.** The partition's hold is 0.030 ns and flat hold
+  0.027 ns at fast, in run 78 (the top's 0.061 ns).
 - **Other line-buffer counts.** With two and three buffers every bench run
   passes on copies of 754fd47's RTL but `+test=contended`, whose set-up (a
   prefetch launched at A+3 behind the demands) does not occur with fewer
@@ -251,13 +262,15 @@ What was seen and left:
   not the views, signs off the paths that cross the partition edge.
 - **Integration notes.** Their figures stay release 1.0's (run 50), the last
   release. `make integration-figures`, `make view-margins` and `make
-  view-compare` were not run on run 77's build; the plan's budget table
-  gives run 77's figures.
+  view-compare` were not run on run 78's build; the plan's budget table
+  gives run 78's budget check.
 - **Mutant survivors.** The extra benches count outside release runs only.
   Top mutant 23 (a granted tag read in `CHECK_READ` going straight to
   `CHECK_DECIDE`) and partition mutant 98 (a tag check granted beside an
-  accepted lookup) of run 77's draw can in principle show at the pins and no
-  run catches them (`tb/README.rst`, Mutant survivors).
+  accepted lookup), left by runs 77 and 78, can in principle show at the
+  pins and no run catches them; partition mutant 21 of run 78's draw (an
+  inverted abort test in `CHECK_READ`) was read and not traced
+  (`tb/README.rst`, Mutant survivors).
 - **Antenna diodes at the channels.** The top's ECO rounds move a gate that
   breaks the antenna rule beside a diode of its net (`antennagates`).
 - The band under the partitions is 257.04 um, under `TOP_MIN_BAND` (260 um),
