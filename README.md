@@ -35,12 +35,13 @@ read once when its master reads more slowly than the stream or pauses, with
 four to six line buffers. Its closing run (run 78, `runs/78-stream-pauses.rst`)
 is a `make signoff` from a clean checkout of 754fd47, which laid out both
 levels again. Both levels end SIGNOFF PASS and flat timing is met in every
-mode at both corners. Two own checks miss: the partition's routed
+mode at both corners. Three own checks miss: the partition's routed
 utilization is 57.15%, over the project's window of 56.0% to 57.0% (the
 repair added about 1,500 um2 of synthesized cells, and the die goal holds the
-core at 421 rows), and the budget check misses 1 of 80 figures, the earliest
-test input of `u_port0` (`scan_in[5]` at -0.038 ns at fast in shift). With
-two and three buffers a pausing master still gets lines late (Open items). No
+core at 421 rows), the budget check misses 1 of 80 figures, the earliest test
+input of `u_port0` (`scan_in[5]` at -0.038 ns at fast in shift), and `make
+stream-line-pauses` fails at two and three buffers, where a pausing master
+still gets lines late (Open items). No
 release run was made: a release counts only the twelve runs of `design.json`,
 and the top's mutant check reaches its bar only with the extra benches. No ECO
 script or patch is tied to an earlier layout; the ECO rounds are steps of
@@ -49,9 +50,9 @@ script or patch is tied to an earlier layout; the ECO rounds are steps of
 Since release 1.0 the partition's RTL moves its late AHB and fill selects to
 the ends of their paths (commits 264cc5c, 673b983, 1123e08, 580ea72, each with
 the run that gave its reason). It no longer writes a line that arrived with the
-cache disabled into the cache (c1dd1fa), and a walk no longer clears a valid
-bit that a cache write sets in the same cycle (6cd77f9), and a stream keeps
-its lines through a slower or pausing master (754fd47). `make port-equiv`
+cache disabled into the cache (c1dd1fa), a walk no longer clears a valid bit
+that a cache write sets in the same cycle (6cd77f9), and a stream keeps its
+lines through a slower or pausing master (754fd47). `make port-equiv`
 proves the partition's RTL sequentially equivalent to release 1.0's with those
 three changes applied to release 1.0's copy. At the top, SUSPEND waits for the read that a reset
 cut off (6cd77f9).
